@@ -1,0 +1,407 @@
+Specification
+=============
+
+``dtwa`` is the distance-transform and watershed array of the machine-vision
+processor. It takes a 64 x 64 binary mask tile on its ingress stream, computes
+a 5-7-11 chamfer distance for every foreground pixel, marks distance maxima as
+seeds, grows labels from the seeds in flood sweeps, and sends distance, label
+and watershed flag for every pixel on its egress stream. Sixteen row lanes in
+four identical hardened partitions (``u_part0`` to ``u_part3``, module
+``dtwa_part``) do the pixel work one pixel per lane per cycle. The top holds
+the eight plane SRAMs, the steering between lanes and banks, the strip link,
+the queue manager, the sequencer, ingress, egress and the control ring.
+
+Ports, frames and registers are in ``doc/interface.rst``. The reference model
+(``model/dtwa_model.py``) implements the algorithm below bit for bit at
+egress.
+
+Algorithm
+---------
+
+This section defines the egress data for a given mask and register setting.
+Rows ``r`` and columns ``x`` run from 0 to 63. A pixel outside the tile never
+contributes to anything below: a neighbour test that would look outside simply
+has no such neighbour.
+
+Chamfer distance
+~~~~~~~~~~~~~~~~
+
+A background pixel has distance 0. A foreground pixel first gets, in raster
+order,
+
+``d1(r, x) = min(255, min over forward neighbours n of d1(n) + w(n))``
+
+over the forward neighbours that lie in the tile, with an empty minimum taken
+as 255. The forward neighbours and weights are ``(r, x-1)`` 5, ``(r-1, x)`` 5,
+``(r-1, x-1)`` and ``(r-1, x+1)`` 7, and ``(r-1, x-2)``, ``(r-1, x+2)``,
+``(r-2, x-1)`` and ``(r-2, x+1)`` 11. The backward pass then runs in reverse
+raster order (row 63 first, and ``x`` from 63 down to 0 in each row):
+
+``d(r, x) = min(d1(r, x), min over backward neighbours n of d(n) + w(n))``
+
+with the mirrored neighbours ``(r, x+1)`` 5, ``(r+1, x)`` 5, ``(r+1, x+1)`` and
+``(r+1, x-1)`` 7, and ``(r+1, x+2)``, ``(r+1, x-2)``, ``(r+2, x+1)`` and
+``(r+2, x-1)`` 11. Sums are formed without overflow and the result saturates at
+255. For example, a lone foreground pixel has distance 255, and a foreground
+pixel beside background has distance 5.
+
+Seeds
+~~~~~
+
+A pixel ``p`` is a seed when ``d(p) > 0``, ``d(p)`` is strictly greater than
+the distance of each of its earlier neighbours in raster order (``(r, x-1)``,
+``(r-1, x-1)``, ``(r-1, x)``, ``(r-1, x+1)``), and not less than the distance
+of each of its later neighbours (``(r, x+1)``, ``(r+1, x-1)``, ``(r+1, x)``,
+``(r+1, x+1)``). The tie-break gives a flat ridge or a plateau exactly one
+seed, at its first pixel in raster order, and keeps background out.
+
+Seeds are numbered 1 to 63 in the order in which the backward pass writes
+their label groups, and within a group from the lowest ``x`` up. The backward
+pass completes the group ``g`` (pixels ``16g`` to ``16g + 15``) of row
+``r = 16S + i`` with the sort key
+
+``k(r, g) = 64 (3 - S) + 3 (15 - i) + (63 - 16g)``
+
+which is distinct for every group, and groups are written in increasing
+``k``. A seed after the 63rd keeps label 0 and counts in ``SEED_OVERFLOW``.
+Every pixel that is not a numbered seed starts with label 0.
+
+Flood sweeps
+~~~~~~~~~~~~
+
+``SWEEPS`` sweeps follow (0 to 4, four after reset). Sweep ``j`` runs in raster
+order when ``j`` is even and in reverse raster order when ``j`` is odd, with
+the floor ``F = FLOORj``. Each pixel ``p`` is visited once, and labels set
+earlier in the same sweep are visible to the pixels after it.
+
+A visited pixel with a non-zero label, a distance of 0 or a distance below
+``F`` is left alone. Otherwise its candidates are its visited neighbours, in
+this priority order:
+
+- raster order: ``(r, x-1)``, ``(r-1, x-1)``, ``(r-1, x)``, ``(r-1, x+1)``;
+- reverse raster order: ``(r, x+1)``, ``(r+1, x+1)``, ``(r+1, x)``, ``(r+1, x-1)``.
+
+A candidate qualifies when it lies in the tile, has a non-zero label and a
+distance not below ``d(p)``. The pixel takes the label of the qualifying
+candidate with the highest distance, and of the first in priority order among
+equals. With no qualifying candidate the pixel is pending in this sweep.
+
+Queue entries and drains
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each group (row ``r``, group ``g``) that has pending pixels after a sweep
+gives one queue entry: row, group, the 16-bit pending mask (bit ``b`` for
+pixel ``16g + b``) and the level, which is the highest distance among its
+pending pixels. Entries are pushed in the order in which the sweep completes
+its groups, which for a raster-order sweep is increasing
+
+``t(r, g) = 64 S + 3 i + 16 g`` with ``r = 16S + i``
+
+and for a reverse sweep is increasing ``k(r, g)`` as above.
+
+The queue manager keeps the eight best entries of the sweep in a list ordered
+by level, highest first, and by push order among equal levels. A new entry
+goes behind every listed entry of a level equal or higher, and an entry that
+would be ninth is dropped.
+
+After each sweep a drain takes the first ``E = min(8, DRAIN_WINDOW / 8,
+count)`` entries of the list, one after another. For each entry it reads the
+labels and distances of the group's 16 columns in rows ``r - 1``, ``r`` and
+``r + 1`` (rows outside the tile are left out), as the label plane holds them
+after the sweep and after the entries before this one. Each pending pixel that
+still has label 0 takes the label of its qualifying 8-neighbour with the
+highest distance, the first in this order among equals: ``(r-1, x-1)``,
+``(r-1, x)``, ``(r-1, x+1)``, ``(r, x-1)``, ``(r, x+1)``, ``(r+1, x-1)``,
+``(r+1, x)``, ``(r+1, x+1)``. Qualifying has the sweep's meaning (in the tile,
+non-zero label, distance not below the pixel's), with the neighbour's label as
+read at the start of the entry and only columns of the same group. All pending
+pixels of an entry are resolved together, and the entry's row is written back
+before the next entry is read. Entries that a drain does not take are not kept
+for later drains, because the next sweep finds the same pixels pending again
+and pushes them anew.
+
+Egress data
+~~~~~~~~~~~
+
+Egress sends each pixel's distance, its final label and the watershed flag,
+which is 1 when the pixel's label is non-zero and one of its 4-neighbours in
+the tile has a different non-zero label. Foreground pixels (distance above 0)
+that end with label 0 are counted in ``UNLABELLED``.
+
+Tile schedule
+-------------
+
+Lane ``i`` (0 to 15) of strip ``S`` (0 to 3) owns row ``16S + i``. Partition
+``P`` holds lanes ``4P`` to ``4P + 3``. Each pass has its own pass cycle count
+``n``, which starts at 0 and advances in every cycle that is not held. In a
+raster-order pass (forward chamfer, even sweeps) lane ``i`` handles pixel
+``x`` of strip ``S`` in pass cycle
+
+``n = 8 + 64 S + 3 i + x``
+
+and in a reverse pass (backward chamfer, odd sweeps) in
+
+``n = 8 + 64 (3 - S) + 3 (15 - i) + (63 - x)``
+
+so adjacent lanes run exactly three pixels apart and a new strip enters the
+leading lane as soon as it leaves the old one. The first eight cycles are the
+pre-roll in which the leading lane fetches its first words. The last pixel is
+handled in pass cycle 308.
+
+Plane traffic
+~~~~~~~~~~~~~
+
+A lane fetches ahead on fixed phases of its own position ``q = n - 8 -
+(its offset)``, counted in pixels from its first pixel:
+
+============================  ============================  ==================================
+access                        when (lane position ``q``)    used in
+============================  ============================  ==================================
+distance word read, port 1    ``q = 4j - 8`` for the j-th    backward chamfer, sweeps
+                              word it handles
+label group read, port 1      ``q = 16j - 8`` for the j-th   sweeps
+                              group
+mask word read, queue port 1  ``q = 32h - 8`` for half       forward chamfer
+                              ``h`` of each row
+distance word write, port 0   after the word's last pixel   forward and backward chamfer
+label group write, port 0     after the group's last pixel  backward chamfer (after the seed
+                                                            delay), sweeps
+queue push, queue port 0      with the group's label write  sweeps
+============================  ============================  ==================================
+
+A read returns five cycles after the lane registers it, so every word arrives
+before it is needed. With the three-cycle skew the 16 lanes reach a given
+phase of 16 in 16 different cycles, so at most one label group read, one label
+group write and one push happen in a cycle. The four lanes that finish a word
+in the same cycle are three words apart, so they always land in four
+different distance banks, and the distance steering is a full 4 x 4 crossbar.
+Within a partition the four lanes reach a word phase in four different
+cycles, so each partition bus carries one word of each kind in a cycle.
+
+Pass order and tile interval
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tile runs the forward chamfer, the backward chamfer, then each sweep
+followed by its drain, then egress. Each pass ends with the lane that the next
+pass starts with, so the next pass starts as soon as that lane's last word has
+reached the SRAM and can be read back. Counting edges as in the interface,
+the leading lane's first read of the next pass is loaded at edge ``k`` and
+samples the SRAM at ``k + 2``, which must come after the last write of the
+previous pass at ``308 + 1 + 2``. The next pass therefore starts 310 cycles
+after the start of a chamfer pass or a sweep. After the backward chamfer the
+seed decisions trail the front by the seed delay ``Ds`` (22 pixels, below),
+and the first sweep starts ``310 + Ds = 332`` cycles after it.
+
+The egress of tile N overlaps the ingress and forward pass of tile N+1. Egress
+reads eight pixels a cycle on port 1 of two distance banks while the forward
+pass writes sixteen pixels a cycle on port 0, so a row must have been read
+before the forward pass writes it. The last lane of strip 3 writes word 0 of
+row 63 at ``8 + 192 + 45 + 3 + 3 = 251`` cycles into the pass, and egress reads
+that word 504 beats, plus its start-up of about 8 cycles, after it starts.
+The forward pass therefore starts no earlier than 264 cycles after egress
+starts, and the sequencer uses 264, so that no hold occurs while
+``egress_ready`` is high. The backward pass of tile N+1 starts only once
+egress of tile N has read its last row, because it rewrites the label plane.
+
+==========================================  ======================
+step                                        cycles
+==========================================  ======================
+egress start to forward pass start          264
+forward chamfer                             310
+backward chamfer with the seed delay        332
+four sweeps                                 4 x (310 + 2)
+four drains of at most 48 cycles            4 x 48
+tile interval with ``egress_ready`` high    about 2,346
+==========================================  ======================
+
+The target is at most 2,400 cycles. The bench prints ``FIGURE tile_cycles N``,
+the mean interval between the last egress beats of successive tiles in a
+sustained run of at least six tiles with four sweeps.
+
+The hold
+~~~~~~~~
+
+The sequencer holds the forward pass for a cycle whenever a distance write
+that the pass issues within the next few cycles would land on a row that
+egress has not read. This happens only while ``egress_ready`` is low. The hold
+is one registered signal. It freezes in the same cycle every lane, the strip
+link, the steering's lane phase counters and the lanes' read pipeline (mask
+reads on the queue plane's port 1, and the distance writes). The partitions
+get it one cycle ahead on ``ctl_hold`` and register it, and the top's copy
+passes through one more flip-flop, so both act on the same cycle. Egress keeps
+port 1 of the distance and label banks with its own address and capture
+registers, and its reads go on during a hold, so the rows that release the
+hold are always read.
+
+Lanes and exchange
+------------------
+
+Each partition boundary has a 16-bit bus in each direction: ``fwd`` from lane
+``i`` to ``i + 1`` and ``bwd`` from lane ``i + 1`` to ``i``. A lane drives its
+outgoing buses from flip-flops, and the receiving lane uses the value in the
+next cycle, so every exchange path is one cycle from flip-flop to flip-flop.
+The leading bus of a pass is ``fwd`` in raster-order passes and ``bwd`` in
+reverse passes. Lanes know their row from their position, so they leave out
+neighbours outside the tile themselves.
+
+==================  =============  ===================================================================
+pass                bus            content
+==================  =============  ===================================================================
+forward chamfer     leading        ``d1`` of the sender's pixel (15:8) and the receiver's partial
+                                   minimum over rows ``r - 1`` and ``r - 2`` for the pixel it handles
+                                   next (7:0)
+backward chamfer    leading        the sender's final ``d`` (15:8) and the mirrored partial minimum
+                                   over rows ``r + 1`` and ``r + 2`` (7:0)
+backward chamfer    trailing       bit 0: the answer of the seed test against the row above for one
+                                   of the receiver's pixels
+sweep               leading        the best labelled pixel of the three visited neighbours in the
+                                   sender's row: valid (15), label (13:8), distance (7:0)
+==================  =============  ===================================================================
+
+In the forward chamfer the sender has just produced ``d1`` for pixel ``x + 2``
+of its row when the receiver handles pixel ``x``, so it can form the partial
+minimum over ``(r-1, x-2 .. x+2)`` and ``(r-2, x±1)``. It takes ``d1`` of row
+``r - 2`` from its own leading input, delayed. This is why the skew is three.
+
+The seed test is split. In the backward chamfer each lane tests its own row
+and the row below as its front passes, and sends its final distance towards
+the row above with the partial minimum. The lane above answers with one bit a
+pixel, true when the asking pixel's distance is strictly greater than all
+three of its upper neighbours that lie in the tile. The answer arrives 5 cycles
+behind the front from an adjacent lane and 22 from across the strip link, so
+every lane decides its seeds ``Ds = 22`` pixels behind its front and keeps that
+many undecided bits.
+
+Strip link
+~~~~~~~~~~
+
+The strip link in the top joins lane 15 of one strip to lane 0 of the next.
+Across a strip boundary the trailing lane runs 19 cycles behind instead of 3.
+One 16-stage delay line is switched into the leading direction of each pass,
+so that the leading lane's bus reaches the other end exactly as from an
+adjacent lane. The trailing direction passes through a single flip-flop and
+arrives 17 cycles later than between adjacent lanes. Both ends are flip-flops
+next to ``u_part0`` and ``u_part3``, and the line freezes with the hold.
+
+Memories and steering
+---------------------
+
+==========  ===================================  =======================================  ================================
+plane       SRAMs                                mapping                                  lane traffic a cycle
+==========  ===================================  =======================================  ================================
+distance    ``u_dist0`` to ``u_dist3``,          word ``w`` of row ``r`` (pixels ``4w``   4 writes on port 0,
+            ``sky130_sram_1kbyte_1rw1r_32x256_8``  to ``4w+3``, pixel ``4w`` in bits 7:0)   4 reads on port 1
+                                                 in bank ``w mod 4`` at ``4r + w / 4``
+label       ``u_label0`` to ``u_label2``,        group ``g`` of row ``r`` (pixels ``16g``  1 group written on port 0,
+            ``sky130_sram_1kbyte_1rw1r_32x256_8``  to ``16g+15``) at ``4r + g`` in all     1 group read on port 1
+                                                 three banks
+queue       ``u_queue``,                         mask buffer ``m`` row ``r`` half ``h``   1 push, 1 mask read
+            ``sky130_sram_2kbyte_1rw1r_32x512_8``  at ``128 m + 2r + h``; the entry of
+                                                 group ``g`` of row ``r`` at
+                                                 ``256 + 4r + g``
+==========  ===================================  =======================================  ================================
+
+A label group is 96 bits, pixel ``16g + b`` in bits ``6b + 5`` to ``6b``, and
+bank ``j`` stores bits ``32j + 31`` to ``32j``. Each entry has a fixed word, so
+the queue never holds more than 256 entries and a later sweep simply rewrites
+the word. A drain only reads words that the list names.
+
+Ownership of the SRAM ports follows the phase of the tile:
+
+==================  ====================  ====================  ====================  ====================
+phase               distance port 0       distance port 1       label ports 0 / 1     queue ports 0 / 1
+==================  ====================  ====================  ====================  ====================
+forward chamfer     lanes                 egress                egress (port 1)       ingress / lanes
+backward chamfer    lanes                 lanes                 lanes (port 0)        ingress / none
+sweep               none                  lanes                 lanes                 pushes, ingress / none
+drain               none                  queue manager         queue manager         ingress / queue manager
+egress only         none                  egress                egress (port 1)       ingress / none
+==================  ====================  ====================  ====================  ====================
+
+A read and a write of one address on the two ports of an SRAM in the same
+cycle would return undefined data, and the schedule never issues one. The bank
+wrapper ``plane_bank`` asserts it in simulation, and also that each port takes
+at most one access a cycle.
+
+The read pipeline is five cycles, counted in the interface. The SRAM's data is
+valid after the falling edge, so the capture registers stand next to each SRAM
+and get half a cycle.
+
+Seed numbering is done in the steering as the backward pass writes each group.
+It counts the group's seed bits from the lowest pixel up and assigns the
+following numbers, and it counts the seeds that find no number.
+
+Queue manager
+~~~~~~~~~~~~~
+
+During a sweep the queue manager takes each push, writes it to the entry's
+word through the queue plane's port 0, and inserts its level and word address
+into the list of eight. A drain then reads each listed entry (queue port 1),
+the three rows of labels (label port 1) and distances (port 1 of all four
+distance banks, one address), resolves the pending pixels and writes the row
+back (label port 0). It spends eight cycles on an entry and finishes the next
+entry's reads only after the write, so a drain of 48 cycles takes six entries.
+
+Egress
+~~~~~~
+
+Egress starts when the last drain of a tile has ended. It reads the label
+plane one row ahead into a two-row buffer, so that each pixel's flag can be
+formed from the rows above and below, reads the distances two words a cycle,
+and sends one beat a cycle while ``egress_ready`` is high.
+
+Ingress
+~~~~~~~
+
+Ingress writes each accepted row into a free mask buffer through the queue
+plane's port 0. A push in the same cycle goes first, and the row waits in a
+holding register. A tile's forward pass can start once its 64 rows are in.
+
+Clocks, resets and modes
+------------------------
+
+=============  =========  ===================================================
+clock          period     domain
+=============  =========  ===================================================
+``clk``        13.333 ns  the array, the registers and the FIFOs' core sides
+``ring_clk``   40 ns      the ring node and the FIFOs' ring sides
+=============  =========  ===================================================
+
+The two clocks are asynchronous. Commands cross from the ring into the core and
+responses back through two dual-clock FIFOs (``cdc_fifo``, four words each)
+with Gray-coded pointers and three-stage pointer synchronizers.
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage reset synchronizer (``reset_sync``) in their own domain. A reset
+clears its own domain only:
+
+- ``rst_n`` alone stops the tile in progress and clears the sequencer, the
+  lanes, ingress, egress, the queue manager and the registers, which return to
+  their reset values. ``ingress_ready`` and ``egress_valid`` are low until the
+  release. The ring keeps running and answers commands for the core with
+  RESET.
+- ``ring_rst_n`` alone clears the ring node, and ``ring_out_valid`` is low
+  until the release. The core keeps its registers and goes on with its tiles.
+
+Each side of a FIFO is also cleared by the other domain's reset, but that
+reset reaches it through a synchronizer in the side's own domain, on assertion
+as well as on release. A reset of one domain therefore never changes the
+running domain's flip-flops asynchronously. When the running side sees the
+synchronized reset it stops taking and offering words, then clears its
+pointers, so that no cleared remote pointer is ever seen as a word. Commands
+and responses in flight when either reset asserts are lost. The ring node
+answers commands with RESET while it sees the core in reset.
+
+The minimum length of each reset is 8 ``ring_clk`` periods (320 ns) with both
+clocks running. This covers three ``ring_clk`` periods for the ring node and
+the two synchronizers of each FIFO side. A shorter reset leaves the state
+undefined.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 50 ns,
+``scan_en`` and ``test_mode`` are 1, the clock gates are forced on, the reset
+synchronizers are bypassed and the SRAMs are deselected. Scan uses
+``sky130_fd_sc_hd__sdfxtp`` and ``sdfrtp``. Chains never mix clocks.
+
+Every SRAM sits behind ``plane_bank``, every clock gate behind ``clock_gate``
+(``sky130_fd_sc_hd__sdlclkp``) and every synchronizer behind ``sync_cell``.
+Each partition gates the clock of its lanes while no pass runs.
