@@ -42,8 +42,10 @@ raster order (row 63 first, and ``x`` from 63 down to 0 in each row):
 with the mirrored neighbours ``(r, x+1)`` 5, ``(r+1, x)`` 5, ``(r+1, x+1)`` and
 ``(r+1, x-1)`` 7, and ``(r+1, x+2)``, ``(r+1, x-2)``, ``(r+2, x+1)`` and
 ``(r+2, x-1)`` 11. Sums are formed without overflow and the result saturates at
-255. For example, a lone foreground pixel has distance 255, and a foreground
-pixel beside background has distance 5.
+255. Background keeps distance 0 in both passes. For example, a lone
+foreground pixel and any foreground pixel beside background have distance 5,
+and only a tile with no background at all, or a region more than about 50
+pixels from any background, reaches 255.
 
 Seeds
 ~~~~~
@@ -105,7 +107,7 @@ goes behind every listed entry of a level equal or higher, and an entry that
 would be ninth is dropped.
 
 After each sweep a drain takes the first ``E = min(8, DRAIN_WINDOW / 8,
-count)`` entries of the list, one after another. For each entry it reads the
+count)`` entries of the list (integer division), one after another. For each entry it reads the
 labels and distances of the group's 16 columns in rows ``r - 1``, ``r`` and
 ``r + 1`` (rows outside the tile are left out), as the label plane holds them
 after the sweep and after the entries before this one. Each pending pixel that
@@ -405,3 +407,72 @@ synchronizers are bypassed and the SRAMs are deselected. Scan uses
 Every SRAM sits behind ``plane_bank``, every clock gate behind ``clock_gate``
 (``sky130_fd_sc_hd__sdlclkp``) and every synchronizer behind ``sync_cell``.
 Each partition gates the clock of its lanes while no pass runs.
+
+Floorplan
+---------
+
+The partition's outline follows from its cell area. At 50% starting
+utilization a partition of ``A`` um2 of cells needs a core of ``2A`` um2, and
+as a 2:1 rectangle the core is ``2 sqrt(A)`` wide and ``sqrt(A)`` tall. For
+the plan's estimate of 13,000 cells of about 11 um2 this gives a core of about
+760 x 380 um, and the partition outline is that core plus its rings. The
+measured figure comes from trial synthesis (``runs/trial_synthesis.rst``).
+
+The four partitions form a 2 x 2 block in the middle of the die with 30 um
+channels. ``u_part0`` (south-west) and ``u_part1`` (south-east) are placed in
+R0, ``u_part3`` (north-west) and ``u_part2`` (north-east) in R180, so that each
+partition's plane-bus edge, its south edge in its own frame, faces a macro row.
+The lane chain runs east along the south pair, crosses the central channel at
+its east end, runs west along the north pair and returns through the strip link
+at the west end of the central channel. Exchange pins sit at the channel ends
+of the short edges, so every boundary wire is short.
+
+The SRAMs stand in two rows. The south row holds ``u_queue``, ``u_dist0``,
+``u_dist1`` and ``u_label0`` from west to east, the north row ``u_label1``,
+``u_dist3``, ``u_dist2`` and ``u_label2``. Port 1's read data and clock face
+the partitions, and port 0 faces a 40 um band along the die edge that holds
+its write registers. The macros are 60 um apart. Steering bands of about
+120 um lie between each macro row and the partition block, with the read
+capture registers against the macros. Ingress, the queue manager and the strip
+link sit west of the block, egress east of it, and the ring node on the south
+band.
+
+The width is set by the south row: 683 + 3 x 480 + 3 x 60 = 2,303 um of macros
+and gaps. The height is two macro rows of about 400 um, two 40 um edge bands,
+two 120 um steering bands and the 810 um partition block, about 1,930 um. The
+first cut is therefore about 2,350 x 2,000 um.
+
+The sensor keep-out is a full blockage of 180 x 150 um at the north-east corner
+on every layer, extended by a 30 um placement blockage so that no clock buffer
+lands near it. The north row ends at least 30 um west of it.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the north edge. The trunk runs to the gap
+between ``u_dist3`` and ``u_dist2``, south through it on met4, then down the
+channel between ``u_part3`` and ``u_part2`` to the centre of the block, where
+an H in the channels drives the four partition clock pins with equal wire.
+Inside a partition the tree has about 1.2 ns of insertion, the same in every
+instance, with a leaf spread of at most 0.15 ns. The top's registers and the
+16 SRAM clock pins are balanced to the partitions' flip-flops, not to their
+pins.
+
+The targets are 6.0 ns of insertion and 0.7 ns of skew over the core domain.
+The skew budget is 0.1 ns between partition pins, 0.15 ns inside a partition
+and 0.3 ns between the SRAM clock pins and the capture registers, which leaves
+about 5 ns of the half-cycle read path after the falling edge. With 5% OCV on
+about 1.6 ns of unshared branches from the H centre to a leaf, an exchange path
+sees about 0.3 ns of hold pessimism, so each partition closes hold on
+``fwd_in`` and ``bwd_in`` against 0.45 ns and the top adds no delay there.
+``ring_clk`` has its own small tree on the south band.
+
+Power grid
+----------
+
+Partitions have met1 rails and met4 straps with their supply pins on met4.
+Partitions and SRAMs obstruct met1 to met4, so the top's met4 straps cover only
+its own cell areas. Its met5 straps cross the whole die except the keep-out and
+drop through via4 onto the partitions' met4 pins, the SRAMs' met4 supply pins
+and the top's met4 straps. The 3% static drop is shared out as 2.0% for the top,
+with each SRAM at 8 mW, and 1.0% inside a partition.

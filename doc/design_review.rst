@@ -1,0 +1,70 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working cases through it and recomputing its budgets. A second reading of the
+plan added cases S1 to S6. Each fault below was fixed in the plan or in the
+specification before the RTL was written. The last column names the bench run
+(``+test=NAME``), assertion or flow run that covers the case.
+
+First review
+------------
+
+=====  ========  ==========================================================  ==========================================================  ==========================================
+case   severity  failing case                                                fix                                                         covered by
+=====  ========  ==========================================================  ==========================================================  ==========================================
+R1     high      All words of a row in one distance bank: an egress beat     Word ``w`` of row ``r`` in bank ``w mod 4``, so a beat      ``workload`` (``tile_cycles``), the
+                 needed both ports of one bank while the next forward pass   reads two banks on port 1 and the distance steering is a    ``plane_bank`` port assertions, the
+                 held port 0, egress fell to 4 pixels a cycle and the tile   full 4 x 4 crossbar.                                        sequencer's assertion of no hold while
+                 interval rose to about 2,445 cycles.                                                                                    ``egress_ready`` is high
+R2     high      The strip link delayed both directions by 16 cycles, so     A 16-stage line switched into the leading direction of      ``edges`` (blobs across rows 15/16, 31/32,
+                 seeds in rows 16, 32 and 48 were decided on distances that  each pass, one flip-flop in the trailing one, and a fixed   47/48) against the model
+                 were not final.                                             seed delay in every lane.
+R3     high      A hold froze only the lanes, so data in flight slipped      One registered hold freezes lanes, strip link, phase        ``random`` (back-pressure with single-cycle
+                 against them and rows 16 to 63 came out one pixel off       counters and the lanes' read pipeline in the same cycle.    lows) against the model
+                 after back-pressure.
+R4     high      A core reset alone cleared one FIFO pointer and not the     Each FIFO side is also cleared by the other domain's        ``reset_core``, ``reset_ring``,
+                 other, so stale commands ran again, and the ring node       reset, synchronized into its own domain. The node answers   ``reset_min``
+                 took commands for a core in reset.                          RESET while the core is in reset. Minimum reset length.
+R5     high      Per-pixel queue pushes put several lanes on one queue       One entry per 16-pixel group with pending pixels, in the    ``edges`` (48 x 48 square, 5 x 40 bar,
+                 write in one cycle.                                         group's write slot. Each group has its own queue word.      isolated-pixel lattice), the queue
+                                                                                                                                         manager's occupancy assertion
+R6     medium    A flat ridge or plateau gave no seed or one seed a pixel.   Raster-order tie-break: strictly greater than the earlier   ``edges`` (bar, even-sided squares, full
+                                                                             neighbours, not less than the later ones.                   tile)
+R7     medium    The last seed write of row 0 and the first sweep's read of  The first sweep starts after the seed delay, and no read   ``plane_bank`` assertion in every run,
+                 the same label word met on one edge.                        and write of one address meet on two ports.                 ``edges`` (seeds in row 0)
+R8     medium    The skew budget left 0.1 ns inside a gated partition and    0.1 ns between partition pins, 0.15 ns inside a partition,  per-instance clock report and flat
+                 ignored OCV on the exchange's hold.                         0.3 ns to macro pins; the partition closes hold on          extracted hold at ss and ff (not run yet)
+                                                                             ``fwd_in`` and ``bwd_in`` against 0.45 ns.
+R9     medium    Top met4 straps over partitions and macros, which           Top met4 only over the top's cells; met5 across the die     ``signoff`` grid and ir at both levels (not
+                 obstruct met1 to met4.                                      drops onto partition pins and macro rings.                  run yet)
+R10    low       A north-south clock trunk on met5 over D2 crossed the met5  The trunk runs south in the D3 to D2 gap on met4.           clock report of the top (not run yet)
+                 straps.
+R11    low       The egress seed bit was never stored.                       Bit 15 of each pixel is reserved and zero.                  every run checks bit 15
+R12    low       140 rows did not fit a 380 um outline at 50%.               Outline from trial synthesis.                               floorplan check's utilization figure
+R13    low       Some read-address pins face away from the partitions.       Read-address registers drive them through the gaps          placed timing of the read-address paths
+                                                                             between macros.
+=====  ========  ==========================================================  ==========================================================  ==========================================
+
+Second review
+-------------
+
+=====  ========  ==========================================================  ==========================================================  ==========================================
+case   severity  failing case                                                fix                                                         covered by
+=====  ========  ==========================================================  ==========================================================  ==========================================
+S1     high      A reset of one domain cleared FIFO state asynchronously     The other domain's reset reaches each FIFO side through a   ``reset_min`` (assertion in each cycle of
+                 while the other domain sampled it, so a register could      synchronizer on assertion too. The side stops transfers     a transfer), ``reset_core``,
+                 take a mixed word.                                          before it clears its pointers, and the pointer              ``reset_ring``
+                                                                             synchronizers have three stages.
+S2     high      Isolated pixels (``x = 2r mod 5``) leave about 235 groups   Every group has a fixed queue word that each sweep          ``edges`` (isolated-pixel lattice)
+                 pending. Accumulated over sweeps they overflow a            rewrites, so the queue never holds more than 256 entries.   against the model, occupancy assertion
+                 384-entry queue.
+S3     high      A drain could not find the highest level in a 48-cycle      The queue manager keeps the eight highest entries of the    ``edges`` and ``config_c`` (window 255)
+                 window, since a search of 256 entries takes 256 reads.      sweep in a sorted register list and drains from it.         against the model
+S4     high      A hold froze egress's own reads too, so the row that would  The hold freezes only the lanes' accesses. Egress keeps      ``random`` (long back-pressure during the
+                 release the hold was never read and the array hung.         distance and label port 1 with its own registers.           next tile's forward pass)
+S5     medium    Background pixel (0, 0) passed the seed test, used a label  Only pixels with a non-zero distance can be seeds, take      ``edges`` (background top-left corner)
+                 and flooded the background, giving false watershed flags.   labels or be pending.                                       against the model
+S6     medium    Registering ``ctl_hold`` in the partition made lanes        The sequencer drives ``ctl_*`` one cycle ahead, and the     ``random`` (single-cycle holds) against
+                 freeze one cycle after the strip link and steering.         top's own copy passes through one more flip-flop.           the model
+=====  ========  ==========================================================  ==========================================================  ==========================================
