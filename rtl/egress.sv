@@ -1,14 +1,12 @@
 // Egress of the final planes as 512 beats of eight pixels.
 //
-// After start we read the four label groups of row 0, then one beat slot per
-// cycle: two distance words of the beat and, on every second slot, one label
-// group of the row below. Labels go into a two-row buffer (the row being sent
-// and the one below it), and when a group of the row below arrives we compare
-// it with the row above it, so the vertical part of every watershed flag is
-// kept as one bit per pixel. Reads
-// are issued against a credit count that covers the skid FIFO and the output
-// register, so under back-pressure reading stops and nothing in flight is
-// lost.
+// After start we read the four label groups of row 0, then issue one beat a
+// cycle: two distance words and, on every second beat, one label group of the
+// row below. Labels are kept for the row being sent and the row below it, and
+// as each group of the row below arrives we compare it with the row above, so
+// the vertical part of each watershed flag needs only one bit per pixel.
+// Reads are issued against credits for the skid FIFO and the output register,
+// so under back-pressure they stop and nothing in flight is lost.
 
 module egress (
   input  logic         clk,
@@ -38,6 +36,7 @@ module egress (
 
   logic take;
   logic take_last;
+  logic start_taken;
 
   // Issue side
   logic       issuing;
@@ -51,6 +50,7 @@ module egress (
   logic       row_end_sampled;
   logic [4:0] slot_delay;
 
+  assign start_taken = start && !issuing;
   assign issue_now = issuing && (issue_prologue || outstanding < 4'(CREDITS));
   assign issue_beat_now = issue_now && !issue_prologue;
 
@@ -60,7 +60,7 @@ module egress (
       issue_prologue <= 1'b0;
       issue_group <= 2'd0;
       issue_beat <= 9'd0;
-    end else if (start && !issuing) begin
+    end else if (start_taken) begin
       issuing <= 1'b1;
       issue_prologue <= 1'b1;
       issue_group <= 2'd0;
@@ -117,7 +117,7 @@ module egress (
       rows_read <= 7'd64;
     end else begin
       row_end_sampled <= row_end_issued;
-      if (start && !issuing) begin
+      if (start_taken) begin
         rows_read <= 7'd0;
       end else if (row_end_sampled) begin
         rows_read <= rows_read + 7'd1;
@@ -136,7 +136,7 @@ module egress (
 
   logic        return_valid;
   logic [95:0] return_label;
-  logic [63:0] return_dist;
+  logic [63:0] return_distance;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -149,40 +149,40 @@ module egress (
   always_ff @(posedge clk) begin
     if (slot_delay[4]) begin
       return_label <= l_rd_data;
-      return_dist <= d_rd_data;
+      return_distance <= d_rd_data;
     end
   end
 
-  // Processing position, in the same order as the requests
-  logic       proc_prologue;
-  logic [1:0] proc_group_count;
-  logic [8:0] proc_beat;
-  logic [5:0] proc_row;
-  logic [2:0] proc_slot;
+  // Position of the returning slot, in request order
+  logic       return_prologue;
+  logic [1:0] return_group_count;
+  logic [8:0] return_beat;
+  logic [5:0] return_row;
+  logic [2:0] return_slot;
   logic       has_label;
   logic [1:0] label_group;
   logic       row_end;
   logic       last_row;
 
-  assign proc_row = proc_beat[8:3];
-  assign proc_slot = proc_beat[2:0];
-  assign has_label = proc_prologue || (!proc_slot[0] && proc_row != 6'd63);
-  assign label_group = proc_prologue ? proc_group_count : proc_slot[2:1];
-  assign row_end = proc_prologue ? (proc_group_count == 2'd3) : (proc_slot == 3'd7);
-  assign last_row = (proc_row == 6'd63);
+  assign return_row = return_beat[8:3];
+  assign return_slot = return_beat[2:0];
+  assign has_label = return_prologue || (!return_slot[0] && return_row != 6'd63);
+  assign label_group = return_prologue ? return_group_count : return_slot[2:1];
+  assign row_end = return_prologue ? (return_group_count == 2'd3) : (return_slot == 3'd7);
+  assign last_row = (return_row == 6'd63);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      proc_prologue <= 1'b1;
-      proc_group_count <= 2'd0;
-      proc_beat <= 9'd0;
+      return_prologue <= 1'b1;
+      return_group_count <= 2'd0;
+      return_beat <= 9'd0;
     end else if (return_valid) begin
-      if (proc_prologue) begin
-        proc_group_count <= proc_group_count + 2'd1;
-        proc_prologue <= (proc_group_count != 2'd3);
+      if (return_prologue) begin
+        return_group_count <= return_group_count + 2'd1;
+        return_prologue <= (return_group_count != 2'd3);
       end else begin
-        proc_beat <= proc_beat + 9'd1;
-        proc_prologue <= (proc_beat == 9'd511);
+        return_beat <= return_beat + 9'd1;
+        return_prologue <= (return_beat == 9'd511);
       end
     end
   end
@@ -200,7 +200,7 @@ module egress (
       logic [5:0] lower;
       upper = current_row[16 * label_group + b];
       lower = return_label[6 * b +: 6];
-      differs_new[b] = !proc_prologue && upper != 6'd0 && lower != 6'd0 && upper != lower;
+      differs_new[b] = !return_prologue && upper != 6'd0 && lower != 6'd0 && upper != lower;
     end
   end
 
@@ -217,13 +217,13 @@ module egress (
   always_ff @(posedge clk) begin
     if (return_valid && row_end) begin
       for (int x = 0; x < 64; x++) begin
-        if (proc_prologue && x >= 48) begin
+        if (return_prologue && x >= 48) begin
           current_row[x] <= return_label[6 * (x - 48) +: 6];
         end else begin
           current_row[x] <= next_row[x];
         end
       end
-      differs_above <= proc_prologue ? 64'd0 : differs_below;
+      differs_above <= return_prologue ? 64'd0 : differs_below;
     end
   end
 
@@ -240,12 +240,12 @@ module egress (
       logic       below;
       logic       flag;
       int         x;
-      x = 8 * proc_slot + j;
+      x = 8 * return_slot + j;
       centre = current_row[x];
       left = (x > 0) ? current_row[x - 1] : 6'd0;
       right = (x < 63) ? current_row[x + 1] : 6'd0;
-      distance = return_dist[8 * j +: 8];
-      below = !last_row && (proc_slot[0] ? differs_below[x] : differs_new[j]);
+      distance = return_distance[8 * j +: 8];
+      below = !last_row && (return_slot[0] ? differs_below[x] : differs_new[j]);
       flag = centre != 6'd0 && (differs_above[x] || below || (left != 6'd0 && left != centre) || (right != 6'd0 && right != centre));
       beat_pixels[15 * j +: 15] = {flag, centre, distance};
       beat_unlabelled[j] = distance != 8'd0 && centre == 6'd0;
@@ -262,12 +262,12 @@ module egress (
 
   assign take = egress_valid && egress_ready;
   assign take_last = take && egress_last;
-  assign fifo_push = return_valid && !proc_prologue;
+  assign fifo_push = return_valid && !return_prologue;
   assign fifo_pop = (fifo_count != 4'd0) && (!egress_valid || egress_ready);
 
   always_ff @(posedge clk) begin
     if (fifo_push) begin
-      fifo_entry[fifo_write_pointer] <= {proc_beat == 9'd511, beat_pixels};
+      fifo_entry[fifo_write_pointer] <= {return_beat == 9'd511, beat_pixels};
     end
   end
 
@@ -312,6 +312,9 @@ module egress (
   logic        count_first;
   logic        count_last;
   logic [15:0] count_running;
+  logic [15:0] count_sum;
+
+  assign count_sum = (count_first ? 16'd0 : count_running) + 16'($countones(count_bits));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -324,8 +327,8 @@ module egress (
   always_ff @(posedge clk) begin
     if (fifo_push) begin
       count_bits <= beat_unlabelled;
-      count_first <= (proc_beat == 9'd0);
-      count_last <= (proc_beat == 9'd511);
+      count_first <= (return_beat == 9'd0);
+      count_last <= (return_beat == 9'd511);
     end
   end
 
@@ -334,9 +337,9 @@ module egress (
       count_running <= 16'd0;
       unlabelled <= 16'd0;
     end else if (count_valid) begin
-      count_running <= (count_first ? 16'd0 : count_running) + 16'($countones(count_bits));
+      count_running <= count_sum;
       if (count_last) begin
-        unlabelled <= (count_first ? 16'd0 : count_running) + 16'($countones(count_bits));
+        unlabelled <= count_sum;
       end
     end
   end
@@ -345,7 +348,7 @@ module egress (
   logic [1:0] tiles_open;
   logic [1:0] tiles_open_next;
 
-  assign tiles_open_next = tiles_open + 2'((start && !issuing)) - 2'(take_last);
+  assign tiles_open_next = tiles_open + 2'(start_taken) - 2'(take_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

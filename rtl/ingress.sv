@@ -35,15 +35,15 @@ module ingress (
   // Holding register
   logic [1:0]  hold_count;
   logic [63:0] hold_data;
-  logic [6:0]  hold_row;
+  logic [6:0]  hold_row;          // buffer and row
   logic        hold_last;
 
-  // Write register extras
+  // Last word of a tile
   logic        write_last;
 
   logic        release_buffer;
 
-  logic        out_valid_next;
+  logic        write_valid_next;
   logic [1:0]  hold_count_next;
   logic        fill_buffer_next;
   logic [1:0]  full_next;
@@ -54,15 +54,15 @@ module ingress (
 
   // Next occupancy, for the registered ready
   always_comb begin
-    out_valid_next = q_wr_valid && !write_taken;
+    write_valid_next = q_wr_valid && !write_taken;
     hold_count_next = hold_count;
     if (write_free && hold_count != 2'd0) begin
-      out_valid_next = 1'b1;
+      write_valid_next = 1'b1;
       hold_count_next = hold_count - 2'd1;
     end
     if (accept) begin
       if (write_free && hold_count == 2'd0) begin
-        out_valid_next = 1'b1;
+        write_valid_next = 1'b1;
         hold_count_next = 2'd1;
       end else begin
         hold_count_next = 2'd2;
@@ -87,7 +87,7 @@ module ingress (
     if (!rst_n) begin
       ingress_ready <= 1'b0;
     end else begin
-      ingress_ready <= ({1'b0, out_valid_next} + hold_count_next <= 2'd1) && !full_next[fill_buffer_next];
+      ingress_ready <= ({1'b0, write_valid_next} + hold_count_next <= 2'd1) && !full_next[fill_buffer_next];
     end
   end
 
@@ -140,7 +140,7 @@ module ingress (
     if (!rst_n) begin
       q_wr_valid <= 1'b0;
     end else begin
-      q_wr_valid <= out_valid_next;
+      q_wr_valid <= write_valid_next;
     end
   end
 

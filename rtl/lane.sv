@@ -150,6 +150,7 @@ module lane (
 
   // Column and strip flags of the position, registered to keep the wide
   // selects they drive off the count's carry chain
+
   logic [9:0] test_next;
   logic [9:0] lead_position_next;
   logic [9:0] decide_next;
@@ -166,9 +167,9 @@ module lane (
   logic       lead_strip_first;
   logic       decide_strip_last;
 
-  assign test_next   = position_next - 10'd2;
-  assign lead_position_next   = position_next + 10'd2;
-  assign decide_next = position_next - 10'd22;
+  assign test_next          = position_next - 10'd2;
+  assign lead_position_next = position_next + 10'd2;
+  assign decide_next        = position_next - 10'd22;
 
   // Reset to positions far from every request window
   always_ff @(posedge clk or negedge rst_n) begin
@@ -240,6 +241,7 @@ module lane (
 
   // Current pixel's plane values, taken one cycle ahead from the word or
   // group that the next pixel falls in
+
   logic       next_word_first;
   logic       next_group_first;
   logic [7:0] dist_following;
@@ -632,7 +634,7 @@ module lane (
   assign label_rd_valid = run && ahead_in_pass && (mask_read || group_read);
   assign label_rd_queue = request_forward_chamfer;
   assign label_rd_addr  = request_forward_chamfer ? {mask_buffer, ahead_strip, index, ahead[5]}
-                                          : {ahead_strip, index, read_group};
+                                                  : {ahead_strip, index, read_group};
 
   assign dist_wr_valid  = run && behind_in_pass && chamfer && behind[1:0] == 2'd3;
   assign dist_wr_bank   = write_word[1:0];

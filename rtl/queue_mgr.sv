@@ -1,11 +1,11 @@
-// Queue manager: level-ordered list of the sweep's pushes and the drain.
+// Queue manager: level-ordered list of the sweep's pushes, and the drains.
 //
 // Every push is inserted into a list of eight (level, word address) entries,
-// highest level first and in push order among equal levels. A drain takes
-// the first entries one every eight cycles. For each one we read label and
-// distance rows r, r - 1 and r + 1 of its group and the entry word, reduce
-// the candidates of each pixel row by row as the rows arrive, and write the
-// row's label group back nine cycles after its first read.
+// highest level first and in push order among equal levels. A drain starts an
+// entry every eight cycles and reads label and distance rows r - 1, r and
+// r + 1 of its group, with the entry word. Each pixel's candidates are reduced
+// row by row as the rows arrive, and the group is written back nine cycles
+// after the entry's first read.
 
 module queue_mgr (
   input  logic         clk,
@@ -39,6 +39,7 @@ module queue_mgr (
   logic [8:0] new_address;
   logic [7:0] stays;
   logic [7:0] stays_before;
+  logic [7:0] listed_same;
 
   assign new_level = push_data[7:0];
   assign new_address = 9'd256 + {1'b0, push_data[31:24]};
@@ -47,6 +48,7 @@ module queue_mgr (
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       stays[i] = list_valid[i] && list_level[i] >= new_level;
+      listed_same[i] = list_valid[i] && list_address[i] == new_address;
     end
   end
 
@@ -170,7 +172,7 @@ module queue_mgr (
     end
   end
 
-  // Entry timing: bit n is set n + 1 cycles after the entry's first read
+  // Entry timing: bit n is high after edge n, counting from the edge that loads the entry's first read
   logic [8:0] stage;
   logic       above_present;
   logic       below_present;
@@ -272,7 +274,8 @@ module queue_mgr (
     end
   end
 
-  // Candidates x - 1 and x + 1 of the own row
+  // Candidates x - 1 and x + 1 of the own row. The indices wrap only to stay
+  // in range, since the edge pixels mask those candidates.
   always_comb begin
     for (int b = 0; b < 16; b++) begin
       logic qualifies_left;
@@ -353,6 +356,7 @@ module queue_mgr (
       assert (!list_valid[i] || list_address[i][8]) else $error("queue_mgr: listed word address outside 256 to 511");
     end
   end
-  always_ff @(posedge clk) if (rst_n) assert (!(push_valid && (draining || drain_start))) else $error("queue_mgr: push during a drain");
+  always_ff @(posedge clk) if (rst_n) assert (!(push_valid && (draining || drain_start || sweep_start))) else $error("queue_mgr: push during a drain or with sweep_start");
+  always_ff @(posedge clk) if (rst_n) assert (!(push_valid && listed_same != 8'd0)) else $error("queue_mgr: group pushed twice in one sweep");
 
 endmodule

@@ -82,6 +82,7 @@ module sequencer #(
   logic            start_next;
   logic            hold_next;
   logic [2:0]      pass_next;
+  logic [7:0]      floor_next;
   logic            take_buffer;
   logic [8:0]      lead_count;
 
@@ -212,6 +213,13 @@ module sequencer #(
       default: pass_next = PASS_NONE;
     endcase
 
+    case (sweep_index_next)
+      2'd0: floor_next = floors[0];
+      2'd1: floor_next = floors[1];
+      2'd2: floor_next = floors[2];
+      default: floor_next = floors[3];
+    endcase
+
     // Hold before the first write of a row that egress still has to read
     hold_next = state_next == FORWARD && rows_open && count_next >= write_limit;
   end
@@ -228,7 +236,8 @@ module sequencer #(
     end
   end
 
-  // State, ahead timing
+  // State, ahead timing. ctl_mbuf holds the buffer of the last tile taken and
+  // resets to 1, so that the first tile after reset takes buffer 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -255,7 +264,7 @@ module sequencer #(
       ctl_pass <= pass_next;
       ctl_start <= start_next;
       ctl_hold <= hold_next;
-      ctl_floor <= floors[sweep_index_next];
+      ctl_floor <= floor_next;
       release_ahead <= release_next;
       clear_ahead <= clear_next;
       sweep_ahead <= sweep_next;

@@ -103,30 +103,30 @@ module steer (
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Distance writes, 4 x 4 crossbar
 
   logic [3:0][3:0]  dist_wr_match;
   logic [3:0][7:0]  dist_wr_addr_next;
   logic [3:0][31:0] dist_wr_data_next;
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      dist_wr_addr_next[b] = '0;
-      dist_wr_data_next[b] = '0;
-      for (int p = 0; p < 4; p++) begin
-        dist_wr_match[b][p] = part_dist_wr_valid[p] && part_dist_wr_bank[p] == 2'(b);
-        dist_wr_addr_next[b] |= {8{dist_wr_match[b][p]}} & part_dist_wr_addr[p];
-        dist_wr_data_next[b] |= {32{dist_wr_match[b][p]}} & part_dist_wr_data[p];
-      end
+  for (genvar b = 0; b < 4; b++) begin : g_dist_wr
+    for (genvar p = 0; p < 4; p++) begin : g_part
+      assign dist_wr_match[b][p] = part_dist_wr_valid[p] && part_dist_wr_bank[p] == 2'(b);
     end
-  end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dist_wr_en <= '0;
-    end else if (!hold) begin
-      for (int b = 0; b < 4; b++) begin
+    assign dist_wr_addr_next[b] = ({8{dist_wr_match[b][0]}} & part_dist_wr_addr[0])
+                                | ({8{dist_wr_match[b][1]}} & part_dist_wr_addr[1])
+                                | ({8{dist_wr_match[b][2]}} & part_dist_wr_addr[2])
+                                | ({8{dist_wr_match[b][3]}} & part_dist_wr_addr[3]);
+    assign dist_wr_data_next[b] = ({32{dist_wr_match[b][0]}} & part_dist_wr_data[0])
+                                | ({32{dist_wr_match[b][1]}} & part_dist_wr_data[1])
+                                | ({32{dist_wr_match[b][2]}} & part_dist_wr_data[2])
+                                | ({32{dist_wr_match[b][3]}} & part_dist_wr_data[3]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        dist_wr_en[b] <= 1'b0;
+      end else if (!hold) begin
         dist_wr_en[b] <= |dist_wr_match[b];
       end
     end
@@ -139,25 +139,26 @@ module steer (
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Distance reads: lanes by bank, egress by bank pair, queue manager on all four
+  // Distance reads
 
   logic [3:0][3:0] dist_rd_match;
   logic [3:0]      egress_dist_bank;
   logic [3:0]      dist_rd_en_next;
   logic [3:0][7:0] dist_rd_addr_next;
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      egress_dist_bank[b] = egress_dist_rd_valid && egress_dist_rd_pair == 1'(b / 2);
-      dist_rd_addr_next[b] = ({8{egress_dist_bank[b]}} & egress_dist_rd_addr)
-                           | ({8{qm_dist_rd_valid}} & qm_dist_rd_addr);
-      for (int p = 0; p < 4; p++) begin
-        dist_rd_match[b][p] = part_dist_rd_valid[p] && part_dist_rd_bank[p] == 2'(b);
-        dist_rd_addr_next[b] |= {8{dist_rd_match[b][p]}} & part_dist_rd_addr[p];
-      end
-      dist_rd_en_next[b] = |dist_rd_match[b] || egress_dist_bank[b] || qm_dist_rd_valid;
+  for (genvar b = 0; b < 4; b++) begin : g_dist_rd
+    for (genvar p = 0; p < 4; p++) begin : g_part
+      assign dist_rd_match[b][p] = part_dist_rd_valid[p] && part_dist_rd_bank[p] == 2'(b);
     end
+
+    assign egress_dist_bank[b] = egress_dist_rd_valid && egress_dist_rd_pair == 1'(b / 2);
+    assign dist_rd_en_next[b] = |dist_rd_match[b] || egress_dist_bank[b] || qm_dist_rd_valid;
+    assign dist_rd_addr_next[b] = ({8{dist_rd_match[b][0]}} & part_dist_rd_addr[0])
+                                | ({8{dist_rd_match[b][1]}} & part_dist_rd_addr[1])
+                                | ({8{dist_rd_match[b][2]}} & part_dist_rd_addr[2])
+                                | ({8{dist_rd_match[b][3]}} & part_dist_rd_addr[3])
+                                | ({8{egress_dist_bank[b]}} & egress_dist_rd_addr)
+                                | ({8{qm_dist_rd_valid}} & qm_dist_rd_addr);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -206,22 +207,20 @@ module steer (
     egress_pair_tag <= {egress_pair_tag[1:0], egress_dist_rd_pair};
   end
 
-  // ---------------------------------------------------------------------------
   // Label reads
 
   logic [3:0] lane_label_rd;
   logic       label_rd_en_next;
   logic [7:0] label_rd_addr_next;
 
-  always_comb begin
-    lane_label_rd = part_label_rd_valid & ~part_label_rd_queue;
-    label_rd_en_next = |lane_label_rd || egress_label_rd_valid || qm_label_rd_valid;
-    label_rd_addr_next = ({8{egress_label_rd_valid}} & egress_label_rd_addr)
-                       | ({8{qm_label_rd_valid}} & qm_label_rd_addr);
-    for (int p = 0; p < 4; p++) begin
-      label_rd_addr_next |= {8{lane_label_rd[p]}} & part_label_rd_addr[p];
-    end
-  end
+  assign lane_label_rd = part_label_rd_valid & ~part_label_rd_queue;
+  assign label_rd_en_next = |lane_label_rd || egress_label_rd_valid || qm_label_rd_valid;
+  assign label_rd_addr_next = ({8{lane_label_rd[0]}} & part_label_rd_addr[0])
+                            | ({8{lane_label_rd[1]}} & part_label_rd_addr[1])
+                            | ({8{lane_label_rd[2]}} & part_label_rd_addr[2])
+                            | ({8{lane_label_rd[3]}} & part_label_rd_addr[3])
+                            | ({8{egress_label_rd_valid}} & egress_label_rd_addr)
+                            | ({8{qm_label_rd_valid}} & qm_label_rd_addr);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -235,7 +234,7 @@ module steer (
     label_rd_addr <= label_rd_addr_next;
   end
 
-  // Label read tags, one bit per partition, then egress and queue manager
+  // Label read tags
   logic [5:0] label_tag1;
   logic [5:0] label_tag2;
   logic [5:0] label_tag3;
@@ -252,21 +251,21 @@ module steer (
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Queue reads: mask words for the lanes, entries for the queue manager
+  // Queue reads
 
   logic [3:0] lane_mask_rd;
   logic       queue_rd_en_next;
+  logic [6:0] mask_word_next;
   logic [8:0] queue_rd_addr_next;
 
-  always_comb begin
-    lane_mask_rd = part_label_rd_valid & part_label_rd_queue;
-    queue_rd_en_next = |lane_mask_rd || qm_queue_rd_valid;
-    queue_rd_addr_next = {9{qm_queue_rd_valid}} & qm_queue_rd_addr;
-    for (int p = 0; p < 4; p++) begin
-      queue_rd_addr_next |= {9{lane_mask_rd[p]}} & {1'b0, mask_buffer, part_label_rd_addr[p][6:0]};
-    end
-  end
+  // The buffer bit comes from the sequencer, whatever the lane puts in bit 7
+  assign lane_mask_rd = part_label_rd_valid & part_label_rd_queue;
+  assign queue_rd_en_next = |lane_mask_rd || qm_queue_rd_valid;
+  assign mask_word_next = ({7{lane_mask_rd[0]}} & part_label_rd_addr[0][6:0])
+                        | ({7{lane_mask_rd[1]}} & part_label_rd_addr[1][6:0])
+                        | ({7{lane_mask_rd[2]}} & part_label_rd_addr[2][6:0])
+                        | ({7{lane_mask_rd[3]}} & part_label_rd_addr[3][6:0]);
+  assign queue_rd_addr_next = |lane_mask_rd ? {1'b0, mask_buffer, mask_word_next} : qm_queue_rd_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -309,13 +308,23 @@ module steer (
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Returns
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
+  for (genvar p = 0; p < 4; p++) begin : g_return
+    logic [31:0] dist_return;
+
+    always_comb begin
+      case (part_dist_bank3[p])
+        2'd0: dist_return = dist_rd_data[0];
+        2'd1: dist_return = dist_rd_data[1];
+        2'd2: dist_return = dist_rd_data[2];
+        default: dist_return = dist_rd_data[3];
+      endcase
+    end
+
+    always_ff @(posedge clk) begin
       if (!hold && part_dist_tag3[p]) begin
-        part_dist_rd_data[p] <= dist_rd_data[part_dist_bank3[p]];
+        part_dist_rd_data[p] <= dist_return;
       end
       if (!hold && label_tag3[p]) begin
         part_label_rd_data[p] <= label_rd_data;
@@ -323,7 +332,9 @@ module steer (
         part_label_rd_data[p] <= {64'd0, queue_rd_data};
       end
     end
+  end
 
+  always_ff @(posedge clk) begin
     if (egress_dist_tag[2]) begin
       egress_dist_rd_data <= egress_pair_tag[2] ? {dist_rd_data[3], dist_rd_data[2]}
                                                 : {dist_rd_data[1], dist_rd_data[0]};
@@ -343,7 +354,6 @@ module steer (
     end
   end
 
-  // ---------------------------------------------------------------------------
   // Label writes and seed numbering
 
   logic        lane_label_wr;
@@ -351,17 +361,21 @@ module steer (
   logic [95:0] label_wr_data_next;
   logic [15:0] seed_next;
 
-  always_comb begin
-    lane_label_wr = |part_label_wr_valid;
-    label_wr_addr_next = {8{qm_label_wr_valid}} & qm_label_wr_addr;
-    label_wr_data_next = {96{qm_label_wr_valid}} & qm_label_wr_data;
-    seed_next = '0;
-    for (int p = 0; p < 4; p++) begin
-      label_wr_addr_next |= {8{part_label_wr_valid[p]}} & part_label_wr_addr[p];
-      label_wr_data_next |= {96{part_label_wr_valid[p]}} & part_label_wr_data[p];
-      seed_next |= {16{part_label_wr_valid[p]}} & part_label_wr_seed[p];
-    end
-  end
+  assign lane_label_wr = |part_label_wr_valid;
+  assign label_wr_addr_next = ({8{part_label_wr_valid[0]}} & part_label_wr_addr[0])
+                            | ({8{part_label_wr_valid[1]}} & part_label_wr_addr[1])
+                            | ({8{part_label_wr_valid[2]}} & part_label_wr_addr[2])
+                            | ({8{part_label_wr_valid[3]}} & part_label_wr_addr[3])
+                            | ({8{qm_label_wr_valid}} & qm_label_wr_addr);
+  assign label_wr_data_next = ({96{part_label_wr_valid[0]}} & part_label_wr_data[0])
+                            | ({96{part_label_wr_valid[1]}} & part_label_wr_data[1])
+                            | ({96{part_label_wr_valid[2]}} & part_label_wr_data[2])
+                            | ({96{part_label_wr_valid[3]}} & part_label_wr_data[3])
+                            | ({96{qm_label_wr_valid}} & qm_label_wr_data);
+  assign seed_next = ({16{part_label_wr_valid[0]}} & part_label_wr_seed[0])
+                   | ({16{part_label_wr_valid[1]}} & part_label_wr_seed[1])
+                   | ({16{part_label_wr_valid[2]}} & part_label_wr_seed[2])
+                   | ({16{part_label_wr_valid[3]}} & part_label_wr_seed[3]);
 
   // Seed counts by nibble, so that the number adder after the stage register
   // only has to add the running base, the nibble offset and the local count.
@@ -369,19 +383,18 @@ module steer (
   logic [3:0][3:0]  seed_offset_next;
   logic [4:0]       seed_total_next;
 
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      seed_local_next[4 * n] = {2'd0, seed_next[4 * n]};
-      for (int j = 1; j < 4; j++) begin
-        seed_local_next[4 * n + j] = seed_local_next[4 * n + j - 1] + 3'(seed_next[4 * n + j]);
-      end
+  for (genvar n = 0; n < 4; n++) begin : g_nibble
+    assign seed_local_next[4 * n] = {2'd0, seed_next[4 * n]};
+    for (genvar j = 1; j < 4; j++) begin : g_bit
+      assign seed_local_next[4 * n + j] = seed_local_next[4 * n + j - 1] + {2'd0, seed_next[4 * n + j]};
     end
-    seed_offset_next[0] = '0;
-    seed_offset_next[1] = 4'(seed_local_next[3]);
-    seed_offset_next[2] = 4'(seed_local_next[3]) + 4'(seed_local_next[7]);
-    seed_offset_next[3] = 4'(seed_local_next[3]) + 4'(seed_local_next[7]) + 4'(seed_local_next[11]);
-    seed_total_next = 5'(seed_offset_next[3]) + 5'(seed_local_next[15]);
   end
+
+  assign seed_offset_next[0] = 4'd0;
+  assign seed_offset_next[1] = {1'b0, seed_local_next[3]};
+  assign seed_offset_next[2] = {1'b0, seed_local_next[3]} + {1'b0, seed_local_next[7]};
+  assign seed_offset_next[3] = seed_offset_next[2] + {1'b0, seed_local_next[11]};
+  assign seed_total_next = {1'b0, seed_offset_next[3]} + {2'd0, seed_local_next[15]};
 
   logic             label_wr_lane;
   logic [95:0]      label_wr_raw;
@@ -412,15 +425,16 @@ module steer (
   end
 
   // Numbers run from 1 to 63 in write order, and a seed beyond that keeps label 0
-  logic [15:0][7:0] seed_number;
+  for (genvar b = 0; b < 16; b++) begin : g_number
+    logic [7:0] number;
 
-  always_comb begin
-    for (int b = 0; b < 16; b++) begin
-      seed_number[b] = 8'(seed_base) + 8'(seed_offset[b / 4]) + 8'(seed_local[b]);
+    assign number = {1'b0, seed_base} + {4'd0, seed_offset[b / 4]} + {5'd0, seed_local[b]};
+
+    always_comb begin
       if (!label_wr_seed[b]) begin
         label_wr_data[6 * b +: 6] = label_wr_raw[6 * b +: 6];
-      end else if (seed_number[b] < 8'd64) begin
-        label_wr_data[6 * b +: 6] = seed_number[b][5:0];
+      end else if (number < 8'd64) begin
+        label_wr_data[6 * b +: 6] = number[5:0];
       end else begin
         label_wr_data[6 * b +: 6] = 6'd0;
       end
@@ -450,19 +464,16 @@ module steer (
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Queue writes: lane pushes to 256 + 4 * row + group, ingress when no push
+  // Queue writes, pushes first
 
   logic        push_any;
   logic [31:0] push_data_next;
 
-  always_comb begin
-    push_any = |part_queue_push_valid;
-    push_data_next = '0;
-    for (int p = 0; p < 4; p++) begin
-      push_data_next |= {32{part_queue_push_valid[p]}} & part_queue_push_data[p];
-    end
-  end
+  assign push_any = |part_queue_push_valid;
+  assign push_data_next = ({32{part_queue_push_valid[0]}} & part_queue_push_data[0])
+                        | ({32{part_queue_push_valid[1]}} & part_queue_push_data[1])
+                        | ({32{part_queue_push_valid[2]}} & part_queue_push_data[2])
+                        | ({32{part_queue_push_valid[3]}} & part_queue_push_data[3]);
 
   assign ingress_wr_grant = !push_any;
 
@@ -488,17 +499,18 @@ module steer (
 
   assign qm_push_data = queue_wr_data;
 
-  // ---------------------------------------------------------------------------
   // Port ownership checks
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      for (int b = 0; b < 4; b++) begin
-        assert (at_most_one({4'd0, dist_wr_match[b]}))
-        else $error("%m: two distance writes to bank %0d", b);
-        assert (at_most_one({2'd0, qm_dist_rd_valid, egress_dist_bank[b], dist_rd_match[b]}))
-        else $error("%m: two distance reads on bank %0d", b);
-      end
+      assert (at_most_one({4'd0, dist_wr_match[0]}) && at_most_one({4'd0, dist_wr_match[1]})
+              && at_most_one({4'd0, dist_wr_match[2]}) && at_most_one({4'd0, dist_wr_match[3]}))
+      else $error("%m: two distance writes to one bank");
+      assert (at_most_one({2'd0, qm_dist_rd_valid, egress_dist_bank[0], dist_rd_match[0]})
+              && at_most_one({2'd0, qm_dist_rd_valid, egress_dist_bank[1], dist_rd_match[1]})
+              && at_most_one({2'd0, qm_dist_rd_valid, egress_dist_bank[2], dist_rd_match[2]})
+              && at_most_one({2'd0, qm_dist_rd_valid, egress_dist_bank[3], dist_rd_match[3]}))
+      else $error("%m: two distance reads on one bank");
       assert (at_most_one({2'd0, qm_label_rd_valid, egress_label_rd_valid, lane_label_rd}))
       else $error("%m: two label reads in one cycle");
       assert (at_most_one({3'd0, qm_label_wr_valid, part_label_wr_valid}))
