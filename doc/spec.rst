@@ -197,23 +197,28 @@ and the first sweep starts ``310 + Ds = 332`` cycles after it.
 The egress of tile N overlaps the ingress and forward pass of tile N+1. Egress
 reads eight pixels a cycle on port 1 of two distance banks while the forward
 pass writes sixteen pixels a cycle on port 0, so a row must have been read
-before the forward pass writes it. The last lane of strip 3 writes word 0 of
-row 63 at ``8 + 192 + 45 + 3 + 3 = 251`` cycles into the pass, and egress reads
-that word 504 beats, plus its start-up of about 8 cycles, after it starts.
-The forward pass therefore starts no earlier than 264 cycles after egress
-starts, and the sequencer uses 264, so that no hold occurs while
-``egress_ready`` is high. The backward pass of tile N+1 starts only once
+before the forward pass writes it. A lane's first write to row ``16S + i`` reaches
+the SRAM in pass cycle ``14 + 64S + 3i``, which is 251 for row 63. Egress
+reads four label groups first and then one beat a cycle, so it has read the
+whole of row ``r`` at ``14 + 8r`` cycles after its start, 518 for row 63. The
+sequencer keeps a registered copy of the egress row count, two to three cycles
+old, and holds the pass when the next pass cycle reaches
+``13 + 64S + 3i`` for the first unread row. A forward pass that starts 264
+cycles after egress would meet this check on the last rows, so the sequencer
+starts it 272 cycles after egress, and no hold occurs while ``egress_ready``
+is high. The backward pass of tile N+1 starts only once
 egress of tile N has read its last row, because it rewrites the label plane.
 
 ==========================================  ======================
 step                                        cycles
 ==========================================  ======================
-egress start to forward pass start          264
+egress start to forward pass start          272
 forward chamfer                             310
 backward chamfer with the seed delay        332
-four sweeps                                 4 x (310 + 2)
-four drains of at most 48 cycles            4 x 48
-tile interval with ``egress_ready`` high    about 2,346
+four sweeps, drain start in pass cycle 312  4 x 312
+four drains of ``8E + 2`` cycles, E <= 6    at most 4 x 50
+restart after each drain                    4 x 2
+tile interval with ``egress_ready`` high    at most 2,370
 ==========================================  ======================
 
 The target is at most 2,400 cycles. The bench prints ``FIGURE tile_cycles N``,
@@ -341,8 +346,11 @@ word through the queue plane's port 0, and inserts its level and word address
 into the list of eight. A drain then reads each listed entry (queue port 1),
 the three rows of labels (label port 1) and distances (port 1 of all four
 distance banks, one address), resolves the pending pixels and writes the row
-back (label port 0). It spends eight cycles on an entry and finishes the next
-entry's reads only after the write, so a drain of 48 cycles takes six entries.
+back (label port 0). It spends eight cycles on an entry. The next entry's
+first read reaches the SRAM one cycle before the previous write lands, so the
+queue manager substitutes the group that it has just written, and the outcome
+is that of entries taken one after another. A drain of ``E`` entries takes
+``8E + 2`` cycles.
 
 Egress
 ~~~~~~
@@ -393,6 +401,23 @@ synchronized reset it stops taking and offering words, then clears its
 pointers, so that no cleared remote pointer is ever seen as a word. Commands
 and responses in flight when either reset asserts are lost. The ring node
 answers commands with RESET while it sees the core in reset.
+
+The peer reset synchronizer of a FIFO side has two stages and the pointer
+synchronizers three, so a pointer that the other reset has cleared is never
+seen before the reset itself. After its own reset a side waits two cycles
+before it takes or offers words.
+
+The ring node offers each command to the command FIFO for exactly one cycle,
+and answers BUSY when it is not taken, or RESET while the core is in reset.
+The registers take a command only when the response FIFO has room and no
+other command is in flight, one command in three ``clk`` cycles. The node
+keeps the order of its outstanding commands in a 16-entry queue, so that
+responses leave in command order. With ``clk`` running this queue never holds
+more than four entries. If ``clk`` stops for several microseconds while
+commands keep arriving, the queue can overflow and a response is lost, which
+its assertion reports. A command that runs in the core just before a core
+reset can still be answered RESET, and a command in flight during a ring reset
+gets no response although it may already have run.
 
 The minimum length of each reset is 8 ``ring_clk`` periods (320 ns) with both
 clocks running. This covers three ``ring_clk`` periods for the ring node and

@@ -1,0 +1,127 @@
+Partition budget
+================
+
+``dtwa_part`` is hardened once and placed four times at the top, so its
+constraints must hold for every instance. Every path across its boundary is
+one cycle from a flip-flop on one side to a flip-flop on the other, and the
+budget splits that cycle between the partition and the top. The partition is
+closed against the budget alone, and flat timing of both levels with extracted
+parasitics is the final check.
+
+All figures count from the mean clock arrival at the partition's registers
+(``at_mean_arrival clk`` in the constraints), so the tree's own insertion
+delay is not part of any budget. The constraints are
+``flow/dtwa_part/func.sdc`` and ``flow/dtwa_part/shift.sdc``, and the same
+figures stand as port limits in ``signoff/dtwa_part.toml``.
+
+Cycle and margins
+-----------------
+
+The core clock runs at 13.333 ns. Setup uncertainty is 0.4 ns, so a boundary
+path has 12.933 ns to share out. Two small allowances come from the clock
+tree plan:
+
+=========================================  ========  ==================================
+allowance                                  value     source
+=========================================  ========  ==================================
+clock difference between partition pins    0.1 ns    the H in the central channel
+leaf spread inside a partition             0.15 ns   the partition's own tree
+channel wire between facing exchange pins  0.1 ns    under 130 um of met3 across 30 um
+=========================================  ========  ==================================
+
+Hold uncertainty is 0.05 ns. Cell and net delays carry 5% derates, early and
+late, at both corners.
+
+Port budgets
+------------
+
+An input delay is the part of the cycle used outside the partition before its
+pin. An output delay is the part used outside after its pin. The partition
+gets the rest of 12.933 ns.
+
+==============================  =====  ========  ========  ==========  ====================
+ports                           dir    max (ns)  min (ns)  partition   outside
+==============================  =====  ========  ========  ==========  ====================
+``fwd_in``, ``bwd_in``          in     2.7       -0.45     10.233 ns   sending partition
+``fwd_out``, ``bwd_out``        out    10.433    0.0       2.5 ns      receiving partition
+plane requests                  out    9.933     0.0       3.0 ns      steering band
+``dist_rd_data``,               in     4.0       0.0       8.933 ns    steering registers
+``label_rd_data``
+``ctl_*``, ``rst_n``,           in     5.0       0.0       7.933 ns    sequencer, reset
+``part_id``                                                            synchronizer, ties
+``scan_en``, ``test_mode``,     in     5.0       0.0       7.933 ns    top test ports
+``scan_in``
+``scan_out``                    out    9.933     0.0       3.0 ns      top test ports
+==============================  =====  ========  ========  ==========  ====================
+
+Plane requests are ``dist_wr_*``, ``dist_rd_valid``, ``dist_rd_bank``,
+``dist_rd_addr``, ``label_wr_*``, ``label_rd_valid``, ``label_rd_queue``,
+``label_rd_addr`` and ``queue_push_*``. Every port is driven by a
+``sky130_fd_sc_hd__buf_4`` and every output carries 10 fF, the input of the
+first cell that the top puts on the wire.
+
+Lane exchange
+~~~~~~~~~~~~~
+
+The exchange path leaves a flip-flop in one partition, crosses a channel and
+ends in the next partition's compare-and-select logic. We give the sender
+2.5 ns from its clock to its pin, which covers the clock-to-output of a
+``sdfrtp`` at the slow corner, an output buffer and the wire to the edge. Its
+output delay is therefore 12.933 - 2.5 = 10.433 ns. The receiver sees the
+same 2.5 ns plus the channel wire (0.1 ns) and the clock difference between
+the two partitions' pins (0.1 ns), an input delay of 2.7 ns, and keeps
+10.233 ns for its logic.
+
+Hold is closed by the receiver. The clock reaches the two flip-flops of an
+exchange path through about 1.6 ns of unshared branches, and 5% on each side
+gives about 0.3 ns of pessimism. Add the 0.1 ns between partition pins and a
+margin of 0.05 ns and the hold budget is 0.45 ns. The minimum input delay of
+-0.45 ns means the receiver takes no credit for the sender's clock-to-output
+and must itself delay ``fwd_in`` and ``bwd_in`` by 0.45 ns beyond the flop's
+hold time. The top adds no delay on these wires, and the sender's output has
+no hold requirement (minimum output delay 0).
+
+Plane buses
+~~~~~~~~~~~
+
+Requests leave the lanes' output flip-flops and are registered in the
+steering band, up to about 120 um below the south edge. We give the
+partition 3.0 ns for the clock-to-output and the route of up to 390 um from a
+flip-flop to the south edge, which leaves the top 9.9 ns for the band, the
+crossbar placement and the clock difference. Returns start at the steering
+registers that drive the partition's inputs (edge ``k + 4`` in the interface's
+count). The top gets 4.0 ns for those registers and their wires, and the
+partition keeps 8.9 ns to steer the word to the lane that asked.
+
+Control and test
+~~~~~~~~~~~~~~~~
+
+The ``ctl_*`` inputs come from the sequencer's flip-flops one cycle ahead, and
+``rst_n`` comes from the core reset synchronizer. Both sit outside the
+partition block, so the top gets 5.0 ns for about 1.2 mm of buffered route.
+The partition registers the controls at once and has 7.9 ns for the reset
+tree, which meets the recovery and removal checks of every flop. ``part_id``
+is tied at the top and carries the same budget only so that no input is left
+unconstrained. ``scan_en`` and ``test_mode`` are held at 0 by case analysis in
+functional mode, and the implementation flow times them as ordinary inputs
+with this budget so that the scan enable tree is buffered.
+
+Scan shift
+~~~~~~~~~~
+
+In shift mode both clocks run at 50 ns, ``scan_en`` and ``test_mode`` are 1
+by case analysis, and only the chains carry data. The top's test ports have
+15 ns on each side, and we allow 2 ns for the top's wire to the partition, so
+every input and output of the partition has 17 ns outside and the partition
+keeps 32.6 ns. Each chain starts at ``scan_in[i]`` and ends at
+``scan_out[i]``, both with a buffer beside the pin.
+
+Clock tree
+----------
+
+The partition's tree is built by the flow from the ``clk`` pin at the middle of
+the north edge. The plan gives the partition about 1.2 ns of insertion and at
+most 0.15 ns of leaf spread, and the top balances its own registers and macro
+pins to the partition's flip-flops, not to its pin. The measured insertion is
+given in the run records. It is the same in every instance, because the
+instances are copies.
