@@ -209,7 +209,11 @@ module egress (
       for (int b = 0; b < 16; b++) begin
         next_row[16 * label_group + b] <= return_label[6 * b +: 6];
       end
-      differs_below[16 * label_group +: 16] <= differs_new;
+      for (int g = 0; g < 4; g++) begin
+        if (label_group == 2'(g)) begin
+          differs_below[16 * g +: 16] <= differs_new;
+        end
+      end
     end
   end
 

@@ -50,8 +50,8 @@ module dtwa_tb;
   // DUT ports
   logic         clk = 1'b0;
   logic         ring_clk = 1'b0;
-  logic         rst_n = 1'b0;
-  logic         ring_rst_n = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         ring_rst_n = 1'b1;
   logic         ingress_valid = 1'b0;
   logic         ingress_ready;
   logic [63:0]  ingress_data = '0;
@@ -297,7 +297,6 @@ module dtwa_tb;
   int      ingress_row_budget = -1;
   int      ingress_gap_percent = 0;
   longint  ingress_first_take = -1;
-  int      tiles_received = 0;
   int      tiles_sent = 0;
   int      tiles_since_reset = 0;
   int      last_tile_sent = 0;
@@ -477,10 +476,8 @@ module dtwa_tb;
         ingress_row_budget--;
       if (ingress_first_take < 0)
         ingress_first_take = clk_cycle + 1;
-      if (row.final_row) begin
+      if (row.final_row)
         expected_tiles.push_back(row.tile);
-        tiles_received++;
-      end
     end
 
     // egress
@@ -999,7 +996,10 @@ module dtwa_tb;
     ring_release_edges = 0;
   endtask
 
+  // Both resets start high and fall 1 ns later, so that the falling edge clears every flip-flop from any start state
   task automatic power_on();
+    if ($realtime < 1.0)
+      #1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     ring_release_edges = 0;
@@ -1067,6 +1067,7 @@ module dtwa_tb;
 
   task automatic run_traffic(string name, int mode, int gap_percent);
     int suite;
+    int busiest;
     load_suite(name, suite);
     power_on();
     program_settings(suite);
@@ -1075,7 +1076,14 @@ module dtwa_tb;
     ring_noise = 1;
     queue_tiles(suite, suite_tiles[suite]);
     wait_tiles_done();
-    check_run_end(suite_tiles[suite]);
+
+    // repeat the tile with most seed overflow, so the statistics are checked on a large count
+    busiest = suite_first[suite];
+    for (int t = 0; t < suite_tiles[suite]; t++)
+      if (tile_seed_overflow[suite_first[suite] + t] > tile_seed_overflow[busiest])
+        busiest = suite_first[suite] + t;
+    queue_tile(busiest, 63, -1);
+    check_run_end(suite_tiles[suite] + 1);
   endtask
 
   task automatic run_config();
@@ -1243,7 +1251,6 @@ module dtwa_tb;
     read_register(ADDR_STATUS, value);
     if (value[1:0] == 2'b00)
       report_error("STATUS reads 0 with a tile in progress");
-    ring_noise = 2;
     wait_tiles_done();
     check_run_end(2);
   endtask
@@ -1380,8 +1387,6 @@ module dtwa_tb;
 
   // Resets of exactly the minimum length. The sweep places the assertion in every clk cycle of one
   // command's crossing, and each reset is followed by ring checks and an exact tile.
-  int sweep_tile_every = 1;
-
   task automatic recover_after_reset(int kind, bit check_tile);
     int status;
     logic [15:0] value;
@@ -1484,9 +1489,8 @@ module dtwa_tb;
                  real'(random_range(5, int'(clk_period * 100.0) - 5)) / 100.0;
         if (target > $realtime)
           #(target - $realtime);
-        minimum_reset(kind, (kind != RESET_RING && step % sweep_tile_every == 0) ? tile + step % suite_tiles[suite]
-                                                                                : -1);
-        recover_after_reset(kind, kind != RESET_RING && step % sweep_tile_every == 0);
+        minimum_reset(kind, kind != RESET_RING ? tile + step % suite_tiles[suite] : -1);
+        recover_after_reset(kind, kind != RESET_RING);
         events++;
       end
     end
