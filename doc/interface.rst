@@ -110,7 +110,7 @@ address, node ``4'hD`` and a status:
 =======  =========  ===============================================================
 status   name       meaning
 =======  =========  ===============================================================
-00       OK         done; a read returns the register, a write echoes the written value
+00       OK         done; a read returns the register, a write echoes its data word as sent
 01       RESET      the core is in reset; nothing was done, data 0
 10       BUSY       the command queue to the core was full; nothing was done, data 0
 11       NOADDR     no register at this address; a write is ignored, data 0
@@ -123,7 +123,11 @@ earlier than the cycle after it arrives. The exact latency is not part of the
 interface.
 
 The command queue to the core holds four commands, and the response queue four
-responses. A command answered BUSY or RESET has no effect. A command that is
+responses. A command answered BUSY or RESET has no effect and carries data 0. The node
+takes a frame from the third ``ring_clk`` rising edge after ``ring_rst_n``
+rises, and the array takes an ingress beat from the fifth ``clk`` rising edge
+after ``rst_n`` rises. While the core is in reset, and for up to 12
+``ring_clk`` cycles after its release, commands can be answered RESET. A command that is
 taken while the core runs takes effect in the core a few ``clk`` cycles later,
 and its response follows a few ``ring_clk`` cycles after that.
 
