@@ -1,0 +1,261 @@
+# thornaby-dtwa build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+NUM_CORES ?= 4
+PROJECT_ROOT := $(CURDIR)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(NUM_CORES)
+
+.PHONY: help
+help:
+	@echo "make part-synth | part-floorplan | part-place | part-check | part-views_placed | part-cts | part-grt | part-route | part-finish | part-views"
+	@echo "make top-synth | top-floorplan | top-place | top-cts | top-grt | top-route | top-finish | top-views"
+	@echo "make ci        what CI runs"
+	@echo "make signoff   every level from RTL to GDS, then sign-off"
+
+# Stage stamps
+# A stage runs again when the content of its inputs changes, not their dates.
+# Each stage has a hash file that is rewritten only when the hash of its
+# inputs differs, and a done file that follows the hash and the stage before.
+.PHONY: FORCE
+FORCE:
+
+define input_hash
+	@mkdir -p $(@D)
+	@sha256sum $(1) /dev/null > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ---------------------------------------------------------------------------
+# Partition
+PART_CONFIG = $(PROJECT_ROOT)/flow/dtwa_part/config.mk
+PART_WORK = $(PROJECT_ROOT)/build/dtwa_part
+PART_RESULTS = $(PART_WORK)/results/sky130hd/dtwa_part/base
+PART_STAMPS = $(PART_WORK)/stamps
+PART_VIEWS = $(PART_WORK)/abstract
+PART_VIEWS_PLACED = $(PART_WORK)/abstract_placed
+PART_FLOW = $(ORFS) DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK)
+
+PART_SOURCES = rtl/dtwa_part.sv rtl/lane.sv rtl/clock_gate.sv
+part_synth_inputs = $(PART_SOURCES) flow/dtwa_part/config.mk flow/dtwa_part/flow.sdc flow/dtwa_part/func.sdc
+part_floorplan_inputs = flow/dtwa_part/die_area.tcl flow/dtwa_part/pins.tcl flow/dtwa_part/pdn.tcl flow/common/scan_swap.tcl
+part_place_inputs = flow/common/scan_stitch.tcl flow/common/tie_padding.tcl flow/common/supply_connect.tcl
+part_check_inputs = flow/common/check_placed.tcl flow/dtwa_part/shift.sdc
+part_cts_inputs = flow/common/post_cts.tcl
+part_grt_inputs = flow/dtwa_part/pre_global_route.tcl
+part_route_inputs =
+part_finish_inputs =
+part_views_inputs = flow/common/write_views.tcl
+part_views_placed_inputs = flow/common/write_views.tcl
+
+$(PART_STAMPS)/%.hash: FORCE
+	$(call input_hash,$(part_$*_inputs))
+
+$(PART_STAMPS)/synth.done: $(PART_STAMPS)/synth.hash
+	$(PART_FLOW) clean_synth
+	$(PART_FLOW) synth
+	touch $@
+
+$(PART_STAMPS)/floorplan.done: $(PART_STAMPS)/floorplan.hash $(PART_STAMPS)/synth.done
+	$(PART_FLOW) do-floorplan
+	touch $@
+
+$(PART_STAMPS)/place.done: $(PART_STAMPS)/place.hash $(PART_STAMPS)/floorplan.done
+	$(PART_FLOW) do-place
+	touch $@
+
+$(PART_STAMPS)/cts.done: $(PART_STAMPS)/cts.hash $(PART_STAMPS)/place.done
+	$(PART_FLOW) do-cts
+	touch $@
+
+$(PART_STAMPS)/grt.done: $(PART_STAMPS)/grt.hash $(PART_STAMPS)/cts.done
+	$(PART_FLOW) do-grt
+	touch $@
+
+$(PART_STAMPS)/route.done: $(PART_STAMPS)/route.hash $(PART_STAMPS)/grt.done
+	$(PART_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(PART_STAMPS)/finish.done: $(PART_STAMPS)/finish.hash $(PART_STAMPS)/route.done
+	$(PART_FLOW) do-finish
+	$(PART_FLOW) do-gds
+	touch $@
+
+# Placed checks, once for each mode's constraints at its own corner
+KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SLOW_LIB = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+PART_CHECK = CHECK_ODB=$(PART_RESULTS)/3_place.odb CHECK_SUPPLIES="VDD VSS" openroad -no_init -threads $(NUM_CORES) -exit flow/common/check_placed.tcl
+
+$(PART_STAMPS)/check.done: $(PART_STAMPS)/check.hash $(PART_STAMPS)/place.done
+	mkdir -p $(PART_WORK)/check
+	CHECK_SDC=flow/dtwa_part/func.sdc CHECK_LIBS=$(SLOW_LIB) CHECK_REPORT=$(PART_WORK)/check/func.rpt \
+	  $(PART_CHECK) > $(PART_WORK)/check/func.log 2>&1 || { grep -v "^\[INFO" $(PART_WORK)/check/func.log | tail -40; exit 1; }
+	CHECK_SDC=flow/dtwa_part/shift.sdc CHECK_LIBS=$(FAST_LIB) CHECK_REPORT=$(PART_WORK)/check/shift.rpt \
+	  $(PART_CHECK) > $(PART_WORK)/check/shift.log 2>&1 || { grep -v "^\[INFO" $(PART_WORK)/check/shift.log | tail -40; exit 1; }
+	touch $@
+
+# Hand-off views, one timing view a corner in a session of its own
+# Views of the placed partition let the top synthesize and place early.
+part_views = for corner in slow typ fast; do \
+	  VIEW_STAGE=$(1) VIEW_CORNER=$$corner VIEW_NAME=dtwa_part VIEW_RESULTS=$(PART_RESULTS) VIEW_OUT=$(2) \
+	  VIEW_SDC=flow/dtwa_part/func.sdc VIEW_LIB=$(KIT_LIB)/sky130_fd_sc_hd__$$(case $$corner in slow) echo ss_100C_1v60;; typ) echo tt_025C_1v80;; *) echo ff_n40C_1v95;; esac).lib \
+	  openroad -no_init -threads $(NUM_CORES) -exit flow/common/write_views.tcl > $(2)/views_$$corner.log 2>&1 || exit 1; \
+	done
+
+$(PART_STAMPS)/views_placed.done: $(PART_STAMPS)/views_placed.hash $(PART_STAMPS)/place.done
+	mkdir -p $(PART_VIEWS_PLACED)
+	$(call part_views,3_place,$(PART_VIEWS_PLACED))
+	touch $@
+
+$(PART_STAMPS)/views.done: $(PART_STAMPS)/views.hash $(PART_STAMPS)/finish.done
+	mkdir -p $(PART_VIEWS)
+	$(call part_views,6_final,$(PART_VIEWS))
+	cp $(PART_RESULTS)/6_final.gds $(PART_VIEWS)/dtwa_part.gds
+	cp $(PART_RESULTS)/6_final.v $(PART_VIEWS)/dtwa_part.v
+	cp $(PART_RESULTS)/6_final.spef $(PART_VIEWS)/dtwa_part.spef
+	cp flow/dtwa_part/func.sdc flow/dtwa_part/shift.sdc $(PART_VIEWS)/
+	touch $@
+
+PART_STAGES = synth floorplan place check views_placed cts grt route finish views
+.PHONY: $(addprefix part-,$(PART_STAGES))
+$(addprefix part-,$(PART_STAGES)): part-%: $(PART_STAMPS)/%.done
+
+# ---------------------------------------------------------------------------
+# Top level
+# The top's flow reads the partition's final views from build/dtwa_part/abstract.
+# CI sets TOP_PART_VIEWS to the placed partition's views, so that the top
+# synthesizes without a routed partition.
+TOP_CONFIG = $(PROJECT_ROOT)/flow/dtwa/config.mk
+TOP_WORK = $(PROJECT_ROOT)/build/dtwa
+TOP_RESULTS = $(TOP_WORK)/results/sky130hd/dtwa/base
+TOP_STAMPS = $(TOP_WORK)/stamps
+TOP_VIEWS = $(TOP_WORK)/views
+TOP_PART_VIEWS ?= $(PART_VIEWS)
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) PART_VIEWS=$(TOP_PART_VIEWS)
+
+top_synth_inputs = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard flow/dtwa/*)) $(sort $(wildcard flow/common/*)) \
+                   $(wildcard $(TOP_PART_VIEWS)/dtwa_part.lef $(TOP_PART_VIEWS)/dtwa_part_*.lib)
+top_floorplan_inputs = $(sort $(wildcard flow/dtwa/*)) $(sort $(wildcard flow/common/*))
+top_place_inputs = $(top_floorplan_inputs)
+top_cts_inputs = $(top_floorplan_inputs)
+top_grt_inputs = $(top_floorplan_inputs)
+top_route_inputs =
+top_finish_inputs =
+top_views_inputs = flow/common/write_views.tcl
+
+$(TOP_STAMPS)/%.hash: FORCE
+	$(call input_hash,$(top_$*_inputs))
+
+# Synthesis reads the partition as a black box through its views.
+$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash
+	$(TOP_FLOW) clean_synth
+	$(TOP_FLOW) synth
+	touch $@
+
+$(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.hash $(TOP_STAMPS)/synth.done $(PART_STAMPS)/views.done
+	$(TOP_FLOW) do-floorplan
+	touch $@
+
+$(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.hash $(TOP_STAMPS)/floorplan.done
+	$(TOP_FLOW) do-place
+	touch $@
+
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash $(TOP_STAMPS)/place.done
+	$(TOP_FLOW) do-cts
+	touch $@
+
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.hash $(TOP_STAMPS)/cts.done
+	$(TOP_FLOW) do-grt
+	touch $@
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/grt.done
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(TOP_STAMPS)/finish.done: $(TOP_STAMPS)/finish.hash $(TOP_STAMPS)/route.done
+	$(TOP_FLOW) do-finish
+	$(TOP_FLOW) do-gds
+	touch $@
+
+# The top's timing views read its macros' views of the same corner.
+TOP_SRAM_LIBS = $(foreach name,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8,$(TOP_WORK)/sram/$(name)_TT_1p8V_25C.lib)
+
+$(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.hash $(TOP_STAMPS)/finish.done
+	mkdir -p $(TOP_VIEWS)
+	for corner in slow typ fast; do \
+	  cell=$$(case $$corner in slow) echo ss_100C_1v60;; typ) echo tt_025C_1v80;; *) echo ff_n40C_1v95;; esac); \
+	  VIEW_CORNER=$$corner VIEW_NAME=dtwa VIEW_RESULTS=$(TOP_RESULTS) VIEW_OUT=$(TOP_VIEWS) VIEW_SDC=flow/dtwa/func.sdc \
+	  VIEW_LIB="$(KIT_LIB)/sky130_fd_sc_hd__$$cell.lib $(TOP_PART_VIEWS)/dtwa_part_$$corner.lib $(TOP_SRAM_LIBS)" \
+	  openroad -no_init -threads $(NUM_CORES) -exit flow/common/write_views.tcl > $(TOP_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/dtwa.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/dtwa.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/dtwa.spef
+	cp flow/dtwa/func.sdc flow/dtwa/shift.sdc $(TOP_VIEWS)/
+	touch $@
+
+TOP_STAGES = synth floorplan place cts grt route finish views
+.PHONY: $(addprefix top-,$(TOP_STAGES))
+$(addprefix top-,$(TOP_STAGES)): top-%: $(TOP_STAMPS)/%.done
+
+# ---------------------------------------------------------------------------
+# Sign-off and CI
+
+.PHONY: views
+views: part-views top-views
+
+# CI steps, each with its own sign-off folder since a run empties it
+CI_OUT = $(PROJECT_ROOT)/build/ci
+CI_STEPS = ci-part-bench ci-top-bench ci-mutants ci-part-place ci-part-early ci-top-early ci-floorplan
+
+.PHONY: ci $(CI_STEPS)
+ci:
+	@passed=0; failed=0; missed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	[ -z "$$missed" ] || echo "failed:$$missed"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-part-bench:
+	signoff run signoff/dtwa_part.toml --only lock,design,bench --out $(CI_OUT)/part_bench
+
+ci-top-bench:
+	signoff run signoff/dtwa.toml --only lock,design,bench --out $(CI_OUT)/top_bench
+
+ci-mutants:
+	signoff run signoff/dtwa.toml --only mutants --out $(CI_OUT)/top_mutants
+
+# The partition through global placement, then its placed checks
+ci-part-place: part-place part-check
+
+ci-part-early: part-place
+	signoff run signoff/dtwa_part.toml --early $(PART_RESULTS)/3_place.odb --out $(CI_OUT)/part_early
+
+ci-top-early: part-views_placed
+	$(MAKE) --no-print-directory top-synth TOP_PART_VIEWS=$(PART_VIEWS_PLACED)
+	signoff run signoff/dtwa.toml --early $(TOP_RESULTS)/1_2_yosys.v -D part_views=$(PART_VIEWS_PLACED) --out $(CI_OUT)/top_early
+
+# The floorplan check holds placed layouts and flow settings to the targets.
+ci-floorplan: part-place
+	@check=$$(ls scripts/check_floorplan.* 2>/dev/null | head -1); \
+	if [ -z "$$check" ]; then echo "floorplan check not run: scripts/check_floorplan.* does not exist"; exit 1; fi; \
+	case $$check in \
+	  *.tcl) openroad -no_init -exit $$check ;; \
+	  *.py) python3 $$check ;; \
+	  *) bash $$check ;; \
+	esac
+
+.PHONY: signoff
+signoff: part-views top-views
+	signoff run signoff/dtwa_part.toml
+	signoff run signoff/dtwa.toml
+	$(MAKE) --no-print-directory ci-floorplan
