@@ -212,7 +212,7 @@ views: part-views top-views
 
 # CI steps, each with its own sign-off folder since a run empties it
 CI_OUT = $(PROJECT_ROOT)/build/ci
-CI_STEPS = ci-part-bench ci-top-bench ci-mutants ci-part-place ci-part-early ci-top-early ci-floorplan
+CI_STEPS = ci-model ci-own ci-part-bench ci-top-bench ci-mutants ci-part-place ci-part-early ci-top-early ci-floorplan ci-floorplan-fault
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -224,6 +224,15 @@ ci:
 	[ -z "$$missed" ] || echo "failed:$$missed"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The model's own checks, and the committed vectors against the generator
+ci-model:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+
+# The project's own scripts, each seen failing on its bad input
+ci-own:
+	bash scripts/own/selftest.sh
 
 ci-part-bench:
 	signoff run signoff/dtwa_part.toml --only lock,design,bench --out $(CI_OUT)/part_bench
@@ -253,6 +262,12 @@ ci-floorplan: part-place
 	  *.py) python3 $$check ;; \
 	  *) bash $$check ;; \
 	esac
+
+# A partition settings file that routes above met4 must fail the check
+ci-floorplan-fault: part-place
+	@if CHECK_SETTINGS=tests/cases/floorplan_part_settings_bad.mk openroad -no_init -exit scripts/check_floorplan.tcl; then \
+	  echo "the floorplan check passed a partition routed to met5"; exit 1; \
+	else echo "the floorplan check refused the bad settings, as it must"; fi
 
 .PHONY: signoff
 signoff: part-views top-views
