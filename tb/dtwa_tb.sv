@@ -5,8 +5,8 @@
 //   +test=random +seed=N    random egress back-pressure, long stalls, ingress gaps
 //   +test=edges             edge-case tiles under mild back-pressure
 //   +test=config            settings over the ring, changes between tiles, status registers
-//   +test=ring              register map, pass-through, back-to-back frames, traffic during tiles
-//   +test=reset_core        core reset alone in mid-traffic
+//   +test=ring              register map, pass-through, back-to-back frames, a clk stop, traffic during tiles
+//   +test=reset_core        core reset alone in mid-traffic and around a pass start
 //   +test=reset_ring        ring reset alone in mid-traffic
 //   +test=reset_min         minimum-length resets, alone and together, swept across a crossing
 
@@ -248,11 +248,15 @@ module dtwa_tb;
   // Clocks
 
   realtime ring_phase = 0.0;
+  bit clk_stopped = 1'b0;
 
+  // A stopped clk stays low and restarts in its old phase
   initial begin
     wait (clk_period > 0.0);
     forever begin
-      #(clk_period / 2.0) clk = ~clk;
+      #(clk_period / 2.0);
+      if (!clk_stopped || clk)
+        clk = ~clk;
     end
   end
 
@@ -1241,6 +1245,44 @@ module dtwa_tb;
       report_error("fewer than four commands of a back-to-back burst were done");
     expect_reset_values("after the burst");
 
+    // Commands keep arriving while clk stops. Four of them wait in the command
+    // queue and the rest are answered BUSY. After the restart those BUSY answers
+    // hold the ring while the core fills the response queue, so later commands
+    // wait in the command queue until a response slot frees.
+    ids.delete();
+    wait_ring_quiet();
+    clk_stopped = 1'b1;
+    for (int i = 0; i < 18; i++) begin
+      frame.gap = 0;
+      frame.id = new_id();
+      ids.push_back(frame.id);
+      if (i % 2 == 0) begin
+        frame.header = {KIND_READ, NODE, 2'b00, 8'(ADDR_SWEEPS + i % 6)};
+        frame.data = 16'h0000;
+      end else begin
+        frame.header = {KIND_WRITE, NODE, 2'b00, ADDR_ID};
+        frame.data = next_unique();
+      end
+      ring_tx_queue.push_back(frame);
+    end
+    wait_ring(14);
+    clk_stopped = 1'b0;
+    wait_ring_quiet();
+    begin
+      int done = 0;
+      int busy = 0;
+      foreach (ids[i]) begin
+        if (result_status[ids[i]] == STATUS_OK)
+          done++;
+        else if (result_status[ids[i]] == STATUS_BUSY)
+          busy++;
+      end
+      $display("commands across a clk stop: %0d done, %0d BUSY of %0d", done, busy, ids.size());
+      if (busy == 0 || done < 8)
+        report_error("a clk stop during a command stream gave too few BUSY or done commands");
+    end
+    expect_reset_values("after the clk stop");
+
     // traffic while tiles run
     program_settings(suite);
     egress_mode = 1;
@@ -1337,6 +1379,21 @@ module dtwa_tb;
     expect_register(ADDR_ID, ID_VALUE, "after the second core reset");
     expect_register(ADDR_SWEEPS, 16'h0004, "after the second core reset");
     wait_tiles_done();
+
+    // core reset in each cycle around a forward pass start
+    for (int offset = 0; offset < 16; offset++) begin
+      queue_tile(suite_first[suite] + offset % suite_tiles[suite], 63, -1);
+      while (ingress_queue.size() > 0)
+        @(negedge clk);
+      wait_clk(offset);
+      @(negedge clk);
+      #(real'(random_range(10, int'(clk_period * 100.0) - 10)) / 100.0);
+      assert_core_reset();
+      #(RESET_MIN);
+      release_core_reset();
+      queue_tile(suite_first[suite] + offset % suite_tiles[suite], 63, -1);
+      wait_tiles_done();
+    end
     check_run_end(1);
   endtask
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Placement picture of a level for the documents."""
 
+import os
 import re
 import struct
 import sys
@@ -13,7 +14,13 @@ GREY = (200, 200, 200)
 CLOCK = (0, 0, 0)
 PIN = (214, 39, 40)
 WHITE = (255, 255, 255)
-PIXELS_PER_UM = 1.0
+MACRO = (90, 130, 200)
+KEEPOUT = (220, 40, 40)
+
+# Macros' LEFs and the scale come from the environment at the top level
+# (PICTURE_LEFS, PICTURE_PIXELS_PER_UM), and a keep-out box from PICTURE_KEEPOUT
+# as "x0 y0 x1 y1" in um.
+PIXELS_PER_UM = float(os.environ.get("PICTURE_PIXELS_PER_UM", "1.0"))
 
 
 def cell_sizes(paths):
@@ -65,7 +72,7 @@ def write_png(path, width, height, pixels):
 
 def main():
     def_path, out_path, patterns = sys.argv[1], sys.argv[2], sys.argv[3:]
-    sizes = cell_sizes(LEF)
+    sizes = cell_sizes(LEF + os.environ.get("PICTURE_LEFS", "").split())
     die, cells, pins = read_def(def_path)
     width = int((die[2] - die[0]) * PIXELS_PER_UM) + 1
     height = int((die[3] - die[1]) * PIXELS_PER_UM) + 1
@@ -79,7 +86,7 @@ def main():
 
     # Cells whose name starts with the n-th pattern take the n-th colour,
     # drawn after the grey ones so that they stay visible on top.
-    layers = [[] for _ in range(len(patterns) + 2)]
+    layers = [[] for _ in range(len(patterns) + 3)]
     for name, master, x, y, orient in cells:
         if master not in sizes or master.startswith("sky130_fd_sc_hd__fill") or master.startswith("sky130_fd_sc_hd__tap"):
             continue
@@ -89,15 +96,22 @@ def main():
         box = ((x - die[0]) * PIXELS_PER_UM, (y - die[1]) * PIXELS_PER_UM,
                (x + cell_width - die[0]) * PIXELS_PER_UM, (y + cell_height - die[1]) * PIXELS_PER_UM)
         group = next((index for index, pattern in enumerate(patterns) if name.startswith(pattern)), None)
-        if "clkbuf" in master or name.startswith("clkbuf") or name.startswith("clkload"):
+        if not master.startswith("sky130_fd_sc_hd__"):
+            layers[0].append((box, MACRO))
+        elif "clkbuf" in master or name.startswith("clkbuf") or name.startswith("clkload"):
             layers[-1].append((box, CLOCK))
         elif group is None:
-            layers[0].append((box, GREY))
+            layers[1].append((box, GREY))
         else:
-            layers[group + 1].append((box, COLOURS[group % len(COLOURS)]))
+            layers[group + 2].append((box, COLOURS[group % len(COLOURS)]))
     for layer in layers:
         for box, colour in layer:
             fill(*box, colour)
+    keepout = os.environ.get("PICTURE_KEEPOUT")
+    if keepout:
+        x0, y0, x1, y1 = (float(v) * PIXELS_PER_UM for v in keepout.split())
+        for edge in ((x0, y0, x1, y0 + 2), (x0, y1 - 2, x1, y1), (x0, y0, x0 + 2, y1), (x1 - 2, y0, x1, y1)):
+            fill(*edge, KEEPOUT)
     for x, y in pins:
         px, py = (x - die[0]) * PIXELS_PER_UM, (y - die[1]) * PIXELS_PER_UM
         fill(px - 1, py - 1, px + 1, py + 1, PIN)

@@ -50,5 +50,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
+# Repair keeps 10% of the slew and capacitance limits in hand, because the
+# extracted loads of sign-off came out up to 4% above the flow's estimates and
+# left five pins over their limits.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/dtwa_part/pre_global_route.tcl
