@@ -440,8 +440,20 @@ The partition's outline follows from its cell area. At 50% starting
 utilization a partition of ``A`` um2 of cells needs a core of ``2A`` um2, and
 as a 2:1 rectangle the core is ``2 sqrt(A)`` wide and ``sqrt(A)`` tall. For
 the plan's estimate of 13,000 cells of about 11 um2 this gives a core of about
-760 x 380 um, and the partition outline is that core plus its rings. The
-measured figure comes from trial synthesis (``runs/trial_synthesis.rst``).
+760 x 380 um, and the partition outline is that core plus its rings. Trial
+synthesis with four lanes gave 16,184 cells and 123,931 um2, with 15,500 um2
+more once the flip-flops take their scan twins
+(``runs/trial_synthesis.rst``). That is 24% more cells than the estimate but
+smaller ones, so the outline comes out at 767.0 x 383.5 um. Three lanes
+would give about 12,600 cells with the same synthesis script (three lanes of
+about 3,550 cells and the shared logic), which is nearer the estimate of
+13,000. We keep four lanes, because the
+tile interval of at most 2,400 cycles is a target of the requirements while
+the cell count is an estimate: three lanes stretch a pass to about 400 cycles
+and the interval to about 3,000. The top's own logic synthesized to about 25,600
+cells against the estimate of 15,000, mostly in egress (two label rows and
+the skid buffer) and the queue manager (three rows of labels and distances
+held for a drain).
 
 The four partitions form a 2 x 2 block in the middle of the die with 30 um
 channels. ``u_part0`` (south-west) and ``u_part1`` (south-east) are placed in

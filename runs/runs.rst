@@ -1,0 +1,25 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are from our own
+OpenSTA sessions on the stage's database unless the row says sign-off. Setup
+is at ss_100C_1v60, hold at ff_n40C_1v95, both with 5% derates and the
+uncertainties of the specification. Area is standard-cell area. The commit is
+the one whose scripts and RTL the run used.
+
+=====================================  ======  ===============  ========  ========  ===========  ========  =====  ===========  ====================================
+run                                    commit  stage reached    WNS (ns)  TNS (ns)  hold WNS     overflow  DRC    area (um2)   record
+=====================================  ======  ===============  ========  ========  ===========  ========  =====  ===========  ====================================
+partition trial synthesis              45e645b synthesis                                                           123,931      ``trial_synthesis.rst``
+partition, first global route          45e645b global route                                      61                            ``dtwa_part_flow.rst``
+partition, lighter layer derates       45e645b routed           +0.59     0.00      +0.05        0         0      160,300      ``dtwa_part_flow.rst``
+partition sign-off on that database    45e645b sign-off         +0.516    0.00      +0.038                 0      155,664      ``dtwa_part_signoff.rst``
+top, placement with partition views    1a8dbb6 placed           +1.00     0.00      -1.01 (1)                      429,046 (2)  ``dtwa_placement.rst``
+=====================================  ======  ===============  ========  ========  ===========  ========  =====  ===========  ====================================
+
+(1) Before the clock tree, with ideal clocks at the top and the partition's
+clock insertion inside its Liberty view, so hold into and out of the
+partitions is not yet meaningful.
+
+(2) The top's own cells; with the SRAMs and partitions the core is 70%
+utilized.
