@@ -128,63 +128,188 @@ proc check_layers {top_name} {
 }
 
 # Scan chains
-# A chain runs from scan_in[i] to scan_out[i] through buffers, scan flops
-# (SCD in, Q out) and, at the top, through a partition's own scan pins.
+# A chain runs from scan_in[i] to scan_out[i] through scan flops (SCD in, Q
+# out) and, at the top, through a partition's own scan pins. Repair may
+# buffer a chain net anywhere, so each step searches the buffer tree behind
+# a net for the next chain element and ignores the functional loads.
 proc is_buffer {inst} {
-  regexp {__(buf|clkbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$} [[$inst getMaster] getName]
+  regexp {__(buf|clkbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s|inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]
 }
 
-proc net_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
+proc is_sequential {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} { return 1 }
+  foreach pin {CLK CLK_N GATE GATE_N} {
+    if {[$master findMTerm $pin] ne "NULL"} { return 1 }
   }
-  return $loads
+  return 0
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return "NULL"
+}
+
+proc chain_steps {net out_name} {
+  set steps {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $out_name} { lappend steps [list port "" $net] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        lappend steps [list flop $inst [[$inst findITerm Q] getNet]]
+      } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
+        lappend steps [list block $inst [[$inst findITerm "scan_out\[$bit\]"] getNet]]
+      } elseif {[is_buffer $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+  return $steps
+}
+
+# Clock port of a flop, through the clock tree and clock gates
+proc clock_root {inst} {
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL"} { set pin [$inst findITerm CLK_N] }
+  if {$pin eq "NULL"} { return "" }
+  set net [$pin getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} { return "" }
+    set source [$driver getInst]
+    if {[is_buffer $source]} {
+      set input [$source findITerm A]
+    } elseif {[regexp {dlclkp} [[$source getMaster] getName]]} {
+      set input [$source findITerm CLK]
+    } else {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Clock domain of a reset port: that of the flops whose asynchronous pins it
+# reaches through buffers alone.
+proc reset_port_clock {bterm} {
+  global reset_port_clocks
+  set name [$bterm getName]
+  if {[info exists reset_port_clocks($name)]} { return $reset_port_clocks($name) }
+  set clock ""
+  set nets [list [$bterm getNet]]
+  set seen 0
+  while {[llength $nets] && $clock eq "" && [incr seen] < 10000} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+        set clock [clock_root $inst]
+        if {$clock ne ""} break
+      } elseif {[is_buffer $inst]} {
+        set output [[$inst findITerm [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "X"}]] getNet]
+        if {$output ne "NULL"} { lappend nets $output }
+      }
+    }
+  }
+  set reset_port_clocks($name) $clock
+  return $clock
+}
+
+# First stage of a synchronizer: a flop whose data comes from another clock
+# domain through buffers and at most one gate (the test-mode OR of a peer
+# reset synchronizer), or a reset synchronizer's first flop, whose data is
+# constant and whose asynchronous reset comes from a port through buffers
+# alone. Data behind deeper logic, such as a FIFO's read multiplexer, is left
+# to the pointers that guard it.
+proc is_sync_first {inst} {
+  set own [clock_root $inst]
+  set nets {}
+  foreach pin {D DE} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend nets [list [$iterm getNet] 0] }
+  }
+  set sources 0
+  while {[llength $nets]} {
+    set nets [lassign $nets item]
+    lassign $item net gates
+    foreach bterm [$net getBTerms] {
+      incr sources
+      set clock [reset_port_clock $bterm]
+      if {$clock ne "" && $clock ne $own} { return 1 }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set source [$driver getInst]
+    if {[regexp {__conb_} [[$source getMaster] getName]]} continue
+    incr sources
+    if {[is_sequential $source]} {
+      set clock [clock_root $source]
+      if {$clock ne "" && $clock ne $own} { return 1 }
+      continue
+    }
+    if {![is_buffer $source]} { incr gates }
+    if {$gates > 1} continue
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [list [$iterm getNet] $gates] }
+    }
+  }
+  if {$sources} { return 0 }
+  foreach pin {RESET_B SET_B} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      if {[llength [$net getBTerms]]} { return 1 }
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  return 0
+}
+
+# Returns the state, the flops in order and the reason for a broken chain.
 proc trace_chain {index} {
   set block [ord::get_db_block]
   set in_bterm [$block findBTerm "scan_in\[$index\]"]
   set out_name "scan_out\[$index\]"
-  if {$in_bterm eq "NULL" || [$block findBTerm $out_name] eq "NULL"} { return [list missing 0 "no scan ports"] }
+  if {$in_bterm eq "NULL" || [$block findBTerm $out_name] eq "NULL"} { return [list missing {} "no scan ports"] }
   set net [$in_bterm getNet]
-  set flops 0
-  set steps 0
-  while {$net ne "NULL" && [incr steps] < 200000} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq $out_name} { return [list ok $flops ""] }
+  set flops {}
+  set seen {}
+  while {$net ne "NULL"} {
+    set steps [chain_steps $net $out_name]
+    if {![llength $steps]} { return [list broken $flops "ends on net [$net getName]"] }
+    if {[llength $steps] > 1} {
+      set names [lmap step $steps { expr {[lindex $step 0] eq "port" ? $out_name : [[lindex $step 1] getName]} }]
+      return [list forked $flops "net [$net getName] feeds [join [lrange $names 0 2] {, }]"]
     }
-    set next "NULL"
-    foreach iterm [net_loads $net] {
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SCD"} {
-        incr flops
-        set next [[$inst findITerm Q] getNet]
-      } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
-        regexp {\[(\d+)\]} $pin -> bit
-        set next [[$inst findITerm "scan_out\[$bit\]"] getNet]
-      } elseif {[is_buffer $inst]} {
-        # A buffer continues the chain if it is the net's only load or if it
-        # drives the scan output, as the port buffer after the last flop does.
-        set out [[$inst findITerm X] getNet]
-        set to_port 0
-        if {$out ne "NULL"} {
-          foreach bterm [$out getBTerms] {
-            if {[$bterm getName] eq $out_name} { set to_port 1 }
-          }
-        }
-        if {$to_port || [llength [net_loads $net]] == 1} { set next $out }
-      }
-      if {$next ne "NULL"} break
-    }
-    if {$next eq "NULL"} { return [list broken $flops "ends on net [$net getName]"] }
+    lassign [lindex $steps 0] kind inst next
+    if {$kind eq "port"} { return [list ok $flops ""] }
+    if {[dict exists $seen $inst]} { return [list looped $flops "at [$inst getName]"] }
+    dict set seen $inst 1
+    if {$kind eq "flop"} { lappend flops $inst }
     set net $next
   }
-  return [list broken $flops "loops"]
+  return [list broken $flops "ends on an open Q"]
 }
 
-proc check_scan {chains} {
+# Chains 0 to N-1 are stitched on the clocks named in SCAN_CHAIN_CLOCKS,
+# and those of one clock must not differ by more than a flop.
+proc check_scan {chains clocks} {
   set block [ord::get_db_block]
   set open 0
   set scan_flops 0
@@ -196,11 +321,35 @@ proc check_scan {chains} {
   }
   set problems {}
   if {$open} { lappend problems "$open of $scan_flops scan flops have an open SCD" }
+  set lengths {}
+  set summary {}
   foreach index $chains {
     lassign [trace_chain $index] state flops why
-    if {$state ne "ok"} { lappend problems "chain $index is $state after $flops flops: $why" }
+    if {$state ne "ok"} {
+      lappend problems "chain $index is $state after [llength $flops] flops: $why"
+      continue
+    }
+    if {$index >= [llength $clocks]} continue
+    set planned [lindex $clocks $index]
+    set domains [lsort -unique [lmap flop $flops { clock_root $flop }]]
+    if {$domains ne [list $planned]} {
+      lappend problems "chain $index is clocked by [join $domains { and }], planned $planned"
+    }
+    if {![llength $flops]} {
+      lappend problems "chain $index holds no flop"
+    } elseif {[is_sync_first [lindex $flops end]]} {
+      lappend problems "chain $index ends on the synchronizer first stage [[lindex $flops end] getName]"
+    }
+    dict lappend lengths $planned [llength $flops]
+    lappend summary "$index:[llength $flops]"
   }
-  return $problems
+  dict for {clock counts} $lengths {
+    set counts [lsort -integer $counts]
+    if {[lindex $counts end] - [lindex $counts 0] > 1} {
+      lappend problems "chains on $clock hold [join $counts {, }] flops"
+    }
+  }
+  return [list $problems "(flops per chain [join $summary {, }])"]
 }
 
 set placed 1
@@ -209,6 +358,8 @@ foreach inst [$block getInsts] {
   if {![$inst isPlaced]} { set placed 0; break }
 }
 set stitching [string match *scan_stitch* [setting POST_GLOBAL_PLACE_TCL]]
+set chain_clocks [setting SCAN_CHAIN_CLOCKS]
+if {$chain_clocks eq ""} { set chain_clocks {clk clk clk clk} }
 
 if {$design eq "dtwa_part"} {
 
@@ -252,7 +403,7 @@ if {$design eq "dtwa_part"} {
 
   # Scan
   if {$stitching && $placed} {
-    verdict scan_chains [check_scan {0 1 2 3}]
+    verdict scan_chains {*}[check_scan {0 1 2 3} $chain_clocks]
   } else {
     verdict scan_chains {} "(not stitched at this stage)"
   }
@@ -383,7 +534,7 @@ if {$design eq "dtwa_part"} {
   if {$stitching && $placed} {
     set all {}
     for {set index 0} {$index < 20} {incr index} { lappend all $index }
-    verdict scan_chains [check_scan $all]
+    verdict scan_chains {*}[check_scan $all $chain_clocks]
   } else {
     verdict scan_chains {} "(not stitched at this stage)"
   }

@@ -33,10 +33,86 @@ proc serpentine {flops direction height} {
   return $result
 }
 
+proc is_buffer {inst} {
+  regexp {__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$} [[$inst getMaster] getName]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return "NULL"
+}
+
+# Clock of a reset port: that of the flops whose asynchronous pins it
+# reaches through buffers alone.
+proc port_clock {bterm} {
+  global clock_of
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] in {RESET_B SET_B} && [dict exists $clock_of $inst]} {
+        return [dict get $clock_of $inst]
+      }
+      if {[is_buffer $inst] && [[$inst findITerm X] getNet] ne "NULL"} { lappend nets [[$inst findITerm X] getNet] }
+    }
+  }
+  return ""
+}
+
+# A synchronizer's first stage takes its data from another clock through
+# buffers and at most one gate (the test-mode OR of a peer reset
+# synchronizer). A reset synchronizer's first flop has constant data and its
+# asynchronous reset straight from a port. SCAN_SYNC_FIRST can name more.
 proc is_sync_first {inst} {
-  global scan_sync_first
+  global scan_sync_first clock_of
   foreach pattern $scan_sync_first {
     if {[string match $pattern [$inst getName]]} { return 1 }
+  }
+  set own [dict get $clock_of $inst]
+  set nets {}
+  foreach pin {D DE} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend nets [list [$iterm getNet] 0] }
+  }
+  set sources 0
+  while {[llength $nets]} {
+    set nets [lassign $nets item]
+    lassign $item net gates
+    foreach bterm [$net getBTerms] {
+      incr sources
+      set clock [port_clock $bterm]
+      if {$clock ne "" && $clock ne $own} { return 1 }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set source [$driver getInst]
+    if {[string match *__conb_* [[$source getMaster] getName]]} continue
+    incr sources
+    if {[dict exists $clock_of $source]} {
+      if {[dict get $clock_of $source] ne $own} { return 1 }
+      continue
+    }
+    if {[$source findITerm CLK] ne "NULL" || [[$source getMaster] isBlock]} continue
+    if {![is_buffer $source]} { incr gates }
+    if {$gates > 1} continue
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [list [$iterm getNet] $gates] }
+    }
+  }
+  if {$sources} { return 0 }
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL"} { set reset [$inst findITerm SET_B] }
+  if {$reset eq "NULL"} { return 0 }
+  set net [$reset getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   return 0
 }
@@ -75,11 +151,13 @@ proc q_net {inst index position} {
 # flops of each clock
 set taken {}
 set groups {}
+set ::clock_of {}
 foreach clock [lsort -unique $chain_clocks] {
   foreach edge {fall rise} {
     dict set groups $clock,$edge {}
     foreach sta_inst [all_registers -${edge}_clock [get_clocks $clock] -edge_triggered] {
       set inst [sta::sta_to_db_inst $sta_inst]
+      if {![dict exists $::clock_of $inst]} { dict set ::clock_of $inst $clock }
       if {[$inst findITerm SCD] eq "NULL" || [dict exists $taken $inst]} continue
       dict set taken $inst 1
       dict lappend groups $clock,$edge [list $inst {*}[center $inst]]
@@ -95,30 +173,53 @@ if {$loose} { puts "Scan: $loose scan flops are clocked by no chain clock and st
 # order of each chain
 # Chain i runs from scan_in[i] to scan_out[i] and holds flops of the clock
 # named at place i of SCAN_CHAIN_CLOCKS. Chains of one clock get equal
-# shares of its flops, cut into vertical slices by x. Each chain goes down
-# the west half of its slice and back up the east half in bands two rows
-# high, so it starts and ends near the north edge where the scan pins are.
+# shares of its flops, cut into vertical slices by x. Each chain runs away
+# from its scan pins along the half of its slice nearer to them and comes
+# back along the other half, in bands two rows high, so that both of its
+# ends lie on the pins' side of the core.
+set core [$block getCoreArea]
+set core_middle [ord::dbu_to_microns [expr {([$core yMin] + [$core yMax]) / 2}]]
 set chains {}
 foreach clock [lsort -unique $chain_clocks] {
   set indices [lsearch -all -exact $chain_clocks $clock]
   set count [llength $indices]
-  set flops [lsort -real -index 1 [dict get $groups $clock,rise]]
-  set total [llength $flops]
-  for {set slice 0} {$slice < $count} {incr slice} {
-    set first [expr {$total * $slice / $count}]
-    set last [expr {$total * ($slice + 1) / $count - 1}]
-    set part [lrange $flops $first $last]
-    set half [expr {[llength $part] / 2}]
-    set order [concat [serpentine [lrange $part 0 [expr {$half - 1}]] down $band] \
-                      [serpentine [lrange $part $half end] up $band]]
-    dict set chains [lindex $indices $slice] [lmap flop $order { lindex $flop 0 }]
-  }
 
   # Falling-edge flops go first in the clock's first chain, where they
-  # shift half a cycle ahead of the rising-edge flops behind them.
+  # shift half a cycle ahead of the rising-edge flops behind them, and that
+  # chain takes fewer rising-edge flops to stay balanced.
   set falling [lmap flop [dict get $groups $clock,fall] { lindex $flop 0 }]
-  set head [lindex $indices 0]
-  dict set chains $head [concat $falling [dict get $chains $head]]
+  set flops [lsort -real -index 1 [dict get $groups $clock,rise]]
+  set total [expr {[llength $flops] + [llength $falling]}]
+  for {set slice 0} {$slice < $count} {incr slice} {
+    set index [lindex $indices $slice]
+    set first [expr {$slice ? max(0, $total * $slice / $count - [llength $falling]) : 0}]
+    set last [expr {max(-1, $total * ($slice + 1) / $count - [llength $falling] - 1)}]
+    set part [lrange $flops $first $last]
+    set half [expr {[llength $part] / 2}]
+    set near [lrange $part 0 [expr {$half - 1}]]
+    set far [lrange $part $half end]
+
+    set pin_x 0.0
+    set pin_y 0.0
+    foreach port {scan_in scan_out} {
+      set bterm [$block findBTerm "$port\[$index\]"]
+      if {$bterm eq "NULL"} { error "scan ports of chain $index not found" }
+      set box [$bterm getBBox]
+      set pin_x [expr {$pin_x + [ord::dbu_to_microns [expr {[$box xMin] + [$box xMax]}]] / 4.0}]
+      set pin_y [expr {$pin_y + [ord::dbu_to_microns [expr {[$box yMin] + [$box yMax]}]] / 4.0}]
+    }
+    if {[llength $part] && $pin_x > [lindex $part $half 1]} {
+      lassign [list $far $near] near far
+    }
+    if {$pin_y > $core_middle} {
+      set order [concat [serpentine $near down $band] [serpentine $far up $band]]
+    } else {
+      set order [concat [serpentine $near up $band] [serpentine $far down $band]]
+    }
+    set order [lmap flop $order { lindex $flop 0 }]
+    if {$slice == 0} { set order [concat $falling $order] }
+    dict set chains $index $order
+  }
 }
 
 # hook up
@@ -146,7 +247,7 @@ foreach index [lsort -integer [dict keys $chains]] {
   set in_net [$in_bterm getNet]
   set loads [$in_net getITerms]
   if {[llength $loads] == 1 && [string match *buf* [master_of [lindex $loads 0]]]} {
-    set feed [[[lindex $loads 0] getInst] findITerm X] getNet]
+    set feed [[[[lindex $loads 0] getInst] findITerm X] getNet]
   } else {
     set feed [odb::dbNet_create $block "scan_chain${index}_in"]
     port_buffer $in_bterm $in_net $feed
