@@ -33,10 +33,39 @@ tree must balance its registers to the partitions' flip-flops, as planned,
 and hold is judged after it.
 
 The floorplan check passed the macro orientations, the channels, the keep-out
-and its clock margin, the pin edges and the layers, and failed the scan
-chains of the top: its trace of chains 0 to 3 stops after 1,055, 52, 2,111
-and 229 flip-flops. The cause is being examined and the check stays failed
-until it is found.
+and its clock margin, the pin edges and the layers, and at first failed the
+scan chains of the top::
+
+   FAIL scan_chains
+        chain 0 is broken after 1055 flops: ends on net u_queue.skid_data\[0\]
+        chain 1 is broken after 52 flops: ends on net dist_wr_addr\[17\]
+
+The chains were whole. Repair had buffered four chain nets that also carry
+functional loads (``wire21114`` beside a ``nand2`` on chain 0,
+``load_slew21095`` beside an SRAM address pin on chain 1), and the check only
+followed a buffer that was a net's sole load. The check now searches the
+buffer tree behind each net and also holds each chain to one clock, to
+balanced lengths and away from synchronizer first stages. On the same
+database it passes with chains of 2,110, 2,110, 2,111 and 447 flip-flops, and
+``scripts/own/scan_shift.py`` on the placed top netlist with the partition
+netlist shifts all 20 chains in exactly their lengths (2,175 cycles). The
+stitcher was improved at the same time (chains start and end at their pins'
+side, first stages found from the netlist), so both levels are placed again
+with it.
+
+The stock clock tree was built and global routing started on this database.
+It did not converge: after 30 extra iterations the congestion report still
+held 20,000 markers (the report's cap), many of them gcells with no
+horizontal capacity over the partitions, which obstruct met1 to met4, and
+many at the SRAMs' port-1 pins and in the bands where the queue manager and
+the steering spread over both macro rows::
+
+   violation type: Horizontal congestion
+           srcs: net:dist_rd_data\[120\] net:dist_rd_data\[88\] net:u_steer.part_dist_bank3\[4\]
+           comment: capacity:0 usage:3 overflow:3
+
+We stopped the run after its second round of iterations. The top's
+routability is the next work, and ``dtwa_congestion.rst`` records it.
 
 Not run here: the clock tree of the plan (the stock tree builder runs
 instead), routing and sign-off.
