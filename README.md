@@ -96,8 +96,10 @@ scripts. Stages rerun when the content of their inputs changes.
   several microseconds while commands keep arriving (`doc/spec.rst`, Clocks,
   resets and modes).
 
-No check of the `signoff` command was found wrong for this design, so no
-pending row starts with `tool:`. The mutant check's netlist once lost a
-watershed flag on a variable part-select write that became a shift by a
-negative amount; the RTL now writes those bits per group, with the same
-function (commit 5d2139c).
+No pending row starts with `tool:`. One behaviour of the `signoff` command
+was met and avoided: the netlist that its mutant check simulates wrote a
+variable part-select write of the egress as a select starting at a negative
+offset, which Verilator read differently, so the run with no mutant lost one
+watershed flag while the RTL, our own Yosys netlists and the bench agreed.
+The RTL now writes those bits once per group, with the same function
+(commit 5d2139c), and the check passes.
