@@ -145,6 +145,9 @@ SUITES = (
     ("config_a", {"sweeps": 2, "window": 16, "floors": [30, 5, 0, 0]}, lambda: mixed(101, 4)),
     ("config_b", {"sweeps": 0, "window": 0, "floors": [0, 0, 0, 0]}, lambda: mixed(202, 3)),
     ("config_c", {"sweeps": 7, "window": 255, "floors": [60, 30, 15, 0]}, lambda: mixed(303, 3)),
+    # An odd sweep count ends on a raster sweep. Its drain then gives the final
+    # label to pixels that only a row below or a later column can resolve.
+    ("config_d", {"sweeps": 3, "window": 64, "floors": [30, 12, 1, 0]}, lambda: mixed(406, 4)),
 )
 
 

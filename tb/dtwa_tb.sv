@@ -1091,7 +1091,7 @@ module dtwa_tb;
   endtask
 
   task automatic run_config();
-    int suites [3];
+    int suites [4];
     int tile;
     int sent = 0;
     int polls;
@@ -1099,6 +1099,7 @@ module dtwa_tb;
     load_suite("config_a", suites[0]);
     load_suite("config_b", suites[1]);
     load_suite("config_c", suites[2]);
+    load_suite("config_d", suites[3]);
     power_on();
     program_settings(suites[0]);
 
@@ -1118,11 +1119,11 @@ module dtwa_tb;
     expect_register(ADDR_TILES, 16'(sent), "TILES after the first tile");
     expect_tile_statistics(suite_first[suites[0]]);
 
-    for (int s = 0; s < 3; s++) begin
+    for (int s = 0; s < $size(suites); s++) begin
       for (int t = (s == 0) ? 1 : 0; t < suite_tiles[suites[s]]; t++) begin
         tile = suite_first[suites[s]] + t;
         queue_tile(tile, 63, -1);
-        if (t == suite_tiles[suites[s]] - 1 && s < 2) begin
+        if (t == suite_tiles[suites[s]] - 1 && s < $size(suites) - 1) begin
           // next suite's settings while this tile runs
           polls = 0;
           value = 16'h0000;
@@ -1148,7 +1149,7 @@ module dtwa_tb;
     end
 
     // misplaced ingress_last
-    tile = suite_first[suites[2]];
+    tile = suite_first[suites[$size(suites) - 1]];
     queue_tile(tile, 20, 63);
     queue_tile(tile, -1, -1);
     wait_tiles_done();
