@@ -16,7 +16,7 @@ control ring on its own clock.
 The design is **not signed off**. Both levels are placed at full size on the
 planned floorplan at 13.333 ns. The partition is routed and has passed every
 sign-off check but two (five pins a few percent over their slew and
-capacitance limits, and the record file), and the top does not yet route.
+capacitance limits on one net, and the record file), and the top does not yet route.
 What is open is listed at the end and in `signoff/pending`.
 
 ## Targets and results
@@ -28,20 +28,20 @@ from sign-off.
 | target (from the requirements) | measured | run |
 |---|---|---|
 | tile interval with four sweeps, at most 2,400 cycles | 2,339 cycles | `signoff --only bench`, workload run, commit 1a8dbb6 |
-| 75 MHz at ss_100C_1v60 with 5% OCV, partition | +0.516 ns setup slack, extracted | partition sign-off, `runs/dtwa_part_signoff.rst` |
-| hold at ss and ff, partition | +0.363 ns (ss), +0.038 ns (ff) | partition sign-off |
+| 75 MHz at ss_100C_1v60 with 5% OCV, partition | +0.577 ns setup slack, extracted | partition sign-off, `runs/dtwa_part_rebuild.rst` |
+| hold at ss and ff, partition | +0.370 ns (ss), +0.052 ns (ff) | partition sign-off, `runs/dtwa_part_rebuild.rst` |
 | 75 MHz at ss, top | +1.00 ns after placement (estimate) | `runs/dtwa_placement.rst` |
 | hold at ss and ff, top | not met before the clock tree (-1.01 ns, ideal top clocks) | `runs/dtwa_placement.rst` |
 | flat extracted timing across both levels, both modes | not run (no routed top) | |
-| scan shift at 20 MHz | +23.37 ns setup slack in shift, partition | partition sign-off |
+| scan shift at 20 MHz | +23.37 ns setup slack in shift, partition | partition sign-off, `runs/dtwa_part_rebuild.rst` |
 | four scan chains per partition, four at the top | partition 4 x 619 flops, shifted end to end; top chains do not trace yet | `scripts/own/scan_shift.py`, floorplan check |
-| insertion within 6.0 ns, skew within 0.7 ns | partition tree 2.52 to 2.66 ns at ss, spread 0.139 ns (estimate); top not built | `runs/dtwa_part_flow.rst` |
-| hold buffers under 8% of cell area | 0.25% in the partition | `scripts/own/hold_buffers.tcl` on the first routed partition |
+| insertion within 6.0 ns, skew within 0.7 ns | partition alone: 2.59 ns latency, 0.205 ns skew (sign-off figures); top not built | `runs/dtwa_part_rebuild.rst` |
+| hold buffers under 8% of cell area | 0.25% in the partition | `scripts/own/hold_buffers.tcl` on the rebuilt partition |
 | partitions 2:1 at 50% starting utilization | 767.0 x 383.5 um, 49.5% | `runs/trial_synthesis.rst` |
 | channels between partitions at most 30 um | 29.6 um | floorplan check on the placed top |
 | keep-out 180 x 150 um, no clock buffer within 30 um | clean after placement | floorplan check on the placed top |
 | routing layers: partition met1 to met4, top met1 to met5 | as set; partition routed on met1 to met4 | partition sign-off (`routing`) |
-| static IR drop within 3% (partition share 1%) | partition 0.008%; top not run | partition sign-off |
+| static IR drop within 3% (partition share 1%) | partition 0.008% fed at its own pins; top not run | partition sign-off |
 | cells: partition and top | 16,184 and 25,654 after synthesis | `runs/trial_synthesis.rst`, top synthesis |
 
 ## Layout of the repository
@@ -86,9 +86,10 @@ scripts. Stages rerun when the content of their inputs changes.
   clock tree is the stock one, not the planned trunk and H, and nothing after
   global routing has run at the top, so flat timing, the per-instance clock
   report, the summed IR drop and the top's sign-off are not available.
-- The partition's first routed database missed the slow-corner slew and
-  capacitance limits on five pins; it is being rebuilt with 10% repair
-  margins and the improved scan stitcher.
+- The partition passes 26 sign-off checks but misses the slow-corner slew
+  and capacitance limits on one lane net, loaded by an antenna diode that was
+  added after repair (`runs/dtwa_part_rebuild.rst`). An ECO stage on the
+  routed database is the planned fix.
 - RTL freeze has not been declared.
 - Mutant survivors that were argued unobservable rather than caught are
   listed in the run records of the mutant checks.
