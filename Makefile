@@ -103,26 +103,51 @@ $(PART_STAMPS)/check.done: $(PART_STAMPS)/check.hash $(PART_STAMPS)/place.done
 # Hand-off views, one timing view a corner in a session of its own
 # Views of the placed partition let the top synthesize and place early.
 part_views = for corner in slow typ fast; do \
-	  VIEW_STAGE=$(1) VIEW_CORNER=$$corner VIEW_NAME=dtwa_part VIEW_RESULTS=$(PART_RESULTS) VIEW_OUT=$(2) \
+	  VIEW_STAGE=$(1) VIEW_CORNER=$$corner VIEW_NAME=dtwa_part VIEW_RESULTS=$(3) VIEW_OUT=$(2) \
 	  VIEW_SDC=flow/dtwa_part/func.sdc VIEW_LIB=$(KIT_LIB)/sky130_fd_sc_hd__$$(case $$corner in slow) echo ss_100C_1v60;; typ) echo tt_025C_1v80;; *) echo ff_n40C_1v95;; esac).lib \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/common/write_views.tcl > $(2)/views_$$corner.log 2>&1 || exit 1; \
 	done
 
 $(PART_STAMPS)/views_placed.done: $(PART_STAMPS)/views_placed.hash $(PART_STAMPS)/place.done
 	mkdir -p $(PART_VIEWS_PLACED)
-	$(call part_views,3_place,$(PART_VIEWS_PLACED))
+	$(call part_views,3_place,$(PART_VIEWS_PLACED),$(PART_RESULTS))
 	touch $@
 
-$(PART_STAMPS)/views.done: $(PART_STAMPS)/views.hash $(PART_STAMPS)/finish.done
+
+# ECO on the routed partition
+# The ECO reads a copy of the final database in its own work folder, writes
+# 6_1_fill.odb there, and lets the flow's own final report and GDS steps
+# write the final files from it.
+PART_ECO_WORK = $(PROJECT_ROOT)/build/dtwa_part_eco
+PART_ECO_RESULTS = $(PART_ECO_WORK)/results/sky130hd/dtwa_part/base
+PART_ECO_FLOW = $(ORFS) DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_ECO_WORK)
+PART_ECO = NUM_CORES=$(NUM_CORES) ECO_WORK=$(PART_ECO_WORK) ECO_RESULTS=$(PART_ECO_RESULTS) \
+	openroad -no_init -threads $(NUM_CORES) -exit flow/dtwa_part/eco.tcl
+part_eco_inputs = flow/dtwa_part/eco.tcl flow/dtwa_part/flow.sdc flow/dtwa_part/func.sdc
+
+$(PART_STAMPS)/eco.done: $(PART_STAMPS)/eco.hash $(PART_STAMPS)/finish.done
+	rm -rf $(PART_ECO_WORK)
+	mkdir -p $(PART_ECO_WORK)/input $(PART_ECO_RESULTS)
+	cp $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.sdc $(PART_ECO_WORK)/input/
+	ECO_EXTRACT=1 $(PART_ECO) > $(PART_ECO_WORK)/eco_extract.log 2>&1 || { tail -40 $(PART_ECO_WORK)/eco_extract.log; exit 1; }
+	$(PART_ECO) > $(PART_ECO_WORK)/eco.log 2>&1 || { tail -40 $(PART_ECO_WORK)/eco.log; exit 1; }
+	cp $(PART_ECO_WORK)/input/6_final.sdc $(PART_ECO_RESULTS)/6_1_fill.sdc
+	cp $(PART_ECO_WORK)/input/6_final.sdc $(PART_ECO_RESULTS)/6_final.sdc
+	$(PART_ECO_FLOW) do-6_report
+	$(PART_ECO_FLOW) do-gds
+	touch $@
+
+# The hand-off views come from the ECO's final database.
+$(PART_STAMPS)/views.done: $(PART_STAMPS)/views.hash $(PART_STAMPS)/eco.done
 	mkdir -p $(PART_VIEWS)
-	$(call part_views,6_final,$(PART_VIEWS))
-	cp $(PART_RESULTS)/6_final.gds $(PART_VIEWS)/dtwa_part.gds
-	cp $(PART_RESULTS)/6_final.v $(PART_VIEWS)/dtwa_part.v
-	cp $(PART_RESULTS)/6_final.spef $(PART_VIEWS)/dtwa_part.spef
+	$(call part_views,6_final,$(PART_VIEWS),$(PART_ECO_RESULTS))
+	cp $(PART_ECO_RESULTS)/6_final.gds $(PART_VIEWS)/dtwa_part.gds
+	cp $(PART_ECO_RESULTS)/6_final.v $(PART_VIEWS)/dtwa_part.v
+	cp $(PART_ECO_RESULTS)/6_final.spef $(PART_VIEWS)/dtwa_part.spef
 	cp flow/dtwa_part/func.sdc flow/dtwa_part/shift.sdc $(PART_VIEWS)/
 	touch $@
 
-PART_STAGES = synth floorplan place check views_placed cts grt route finish views
+PART_STAGES = synth floorplan place check views_placed cts grt route finish eco views
 .PHONY: $(addprefix part-,$(PART_STAGES))
 $(addprefix part-,$(PART_STAGES)): part-%: $(PART_STAMPS)/%.done
 

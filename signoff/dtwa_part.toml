@@ -4,8 +4,8 @@ design = "designs/dtwa_part.json"
 
 [files]
 synth = "build/dtwa_part/results/sky130hd/dtwa_part/base/1_2_yosys.v"
-odb = "build/dtwa_part/results/sky130hd/dtwa_part/base/6_final.odb"
-gds = "build/dtwa_part/results/sky130hd/dtwa_part/base/6_final.gds"
+odb = "build/dtwa_part_eco/results/sky130hd/dtwa_part/base/6_final.odb"
+gds = "build/dtwa_part_eco/results/sky130hd/dtwa_part/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,14 @@
+name,figure,value
+dtwa_part,bench_tile_cycles,2339
+dtwa_part,cell_area_um2,155741
+dtwa_part,core_area_um2,281634
+dtwa_part,die_area_um2,294175
+dtwa_part,excepted_endpoints,0
+dtwa_part,exceptions,4
+dtwa_part,hold_slack_ns,0.0521
+dtwa_part,period_ns,13.333
+dtwa_part,power_mw,14.0006
+dtwa_part,setup_slack_ns,0.576739
+dtwa_part,synth_cells,16184
+dtwa_part,timed_endpoints,12590
+dtwa_part,wire_length_um,679771
