@@ -13,11 +13,12 @@ control ring on its own clock.
 
 ![Placed top level](runs/dtwa_placed.png)
 
-The design is **not signed off**. Both levels are placed at full size on the
-planned floorplan at 13.333 ns. The partition is routed and has passed every
-sign-off check but two (five pins a few percent over their slew and
-capacitance limits on one net, and the record file), and the top does not yet route.
-What is open is listed at the end and in `signoff/pending`.
+The design is **not signed off**. The partition `dtwa_part` gives SIGNOFF
+PASS on its own (`runs/dtwa_part_eco.rst`, commit cce5919). The top is placed
+at full size on the planned floorplan at 13.333 ns but does not yet route, so
+the top, flat timing across both levels and the clock figures of the whole
+block are still open. What is open is listed at the end and in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -28,8 +29,8 @@ from sign-off.
 | target (from the requirements) | measured | run |
 |---|---|---|
 | tile interval with four sweeps, at most 2,400 cycles | 2,339 cycles | `signoff --only bench`, workload run, commit 1a8dbb6 |
-| 75 MHz at ss_100C_1v60 with 5% OCV, partition | +0.577 ns setup slack, extracted | partition sign-off, `runs/dtwa_part_rebuild.rst` |
-| hold at ss and ff, partition | +0.370 ns (ss), +0.052 ns (ff) | partition sign-off, `runs/dtwa_part_rebuild.rst` |
+| 75 MHz at ss_100C_1v60 with 5% OCV, partition | +0.577 ns setup slack, extracted; SIGNOFF PASS | partition sign-off, `runs/dtwa_part_eco.rst` |
+| hold at ss and ff, partition | +0.370 ns (ss), +0.052 ns (ff) | partition sign-off, `runs/dtwa_part_rebuild.rst` and `runs/dtwa_part_eco.rst` |
 | 75 MHz at ss, top | +1.00 ns after placement (estimate) | `runs/dtwa_placement.rst` |
 | hold at ss and ff, top | not met before the clock tree (-1.01 ns, ideal top clocks) | `runs/dtwa_placement.rst` |
 | flat extracted timing across both levels, both modes | not run (no routed top) | |
@@ -86,10 +87,9 @@ scripts. Stages rerun when the content of their inputs changes.
   clock tree is the stock one, not the planned trunk and H, and nothing after
   global routing has run at the top, so flat timing, the per-instance clock
   report, the summed IR drop and the top's sign-off are not available.
-- The partition passes 26 sign-off checks but misses the slow-corner slew
-  and capacitance limits on one lane net, loaded by an antenna diode that was
-  added after repair (`runs/dtwa_part_rebuild.rst`). An ECO stage on the
-  routed database is the planned fix.
+- The partition's ECO stage was run by hand with the recipe's commands; it
+  has not yet been run through `make part-eco`, and the hand-off views in the
+  build folder predate it (`runs/dtwa_part_eco.rst`).
 - RTL freeze has not been declared.
 - Mutant survivors that were argued unobservable rather than caught are
   listed in the run records of the mutant checks.
