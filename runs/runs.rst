@@ -17,7 +17,8 @@ partition sign-off on that database    45e645b sign-off         +0.516    0.00  
 partition rebuilt, sign-off            efe8358 sign-off         +0.577    0.00      +0.052                 0      155,617      ``dtwa_part_rebuild.rst``
 partition ECO, sign-off PASS           cce5919 sign-off         +0.577    0.00      +0.052       0         0      155,741      ``dtwa_part_eco.rst``
 top, placement with partition views    1a8dbb6 placed           +1.00     0.00      -1.01 (1)                      429,046 (2)  ``dtwa_placement.rst``
-top, clock tree and global route       1a8dbb6 global route                                      20,000+                       ``dtwa_placement.rst``
+top, clock tree and global route       1a8dbb6 global route                                      205,196                       ``dtwa_placement.rst``
+top, feedthroughs beside the block      9743295 global route                                      205,583                       ``dtwa_congestion.rst``
 =====================================  ======  ===============  ========  ========  ===========  ========  =====  ===========  ====================================
 
 (1) Before the clock tree, with ideal clocks at the top and the partition's
