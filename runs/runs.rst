@@ -18,7 +18,7 @@ partition rebuilt, sign-off            efe8358 sign-off         +0.577    0.00  
 partition ECO, sign-off PASS           cce5919 sign-off         +0.577    0.00      +0.052       0         0      155,741      ``dtwa_part_eco.rst``
 top, placement with partition views    1a8dbb6 placed           +1.00     0.00      -1.01 (1)                      429,046 (2)  ``dtwa_placement.rst``
 top, clock tree and global route       1a8dbb6 global route                                      205,196                       ``dtwa_placement.rst``
-top, feedthroughs beside the block      9743295 global route                                      205,583                       ``dtwa_congestion.rst``
+top, feedthroughs beside the block      trial   global route                                      205,583                       ``dtwa_congestion.rst``
 =====================================  ======  ===============  ========  ========  ===========  ========  =====  ===========  ====================================
 
 (1) Before the clock tree, with ideal clocks at the top and the partition's
@@ -27,3 +27,7 @@ partitions is not yet meaningful.
 
 (2) The top's own cells; with the SRAMs and partitions the core is 70%
 utilized.
+
+A commit of "trial" marks a configuration that was tried on its own run
+folder and not kept, because it did not improve the result; its record gives
+the changes.
