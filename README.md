@@ -83,7 +83,11 @@ scripts. Stages rerun when the content of their inputs changes.
 ## Open items
 
 - The top does not route yet: global routing left overflow after 30
-  iterations (`runs/dtwa_placement.rst`, `runs/dtwa_congestion.rst`). Its
+  iterations (`runs/dtwa_placement.rst`). About 800 nets join the two
+  steering bands across the partition block, against about 70 tracks in the
+  central channel, and buffering them round the block's ends only moved the
+  overflow into the bands (`runs/dtwa_congestion.rst`). The next step is the
+  placement of the queue manager and the band-to-band wiring. Its
   clock tree is the stock one, not the planned trunk and H, and nothing after
   global routing has run at the top, so flat timing, the per-instance clock
   report, the summed IR drop and the top's sign-off are not available.
