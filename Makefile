@@ -121,7 +121,7 @@ $(PART_STAMPS)/views_placed.done: $(PART_STAMPS)/views_placed.hash $(PART_STAMPS
 PART_ECO_WORK = $(PROJECT_ROOT)/build/dtwa_part_eco
 PART_ECO_RESULTS = $(PART_ECO_WORK)/results/sky130hd/dtwa_part/base
 PART_ECO_FLOW = $(ORFS) DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_ECO_WORK)
-PART_ECO = NUM_CORES=$(NUM_CORES) ECO_WORK=$(PART_ECO_WORK) ECO_RESULTS=$(PART_ECO_RESULTS) \
+PART_ECO = NUM_CORES=$(NUM_CORES) PROJECT_ROOT=$(PROJECT_ROOT) ECO_WORK=$(PART_ECO_WORK) ECO_RESULTS=$(PART_ECO_RESULTS) \
 	openroad -no_init -threads $(NUM_CORES) -exit flow/dtwa_part/eco.tcl
 part_eco_inputs = flow/dtwa_part/eco.tcl flow/dtwa_part/flow.sdc flow/dtwa_part/func.sdc
 
@@ -164,7 +164,7 @@ TOP_VIEWS = $(TOP_WORK)/views
 TOP_PART_VIEWS ?= $(PART_VIEWS)
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) PART_VIEWS=$(TOP_PART_VIEWS)
 
-top_synth_inputs = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard flow/dtwa/*)) $(sort $(wildcard flow/common/*)) \
+top_synth_inputs = $(sort $(wildcard rtl/*.sv)) flow/dtwa/config.mk flow/dtwa/flow.sdc flow/dtwa/sram_views.tcl \
                    $(wildcard $(TOP_PART_VIEWS)/dtwa_part.lef $(TOP_PART_VIEWS)/dtwa_part_*.lib)
 top_floorplan_inputs = $(sort $(wildcard flow/dtwa/*)) $(sort $(wildcard flow/common/*))
 top_place_inputs = $(top_floorplan_inputs)
@@ -260,10 +260,10 @@ ci-own:
 	bash scripts/own/selftest.sh
 
 ci-part-bench:
-	signoff run signoff/dtwa_part.toml --only lock,design,bench --out $(CI_OUT)/part_bench
+	signoff run signoff/dtwa_part.toml --only lock,design,bench,coverage --out $(CI_OUT)/part_bench
 
 ci-top-bench:
-	signoff run signoff/dtwa.toml --only lock,design,bench --out $(CI_OUT)/top_bench
+	signoff run signoff/dtwa.toml --only lock,design,bench,coverage --out $(CI_OUT)/top_bench
 
 ci-mutants:
 	signoff run signoff/dtwa.toml --only mutants --out $(CI_OUT)/top_mutants
