@@ -294,8 +294,67 @@ ci-floorplan-fault: part-place
 	  echo "the floorplan check passed a partition routed to met5"; exit 1; \
 	else echo "the floorplan check refused the bad settings, as it must"; fi
 
-.PHONY: signoff
+.PHONY: signoff own-checks
+# Both levels from RTL to GDS, the sign-off command at each level, then the
+# project's own checks, which read the sign-off's extracted parasitics. Every
+# step runs even when an earlier one fails, and the target fails at the end.
 signoff: part-views top-views
-	signoff run signoff/dtwa_part.toml
-	signoff run signoff/dtwa.toml
-	$(MAKE) --no-print-directory ci-floorplan
+	@failed=""; \
+	signoff run signoff/dtwa_part.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/dtwa_part || failed="$$failed dtwa_part"; \
+	signoff run signoff/dtwa.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/dtwa || failed="$$failed dtwa"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+SIGNOFF_OUT = $(PROJECT_ROOT)/build/signoff
+OWN = $(PROJECT_ROOT)/scripts/own
+OWN_WORK = $(PROJECT_ROOT)/build/own
+TOP_FINAL = $(TOP_RESULTS)/6_final
+PART_FINAL = $(PART_ECO_RESULTS)/6_final
+OWN_CHECKS = own-four-state own-scan-shift own-hold-buffers own-flat-timing own-clock-report own-ir-sum own-floorplan
+
+.PHONY: $(OWN_CHECKS)
+own-checks:
+	@passed=0; failed=0; missed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); missed="$$missed $$check"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed$$missed"; \
+	[ $$failed -eq 0 ]
+
+own-four-state:
+	python3 $(OWN)/four_state_reset.py rtl --work $(OWN_WORK)/four_state
+
+# Every chain of the top and of the four partitions, shifted through the final netlists
+own-scan-shift:
+	python3 $(OWN)/scan_shift.py $(TOP_FINAL).v $(PART_FINAL).v --top dtwa --work $(OWN_WORK)/scan_shift
+
+own-hold-buffers:
+	$(OWN)/run_tcl.sh openroad $(OWN)/hold_buffers.tcl $(PART_FINAL).odb
+	$(OWN)/run_tcl.sh openroad $(OWN)/hold_buffers.tcl $(TOP_FINAL).odb
+
+# Flat timing and the clock report read both final netlists with the
+# parasitics that the sign-off extracted at each corner.
+flat = $(OWN)/run_tcl.sh sta $(OWN)/$(1).tcl -top $(TOP_FINAL).v -part $(PART_FINAL).v \
+	-top_spef $(SIGNOFF_OUT)/dtwa/parasitics/$(3).spef -part_spef $(SIGNOFF_OUT)/dtwa_part/parasitics/$(3).spef \
+	-sdc flow/dtwa/$(2).sdc -mode $(2) -corner $(3)
+
+own-flat-timing:
+	@failed=0; \
+	for mode in func shift; do for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  $(call flat,flat_timing,$$mode,$$corner) || failed=1; \
+	done; done; \
+	[ $$failed -eq 0 ]
+
+own-clock-report:
+	@failed=0; \
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  $(call flat,clock_report,func,$$corner) || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+
+own-ir-sum:
+	python3 $(OWN)/ir_sum.py $(SIGNOFF_OUT)/dtwa/report.json $(SIGNOFF_OUT)/dtwa_part/report.json
+
+own-floorplan:
+	CHECK_DB=$(TOP_FINAL).odb CHECK_SETTINGS=flow/dtwa/config.mk openroad -no_init -exit scripts/check_floorplan.tcl

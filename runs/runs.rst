@@ -16,6 +16,7 @@ partition, lighter layer derates       45e645b routed           +0.59     0.00  
 partition sign-off on that database    45e645b sign-off         +0.516    0.00      +0.038                 0      155,664      ``dtwa_part_signoff.rst``
 partition rebuilt, sign-off            efe8358 sign-off         +0.577    0.00      +0.052                 0      155,617      ``dtwa_part_rebuild.rst``
 partition ECO, sign-off PASS           cce5919 sign-off         +0.577    0.00      +0.052       0         0      155,741      ``dtwa_part_eco.rst``
+partition ECO through make, sign-off   101754d sign-off         +0.577    0.00      +0.052       0         0      155,741      ``dtwa_part_views.rst``
 top, placement with partition views    1a8dbb6 placed           +1.00     0.00      -1.01 (1)                      429,046 (2)  ``dtwa_placement.rst``
 top, clock tree and global route       1a8dbb6 global route                                      205,196                       ``dtwa_placement.rst``
 top, feedthroughs beside the block      trial   global route                                      205,583                       ``dtwa_congestion.rst``
