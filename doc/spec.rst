@@ -467,17 +467,45 @@ of the short edges, so every boundary wire is short.
 The SRAMs stand in two rows. The south row holds ``u_queue``, ``u_dist0``,
 ``u_dist1`` and ``u_label0`` from west to east, the north row ``u_label1``,
 ``u_dist3``, ``u_dist2`` and ``u_label2``. Port 1's read data and clock face
-the partitions, and port 0 faces a 40 um band along the die edge that holds
-its write registers. The macros are 60 um apart. Steering bands of about
-120 um lie between each macro row and the partition block, with the read
-capture registers against the macros. Ingress, the queue manager and the strip
-link sit west of the block, egress east of it, and the ring node on the south
+the partitions, and port 0 faces a 40 um band along the die edge. The macros
+are 60 um apart and flush with the core's west edge. Steering bands lie
+between each macro row and the partition block, with the read capture
+registers against the macros. Ingress, the queue manager and the strip link
+sit west of the block, egress east of it, and the ring node on the south
 band.
 
-The width is set by the south row: 683 + 3 x 480 + 3 x 60 = 2,303 um of macros
-and gaps. The height is two macro rows of about 400 um, two 40 um edge bands,
-two 120 um steering bands and the 810 um partition block, about 1,930 um. The
-first cut is therefore about 2,350 x 2,000 um.
+The partitions and the SRAMs obstruct met1 to met4, so below met5 the die is
+cut into zones by three walls: the south SRAM row, the partition block and
+the north SRAM row. A vertical wire passes a wall only through its openings,
+which are the gaps between SRAMs, the row ends and the sides of the block.
+The central channel between the partition rows is reached only from the
+block's ends. About 700 nets join the two steering bands (each partition's
+plane buses reach banks in both rows), about 300 join a steering band to
+port 0 on the far side of its SRAM row, and the partitions' control and scan
+pins sit on the central channel. Every one of these connections runs along
+its band to an opening, through it and along the far zone. The global router
+does not find such detours by itself, and the resizer buffers a net along
+its straight Steiner tree, so ``flow/dtwa/feedthroughs.tcl`` puts a buffer at
+each corner of the path before the placement repair, and once more before
+global routing.
+
+The bands set the height. Counted on the placed design, about 850 nets cross
+every vertical cut through the middle of the north band, and 700 through the
+south band, before the detours above are added. A band offers about 3.1
+horizontal tracks per micron at the router's derates (met1, met3 and met5),
+so 850 nets at 60% of the tracks need about 450 um. The first cut's bands of
+about 140 um overflowed global routing by a factor of several, and bands of
+340 um still overflowed in the north band (``runs/dtwa_congestion.rst``).
+The bands are now about 490 um each. The top's own logic synthesized to
+about 25,600 cells against the estimate of 15,000 and is placed at a density
+of 35%, and the block's sides carry the detour columns, so each side is
+widened by 75 um.
+
+The width is set by the south row, 683 + 3 x 480 + 3 x 60 = 2,303 um of
+macros and gaps, and by the sides of the block, 455 um each beside its
+1,594 um. The height is two macro rows of about 400 um, two 40 um edge bands,
+two steering bands of about 490 um and the 797 um partition block. The die is
+2,500 x 2,700 um.
 
 The sensor keep-out is a full blockage of 180 x 150 um at the north-east corner
 on every layer, extended by a 30 um placement blockage so that no clock buffer
@@ -486,23 +514,38 @@ lands near it. The north row ends at least 30 um west of it.
 Clock tree
 ----------
 
-``clk`` enters at the middle of the north edge. The trunk runs to the gap
-between ``u_dist3`` and ``u_dist2``, south through it on met4, then down the
-channel between ``u_part3`` and ``u_part2`` to the centre of the block, where
-an H in the channels drives the four partition clock pins with equal wire.
-Inside a partition the tree has about 1.2 ns of insertion, the same in every
-instance, with a leaf spread of at most 0.15 ns. The top's registers and the
-16 SRAM clock pins are balanced to the partitions' flip-flops, not to their
-pins.
+``clk`` enters at the middle of the north edge. A trunk of ``clkbuf_16``
+buffers runs west to the gap between ``u_dist3`` and ``u_dist2``, south
+through it and across the north band, then down the channel between
+``u_part3`` and ``u_part2`` to the centre of the block. There an H in the
+central channel drives the four partition clock pins with equal wire, and
+four register taps leave the centre, one for each side of the block (north
+band, south band, west side and east side). The tree builder works only below
+the taps and on ``ring_clk``, so it never draws a clock net across the
+partitions. ``flow/dtwa/clock_tree.tcl`` places the trunk, the H and the taps
+by query before the tree is built, and finishes the tree after it.
 
-The targets are 6.0 ns of insertion and 0.7 ns of skew over the core domain.
-The skew budget is 0.1 ns between partition pins, 0.15 ns inside a partition
-and 0.3 ns between the SRAM clock pins and the capture registers, which leaves
-about 5 ns of the half-cycle read path after the falling edge. With 5% OCV on
-about 1.6 ns of unshared branches from the H centre to a leaf, an exchange path
-sees about 0.3 ns of hold pessimism, so each partition closes hold on
-``fwd_in`` and ``bwd_in`` against 0.45 ns and the top adds no delay there.
-``ring_clk`` has its own small tree on the south band.
+The partition's own tree has 2.1 to 2.3 ns of insertion at the slow corner
+(the ``clock_tree_path`` arcs of its timing view), not the 1.2 ns first
+planned. The top's registers and the 16 SRAM clock pins are balanced to the
+partitions' flip-flops, not to their pins. After the tree is built, each tap
+root gets delay buffers until its registers' mean arrival equals the
+partition pin arrival plus the mean of the view's two ``clock_tree_path``
+figures, leaves more than 0.3 ns early get one buffer, and each SRAM clock
+pin is moved onto a leaf net of the registers that serve its port, within
+200 um where one exists. The SRAM clock pins are taken off the tree while it
+is built, because the tree builder would put them on a macro tree of their
+own and clock them early.
+
+The targets are 6.0 ns of insertion and 0.7 ns of skew over the core domain,
+both read on nominal arrivals at each corner, since OCV is already in the
+timing checks. The skew budget is 0.1 ns between partition pins, 0.15 ns
+inside a partition and 0.3 ns between the SRAM clock pins and the capture
+registers, which leaves about 5 ns of the half-cycle read path after the
+falling edge. With 5% OCV on about 3.5 ns of unshared branches below the
+centre, an exchange path sees about 0.35 to 0.45 ns of hold pessimism, so each
+partition closes hold on ``fwd_in`` and ``bwd_in`` against 0.45 ns and the top
+adds no delay there. ``ring_clk`` has its own small tree on the south band.
 
 Power grid
 ----------

@@ -16,10 +16,12 @@ PIN = (214, 39, 40)
 WHITE = (255, 255, 255)
 MACRO = (90, 130, 200)
 KEEPOUT = (220, 40, 40)
+OVERFLOW = {"Horizontal": (220, 0, 0), "Vertical": (0, 130, 0)}
 
 # Macros' LEFs and the scale come from the environment at the top level
 # (PICTURE_LEFS, PICTURE_PIXELS_PER_UM), and a keep-out box from PICTURE_KEEPOUT
-# as "x0 y0 x1 y1" in um.
+# as "x0 y0 x1 y1" in um. PICTURE_CONGESTION names a global router's
+# congestion report, whose overflowing gcells are then drawn over the cells.
 PIXELS_PER_UM = float(os.environ.get("PICTURE_PIXELS_PER_UM", "1.0"))
 
 
@@ -112,6 +114,16 @@ def main():
         x0, y0, x1, y1 = (float(v) * PIXELS_PER_UM for v in keepout.split())
         for edge in ((x0, y0, x1, y0 + 2), (x0, y1 - 2, x1, y1), (x0, y0, x0 + 2, y1), (x1 - 2, y0, x1, y1)):
             fill(*edge, KEEPOUT)
+    congestion = os.environ.get("PICTURE_CONGESTION")
+    if congestion:
+        kind = None
+        for line in open(congestion):
+            if line.startswith("violation type:"):
+                kind = line.split(":")[1].split()[0]
+            box = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
+            if box and kind in OVERFLOW:
+                x0, y0, x1, y1 = ((float(v) - die[index % 2]) * PIXELS_PER_UM for index, v in enumerate(box.groups()))
+                fill(x0, y0, x1, y1, OVERFLOW[kind])
     for x, y in pins:
         px, py = (x - die[0]) * PIXELS_PER_UM, (y - die[1]) * PIXELS_PER_UM
         fill(px - 1, py - 1, px + 1, py + 1, PIN)

@@ -50,11 +50,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 13333
 export PROJECT_ROOT = $(PROJECT_DIR)
 
 # Floorplan
-# The die follows from the macro rows, the edge bands and the partition block,
-# as derived in the specification's floorplan section. The floorplan hook
-# places every macro and stops when a band comes out narrower than planned.
-export DIE_AREA = 0 0 2350 2000
-export CORE_AREA = 10.12 10.88 2339.88 1989.12
+# The outline is in floorplan.mk, so that synthesis does not run again when
+# only the floorplan changes.
+include $(TOP_FLOW_DIR)/floorplan.mk
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
@@ -66,20 +64,27 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 # The top's own cells cover about a quarter of the core left free by the
 # macros, so the density only sets how tightly they gather beside the macros
 # and ports that they serve.
-export PLACE_DENSITY = 0.40
-export GPL_ROUTABILITY_DRIVEN = 0
+export PLACE_DENSITY = 0.35
+export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export SCAN_CHAIN_CLOCKS = clk clk clk ring_clk
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/feedthroughs.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/tie_padding.tcl
 
 # Clock tree and repair
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/tie_padding.tcl
+# The hook places the trunk, the partition H and one register tap for each
+# side of the partition block. The tree builder then works only below the
+# taps and on the ring clock, and its arguments replace the flow's defaults.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -clk_nets {clk_tap_north clk_tap_south clk_tap_west clk_tap_east ring_clk}
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.05
 
 # Routing
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl

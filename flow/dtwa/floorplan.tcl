@@ -14,7 +14,7 @@ set core_north [ord::dbu_to_microns [$core yMax]]
 set edge_band 40.0
 set macro_gap 60.0
 set channel 30.0
-set least_steering 120.0
+set least_steering 450.0
 set keepout_width 180.0
 set keepout_height 150.0
 set keepout_margin 30.0

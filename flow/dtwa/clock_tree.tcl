@@ -1,0 +1,580 @@
+# Top-level clock tree: trunk, partition H and register taps
+
+source $::env(PROJECT_ROOT)/flow/common/tie_padding.tcl
+
+set block [ord::get_db_block]
+
+# Macros by name
+proc macro_box {name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {[$inst getName] eq $name || [string match $name.* [$inst getName]]} { lappend found $inst }
+  }
+  if {[llength $found] != 1} { error "expected one macro $name, found [llength $found]" }
+  set box [[lindex $found 0] getBBox]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
+}
+
+# Places a clock buffer on the row site nearest to x, y between two nets.
+# Detailed placement then settles any overlap with the placed cells.
+proc clock_buffer {name cell x y input output} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  set px [ord::microns_to_dbu $x]
+  set py [ord::microns_to_dbu $y]
+  set width [[$inst getMaster] getWidth]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$py < [$box yMin] || $py >= [$box yMax]} continue
+    if {$px < [$box xMin] || $px + $width > [$box xMax]} continue
+    set site [$row getSpacing]
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {[$box xMin] + ($px - [$box xMin]) / $site * $site}] [$box yMin]
+    $inst setPlacementStatus PLACED
+    lappend ::planned_clock_buffers $inst
+    return $inst
+  }
+  error "no row under clock buffer $name at $x $y"
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+set ::planned_clock_buffers {}
+set ::clock_leaf_side {}
+set trunk_cell sky130_fd_sc_hd__clkbuf_16
+set trunk_step 400.0
+
+# Landmarks
+# The trunk leaves the port, runs west along the north edge band to the gap
+# between u_dist3 and u_dist2, south through the gap into the north steering
+# band, and down the channel between u_part3 and u_part2 to the centre of
+# the partition block.
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set core_north [ord::dbu_to_microns [[$block getCoreArea] yMax]]
+
+lassign [macro_box u_dist3] dist3_west dist3_south dist3_east dist3_north
+lassign [macro_box u_dist2] dist2_west dist2_south dist2_east dist2_north
+set gap_x [expr {($dist3_east + $dist2_west) / 2.0}]
+set edge_y [expr {(max($dist3_north, $dist2_north) + $core_north) / 2.0}]
+
+lassign [macro_box u_part0] part0_west part0_south part0_east part0_north
+lassign [macro_box u_part1] part1_west part1_south part1_east part1_north
+lassign [macro_box u_part2] part2_west part2_south part2_east part2_north
+lassign [macro_box u_part3] part3_west part3_south part3_east part3_north
+set block_west [expr {min($part0_west, $part3_west)}]
+set block_east [expr {max($part1_east, $part2_east)}]
+set block_south [expr {min($part0_south, $part1_south)}]
+set block_north [expr {max($part3_north, $part2_north)}]
+set channel_x [expr {($part3_east + $part2_west) / 2.0}]
+set center_y [expr {(max($part0_north, $part1_north) + min($part3_south, $part2_south)) / 2.0}]
+set band_y [expr {(min($dist3_south, $dist2_south) + $block_north) / 2.0}]
+
+set path [list $port_x $edge_y $gap_x $edge_y $gap_x $band_y $channel_x $band_y $channel_x $center_y]
+
+# Trunk
+# Buffers stand at equal steps along the path, the first beside the port and
+# the last at the centre.
+set length 0.0
+foreach {x1 y1} [lrange $path 0 end-2] {x2 y2} [lrange $path 2 end] {
+  set length [expr {$length + abs($x2 - $x1) + abs($y2 - $y1)}]
+}
+set stages [expr {int(ceil($length / $trunk_step))}]
+set net $port_net
+for {set stage 0} {$stage <= $stages} {incr stage} {
+  set remaining [expr {$length * $stage / $stages}]
+  foreach {x1 y1} [lrange $path 0 end-2] {x2 y2} [lrange $path 2 end] {
+    set segment [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    if {$remaining <= $segment} break
+    set remaining [expr {$remaining - $segment}]
+  }
+  set fraction [expr {$segment > 0 ? $remaining / $segment : 0.0}]
+  set next [clock_net clk_trunk_$stage]
+  clock_buffer clk_trunk_buf_$stage $trunk_cell \
+    [expr {$x1 + ($x2 - $x1) * $fraction}] [expr {$y1 + ($y2 - $y1) * $fraction}] $net $next
+  set net $next
+}
+set center_net $net
+puts [format "Clock trunk of %.0f um in %d buffers, ending at %.1f %.1f" $length [expr {$stages + 1}] $channel_x $center_y]
+
+# Partition H
+# The bar runs along the central channel from the centre to the partition
+# pins, which sit at the middle of each partition's channel edge, so every
+# pin gets the same wire.
+set part_pins {}
+foreach part {u_part0 u_part1 u_part2 u_part3} {
+  lassign [[[$block findInst $part] findITerm clk] getAvgXY] found x y
+  dict set part_pins $part [ord::dbu_to_microns $x]
+}
+set west_x [expr {([dict get $part_pins u_part0] + [dict get $part_pins u_part3]) / 2.0}]
+set east_x [expr {([dict get $part_pins u_part1] + [dict get $part_pins u_part2]) / 2.0}]
+set bar_net [clock_net clk_h]
+clock_buffer clk_h_buf $trunk_cell [expr {($west_x + $east_x) / 2.0}] $center_y $center_net $bar_net
+set leg_net(west) [clock_net clk_h_west]
+set leg_net(east) [clock_net clk_h_east]
+clock_buffer clk_h_west_buf $trunk_cell $west_x $center_y $bar_net $leg_net(west)
+clock_buffer clk_h_east_buf $trunk_cell $east_x $center_y $bar_net $leg_net(east)
+
+# Register taps
+# Each side of the partition block gets a tap of its own, so that the tree
+# builder spans one band at a time. All taps start at the centre. The delay
+# that lines them up with the partitions' flip-flops is added once their
+# trees are built.
+foreach {side offset} {north 12.0 south -12.0 west -24.0 east 24.0} {
+  set tap_net($side) [clock_net clk_tap_$side]
+  clock_buffer clk_tap_${side}_buf $trunk_cell [expr {$channel_x + $offset}] $center_y $center_net $tap_net($side)
+}
+
+# Sinks
+# The SRAM clock pins are held back from the tree builder, which would give
+# them a macro tree of their own, and join the register trees afterwards.
+set ::held_clock_pins {}
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  if {$inst in $::planned_clock_buffers} continue
+  set name [$inst getName]
+  $iterm disconnect
+  if {[dict exists $part_pins $name]} {
+    $iterm connect $leg_net([expr {$name in {u_part0 u_part3} ? "west" : "east"}])
+    continue
+  }
+  if {[[$inst getMaster] isBlock]} {
+    lappend ::held_clock_pins [list $name [[$iterm getMTerm] getName]]
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  if {$y >= $block_north} {
+    set side north
+  } elseif {$y <= $block_south} {
+    set side south
+  } elseif {$x <= ($block_west + $block_east) / 2.0} {
+    set side west
+  } else {
+    set side east
+  }
+  $iterm connect $tap_net($side)
+}
+foreach side {north south west east} {
+  puts "Clock tap clk_tap_$side: [expr {[llength [$tap_net($side) getITerms]] - 1}] registers"
+}
+puts "Clock pins held for the register trees: [llength $::held_clock_pins]"
+
+detailed_placement
+foreach inst $::planned_clock_buffers { $inst setPlacementStatus FIRM }
+global_connect
+
+# After the tree builder
+# The repair hook runs these steps once the tree builder is done. The SRAM
+# clock pins join leaf nets, the tree's own imbalance is evened out at the
+# branch and leaf nets, and each tap gets delay at its root until its
+# registers arrive with the partitions' flip-flops.
+proc finish_planned_clock_tree {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set stray {}
+  foreach side {north south west east} {
+    set frontier [list [$block findNet clk_tap_$side]]
+    while {[llength $frontier]} {
+      set next {}
+      foreach net $frontier {
+        set registers {}
+        set buffers 0
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} continue
+          set inst [$load getInst]
+          if {[string match *clkbuf* [[$inst getMaster] getName]]} {
+            set out [[$inst findITerm X] getNet]
+            if {$out ne "NULL"} {
+              lappend next $out
+              incr buffers
+            }
+          } elseif {[[$load getMTerm] getName] eq "CLK"} {
+            lappend registers $load
+          }
+        }
+        if {[llength $registers] && !$buffers} {
+          dict set leaves [$net getName] $net
+          dict set ::clock_leaf_side [$net getName] $side
+        } else {
+          lappend stray {*}$registers
+        }
+      }
+      set frontier $next
+    }
+  }
+
+  # A register that the tree builder left on a branch net arrives a stage
+  # early, so it moves to the nearest leaf net.
+  foreach iterm $stray {
+    lassign [$iterm getAvgXY] found x y
+    lassign [nearest_leaf $leaves $x $y {} {}] best best_distance
+    $iterm connect $best
+  }
+  puts "Clock registers moved from branch nets to leaf nets: [llength $stray]"
+
+  estimate_parasitics -placement
+  split_heavy_clock_nets [dict values $leaves] 0.25
+
+  # SRAM clock pins
+  # A pin joins the leaf net of its own port's registers when that is within
+  # 200 um, or else the nearest leaf net that has no SRAM pin yet, since a
+  # far pin adds a long wire to its leaf.
+  set taken {}
+  foreach held $::held_clock_pins {
+    lassign $held inst_name pin_name
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    lassign [$iterm getAvgXY] found x y
+    set own {}
+    foreach register [port_registers $inst [string index $pin_name end]] {
+      set net [[$register findITerm CLK] getNet]
+      if {$net ne "NULL" && [dict exists $leaves [$net getName]]} { dict set own [$net getName] 1 }
+    }
+    set best ""
+    if {[dict size $own]} {
+      lassign [nearest_leaf $leaves $x $y [dict keys $own] {}] best best_distance
+    }
+    if {$best eq "" || $best_distance > [ord::microns_to_dbu 200.0]} {
+      lassign [nearest_leaf $leaves $x $y {} $taken] best best_distance
+    }
+    $iterm connect $best
+    lappend taken [$best getName]
+    puts [format "Clock pin %s/%s on %s, %.0f um from its buffer" $inst_name $pin_name [$best getName] [ord::dbu_to_microns $best_distance]]
+  }
+
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  pad_early_leaves $leaves 0.3
+  balance_clock_taps
+}
+
+# Leaves that arrive earlier than the latest of their tap by more than the
+# margin (ns) get one buffer stage at their root.
+proc pad_early_leaves {leaves margin} {
+  set arrivals {}
+  set latest {}
+  dict for {name net} $leaves {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    }
+    set arrival [mean [lmap pin $pins { clock_arrival $pin }]]
+    dict set arrivals $name $arrival
+    set side [dict get $::clock_leaf_side $name]
+    if {![dict exists $latest $side] || $arrival > [dict get $latest $side]} { dict set latest $side $arrival }
+  }
+  set count 0
+  dict for {name arrival} $arrivals {
+    if {$arrival > [dict get $latest [dict get $::clock_leaf_side $name]] - $margin} continue
+    set driver ""
+    foreach iterm [[dict get $leaves $name] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    lassign [$driver getLocation] x y
+    insert_buffer -net $name -buffer_cell sky130_fd_sc_hd__clkbuf_16 -buffer_name ${name}_delay \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr count
+  }
+  estimate_parasitics -placement
+  puts "Clock leaves padded by one stage: $count of [dict size $leaves]"
+}
+
+# Splits the branch nets above the leaves whose load exceeds the limit (pF).
+# The tree builder leaves some of them with twice the load of others, and
+# their leaves then come late. A second buffer beside the driver takes the
+# loads on the far half of the net's extent.
+proc split_heavy_clock_nets {leaves limit} {
+  set block [ord::get_db_block]
+  set branches {}
+  foreach leaf $leaves {
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [[[$iterm getInst] findITerm A] getNet]
+      dict set branches [$net getName] $net
+    }
+  }
+  set count 0
+  dict for {name net} $branches {
+    set load [sta::Net_capacitance [get_nets $name] [sta::cmd_scene] max]
+    if {$load * 1e12 <= $limit} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {$driver eq "" || ![string match *clkbuf* [[$driver getMaster] getName]]} continue
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set twin [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+    set twin_net [odb::dbNet_create $block ${name}_split]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    [$twin findITerm X] connect $twin_net
+    $twin setOrient [$driver getOrient]
+    $twin setLocation {*}[$driver getLocation]
+    $twin setPlacementStatus PLACED
+    foreach sink [lrange $sinks $half end] {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    incr count
+  }
+  puts "Clock branch nets split: $count of [dict size $branches]"
+}
+
+# Leaf net whose buffer is nearest to x, y, among the names given or else
+# among all but the names excluded
+proc nearest_leaf {leaves x y names excluded} {
+  set best ""
+  set best_distance 0
+  dict for {name net} $leaves {
+    if {[llength $names] && $name ni $names} continue
+    if {$name in $excluded} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# Registers that feed or capture one port of an SRAM, through buffers
+proc port_registers {sram port} {
+  set registers {}
+  set outputs {}
+  set inputs {}
+  foreach iterm [$sram getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL" || [string match clk* $name]} continue
+    if {![regexp "^\[a-z_]+$port\\M" $name]} continue
+    if {[$iterm isOutputSignal]} { lappend outputs [$iterm getNet] } else { lappend inputs [$iterm getNet] }
+  }
+  for {set level 0} {$level < 4} {incr level} {
+    set next_outputs {}
+    foreach net $outputs {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {[$inst isBlock]} continue
+        if {[[$inst getMaster] isSequential]} {
+          lappend registers $inst
+        } elseif {[regexp {__(buf|inv)_} [[$inst getMaster] getName]]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next_outputs [$out getNet] }
+          }
+        }
+      }
+    }
+    set next_inputs {}
+    foreach net $inputs {
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential]} {
+          lappend registers $inst
+        } elseif {[regexp {__(buf|inv)_} [[$inst getMaster] getName]]} {
+          foreach in [$inst getITerms] {
+            if {[$in isInputSignal] && [$in getNet] ne "NULL"} { lappend next_inputs [$in getNet] }
+          }
+        }
+      }
+    }
+    set outputs $next_outputs
+    set inputs $next_inputs
+  }
+  return [lsort -unique $registers]
+}
+
+# Late rising arrival at a pin, in ns, at the slowest corner loaded
+proc clock_arrival {pin} {
+  sta::find_timing_cmd 0
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+  if {$path eq "NULL"} { error "no clock arrival at $pin" }
+  return [expr {[$path arrival] * 1e9}]
+}
+
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+
+# Mean of min_ and max_clock_tree_path of the partition's slow view
+proc partition_insertion {master} {
+  foreach file $::env(SLOW_LIB_FILES) {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {![regexp "cell *\\(\"?$master\"?\\)" $text]} continue
+    if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> low] ||
+        ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> high]} {
+      error "$file gives no clock tree path for $master"
+    }
+    return [expr {($low + $high) / 2.0}]
+  }
+  error "no slow view holds $master"
+}
+
+# Clock pins below a tap
+proc tap_registers {tap} {
+  set block [ord::get_db_block]
+  set pins {}
+  set frontier [list [$block findNet $tap]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {[$inst isBlock]} {
+          lappend pins [$inst getName]/[[$load getMTerm] getName]
+        } elseif {[[$inst getMaster] isSequential]} {
+          lappend pins [$inst getName]/CLK
+        } elseif {[string match *clkbuf* [[$inst getMaster] getName]]} {
+          set out [[$inst findITerm X] getNet]
+          if {$out ne "NULL"} { lappend next $out }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $pins
+}
+
+# Partition flip-flops, from the pin arrival and the view's insertion
+proc partition_flop_arrival {} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match u_part* [$inst getName]] || ![[$inst getMaster] isBlock]} continue
+    lappend arrivals [expr {[clock_arrival [$inst getName]/clk] + [partition_insertion [[$inst getMaster] getName]]}]
+  }
+  return [mean $arrivals]
+}
+
+# Adds clock buffers at the root of a net until the mean arrival of the
+# sinks below it is as near the target as a buffer can bring it. Each new
+# stage takes the cell size that lands nearest, and a stage that brings it
+# no nearer is taken out again.
+proc pad_clock_root {net_name pins target} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach size {16 8 4 2 1} { lappend cells [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size] }
+  set gap [expr {$target - [mean [lmap pin $pins { clock_arrival $pin }]]}]
+  set count 0
+  while {$gap > 0.03 && $count < 20} {
+    set driver ""
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    lassign [$driver getLocation] x y
+    set buffer [insert_buffer -net $net_name -buffer_cell [[lindex $cells 0] getName] \
+      -buffer_name ${net_name}_delay_$count -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+    set inst [$block findInst [get_full_name $buffer]]
+    estimate_parasitics -placement
+    set best ""
+    foreach cell $cells {
+      $inst swapMaster $cell
+      set left [expr {$target - [mean [lmap pin $pins { clock_arrival $pin }]]}]
+      if {$best eq "" || abs($left) < abs($best_left)} {
+        set best $cell
+        set best_left $left
+      }
+    }
+    if {abs($best_left) >= abs($gap)} {
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      foreach iterm [$input getITerms] {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      odb::dbNet_destroy $input
+      estimate_parasitics -placement
+      break
+    }
+    $inst swapMaster $best
+    estimate_parasitics -placement
+    set gap $best_left
+    incr count
+  }
+
+  # Fine step
+  # A buffer's delay moves with its size, so each buffer of the chain ahead
+  # of the net, back to where it branches, keeps the size that lands nearest.
+  set chain {}
+  set net [$block findNet $net_name]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match *clkbuf* [[$driver getMaster] getName]]} break
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+    if {[llength [$net getITerms]] != 2} break
+  }
+  foreach inst $chain {
+    set best [$inst getMaster]
+    foreach cell [lrange $cells 0 3] {
+      $inst swapMaster $cell
+      set left [expr {$target - [mean [lmap pin $pins { clock_arrival $pin }]]}]
+      if {abs($left) < abs($gap)} {
+        set best $cell
+        set gap $left
+      }
+    }
+    $inst swapMaster $best
+  }
+  estimate_parasitics -placement
+  puts [format "Clock root %s: %d delay buffers, %+.3f ns from target" $net_name $count $gap]
+}
+
+proc balance_clock_taps {} {
+  set target [partition_flop_arrival]
+  set sides {north south west east}
+  foreach side $sides { set pins($side) [tap_registers clk_tap_$side] }
+
+  # A tap whose registers already arrive after the partitions' flip-flops
+  # cannot be padded, so the H first gets that much delay.
+  set latest 0.0
+  foreach side $sides {
+    set latest [expr {max($latest, [mean [lmap pin $pins($side) { clock_arrival $pin }]] - $target)}]
+  }
+  if {$latest > 0.05} {
+    set part_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match u_part* [$inst getName]] && [[$inst getMaster] isBlock]} { lappend part_pins [$inst getName]/clk }
+    }
+    set pin_target [expr {[mean [lmap pin $part_pins { clock_arrival $pin }]] + $latest}]
+    pad_clock_root clk_h $part_pins $pin_target
+    set target [partition_flop_arrival]
+  }
+  puts [format "Partition flip-flops at %.3f ns" $target]
+
+  foreach side $sides {
+    pad_clock_root clk_tap_$side $pins($side) $target
+  }
+}
