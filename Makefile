@@ -208,24 +208,45 @@ $(TOP_STAMPS)/finish.done: $(TOP_STAMPS)/finish.hash $(TOP_STAMPS)/route.done
 	$(TOP_FLOW) do-gds
 	touch $@
 
+# ECO on the routed top, as for the partition
+TOP_ECO_WORK = $(PROJECT_ROOT)/build/dtwa_eco
+TOP_ECO_RESULTS = $(TOP_ECO_WORK)/results/sky130hd/dtwa/base
+TOP_ECO_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_ECO_WORK) PART_VIEWS=$(TOP_PART_VIEWS)
+TOP_ECO = NUM_CORES=$(NUM_CORES) PROJECT_ROOT=$(PROJECT_ROOT) ECO_WORK=$(TOP_ECO_WORK) ECO_RESULTS=$(TOP_ECO_RESULTS) \
+	PART_VIEWS=$(TOP_PART_VIEWS) SRAM_VIEWS=$(TOP_WORK)/sram \
+	openroad -no_init -threads $(NUM_CORES) -exit flow/dtwa/eco.tcl
+top_eco_inputs = flow/dtwa/eco.tcl flow/dtwa/flow.sdc flow/dtwa/func.sdc flow/common/tie_padding.tcl
+
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/finish.done
+	rm -rf $(TOP_ECO_WORK)
+	mkdir -p $(TOP_ECO_WORK)/input $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_WORK)/input/
+	ECO_EXTRACT=1 $(TOP_ECO) > $(TOP_ECO_WORK)/eco_extract.log 2>&1 || { tail -40 $(TOP_ECO_WORK)/eco_extract.log; exit 1; }
+	$(TOP_ECO) > $(TOP_ECO_WORK)/eco.log 2>&1 || { tail -40 $(TOP_ECO_WORK)/eco.log; exit 1; }
+	cp $(TOP_ECO_WORK)/input/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	cp $(TOP_ECO_WORK)/input/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ECO_FLOW) do-6_report
+	$(TOP_ECO_FLOW) do-gds
+	touch $@
+
 # The top's timing views read its macros' views of the same corner.
 TOP_SRAM_LIBS = $(foreach name,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8,$(TOP_WORK)/sram/$(name)_TT_1p8V_25C.lib)
 
-$(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.hash $(TOP_STAMPS)/finish.done
+$(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.hash $(TOP_STAMPS)/eco.done
 	mkdir -p $(TOP_VIEWS)
 	for corner in slow typ fast; do \
 	  cell=$$(case $$corner in slow) echo ss_100C_1v60;; typ) echo tt_025C_1v80;; *) echo ff_n40C_1v95;; esac); \
-	  VIEW_CORNER=$$corner VIEW_NAME=dtwa VIEW_RESULTS=$(TOP_RESULTS) VIEW_OUT=$(TOP_VIEWS) VIEW_SDC=flow/dtwa/func.sdc \
+	  VIEW_CORNER=$$corner VIEW_NAME=dtwa VIEW_RESULTS=$(TOP_ECO_RESULTS) VIEW_OUT=$(TOP_VIEWS) VIEW_SDC=flow/dtwa/func.sdc \
 	  VIEW_LIB="$(KIT_LIB)/sky130_fd_sc_hd__$$cell.lib $(TOP_PART_VIEWS)/dtwa_part_$$corner.lib $(TOP_SRAM_LIBS)" \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/common/write_views.tcl > $(TOP_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	done
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/dtwa.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/dtwa.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/dtwa.spef
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_VIEWS)/dtwa.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_VIEWS)/dtwa.v
+	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_VIEWS)/dtwa.spef
 	cp flow/dtwa/func.sdc flow/dtwa/shift.sdc $(TOP_VIEWS)/
 	touch $@
 
-TOP_STAGES = synth floorplan place cts grt route finish views
+TOP_STAGES = synth floorplan place cts grt route finish eco views
 .PHONY: $(addprefix top-,$(TOP_STAGES))
 $(addprefix top-,$(TOP_STAGES)): top-%: $(TOP_STAMPS)/%.done
 
@@ -308,7 +329,7 @@ signoff: part-views top-views
 SIGNOFF_OUT = $(PROJECT_ROOT)/build/signoff
 OWN = $(PROJECT_ROOT)/scripts/own
 OWN_WORK = $(PROJECT_ROOT)/build/own
-TOP_FINAL = $(TOP_RESULTS)/6_final
+TOP_FINAL = $(TOP_ECO_RESULTS)/6_final
 PART_FINAL = $(PART_ECO_RESULTS)/6_final
 OWN_CHECKS = own-four-state own-scan-shift own-hold-buffers own-flat-timing own-clock-report own-ir-sum own-floorplan
 

@@ -10,61 +10,100 @@ specification before the RTL was written. The last column names the bench run
 First review
 ------------
 
-=====  ========  ==========================================================  ==========================================================  ==========================================
-case   severity  failing case                                                fix                                                         covered by
-=====  ========  ==========================================================  ==========================================================  ==========================================
-R1     high      All words of a row in one distance bank: an egress beat     Word ``w`` of row ``r`` in bank ``w mod 4``, so a beat      ``workload`` (``tile_cycles``), the
-                 needed both ports of one bank while the next forward pass   reads two banks on port 1 and the distance steering is a    ``plane_bank`` port assertions, the
-                 held port 0, egress fell to 4 pixels a cycle and the tile   full 4 x 4 crossbar.                                        sequencer's assertion of no hold while
-                 interval rose to about 2,445 cycles.                                                                                    ``egress_ready`` is high
-R2     high      The strip link delayed both directions by 16 cycles, so     A 16-stage line switched into the leading direction of      ``edges`` (blobs across rows 15/16, 31/32,
-                 seeds in rows 16, 32 and 48 were decided on distances that  each pass, one flip-flop in the trailing one, and a fixed   47/48) against the model
-                 were not final.                                             seed delay in every lane.
-R3     high      A hold froze only the lanes, so data in flight slipped      One registered hold freezes lanes, strip link, phase        ``random`` (back-pressure with single-cycle
-                 against them and rows 16 to 63 came out one pixel off       counters and the lanes' read pipeline in the same cycle.    lows) against the model
-                 after back-pressure.
-R4     high      A core reset alone cleared one FIFO pointer and not the     Each FIFO side is also cleared by the other domain's        ``reset_core``, ``reset_ring``,
-                 other, so stale commands ran again, and the ring node       reset, synchronized into its own domain. The node answers   ``reset_min``
-                 took commands for a core in reset.                          RESET while the core is in reset. Minimum reset length.
-R5     high      Per-pixel queue pushes put several lanes on one queue       One entry per 16-pixel group with pending pixels, in the    ``edges`` (48 x 48 square, 5 x 40 bar,
-                 write in one cycle.                                         group's write slot. Each group has its own queue word.      isolated-pixel lattice), the queue
-                                                                                                                                         manager's occupancy assertion
-R6     medium    A flat ridge or plateau gave no seed or one seed a pixel.   Raster-order tie-break: strictly greater than the earlier   ``edges`` (bar, even-sided squares, full
-                                                                             neighbours, not less than the later ones.                   tile)
-R7     medium    The last seed write of row 0 and the first sweep's read of  The first sweep starts after the seed delay, and no read   ``plane_bank`` assertion in every run,
-                 the same label word met on one edge.                        and write of one address meet on two ports.                 ``edges`` (seeds in row 0)
-R8     medium    The skew budget left 0.1 ns inside a gated partition and    0.1 ns between partition pins, 0.15 ns inside a partition,  per-instance clock report and flat
-                 ignored OCV on the exchange's hold.                         0.3 ns to macro pins; the partition closes hold on          extracted hold at ss and ff (not run yet)
-                                                                             ``fwd_in`` and ``bwd_in`` against 0.45 ns.
-R9     medium    Top met4 straps over partitions and macros, which           Top met4 only over the top's cells; met5 across the die     ``signoff`` grid and ir at both levels (not
-                 obstruct met1 to met4.                                      drops onto partition pins and macro rings.                  run yet)
-R10    low       A north-south clock trunk on met5 over D2 crossed the met5  The trunk runs south in the D3 to D2 gap on met4.           clock report of the top (not run yet)
-                 straps.
-R11    low       The egress seed bit was never stored.                       Bit 15 of each pixel is reserved and zero.                  every run checks bit 15
-R12    low       140 rows did not fit a 380 um outline at 50%.               Outline from trial synthesis.                               floorplan check's utilization figure
-R13    low       Some read-address pins face away from the partitions.       Read-address registers drive them through the gaps          placed timing of the read-address paths
-                                                                             between macros.
-=====  ========  ==========================================================  ==========================================================  ==========================================
+====  ========  ==========================================================  ==========================================================  ===========================================
+case  severity  failing case                                                fix                                                         covered by
+====  ========  ==========================================================  ==========================================================  ===========================================
+R1    high      All words of a row in one distance bank: an egress beat     Word ``w`` of row ``r`` in bank ``w mod 4``, so a beat      ``workload`` (``tile_cycles``), the
+                needed both ports of one bank while the next forward pass   reads two banks on port 1 and the distance steering is a    ``plane_bank`` port assertions, the
+                held port 0, egress fell to 4 pixels a cycle and the tile   full 4 x 4 crossbar.                                        sequencer's assertion of no hold while
+                interval rose to about 2,445 cycles.                                                                                    ``egress_ready`` is high
+R2    high      The strip link delayed both directions by 16 cycles, so     A 16-stage line switched into the leading direction of      ``edges`` (blobs across rows 15/16, 31/32,
+                seeds in rows 16, 32 and 48 were decided on distances that  each pass, one flip-flop in the trailing one, and a fixed   47/48) against the model
+                were not final.                                             seed delay in every lane.
+R3    high      A hold froze only the lanes, so data in flight slipped      One registered hold freezes lanes, strip link, phase        ``random`` (back-pressure with single-cycle
+                against them and rows 16 to 63 came out one pixel off       counters and the lanes' read pipeline in the same cycle.    lows) against the model
+                after back-pressure.
+R4    high      A core reset alone cleared one FIFO pointer and not the     Each FIFO side is also cleared by the other domain's        ``reset_core``, ``reset_ring``,
+                other, so stale commands ran again, and the ring node       reset, synchronized into its own domain. The node answers   ``reset_min``
+                took commands for a core in reset.                          RESET while the core is in reset. Minimum reset length.
+R5    high      Per-pixel queue pushes put several lanes on one queue       One entry per 16-pixel group with pending pixels, in the    ``edges`` (48 x 48 square, 5 x 40 bar,
+                write in one cycle.                                         group's write slot. Each group has its own queue word.      isolated-pixel lattice), the queue
+                                                                                                                                        manager's occupancy assertion
+R6    medium    A flat ridge or plateau gave no seed or one seed a pixel.   Raster-order tie-break: strictly greater than the earlier   ``edges`` (bar, even-sided squares, full
+                                                                            neighbours, not less than the later ones.                   tile)
+R7    medium    The last seed write of row 0 and the first sweep's read of  The first sweep starts after the seed delay, and no read    ``plane_bank`` assertion in every run,
+                the same label word met on one edge.                        and write of one address meet on two ports.                 ``edges`` (seeds in row 0)
+R8    medium    The skew budget left 0.1 ns inside a gated partition and    0.1 ns between partition pins, 0.15 ns inside a partition,  per-instance clock report and flat
+                ignored OCV on the exchange's hold.                         0.3 ns to macro pins; the partition closes hold on          extracted hold at ss and ff (not run yet)
+                                                                            ``fwd_in`` and ``bwd_in`` against 0.45 ns.
+R9    medium    Top met4 straps over partitions and macros, which           Top met4 only over the top's cells; met5 across the die     ``signoff`` grid and ir at both levels (not
+                obstruct met1 to met4.                                      drops onto partition pins and macro rings.                  run yet)
+R10   low       A north-south clock trunk on met5 over D2 crossed the met5  The trunk runs south in the D3 to D2 gap on met4.           clock report of the top (not run yet)
+                straps.
+R11   low       The egress seed bit was never stored.                       Bit 15 of each pixel is reserved and zero.                  every run checks bit 15
+R12   low       140 rows did not fit a 380 um outline at 50%.               Outline from trial synthesis.                               floorplan check's utilization figure
+R13   low       Some read-address pins face away from the partitions.       Read-address registers drive them through the gaps          placed timing of the read-address paths
+                                                                            between macros.
+====  ========  ==========================================================  ==========================================================  ===========================================
 
 Second review
 -------------
 
-=====  ========  ==========================================================  ==========================================================  ==========================================
-case   severity  failing case                                                fix                                                         covered by
-=====  ========  ==========================================================  ==========================================================  ==========================================
-S1     high      A reset of one domain cleared FIFO state asynchronously     The other domain's reset reaches each FIFO side through a   ``reset_min`` (assertion in each cycle of
-                 while the other domain sampled it, so a register could      synchronizer on assertion too. The side stops transfers     a transfer), ``reset_core``,
-                 take a mixed word.                                          before it clears its pointers, and the pointer              ``reset_ring``
-                                                                             synchronizers have three stages.
-S2     high      Isolated pixels (``x = 2r mod 5``) leave about 235 groups   Every group has a fixed queue word that each sweep          ``edges`` (isolated-pixel lattice)
-                 pending. Accumulated over sweeps they overflow a            rewrites, so the queue never holds more than 256 entries.   against the model, occupancy assertion
-                 384-entry queue.
-S3     high      A drain could not find the highest level in a 48-cycle      The queue manager keeps the eight highest entries of the    ``edges`` and ``config_c`` (window 255)
-                 window, since a search of 256 entries takes 256 reads.      sweep in a sorted register list and drains from it.         against the model
-S4     high      A hold froze egress's own reads too, so the row that would  The hold freezes only the lanes' accesses. Egress keeps      ``random`` (long back-pressure during the
-                 release the hold was never read and the array hung.         distance and label port 1 with its own registers.           next tile's forward pass)
-S5     medium    Background pixel (0, 0) passed the seed test, used a label  Only pixels with a non-zero distance can be seeds, take      ``edges`` (background top-left corner)
-                 and flooded the background, giving false watershed flags.   labels or be pending.                                       against the model
-S6     medium    Registering ``ctl_hold`` in the partition made lanes        The sequencer drives ``ctl_*`` one cycle ahead, and the     ``random`` (single-cycle holds) against
-                 freeze one cycle after the strip link and steering.         top's own copy passes through one more flip-flop.           the model
-=====  ========  ==========================================================  ==========================================================  ==========================================
+====  ========  ==========================================================  =========================================================  =========================================
+case  severity  failing case                                                fix                                                        covered by
+====  ========  ==========================================================  =========================================================  =========================================
+S1    high      A reset of one domain cleared FIFO state asynchronously     The other domain's reset reaches each FIFO side through a  ``reset_min`` (assertion in each cycle of
+                while the other domain sampled it, so a register could      synchronizer on assertion too. The side stops transfers    a transfer), ``reset_core``,
+                take a mixed word.                                          before it clears its pointers, and the pointer             ``reset_ring``
+                                                                            synchronizers have three stages.
+S2    high      Isolated pixels (``x = 2r mod 5``) leave about 235 groups   Every group has a fixed queue word that each sweep         ``edges`` (isolated-pixel lattice)
+                pending. Accumulated over sweeps they overflow a            rewrites, so the queue never holds more than 256 entries.  against the model, occupancy assertion
+                384-entry queue.
+S3    high      A drain could not find the highest level in a 48-cycle      The queue manager keeps the eight highest entries of the   ``edges`` and ``config_c`` (window 255)
+                window, since a search of 256 entries takes 256 reads.      sweep in a sorted register list and drains from it.        against the model
+S4    high      A hold froze egress's own reads too, so the row that would  The hold freezes only the lanes' accesses. Egress keeps    ``random`` (long back-pressure during the
+                release the hold was never read and the array hung.         distance and label port 1 with its own registers.          next tile's forward pass)
+S5    medium    Background pixel (0, 0) passed the seed test, used a label  Only pixels with a non-zero distance can be seeds, take    ``edges`` (background top-left corner)
+                and flooded the background, giving false watershed flags.   labels or be pending.                                      against the model
+S6    medium    Registering ``ctl_hold`` in the partition made lanes        The sequencer drives ``ctl_*`` one cycle ahead, and the    ``random`` (single-cycle holds) against
+                freeze one cycle after the strip link and steering.         top's own copy passes through one more flip-flop.          the model
+====  ========  ==========================================================  =========================================================  =========================================
+
+Review of the changed top floorplan
+-----------------------------------
+
+The top's first global routes overflowed, so the outline grew to
+2,500 x 2,700 um, connections between zones were routed round the macros
+through buffers at the corners of their paths, and the planned clock tree
+was built with four register taps (specification, Floorplan and Clock tree).
+That change was reviewed against the requirements and the plan by working
+cases on the globally routed database. Cases T1 to T6 are what it found. The
+last column gives the state at the time of writing.
+
+====  ========  =========================================================  ==========================================================  =========================================
+case  severity  failing case                                               fix                                                         state and coverage
+====  ========  =========================================================  ==========================================================  =========================================
+T1    high      Placement does not see the walls, so logic fed from both   Placement regions that keep each bank's write crossbar,     open; setup at sign-off and in flat
+                bands is spread across them and one cycle can go round     the seed numbering and each stage-4 return register in one  timing
+                the block several times. ``u_steer.seed_total[3]`` missed  zone.
+                setup by 0.18 ns at global route with about 5 mm of wire
+                and four detour buffers, and 95 of 207 endpoints under
+                2 ns of slack had four or more.
+T2    medium    The stage-4 return register for a north partition sat in   As T1, or the return budget derived again with the detour   open; sign-off port budgets and flat
+                the south band, so ``u_part2/label_rd_data[11]`` arrived   and the partition closed against it.                        timing
+                4.36 ns after the partition's flip-flop clock against the
+                budget's 4.0 ns.
+T3    medium    Two register-tap roots drove 0.9 and 1.0 mm of wire from   The top's ECO upsizes every clock buffer below clkbuf_8     ECO (``flow/dtwa/eco.tcl``); sign-off
+                the centre with a clkbuf_2 and a clkbuf_4, which the tree  whose net spans more than 400 um.                           electrical and clocks
+                script had downsized to set the tap delay. Slew 1.64 ns
+                against 1.0 ns.
+T4    medium    Slew misses remained after the repair at global route,     The top's ECO repairs slew and capacitance against the      ECO; sign-off electrical
+                on detour inputs (1.44 ns) and partition pins (1.54 ns),   extracted loads with a 20% margin.
+                with antenna diodes added after the repair.
+T5    low       The north row's east opening reaches into the keep-out's   Trim each opening by the placement blockage.                open; the router kept out of the keep-out
+                placement margin, so 19 detour buffers were pushed                                                                     and the floorplan check passes
+                against its edge.
+T6    low       The specification gave the block as 1,594 um wide and the  Corrected to 1,564 um and 458 um.                           this document set
+                sides as 455 um.
+====  ========  =========================================================  ==========================================================  =========================================
+

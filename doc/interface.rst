@@ -13,30 +13,30 @@ Top-level ports
 All signals are active high unless the name ends in ``_n``. Everything but the
 ring and its reset is synchronous to ``clk``.
 
-============================  =====  ======  =====================================================
-port                          dir    width   function
-============================  =====  ======  =====================================================
-``clk``                       in     1       core clock, 13.333 ns, north edge
-``rst_n``                     in     1       core reset, asynchronous assertion
-``ring_clk``                  in     1       control ring clock, 40 ns, asynchronous to ``clk``
-``ring_rst_n``                in     1       ring reset, asynchronous assertion
-``ingress_valid``             in     1       mask row offered
-``ingress_ready``             out    1       mask row accepted when both are high
-``ingress_data``              in     64      one mask row, pixel ``x`` in bit ``x``, 1 is foreground
-``ingress_last``              in     1       marks row 63 of a tile
-``egress_valid``              out    1       beat offered
-``egress_ready``              in     1       beat taken when both are high
-``egress_data``               out    128     eight pixels of one row (format below)
-``egress_last``               out    1       marks the last beat of a tile
-``ring_in_valid``             in     1       ring word present (``ring_clk``)
-``ring_in_data``              in     16      ring word (``ring_clk``)
-``ring_out_valid``            out    1       ring word present (``ring_clk``)
-``ring_out_data``             out    16      ring word (``ring_clk``)
-``scan_en``                   in     1       scan shift enable, 0 in functional mode
-``test_mode``                 in     1       test mode, 0 in functional mode
-``scan_in``                   in     20      scan chain inputs
-``scan_out``                  out    20      scan chain outputs
-============================  =====  ======  =====================================================
+==================  ===  =====  =======================================================
+port                dir  width  function
+==================  ===  =====  =======================================================
+``clk``             in   1      core clock, 13.333 ns, north edge
+``rst_n``           in   1      core reset, asynchronous assertion
+``ring_clk``        in   1      control ring clock, 40 ns, asynchronous to ``clk``
+``ring_rst_n``      in   1      ring reset, asynchronous assertion
+``ingress_valid``   in   1      mask row offered
+``ingress_ready``   out  1      mask row accepted when both are high
+``ingress_data``    in   64     one mask row, pixel ``x`` in bit ``x``, 1 is foreground
+``ingress_last``    in   1      marks row 63 of a tile
+``egress_valid``    out  1      beat offered
+``egress_ready``    in   1      beat taken when both are high
+``egress_data``     out  128    eight pixels of one row (format below)
+``egress_last``     out  1      marks the last beat of a tile
+``ring_in_valid``   in   1      ring word present (``ring_clk``)
+``ring_in_data``    in   16     ring word (``ring_clk``)
+``ring_out_valid``  out  1      ring word present (``ring_clk``)
+``ring_out_data``   out  16     ring word (``ring_clk``)
+``scan_en``         in   1      scan shift enable, 0 in functional mode
+``test_mode``       in   1      test mode, 0 in functional mode
+``scan_in``         in   20     scan chain inputs
+``scan_out``        out  20     scan chain outputs
+==================  ===  =====  =======================================================
 
 Ingress
 ~~~~~~~
@@ -57,14 +57,14 @@ Each tile leaves as 512 beats in raster order. Beat ``b`` of a tile holds row
 ``b / 8``, pixels ``8 (b mod 8)`` to ``8 (b mod 8) + 7``. Pixel ``k`` of a beat
 sits in bits ``16k + 15`` down to ``16k``:
 
-=======  =================================================================
-bits     field
-=======  =================================================================
-7:0      distance, 0 for background, saturated at 255
-13:8     label, 0 for unlabelled, 1 to 63 for a region
-14       watershed flag: labelled, with a 4-neighbour of another non-zero label
-15       reserved, always 0
-=======  =================================================================
+====  ======================================================================
+bits  field
+====  ======================================================================
+7:0   distance, 0 for background, saturated at 255
+13:8  label, 0 for unlabelled, 1 to 63 for a region
+14    watershed flag: labelled, with a 4-neighbour of another non-zero label
+15    reserved, always 0
+====  ======================================================================
 
 ``egress_last`` is high on beat 511. ``egress_valid`` is low while the core is
 in reset. Once ``egress_valid`` is high, the beat and ``egress_valid`` stay
@@ -90,14 +90,14 @@ arrive back to back or with idle cycles between them.
 
 Header word:
 
-========  ==========================================================================
-bits      field
-========  ==========================================================================
-15:14     kind: ``01`` read, ``10`` write, ``11`` response (``00`` is not used)
-13:10     node number, ``4'hD`` for this array
-9:8       status, 0 in commands (responses below)
-7:0       register address
-========  ==========================================================================
+=====  =====================================================================
+bits   field
+=====  =====================================================================
+15:14  kind: ``01`` read, ``10`` write, ``11`` response (``00`` is not used)
+13:10  node number, ``4'hD`` for this array
+9:8    status, 0 in commands (responses below)
+7:0    register address
+=====  =====================================================================
 
 The data word holds the write data, 0 for a read, and the read data (or the
 written value) in a response.
@@ -107,14 +107,14 @@ on unchanged and in order. A command to this node is taken off the ring, and
 exactly one response frame to it is put on the ring later, with the same
 address, node ``4'hD`` and a status:
 
-=======  =========  ===============================================================
-status   name       meaning
-=======  =========  ===============================================================
-00       OK         done; a read returns the register, a write echoes its data word as sent
-01       RESET      the core is in reset; nothing was done, data 0
-10       BUSY       the command queue to the core was full; nothing was done, data 0
-11       NOADDR     no register at this address; a write is ignored, data 0
-=======  =========  ===============================================================
+======  ======  =======================================================================
+status  name    meaning
+======  ======  =======================================================================
+00      OK      done; a read returns the register, a write echoes its data word as sent
+01      RESET   the core is in reset; nothing was done, data 0
+10      BUSY    the command queue to the core was full; nothing was done, data 0
+11      NOADDR  no register at this address; a write is ignored, data 0
+======  ======  =======================================================================
 
 Responses leave in the order of their commands. A response is only inserted
 at a frame boundary while no forwarded word is waiting, so forwarded frames are
@@ -140,25 +140,25 @@ ignore writes. The settings (``SWEEPS``, ``DRAIN_WINDOW``, ``FLOOR0`` to
 tile takes effect from the next tile on. ``CTRL.RUN`` is sampled before each
 tile starts.
 
-=======  ================  ======  ========  ==========================================================
-addr     name              access  reset     content
-=======  ================  ======  ========  ==========================================================
-0x00     ``ID``            RO      0xD7A1    block identity
-0x01     ``CTRL``          RW      0x0001    bit 0 ``RUN``: start tiles; 0 stops before the next tile
-0x02     ``SWEEPS``        RW      4         bits 2:0, flood sweeps per tile, values above 4 act as 4
-0x03     ``DRAIN_WINDOW``  RW      48        bits 7:0, cycles of each drain; it resolves up to
-                                             ``min(8, DRAIN_WINDOW / 8)`` queue entries
-0x04     ``FLOOR0``        RW      40        bits 7:0, lowest distance that sweep 0 labels
-0x05     ``FLOOR1``        RW      20        bits 7:0, the same for sweep 1
-0x06     ``FLOOR2``        RW      10        bits 7:0, the same for sweep 2
-0x07     ``FLOOR3``        RW      1         bits 7:0, the same for sweep 3
-0x08     ``STATUS``        RO      0         bit 0 a tile is in its passes, bit 1 egress is active
-0x09     ``TILES``         RO      0         tiles fully sent on egress, wraps at 16 bits
-0x0A     ``SEED_OVERFLOW`` RO      0         seeds of the last finished tile beyond 63, saturating
-0x0B     ``UNLABELLED``    RO      0         foreground pixels that the last sent tile left unlabelled
-0x0C     ``FRAME_ERRORS``  RO      0         tiles with a misplaced ``ingress_last``, saturating
-0x0D     ``HOLD_CYCLES``   RO      0         cycles in which the forward pass was held, saturating
-=======  ================  ======  ========  ==========================================================
+====  ====================  ======  ======  =========================================================
+addr  name                  access  reset   content
+====  ====================  ======  ======  =========================================================
+0x00  ``ID``                RO      0xD7A1  block identity
+0x01  ``CTRL``              RW      0x0001  bit 0 ``RUN``: start tiles; 0 stops before the next tile
+0x02  ``SWEEPS``            RW      4       bits 2:0, flood sweeps per tile, values above 4 act as 4
+0x03  ``DRAIN_WINDOW``      RW      48      bits 7:0, cycles of each drain; it resolves up to
+                                            ``min(8, DRAIN_WINDOW / 8)`` queue entries
+0x04  ``FLOOR0``            RW      40      bits 7:0, lowest distance that sweep 0 labels
+0x05  ``FLOOR1``            RW      20      bits 7:0, the same for sweep 1
+0x06  ``FLOOR2``            RW      10      bits 7:0, the same for sweep 2
+0x07  ``FLOOR3``            RW      1       bits 7:0, the same for sweep 3
+0x08  ``STATUS``            RO      0       bit 0 a tile is in its passes, bit 1 egress is active
+0x09  ``TILES``             RO      0       tiles fully sent on egress, wraps at 16 bits
+0x0A  ``SEED_OVERFLOW`` RO          0       seeds of the last finished tile beyond 63, saturating
+0x0B  ``UNLABELLED``        RO      0       foreground pixels that the last sent tile left unlabelled
+0x0C  ``FRAME_ERRORS``      RO      0       tiles with a misplaced ``ingress_last``, saturating
+0x0D  ``HOLD_CYCLES``       RO      0       cycles in which the forward pass was held, saturating
+====  ====================  ======  ======  =========================================================
 
 A write to a read-only register is answered OK and changes nothing.
 
@@ -168,27 +168,27 @@ Requests that meet
 Where two requests can meet on one address or resource, the outcome is fixed
 as follows.
 
-=====================================================  ============================================================
-case                                                   outcome
-=====================================================  ============================================================
-next tile's forward pass writes a distance row that    the sequencer holds the pass before the write; egress reads
-egress has not read                                    the old row first (a hold occurs only while ``egress_ready``
-                                                       is low)
-hold during the forward pass                           lanes, strip link and the lanes' read pipeline freeze in the
-                                                       same cycle; egress reads and the SRAM ports that egress uses
-                                                       go on
-backward pass of the next tile against egress          the backward pass starts only after the last egress read
-seed writes against the first sweep's label reads      the first sweep starts after the last seed write has reached
-                                                       the label plane
-read and write of one SRAM address on its two ports    never issued; the bank wrapper asserts it
-ingress write against a queue push on the queue        the push goes first; ingress waits in its holding register
+===================================================  ============================================================
+case                                                 outcome
+===================================================  ============================================================
+next tile's forward pass writes a distance row that  the sequencer holds the pass before the write; egress reads
+egress has not read                                  the old row first (a hold occurs only while ``egress_ready``
+                                                     is low)
+hold during the forward pass                         lanes, strip link and the lanes' read pipeline freeze in the
+                                                     same cycle; egress reads and the SRAM ports that egress uses
+                                                     go on
+backward pass of the next tile against egress        the backward pass starts only after the last egress read
+seed writes against the first sweep's label reads    the first sweep starts after the last seed write has reached
+                                                     the label plane
+read and write of one SRAM address on its two ports  never issued; the bank wrapper asserts it
+ingress write against a queue push on the queue      the push goes first; ingress waits in its holding register
 plane's write port
-ring command while the core is in reset                answered RESET, no effect
-ring command while the command queue is full           answered BUSY, no effect
-response queue full                                    the core waits before taking the next command, so no
-                                                       response is lost
-register write and read of one register                in ring order, since commands are executed in order
-=====================================================  ============================================================
+ring command while the core is in reset              answered RESET, no effect
+ring command while the command queue is full         answered BUSY, no effect
+response queue full                                  the core waits before taking the next command, so no
+                                                     response is lost
+register write and read of one register              in ring order, since commands are executed in order
+===================================================  ============================================================
 
 Partition ports
 ---------------
@@ -197,45 +197,45 @@ Partition ports
 ``4P`` to ``4P + 3``. All outputs come from flip-flops, and only ``fwd_in``
 and ``bwd_in`` feed logic before a flip-flop.
 
-===================  ===  =====  ======================================================================
-port                 dir  width  function
-===================  ===  =====  ======================================================================
-``clk``              in   1      core clock
-``rst_n``            in   1      reset, already synchronized by the top
-``part_id``          in   2      partition number, tied at the top
-``scan_en``          in   1      scan shift enable
-``test_mode``        in   1      test mode
-``scan_in``          in   4      scan chain inputs
-``scan_out``         out  4      scan chain outputs
-``ctl_pass``         in   3      pass of the next cycle: 0 none, 1 forward chamfer, 2 backward chamfer,
-                                 3 forward sweep, 4 backward sweep
-``ctl_start``        in   1      the next cycle is pass cycle 0
-``ctl_hold``         in   1      the next cycle is held
-``ctl_floor``        in   8      the sweep's floor
-``ctl_mbuf``         in   1      mask buffer of the forward pass
-``fwd_in``           in   16     from the lane above (lane ``4P - 1``)
-``fwd_out``          out  16     to the lane below (lane ``4P + 4``)
-``bwd_in``           in   16     from the lane below
-``bwd_out``          out  16     to the lane above
-``dist_wr_valid``    out  1      distance word write
-``dist_wr_bank``     out  2      distance bank (word ``w mod 4``)
-``dist_wr_addr``     out  8      bank address ``4r + w / 4``
-``dist_wr_data``     out  32     four distances, pixel ``4w`` in bits 7:0
-``dist_rd_valid``    out  1      distance word read
-``dist_rd_bank``     out  2      distance bank
-``dist_rd_addr``     out  8      bank address
-``dist_rd_data``     in   32     read data, four cycles after the request leaves
-``label_wr_valid``   out  1      label group write
-``label_wr_addr``    out  8      group address ``4r + g``
-``label_wr_data``    out  96     sixteen labels, pixel ``16g`` in bits 5:0
-``label_wr_seed``    out  16     seed mask of the group (backward chamfer), numbered by the top
-``label_rd_valid``   out  1      label group read, or mask word read
-``label_rd_queue``   out  1      1 reads a mask word from the queue plane
-``label_rd_addr``    out  8      group address, or mask word ``2r + h``
-``label_rd_data``    in   96     read data, four cycles after the request leaves; a mask word in 31:0
-``queue_push_valid`` out  1      queue entry
-``queue_push_data``  out  32     entry: row 31:26, group 25:24, pending mask 23:8, level 7:0
-===================  ===  =====  ======================================================================
+========================  ===  =====  ======================================================================
+port                      dir  width  function
+========================  ===  =====  ======================================================================
+``clk``                   in   1      core clock
+``rst_n``                 in   1      reset, already synchronized by the top
+``part_id``               in   2      partition number, tied at the top
+``scan_en``               in   1      scan shift enable
+``test_mode``             in   1      test mode
+``scan_in``               in   4      scan chain inputs
+``scan_out``              out  4      scan chain outputs
+``ctl_pass``              in   3      pass of the next cycle: 0 none, 1 forward chamfer, 2 backward chamfer,
+                                      3 forward sweep, 4 backward sweep
+``ctl_start``             in   1      the next cycle is pass cycle 0
+``ctl_hold``              in   1      the next cycle is held
+``ctl_floor``             in   8      the sweep's floor
+``ctl_mbuf``              in   1      mask buffer of the forward pass
+``fwd_in``                in   16     from the lane above (lane ``4P - 1``)
+``fwd_out``               out  16     to the lane below (lane ``4P + 4``)
+``bwd_in``                in   16     from the lane below
+``bwd_out``               out  16     to the lane above
+``dist_wr_valid``         out  1      distance word write
+``dist_wr_bank``          out  2      distance bank (word ``w mod 4``)
+``dist_wr_addr``          out  8      bank address ``4r + w / 4``
+``dist_wr_data``          out  32     four distances, pixel ``4w`` in bits 7:0
+``dist_rd_valid``         out  1      distance word read
+``dist_rd_bank``          out  2      distance bank
+``dist_rd_addr``          out  8      bank address
+``dist_rd_data``          in   32     read data, four cycles after the request leaves
+``label_wr_valid``        out  1      label group write
+``label_wr_addr``         out  8      group address ``4r + g``
+``label_wr_data``         out  96     sixteen labels, pixel ``16g`` in bits 5:0
+``label_wr_seed``         out  16     seed mask of the group (backward chamfer), numbered by the top
+``label_rd_valid``        out  1      label group read, or mask word read
+``label_rd_queue``        out  1      1 reads a mask word from the queue plane
+``label_rd_addr``         out  8      group address, or mask word ``2r + h``
+``label_rd_data``         in   96     read data, four cycles after the request leaves; a mask word in 31:0
+``queue_push_valid`` out       1      queue entry
+``queue_push_data``       out  32     entry: row 31:26, group 25:24, pending mask 23:8, level 7:0
+========================  ===  =====  ======================================================================
 
 The ``ctl_*`` inputs come from flip-flops in the sequencer one cycle ahead of
 the top's own copies, which pass through one more flip-flop. The partition

@@ -156,20 +156,20 @@ Plane traffic
 A lane fetches ahead on fixed phases of its own position ``q = n - 8 -
 (its offset)``, counted in pixels from its first pixel:
 
-============================  ============================  ==================================
+============================  ============================  ================================
 access                        when (lane position ``q``)    used in
-============================  ============================  ==================================
-distance word read, port 1    ``q = 4j - 8`` for the j-th    backward chamfer, sweeps
+============================  ============================  ================================
+distance word read, port 1    ``q = 4j - 8`` for the j-th   backward chamfer, sweeps
                               word it handles
-label group read, port 1      ``q = 16j - 8`` for the j-th   sweeps
+label group read, port 1      ``q = 16j - 8`` for the j-th  sweeps
                               group
-mask word read, queue port 1  ``q = 32h - 8`` for half       forward chamfer
+mask word read, queue port 1  ``q = 32h - 8`` for half      forward chamfer
                               ``h`` of each row
 distance word write, port 0   after the word's last pixel   forward and backward chamfer
 label group write, port 0     after the group's last pixel  backward chamfer (after the seed
                                                             delay), sweeps
 queue push, queue port 0      with the group's label write  sweeps
-============================  ============================  ==================================
+============================  ============================  ================================
 
 A read returns five cycles after the lane registers it, so every word arrives
 before it is needed. With the three-cycle skew the 16 lanes reach a given
@@ -209,9 +209,9 @@ starts it 272 cycles after egress, and no hold occurs while ``egress_ready``
 is high. The backward pass of tile N+1 starts only once
 egress of tile N has read its last row, because it rewrites the label plane.
 
-==========================================  ======================
+==========================================  ==============
 step                                        cycles
-==========================================  ======================
+==========================================  ==============
 egress start to forward pass start          272
 forward chamfer                             310
 backward chamfer with the seed delay        332
@@ -219,7 +219,7 @@ four sweeps, drain start in pass cycle 312  4 x 312
 four drains of ``8E + 2`` cycles, E <= 6    at most 4 x 50
 restart after each drain                    4 x 2
 tile interval with ``egress_ready`` high    at most 2,370
-==========================================  ======================
+==========================================  ==============
 
 The target is at most 2,400 cycles. The bench prints ``FIGURE tile_cycles N``,
 the mean interval between the last egress beats of successive tiles in a
@@ -251,19 +251,19 @@ The leading bus of a pass is ``fwd`` in raster-order passes and ``bwd`` in
 reverse passes. Lanes know their row from their position, so they leave out
 neighbours outside the tile themselves.
 
-==================  =============  ===================================================================
-pass                bus            content
-==================  =============  ===================================================================
-forward chamfer     leading        ``d1`` of the sender's pixel (15:8) and the receiver's partial
-                                   minimum over rows ``r - 1`` and ``r - 2`` for the pixel it handles
-                                   next (7:0)
-backward chamfer    leading        the sender's final ``d`` (15:8) and the mirrored partial minimum
-                                   over rows ``r + 1`` and ``r + 2`` (7:0)
-backward chamfer    trailing       bit 0: the answer of the seed test against the row above for one
-                                   of the receiver's pixels
-sweep               leading        the best labelled pixel of the three visited neighbours in the
-                                   sender's row: valid (15), label (13:8), distance (7:0)
-==================  =============  ===================================================================
+================  ========  ==================================================================
+pass              bus       content
+================  ========  ==================================================================
+forward chamfer   leading   ``d1`` of the sender's pixel (15:8) and the receiver's partial
+                            minimum over rows ``r - 1`` and ``r - 2`` for the pixel it handles
+                            next (7:0)
+backward chamfer  leading   the sender's final ``d`` (15:8) and the mirrored partial minimum
+                            over rows ``r + 1`` and ``r + 2`` (7:0)
+backward chamfer  trailing  bit 0: the answer of the seed test against the row above for one
+                            of the receiver's pixels
+sweep             leading   the best labelled pixel of the three visited neighbours in the
+                            sender's row: valid (15), label (13:8), distance (7:0)
+================  ========  ==================================================================
 
 In the forward chamfer the sender has just produced ``d1`` for pixel ``x + 2``
 of its row when the receiver handles pixel ``x``, so it can form the partial
@@ -293,20 +293,20 @@ next to ``u_part0`` and ``u_part3``, and the line freezes with the hold.
 Memories and steering
 ---------------------
 
-==========  ===================================  =======================================  ================================
-plane       SRAMs                                mapping                                  lane traffic a cycle
-==========  ===================================  =======================================  ================================
-distance    ``u_dist0`` to ``u_dist3``,          word ``w`` of row ``r`` (pixels ``4w``   4 writes on port 0,
-            ``sky130_sram_1kbyte_1rw1r_32x256_8``  to ``4w+3``, pixel ``4w`` in bits 7:0)   4 reads on port 1
+========  =====================================  ========================================  ==========================
+plane     SRAMs                                  mapping                                   lane traffic a cycle
+========  =====================================  ========================================  ==========================
+distance  ``u_dist0`` to ``u_dist3``,            word ``w`` of row ``r`` (pixels ``4w``    4 writes on port 0,
+          ``sky130_sram_1kbyte_1rw1r_32x256_8``  to ``4w+3``, pixel ``4w`` in bits 7:0)    4 reads on port 1
                                                  in bank ``w mod 4`` at ``4r + w / 4``
-label       ``u_label0`` to ``u_label2``,        group ``g`` of row ``r`` (pixels ``16g``  1 group written on port 0,
-            ``sky130_sram_1kbyte_1rw1r_32x256_8``  to ``16g+15``) at ``4r + g`` in all     1 group read on port 1
+label     ``u_label0`` to ``u_label2``,          group ``g`` of row ``r`` (pixels ``16g``  1 group written on port 0,
+          ``sky130_sram_1kbyte_1rw1r_32x256_8``  to ``16g+15``) at ``4r + g`` in all       1 group read on port 1
                                                  three banks
-queue       ``u_queue``,                         mask buffer ``m`` row ``r`` half ``h``   1 push, 1 mask read
-            ``sky130_sram_2kbyte_1rw1r_32x512_8``  at ``128 m + 2r + h``; the entry of
+queue     ``u_queue``,                           mask buffer ``m`` row ``r`` half ``h``    1 push, 1 mask read
+          ``sky130_sram_2kbyte_1rw1r_32x512_8``  at ``128 m + 2r + h``; the entry of
                                                  group ``g`` of row ``r`` at
                                                  ``256 + 4r + g``
-==========  ===================================  =======================================  ================================
+========  =====================================  ========================================  ==========================
 
 A label group is 96 bits, pixel ``16g + b`` in bits ``6b + 5`` to ``6b``, and
 bank ``j`` stores bits ``32j + 31`` to ``32j``. Each entry has a fixed word, so
@@ -315,15 +315,15 @@ the word. A drain only reads words that the list names.
 
 Ownership of the SRAM ports follows the phase of the tile:
 
-==================  ====================  ====================  ====================  ====================
-phase               distance port 0       distance port 1       label ports 0 / 1     queue ports 0 / 1
-==================  ====================  ====================  ====================  ====================
-forward chamfer     lanes                 egress                egress (port 1)       ingress / lanes
-backward chamfer    lanes                 lanes                 lanes (port 0)        ingress / none
-sweep               none                  lanes                 lanes                 pushes, ingress / none
-drain               none                  queue manager         queue manager         ingress / queue manager
-egress only         none                  egress                egress (port 1)       ingress / none
-==================  ====================  ====================  ====================  ====================
+================  ===============  ===============  =================  =======================
+phase             distance port 0  distance port 1  label ports 0 / 1  queue ports 0 / 1
+================  ===============  ===============  =================  =======================
+forward chamfer   lanes            egress           egress (port 1)    ingress / lanes
+backward chamfer  lanes            lanes            lanes (port 0)     ingress / none
+sweep             none             lanes            lanes              pushes, ingress / none
+drain             none             queue manager    queue manager      ingress / queue manager
+egress only       none             egress           egress (port 1)    ingress / none
+================  ===============  ===============  =================  =======================
 
 A read and a write of one address on the two ports of an SRAM in the same
 cycle would return undefined data, and the schedule never issues one. The bank
@@ -370,12 +370,12 @@ holding register. A tile's forward pass can start once its 64 rows are in.
 Clocks, resets and modes
 ------------------------
 
-=============  =========  ===================================================
-clock          period     domain
-=============  =========  ===================================================
-``clk``        13.333 ns  the array, the registers and the FIFOs' core sides
-``ring_clk``   40 ns      the ring node and the FIFOs' ring sides
-=============  =========  ===================================================
+============  =========  ==================================================
+clock         period     domain
+============  =========  ==================================================
+``clk``       13.333 ns  the array, the registers and the FIFOs' core sides
+``ring_clk``  40 ns      the ring node and the FIFOs' ring sides
+============  =========  ==================================================
 
 The two clocks are asynchronous. Commands cross from the ring into the core and
 responses back through two dual-clock FIFOs (``cdc_fifo``, four words each)
@@ -502,8 +502,8 @@ of 35%, and the block's sides carry the detour columns, so each side is
 widened by 75 um.
 
 The width is set by the south row, 683 + 3 x 480 + 3 x 60 = 2,303 um of
-macros and gaps, and by the sides of the block, 455 um each beside its
-1,594 um. The height is two macro rows of about 400 um, two 40 um edge bands,
+macros and gaps, and by the sides of the block, 458 um each inside the core beside its
+1,564 um (two partitions of 767 um and a 30 um channel). The height is two macro rows of about 400 um, two 40 um edge bands,
 two steering bands of about 490 um and the 797 um partition block. The die is
 2,500 x 2,700 um.
 

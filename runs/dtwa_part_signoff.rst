@@ -25,21 +25,21 @@ capacitance margin in the partition's repair (``SLEW_MARGIN`` and
 committed ``runs/signoff.csv`` from a full run, which we write once the
 partition passes.
 
-=======================================  ==========  ======================
-figure                                   this run    limit
-=======================================  ==========  ======================
-setup slack, func, ss_100C_1v60          +0.516 ns   0
-hold slack, func, ff_n40C_1v95           +0.038 ns   0
-setup slack, shift, ss_100C_1v60         +23.37 ns   0
-cells after synthesis                    16,184      26,000 x 1.5
-cell area                                155,664 um2
-utilization                              56.9%
-power on the workload                    14.05 mW
-static IR drop                           0.008%      1.0%
-router violations, DRC markers           0, 0        0
-lines and branches covered               100%, 99.4% 90%
-mutants caught (all, control)            96.7%, 80%  85%, 70%
-=======================================  ==========  ======================
+================================  ===============  ============
+figure                            this run         limit
+================================  ===============  ============
+setup slack, func, ss_100C_1v60   +0.516 ns        0
+hold slack, func, ff_n40C_1v95    +0.038 ns        0
+setup slack, shift, ss_100C_1v60  +23.37 ns        0
+cells after synthesis             16,184           26,000 x 1.5
+cell area                         155,664 um2
+utilization                       56.9%
+power on the workload             14.05 mW
+static IR drop                    0.008%           1.0%
+router violations, DRC markers    0, 0             0
+lines and branches covered        100%, 99.4% 90%
+mutants caught (all, control)     96.7%, 80%       85%, 70%
+================================  ===============  ============
 
 The IR figure is fed over all 19 met4 pin shapes of each supply, as the
 sign-off does for a block, so it leaves out the top's share of the drop. The

@@ -88,3 +88,8 @@ export SETUP_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
+
+# Final report
+# The top's supplies are VPWR and VGND, not the platform's VDD and VSS.
+export PWR_NETS_VOLTAGES = VPWR 1.8
+export GND_NETS_VOLTAGES = VGND 0.0

@@ -1,0 +1,181 @@
+# dtwa ECO for slew, capacitance and timing on the routed database
+
+set_thread_count $::env(NUM_CORES)
+set work $::env(ECO_WORK)
+
+# design and corners
+set kit_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+define_corners slow fast
+read_liberty -corner slow $kit_lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner fast $kit_lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+read_liberty -corner slow $::env(PART_VIEWS)/dtwa_part_slow.lib
+read_liberty -corner fast $::env(PART_VIEWS)/dtwa_part_fast.lib
+
+# The SRAMs have a typical view only, so it stands in both corners.
+foreach lib [glob $::env(SRAM_VIEWS)/*_TT_1p8V_25C.lib] {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast $lib
+}
+read_db $work/input/6_final.odb
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
+
+# extraction
+# The technology LEF gives the cuts no resistance, so extract with the kit's
+# values, as sign-off does. Extraction rewrites the wires in memory and
+# DRT-1010 then stops the router on them, so the parasitics of the routed
+# database come from a session of their own (ECO_EXTRACT=1), and the ECO's
+# own are extracted only after its database has been written.
+proc extract {work name} {
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.max.calibre
+  write_spef $work/${name}_slow.spef
+  extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.min.calibre
+  write_spef $work/${name}_fast.spef
+}
+
+if {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT)} {
+  extract $work before
+  exit
+}
+read_spef -corner slow $work/before_slow.spef
+read_spef -corner fast $work/before_fast.spef
+
+# constraints
+# Port budgets count from the mean clock arrival, which the SDC measures
+# when it is read, so read it once with the tree marked as built and the
+# extracted parasitics in place.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/flow/dtwa/flow.sdc
+set_propagated_clock [all_clocks]
+
+# before
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max
+report_worst_slack -min
+
+# repair
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+source $::env(PROJECT_ROOT)/flow/common/tie_padding.tcl
+
+# Clock drivers of long wires
+# The planned tree sets each register tap's delay partly by the size of the
+# buffer at its root, and some of those drive up to 1 mm of wire. A clock
+# buffer smaller than clkbuf_8 whose net spans more than 400 um is upsized,
+# and the taps' balance is then left to the timing repair below.
+set strong [get_lib_cells */sky130_fd_sc_hd__clkbuf_8]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^sky130_fd_sc_hd__clkbuf_([124])$} $master]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  set low_x 1e12
+  set low_y 1e12
+  set high_x -1e12
+  set high_y -1e12
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] - x y
+    set low_x [expr {min($low_x, $x)}]
+    set low_y [expr {min($low_y, $y)}]
+    set high_x [expr {max($high_x, $x)}]
+    set high_y [expr {max($high_y, $y)}]
+  }
+  set span [ord::dbu_to_microns [expr {$high_x - $low_x + $high_y - $low_y}]]
+  if {$span > 400.0} {
+    puts "ECO: [$inst getName] $master drives [format %.0f $span] um, now clkbuf_8"
+    replace_cell [get_cells [$inst getName]] $strong
+  }
+}
+
+# Repair against the extracted loads with a wider margin than the flow's,
+# because antenna diodes added after the flow's repair sit on these nets.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -verbose
+
+# changed cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    lappend changed $inst
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+puts "ECO: [llength $changed] new or resized cells"
+foreach inst $changed {
+  puts "ECO: [$inst getName] [[$inst getMaster] getName]"
+}
+
+# legalization of changed cells only
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# stale wires
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: wires removed from [dict size $touched] nets"
+
+global_route -end_incremental -verbose
+
+# routing
+set route_args [list -output_drc $work/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+set rounds 0
+while {[check_antennas] && $rounds < 5} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $work/eco_antennas.log
+
+# fill and supplies
+filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+global_connect
+check_placement
+
+write_db $::env(ECO_RESULTS)/6_1_fill.odb
+
+# after
+extract $work after
+read_spef -corner slow $work/after_slow.spef
+read_spef -corner fast $work/after_fast.spef
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max
+report_worst_slack -min
