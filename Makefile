@@ -123,7 +123,7 @@ PART_ECO_RESULTS = $(PART_ECO_WORK)/results/sky130hd/dtwa_part/base
 PART_ECO_FLOW = $(ORFS) DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_ECO_WORK)
 PART_ECO = NUM_CORES=$(NUM_CORES) PROJECT_ROOT=$(PROJECT_ROOT) ECO_WORK=$(PART_ECO_WORK) ECO_RESULTS=$(PART_ECO_RESULTS) \
 	openroad -no_init -threads $(NUM_CORES) -exit flow/dtwa_part/eco.tcl
-part_eco_inputs = flow/dtwa_part/eco.tcl flow/dtwa_part/flow.sdc flow/dtwa_part/func.sdc
+part_eco_inputs = flow/dtwa_part/eco.tcl flow/dtwa_part/flow.sdc flow/dtwa_part/func.sdc flow/common/tie_padding.tcl flow/common/eco_extract.tcl flow/common/eco_reroute.tcl
 
 $(PART_STAMPS)/eco.done: $(PART_STAMPS)/eco.hash $(PART_STAMPS)/finish.done
 	rm -rf $(PART_ECO_WORK)
@@ -215,7 +215,7 @@ TOP_ECO_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_ECO_WORK) PAR
 TOP_ECO = NUM_CORES=$(NUM_CORES) PROJECT_ROOT=$(PROJECT_ROOT) ECO_WORK=$(TOP_ECO_WORK) ECO_RESULTS=$(TOP_ECO_RESULTS) \
 	PART_VIEWS=$(TOP_PART_VIEWS) SRAM_VIEWS=$(TOP_WORK)/sram \
 	openroad -no_init -threads $(NUM_CORES) -exit flow/dtwa/eco.tcl
-top_eco_inputs = flow/dtwa/eco.tcl flow/dtwa/flow.sdc flow/dtwa/func.sdc flow/common/tie_padding.tcl
+top_eco_inputs = flow/dtwa/eco.tcl flow/dtwa/flow.sdc flow/dtwa/func.sdc flow/common/tie_padding.tcl flow/common/eco_extract.tcl flow/common/eco_reroute.tcl
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/finish.done
 	rm -rf $(TOP_ECO_WORK)

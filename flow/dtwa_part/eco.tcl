@@ -12,24 +12,7 @@ read_db $work/input/6_final.odb
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
 
-# extraction
-# The technology LEF gives the cuts no resistance, so extract with the kit's
-# values, as sign-off does. Extraction rewrites the wires in memory and
-# DRT-1010 then stops the router on them, so the parasitics of the routed
-# database come from a session of their own (ECO_EXTRACT=1), and the ECO's
-# own are extracted only after its database has been written.
-proc extract {work name} {
-  set tech [ord::get_db_tech]
-  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-    [$tech findLayer $layer] setResistance $ohms
-  }
-  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.max.calibre
-  write_spef $work/${name}_slow.spef
-  extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.min.calibre
-  write_spef $work/${name}_fast.spef
-}
+source $::env(PROJECT_ROOT)/flow/common/eco_extract.tcl
 
 if {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT)} {
   extract $work before
@@ -53,9 +36,9 @@ report_worst_slack -min
 
 # repair
 set block [ord::get_db_block]
-set masters [dict create]
+set ::eco_masters [dict create]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set ::eco_masters [$inst getName] [[$inst getMaster] getName]
 }
 
 remove_fillers
@@ -66,78 +49,4 @@ source $::env(PROJECT_ROOT)/flow/common/tie_padding.tcl
 # because antenna diodes added after the flow's repair sit on these nets.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 
-# changed cells
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    lappend changed $inst
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  }
-}
-puts "ECO: [llength $changed] new or resized cells"
-foreach inst $changed {
-  puts "ECO: [$inst getName] [[$inst getMaster] getName]"
-}
-
-# legalization of changed cells only
-set locked {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# stale wires
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: wires removed from [dict size $touched] nets"
-
-global_route -end_incremental -verbose
-
-# routing
-set route_args [list -output_drc $work/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-
-set rounds 0
-while {[check_antennas] && $rounds < 5} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-}
-check_antennas -report_file $work/eco_antennas.log
-
-# fill and supplies
-filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
-global_connect
-check_placement
-
-write_db $::env(ECO_RESULTS)/6_1_fill.odb
-
-# after
-extract $work after
-read_spef -corner slow $work/after_slow.spef
-read_spef -corner fast $work/after_fast.spef
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_worst_slack -max
-report_worst_slack -min
+source $::env(PROJECT_ROOT)/flow/common/eco_reroute.tcl
