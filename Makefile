@@ -209,6 +209,8 @@ $(TOP_STAMPS)/finish.done: $(TOP_STAMPS)/finish.hash $(TOP_STAMPS)/route.done
 	touch $@
 
 # ECO on the routed top, as for the partition
+# Its first run lost setup (see runs/dtwa_top_route.rst), so the views and
+# sign-off still read the routed database before it.
 TOP_ECO_WORK = $(PROJECT_ROOT)/build/dtwa_eco
 TOP_ECO_RESULTS = $(TOP_ECO_WORK)/results/sky130hd/dtwa/base
 TOP_ECO_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_ECO_WORK) PART_VIEWS=$(TOP_PART_VIEWS)
@@ -232,17 +234,17 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/finish.done
 # The top's timing views read its macros' views of the same corner.
 TOP_SRAM_LIBS = $(foreach name,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8,$(TOP_WORK)/sram/$(name)_TT_1p8V_25C.lib)
 
-$(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.hash $(TOP_STAMPS)/eco.done
+$(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.hash $(TOP_STAMPS)/finish.done
 	mkdir -p $(TOP_VIEWS)
 	for corner in slow typ fast; do \
 	  cell=$$(case $$corner in slow) echo ss_100C_1v60;; typ) echo tt_025C_1v80;; *) echo ff_n40C_1v95;; esac); \
-	  VIEW_CORNER=$$corner VIEW_NAME=dtwa VIEW_RESULTS=$(TOP_ECO_RESULTS) VIEW_OUT=$(TOP_VIEWS) VIEW_SDC=flow/dtwa/func.sdc \
+	  VIEW_CORNER=$$corner VIEW_NAME=dtwa VIEW_RESULTS=$(TOP_RESULTS) VIEW_OUT=$(TOP_VIEWS) VIEW_SDC=flow/dtwa/func.sdc \
 	  VIEW_LIB="$(KIT_LIB)/sky130_fd_sc_hd__$$cell.lib $(TOP_PART_VIEWS)/dtwa_part_$$corner.lib $(TOP_SRAM_LIBS)" \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/common/write_views.tcl > $(TOP_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	done
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_VIEWS)/dtwa.gds
-	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_VIEWS)/dtwa.v
-	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_VIEWS)/dtwa.spef
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/dtwa.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/dtwa.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/dtwa.spef
 	cp flow/dtwa/func.sdc flow/dtwa/shift.sdc $(TOP_VIEWS)/
 	touch $@
 
@@ -329,7 +331,7 @@ signoff: part-views top-views
 SIGNOFF_OUT = $(PROJECT_ROOT)/build/signoff
 OWN = $(PROJECT_ROOT)/scripts/own
 OWN_WORK = $(PROJECT_ROOT)/build/own
-TOP_FINAL = $(TOP_ECO_RESULTS)/6_final
+TOP_FINAL = $(TOP_RESULTS)/6_final
 PART_FINAL = $(PART_ECO_RESULTS)/6_final
 OWN_CHECKS = own-four-state own-scan-shift own-hold-buffers own-flat-timing own-clock-report own-ir-sum own-floorplan
 

@@ -24,6 +24,7 @@ top A, bands of 340 um                trial    global route                     
 top C, A and buffers round the block  trial    global route                                  stopped                     ``dtwa_routes_round.rst``
 top F, 2,500 x 2,700, routes round    trial    global route                                  599                         ``dtwa_routes_round.rst``
 top G, detour columns spread          c95c45b  global route   -0.18     -0.18     +0.05 (3)  0              520,799      ``dtwa_routes_round.rst``
+top G routed, first full sign-off     c95c45b  sign-off       -0.843    -3.061    +0.041               0    479,610      ``dtwa_top_route.rst``
 ====================================  =======  =============  ========  ========  =========  ========  ===  ===========  =========================
 
 (1) Before the clock tree, with ideal clocks at the top and the partition's

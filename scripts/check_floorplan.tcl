@@ -104,16 +104,15 @@ proc check_layers {top_name} {
   set top [[$tech findLayer $top_name] getRoutingLevel]
   set problems {}
   set block [ord::get_db_block]
+  # Tcl cannot walk a routed wire's shapes, so a routed net is judged by the
+  # router's guides, within which its wires lie. A routed net without guides
+  # cannot be judged and is a problem.
   foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
-        if {[$layer getRoutingLevel] > $top} { lappend problems "[$net getName] on [$layer getName]" }
-        if {[$shape isVia] && [$layer getType] eq "CUT" && [[$layer getUpperLayer] getRoutingLevel] > $top} {
-          lappend problems "[$net getName] has a via to [[$layer getUpperLayer] getName]"
-        }
-      }
+    set guides [$net getGuides]
+    if {[$net getWire] ne "NULL" && ![llength $guides]} { lappend problems "[$net getName] is routed but has no guides to judge" }
+    foreach guide $guides {
+      set layer [$guide getLayer]
+      if {[$layer getRoutingLevel] > $top} { lappend problems "[$net getName] on [$layer getName]" }
     }
   }
   foreach bterm [$block getBTerms] {
@@ -476,12 +475,12 @@ if {$design eq "dtwa_part"} {
     }
   }
   foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {[$shape xMax] > $keepout_x && [$shape yMax] > $keepout_y} {
-          lappend problems "wire of [$net getName] on [[$shape getTechLayer] getName]"
-        }
+    set guides [$net getGuides]
+    if {[$net getWire] ne "NULL" && ![llength $guides]} { lappend problems "[$net getName] is routed but has no guides to judge" }
+    foreach guide $guides {
+      set shape [$guide getBox]
+      if {[$shape xMax] > $keepout_x && [$shape yMax] > $keepout_y} {
+        lappend problems "route guide of [$net getName] on [[$guide getLayer] getName]"
       }
     }
     foreach swire [$net getSWires] {

@@ -9,8 +9,8 @@ sram_views = "build/dtwa/sram"
 
 [files]
 synth = "build/dtwa/results/sky130hd/dtwa/base/1_2_yosys.v"
-odb = "build/dtwa_eco/results/sky130hd/dtwa/base/6_final.odb"
-gds = "build/dtwa_eco/results/sky130hd/dtwa/base/6_final.gds"
+odb = "build/dtwa/results/sky130hd/dtwa/base/6_final.odb"
+gds = "build/dtwa/results/sky130hd/dtwa/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -43,12 +43,17 @@ name = ["u_*.u_sram/din0*", "u_*.u_sram/addr0*", "u_*.u_sram/addr1*", "u_*.u_sra
         "u_*.u_sram/csb0", "u_*.u_sram/csb1", "u_*.u_sram/web0", "u_*.u_sram/clk0", "u_*.u_sram/clk1"]
 reason = "the kit characterizes the SRAM inputs to 0.04 ns of slew, which no cell meets over the wire to the pin; the SDC holds them to 1.0 ns"
 
+[[allow]]
+what = "constant_output"
+names = ["egress_data[15]", "egress_data[31]", "egress_data[47]", "egress_data[63]", "egress_data[79]", "egress_data[95]", "egress_data[111]", "egress_data[127]"]
+reason = "bit 15 of each egress pixel is reserved and driven zero (doc/interface.rst, egress beat)"
+
 # Clock domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cmd_fifo.wr_gray*", "u_cmd_fifo.rd_gray*", "u_rsp_fifo.wr_gray*", "u_rsp_fifo.rd_gray*"]
+from = ["u_cmd_fifo.wr_gray*", "u_cmd_fifo.rd_gray*", "u_rsp_fifo.wr_gray*", "u_rsp_fifo.rd_gray*", "u_cmd_fifo.rd_binary[2]", "u_rsp_fifo.rd_binary[2]"]
 stages = 3
-reason = "Gray-coded FIFO pointers into three-stage synchronizers"
+reason = "Gray-coded FIFO pointers into three-stage synchronizers; the top bit of a Gray count equals the binary count's, and synthesis keeps one register for both"
 
 [[crossing]]
 scheme = "qualified"
@@ -74,6 +79,13 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in shift the reset synchronizers pass the pins straight through, so the tester drives every reset"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "the tester holds the scan inputs in functional mode, and with scan_en at 0 they select no register's data"
 
 # Scan
 [[inserted]]

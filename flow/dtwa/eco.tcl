@@ -82,8 +82,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair against the extracted loads with a wider margin than the flow's,
-# because antenna diodes added after the flow's repair sit on these nets.
+# Repair with the router's estimates rather than the extracted loads. The
+# nets that repair creates have no extracted parasitics, so with only the
+# SPEF read it saw them as ideal and put clkbuf_1 repeaters on millimetre
+# routes (the first ECO lost 5 ns of setup). The weakest buffers stay out.
+set_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1}
+estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -verbose
 

@@ -59,7 +59,7 @@ foreach partition $partitions {
   read_spef -path [get_full_name $partition] $arg(-part_spef)
 }
 
-# A driver without a net is an open output and needs no parasitics
+# A driver without a net or without loads is an open output and needs no parasitics
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -69,11 +69,17 @@ foreach line [split $annotation \n] {
     continue
   }
   set object [get_pins -quiet $name]
-  if {$object eq ""} {
-    set object [get_ports -quiet $name]
+  if {$object ne ""} {
+    set net [get_nets -quiet -of_objects $object]
+  } else {
+    set net [get_nets -quiet $name]
   }
-  set net [get_nets -quiet -of_objects $object]
-  if {$net ne "" && $net ne "NULL"} {
+  if {$net eq "" || $net eq "NULL"} {
+    continue
+  }
+  set pins [get_pins -quiet -of_objects $net]
+  set ports [get_ports -quiet -of_objects $net]
+  if {[llength $pins] + [llength $ports] > 1} {
     lappend missing $name
   }
 }

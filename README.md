@@ -11,14 +11,16 @@ partition (`dtwa_part`) do the pixel work, and the top (`dtwa`) holds the eight
 plane SRAMs, the steering, the queue manager, the sequencer, the streams and a
 control ring on its own clock.
 
-![Placed top level](runs/dtwa_placed.png)
+![Routed top level](runs/dtwa_routed.png)
 
 The design is **not signed off**. The partition `dtwa_part` gives SIGNOFF
-PASS on its own (`runs/dtwa_part_eco.rst`, commit cce5919). The top is placed
-at full size on the planned floorplan at 13.333 ns but does not yet route, so
-the top, flat timing across both levels and the clock figures of the whole
-block are still open. What is open is listed at the end and in
-`signoff/pending`.
+PASS on its own (`runs/dtwa_part_views.rst`). The top is routed at
+2,500 x 2,700 um with no detailed-routing violation and has had its first
+full sign-off run (`runs/dtwa_top_route.rst`): DRC, LVS, the power grid,
+static IR drop, equivalence, the bench on both netlists, coverage and mutants
+pass, and setup (-0.84 ns on 9 endpoints), slew, clock slew at the typical
+corner, one antenna, the RTL comparison of 207 registers and the recording
+run are open, as `signoff/pending` lists.
 
 ## Targets and results
 
@@ -31,19 +33,19 @@ from sign-off.
 | tile interval with four sweeps, at most 2,400 cycles | 2,339 cycles | `signoff --only bench`, workload run, commit 1a8dbb6 |
 | 75 MHz at ss_100C_1v60 with 5% OCV, partition | +0.577 ns setup slack, extracted; SIGNOFF PASS | partition sign-off, `runs/dtwa_part_eco.rst` |
 | hold at ss and ff, partition | +0.370 ns (ss), +0.052 ns (ff) | partition sign-off, `runs/dtwa_part_rebuild.rst` and `runs/dtwa_part_eco.rst` |
-| 75 MHz at ss, top | +1.00 ns after placement (estimate) | `runs/dtwa_placement.rst` |
-| hold at ss and ff, top | not met before the clock tree (-1.01 ns, ideal top clocks) | `runs/dtwa_placement.rst` |
-| flat extracted timing across both levels, both modes | not run (no routed top) | |
+| 75 MHz at ss, top | -0.843 ns setup slack, 9 of 20,576 endpoints miss, extracted | top sign-off, `runs/dtwa_top_route.rst` |
+| hold at ss and ff, top | +0.041 ns, extracted | top sign-off, `runs/dtwa_top_route.rst` |
+| flat extracted timing across both levels, both modes | not obtained: the top's SPEF lacks 948 driven nets, so the script stops | `scripts/own/flat_timing.tcl`, `runs/dtwa_top_route.rst` |
 | scan shift at 20 MHz | +23.37 ns setup slack in shift, partition | partition sign-off, `runs/dtwa_part_rebuild.rst` |
-| four scan chains per partition, four at the top | partition 4 x 619 flops, shifted end to end; top chains do not trace yet | `scripts/own/scan_shift.py`, floorplan check |
-| insertion within 6.0 ns, skew within 0.7 ns | partition alone: 2.59 ns latency, 0.205 ns skew (sign-off figures); top not built | `runs/dtwa_part_rebuild.rst` |
-| hold buffers under 8% of cell area | 0.25% in the partition | `scripts/own/hold_buffers.tcl` on the rebuilt partition |
+| four scan chains per partition, four at the top | 20 chains shifted end to end through the routed top and partition netlists (2,110, 2,110, 2,111, 447 and 16 x 619 flops) | `scripts/own/scan_shift.py`, `runs/dtwa_top_route.rst` |
+| insertion within 6.0 ns, skew within 0.7 ns | after the top's tree, placement parasitics: largest insertion 5.40 ns (ss), spread 0.33 ns (ss), partition pins within 0.001 ns (estimates); extracted report not obtained | `runs/dtwa_routes_round.rst` |
+| hold buffers under 8% of cell area | 0.25% in the partition, 0.16% at the top | `scripts/own/hold_buffers.tcl` |
 | partitions 2:1 at 50% starting utilization | 767.0 x 383.5 um, 49.5% | `runs/trial_synthesis.rst` |
-| channels between partitions at most 30 um | 29.6 um | floorplan check on the placed top |
-| keep-out 180 x 150 um, no clock buffer within 30 um | clean after placement | floorplan check on the placed top |
-| routing layers: partition met1 to met4, top met1 to met5 | as set; partition routed on met1 to met4 | partition sign-off (`routing`) |
-| static IR drop within 3% (partition share 1%) | partition 0.008% fed at its own pins; top not run | partition sign-off |
-| cells: partition and top | 16,184 and 25,654 after synthesis | `runs/trial_synthesis.rst`, top synthesis |
+| channels between partitions at most 30 um | 29.7 and 29.9 um | floorplan check on the routed top |
+| keep-out 180 x 150 um, no clock buffer within 30 um | clean on the routed top | floorplan check on the routed top |
+| routing layers: partition met1 to met4, top met1 to met5 | as set; both levels routed, sign-off `routing` passes | sign-off at both levels |
+| static IR drop within 3% (partition share 1%) | top 0.057%, partition 0.008%, sum 0.065% (both from sign-off, SRAMs at 8 mW) | `scripts/own/ir_sum.py`, `runs/dtwa_top_route.rst` |
+| cells: partition and top | 16,184 and 25,642 after synthesis; die 2,500 x 2,700 um | sign-off `size` |
 
 ## Layout of the repository
 
@@ -72,7 +74,7 @@ The test command, which CI runs from `.ci/run`, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench` at both levels, the mutant
+It runs `signoff run --only lock,design,bench,coverage` at both levels, the mutant
 check, the model's unit checks and a comparison of the committed vectors with
 the generator's output, the selftest of the project's own scripts, the
 partition flow through global placement with its placed checks,
@@ -82,18 +84,21 @@ scripts. Stages rerun when the content of their inputs changes.
 
 ## Open items
 
-- The top does not route yet: global routing left overflow after 30
-  iterations (`runs/dtwa_placement.rst`). About 800 nets join the two
-  steering bands across the partition block, against about 70 tracks in the
-  central channel, and buffering them round the block's ends only moved the
-  overflow into the bands (`runs/dtwa_congestion.rst`). The next step is the
-  placement of the queue manager and the band-to-band wiring. Its
-  clock tree is the stock one, not the planned trunk and H, and nothing after
-  global routing has run at the top, so flat timing, the per-instance clock
-  report, the summed IR drop and the top's sign-off are not available.
-- The partition's ECO stage was run by hand with the recipe's commands; it
-  has not yet been run through `make part-eco`, and the hand-off views in the
-  build folder predate it (`runs/dtwa_part_eco.rst`).
+- Top setup misses by 0.84 ns on 9 endpoints. The path goes round the
+  partition block more than once in one cycle, because placement does not
+  keep logic fed from both steering bands in one zone (design review T1).
+  Placement regions for the steering and the stage-4 return registers are the
+  next step (T1, T2).
+- Slew and capacitance misses at the top (2,323 pins at ss) and clock slew at
+  the typical corner on 21 pins. The top's ECO (`flow/dtwa/eco.tcl`) lost
+  setup in its first run and has been changed. Its second run was still
+  routing when this state landed, and sign-off reads the database before it.
+- Flat extracted timing and the per-instance clock report could not be
+  obtained: the top's sign-off SPEF has no parasitics for 948 driven nets.
+- The RTL comparison at the top leaves 207 queue-manager registers
+  undecided or differing, while every output is proved equal.
+- The top was built from its work area, not yet by `make signoff` from a
+  clean checkout, and no recording run has been made at the top.
 - RTL freeze has not been declared.
 - Mutant survivors that were argued unobservable rather than caught are
   listed in the run records of the mutant checks.
