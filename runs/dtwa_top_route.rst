@@ -97,9 +97,18 @@ rerouted to 0 violations, but its own extracted timing afterwards read::
 Among the cells that it added were 304 ``clkbuf_1`` repeaters on routes up
 to a millimetre long. With only the SPEF read, the nets that repair creates
 have no parasitics, so the resizer saw them as ideal. The script now repairs
-with the router's estimates and keeps ``clkbuf_1`` and ``buf_1`` out. That
-second run was still routing when this record was written, so its result is
-not known, and sign-off reads the database before any ECO.
+with the router's estimates and keeps ``clkbuf_1`` and ``buf_1`` out. The
+second run (5 threads) found 727 slew and 20 capacitance misses on the
+router's estimates, added 239 buffers and 2 hold buffers, rerouted with no
+violation and no antenna miss, and its own extraction then read::
+
+   worst slack max -0.85
+   worst slack min 0.00
+
+Its report of slew, capacitance and fanout violators fell from 2,332 lines
+to 302. Setup is unchanged, since the ECO cannot shorten the T1 path, and the
+hold margin is gone. Sign-off has not been run on it, so sign-off and the
+views still read the database before any ECO.
 
 Not done: flat timing, the per-instance clock report on extracted
 parasitics, a recording run, and the fixes for review cases T1, T2 and T5.
