@@ -91,8 +91,9 @@ scripts. Stages rerun when the content of their inputs changes.
   next step (T1, T2).
 - Slew and capacitance misses at the top (2,323 pins at ss) and clock slew at
   the typical corner on 21 pins. The top's ECO (`flow/dtwa/eco.tcl`) lost
-  setup in its first run and has been changed. Its second run was still
-  routing when this state landed, and sign-off reads the database before it.
+  setup in its first run and was changed. Its second run cut the violator
+  report from 2,332 to 302 lines with setup unchanged, but has not been
+  signed off, so sign-off still reads the database before it.
 - Flat extracted timing and the per-instance clock report could not be
   obtained: the top's sign-off SPEF has no parasitics for 948 driven nets.
 - The RTL comparison at the top leaves 207 queue-manager registers
