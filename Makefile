@@ -356,9 +356,11 @@ own-hold-buffers:
 	$(OWN)/run_tcl.sh openroad $(OWN)/hold_buffers.tcl $(PART_FINAL).odb
 	$(OWN)/run_tcl.sh openroad $(OWN)/hold_buffers.tcl $(TOP_FINAL).odb
 
-# Flat timing and the clock report read both final netlists with the
-# parasitics that the sign-off extracted at each corner.
-flat = $(OWN)/run_tcl.sh sta $(OWN)/$(1).tcl -top $(TOP_FINAL).v -part $(PART_FINAL).v \
+# Flat timing and the clock report read the netlists that the sign-off wrote
+# from each level's final layout, with the parasitics that it extracted at
+# each corner. The flow's 6_final.v leaves out the antenna diodes, which the
+# SPEF names, and the timer then drops those nets' parasitics.
+flat = $(OWN)/run_tcl.sh sta $(OWN)/$(1).tcl -top $(SIGNOFF_OUT)/dtwa/layout/final.v -part $(SIGNOFF_OUT)/dtwa_part/layout/final.v \
 	-top_spef $(SIGNOFF_OUT)/dtwa/parasitics/$(3).spef -part_spef $(SIGNOFF_OUT)/dtwa_part/parasitics/$(3).spef \
 	-sdc flow/dtwa/$(2).sdc -mode $(2) -corner $(3)
 

@@ -31,9 +31,13 @@ module queue_mgr (
   output logic [3:0]   list_count
 );
 
+  // The module's arrays are packed, so that synthesis keeps one register of
+  // a known name for each bit. Unpacked, they became memories whose words
+  // synthesis widened, and their register names no longer matched the RTL's.
+
   // Entry list
-  logic [7:0] list_level [8];
-  logic [8:0] list_address [8];
+  logic [7:0][7:0] list_level;
+  logic [7:0][8:0] list_address;
   logic [7:0] list_valid;
   logic [7:0] new_level;
   logic [8:0] new_address;
@@ -200,8 +204,8 @@ module queue_mgr (
   end
 
   // Own row and pending mask
-  logic [5:0] own_label [16];
-  logic [7:0] own_distance [16];
+  logic [15:0][5:0] own_label;
+  logic [15:0][7:0] own_distance;
   logic [15:0] pending;
 
   always_ff @(posedge clk) begin
@@ -215,8 +219,8 @@ module queue_mgr (
   end
 
   // Neighbour row, r - 1 and then r + 1
-  logic [5:0] near_label [16];
-  logic [7:0] near_distance [16];
+  logic [15:0][5:0] near_label;
+  logic [15:0][7:0] near_distance;
 
   always_ff @(posedge clk) begin
     if (stage[4] || stage[6]) begin
@@ -228,22 +232,22 @@ module queue_mgr (
   end
 
   // Best candidate of each pixel, from the row above, the own row and the row below
-  logic       side_found [16];
-  logic [5:0] side_label [16];
-  logic [7:0] side_distance [16];
-  logic       above_found [16];
-  logic [5:0] above_label [16];
-  logic [7:0] above_distance [16];
-  logic       below_found [16];
-  logic [5:0] below_label [16];
-  logic [7:0] below_distance [16];
+  logic [15:0] side_found;
+  logic [15:0][5:0] side_label;
+  logic [15:0][7:0] side_distance;
+  logic [15:0] above_found;
+  logic [15:0][5:0] above_label;
+  logic [15:0][7:0] above_distance;
+  logic [15:0] below_found;
+  logic [15:0][5:0] below_label;
+  logic [15:0][7:0] below_distance;
 
-  logic       near_found [16];
-  logic [5:0] near_best_label [16];
-  logic [7:0] near_best_distance [16];
-  logic       own_found [16];
-  logic [5:0] own_best_label [16];
-  logic [7:0] own_best_distance [16];
+  logic [15:0] near_found;
+  logic [15:0][5:0] near_best_label;
+  logic [15:0][7:0] near_best_distance;
+  logic [15:0] own_found;
+  logic [15:0][5:0] own_side_label;
+  logic [15:0][7:0] own_side_distance;
 
   // Candidates x - 1, x, x + 1 of a neighbour row, first in that order among equals
   always_comb begin
@@ -285,8 +289,8 @@ module queue_mgr (
       qualifies_right = (b < 15) && own_label[(b + 1) % 16] != 6'd0 && own_distance[(b + 1) % 16] >= own_distance[b];
       right_wins = qualifies_right && !(qualifies_left && own_distance[(b + 15) % 16] >= own_distance[(b + 1) % 16]);
       own_found[b] = qualifies_left || qualifies_right;
-      own_best_label[b] = right_wins ? own_label[(b + 1) % 16] : own_label[(b + 15) % 16];
-      own_best_distance[b] = right_wins ? own_distance[(b + 1) % 16] : own_distance[(b + 15) % 16];
+      own_side_label[b] = right_wins ? own_label[(b + 1) % 16] : own_label[(b + 15) % 16];
+      own_side_distance[b] = right_wins ? own_distance[(b + 1) % 16] : own_distance[(b + 15) % 16];
     end
   end
 
@@ -297,8 +301,8 @@ module queue_mgr (
         above_label[b] <= near_best_label[b];
         above_distance[b] <= near_best_distance[b];
         side_found[b] <= own_found[b];
-        side_label[b] <= own_best_label[b];
-        side_distance[b] <= own_best_distance[b];
+        side_label[b] <= own_side_label[b];
+        side_distance[b] <= own_side_distance[b];
       end
     end
     if (stage[7]) begin
