@@ -209,8 +209,7 @@ $(TOP_STAMPS)/finish.done: $(TOP_STAMPS)/finish.hash $(TOP_STAMPS)/route.done
 	touch $@
 
 # ECO on the routed top, as for the partition
-# Its first run lost setup (see runs/dtwa_top_route.rst), so the views and
-# sign-off still read the routed database before it.
+# The views, the sign-off and the own checks read the ECO's final database.
 TOP_ECO_WORK = $(PROJECT_ROOT)/build/dtwa_eco
 TOP_ECO_RESULTS = $(TOP_ECO_WORK)/results/sky130hd/dtwa/base
 TOP_ECO_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_ECO_WORK) PART_VIEWS=$(TOP_PART_VIEWS)
@@ -234,17 +233,17 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/finish.done
 # The top's timing views read its macros' views of the same corner.
 TOP_SRAM_LIBS = $(foreach name,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8,$(TOP_WORK)/sram/$(name)_TT_1p8V_25C.lib)
 
-$(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.hash $(TOP_STAMPS)/finish.done
+$(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.hash $(TOP_STAMPS)/eco.done
 	mkdir -p $(TOP_VIEWS)
 	for corner in slow typ fast; do \
 	  cell=$$(case $$corner in slow) echo ss_100C_1v60;; typ) echo tt_025C_1v80;; *) echo ff_n40C_1v95;; esac); \
-	  VIEW_CORNER=$$corner VIEW_NAME=dtwa VIEW_RESULTS=$(TOP_RESULTS) VIEW_OUT=$(TOP_VIEWS) VIEW_SDC=flow/dtwa/func.sdc \
+	  VIEW_CORNER=$$corner VIEW_NAME=dtwa VIEW_RESULTS=$(TOP_ECO_RESULTS) VIEW_OUT=$(TOP_VIEWS) VIEW_SDC=flow/dtwa/func.sdc \
 	  VIEW_LIB="$(KIT_LIB)/sky130_fd_sc_hd__$$cell.lib $(TOP_PART_VIEWS)/dtwa_part_$$corner.lib $(TOP_SRAM_LIBS)" \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/common/write_views.tcl > $(TOP_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	done
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/dtwa.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/dtwa.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/dtwa.spef
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_VIEWS)/dtwa.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_VIEWS)/dtwa.v
+	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_VIEWS)/dtwa.spef
 	cp flow/dtwa/func.sdc flow/dtwa/shift.sdc $(TOP_VIEWS)/
 	touch $@
 
@@ -321,17 +320,23 @@ ci-floorplan-fault: part-place
 # Both levels from RTL to GDS, the sign-off command at each level, then the
 # project's own checks, which read the sign-off's extracted parasitics. Every
 # step runs even when an earlier one fails, and the target fails at the end.
+# The two levels' runs are independent and go side by side, each logged
+# beside its folder. SIGNOFF_ARGS=--record renews runs/signoff.csv (not in CI).
+SIGNOFF_ARGS ?=
 signoff: part-views top-views
-	@failed=""; \
-	signoff run signoff/dtwa_part.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/dtwa_part || failed="$$failed dtwa_part"; \
-	signoff run signoff/dtwa.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/dtwa || failed="$$failed dtwa"; \
+	@failed=""; mkdir -p $(SIGNOFF_OUT); \
+	signoff run signoff/dtwa_part.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dtwa_part > $(SIGNOFF_OUT)/dtwa_part.log 2>&1 & part=$$!; \
+	signoff run signoff/dtwa.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dtwa > $(SIGNOFF_OUT)/dtwa.log 2>&1 & top=$$!; \
+	wait $$part || failed="$$failed dtwa_part"; \
+	wait $$top || failed="$$failed dtwa"; \
+	tail -n 40 $(SIGNOFF_OUT)/dtwa_part.log $(SIGNOFF_OUT)/dtwa.log; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 SIGNOFF_OUT = $(PROJECT_ROOT)/build/signoff
 OWN = $(PROJECT_ROOT)/scripts/own
 OWN_WORK = $(PROJECT_ROOT)/build/own
-TOP_FINAL = $(TOP_RESULTS)/6_final
+TOP_FINAL = $(TOP_ECO_RESULTS)/6_final
 PART_FINAL = $(PART_ECO_RESULTS)/6_final
 OWN_CHECKS = own-four-state own-scan-shift own-hold-buffers own-flat-timing own-clock-report own-ir-sum own-floorplan
 

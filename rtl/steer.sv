@@ -383,18 +383,29 @@ module steer (
   logic [3:0][3:0]  seed_offset_next;
   logic [4:0]       seed_total_next;
 
+  // The counts are added as balanced trees, not in a chain: the seed bits
+  // arrive late, from all four partitions (design review, case T1).
+  logic [3:0][1:0] seed_pair_low;
+  logic [3:0][1:0] seed_pair_high;
+  logic [4:0]      seed_half_low;
+  logic [4:0]      seed_half_high;
+
   for (genvar n = 0; n < 4; n++) begin : g_nibble
+    assign seed_pair_low[n] = {1'b0, seed_next[4 * n]} + {1'b0, seed_next[4 * n + 1]};
+    assign seed_pair_high[n] = {1'b0, seed_next[4 * n + 2]} + {1'b0, seed_next[4 * n + 3]};
     assign seed_local_next[4 * n] = {2'd0, seed_next[4 * n]};
-    for (genvar j = 1; j < 4; j++) begin : g_bit
-      assign seed_local_next[4 * n + j] = seed_local_next[4 * n + j - 1] + {2'd0, seed_next[4 * n + j]};
-    end
+    assign seed_local_next[4 * n + 1] = {1'b0, seed_pair_low[n]};
+    assign seed_local_next[4 * n + 2] = {1'b0, seed_pair_low[n]} + {2'd0, seed_next[4 * n + 2]};
+    assign seed_local_next[4 * n + 3] = {1'b0, seed_pair_low[n]} + {1'b0, seed_pair_high[n]};
   end
 
+  assign seed_half_low = {2'd0, seed_local_next[3]} + {2'd0, seed_local_next[7]};
+  assign seed_half_high = {2'd0, seed_local_next[11]} + {2'd0, seed_local_next[15]};
   assign seed_offset_next[0] = 4'd0;
   assign seed_offset_next[1] = {1'b0, seed_local_next[3]};
-  assign seed_offset_next[2] = {1'b0, seed_local_next[3]} + {1'b0, seed_local_next[7]};
-  assign seed_offset_next[3] = seed_offset_next[2] + {1'b0, seed_local_next[11]};
-  assign seed_total_next = {1'b0, seed_offset_next[3]} + {2'd0, seed_local_next[15]};
+  assign seed_offset_next[2] = seed_half_low[3:0];
+  assign seed_offset_next[3] = seed_half_low[3:0] + {1'b0, seed_local_next[11]};
+  assign seed_total_next = seed_half_low + seed_half_high;
 
   logic             label_wr_lane;
   logic [95:0]      label_wr_raw;

@@ -9,8 +9,8 @@ sram_views = "build/dtwa/sram"
 
 [files]
 synth = "build/dtwa/results/sky130hd/dtwa/base/1_2_yosys.v"
-odb = "build/dtwa/results/sky130hd/dtwa/base/6_final.odb"
-gds = "build/dtwa/results/sky130hd/dtwa/base/6_final.gds"
+odb = "build/dtwa_eco/results/sky130hd/dtwa/base/6_final.odb"
+gds = "build/dtwa_eco/results/sky130hd/dtwa/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -67,7 +67,11 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export PLACE_DENSITY = 0.35
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+# Blockages over the strips beyond the SRAM rows during global placement;
+# after it, cells move to the band of the macros that they feed, and the
+# label steering is gathered above the block (flow/dtwa/steering.tcl).
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export SCAN_CHAIN_CLOCKS = clk clk clk ring_clk
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/feedthroughs.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/tie_padding.tcl
@@ -83,6 +87,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.05
+# Repair overfixes slew and capacitance: the routed top read 2,323 slew
+# misses at sign-off after repair to the limit itself (runs/dtwa_top_route.rst),
+# on long routes and on nets that antenna diodes joined after the repair.
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 20
 
 # Routing
 export MIN_ROUTING_LAYER = met1

@@ -86,9 +86,11 @@ foreach inst [$block getInsts] {
 # nets that repair creates have no extracted parasitics, so with only the
 # SPEF read it saw them as ideal and put clkbuf_1 repeaters on millimetre
 # routes (the first ECO lost 5 ns of setup). The weakest buffers stay out.
+# Against the estimates, a margin of 20% left about 300 pins over the limit once
+# extracted (runs/dtwa_top_route.rst), so slew is repaired with 40%.
 set_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1}
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_design -slew_margin 40 -cap_margin 20 -verbose
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -verbose
 
 source $::env(PROJECT_ROOT)/flow/common/eco_reroute.tcl
