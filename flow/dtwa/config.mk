@@ -67,9 +67,8 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export PLACE_DENSITY = 0.35
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
-# Blockages over the strips beyond the SRAM rows during global placement;
-# after it, cells move to the band of the macros that they feed, and the
-# label steering is gathered above the block (flow/dtwa/steering.tcl).
+# Blockages over the strips beyond the SRAM rows during global placement
+# (flow/dtwa/steering.tcl).
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export SCAN_CHAIN_CLOCKS = clk clk clk ring_clk

@@ -32,6 +32,12 @@
 #   (mirror_to_bands). On the first placement so steered, 2,045 of the 9,622
 #   voted cells lay in the other band.
 #
+# The flow uses only the blockages. Moving voted cells and gathering the
+# label steering shortened the paths at placement but overflowed global
+# routing in the north band, where they put about 1,200 more cells and the
+# 400 label and seed nets of all four partitions (runs/dtwa_steering.rst,
+# run H4); the procedures stay for that record and are not called.
+#
 # Sourced by the hooks; hooks run inside a procedure, so all state is in the
 # steer namespace.
 
