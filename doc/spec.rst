@@ -489,6 +489,17 @@ its straight Steiner tree, so ``flow/dtwa/feedthroughs.tcl`` puts a buffer at
 each corner of the path before the placement repair, and once more before
 global routing.
 
+Global placement does not see these walls either: it judges a net that must
+go round them by its straight length (design review, case T1). Blockages
+cover the 40 um edge bands beyond both SRAM rows during global placement
+(``flow/dtwa/steering.tcl``), so that the registers ahead of the write ports
+stay in the steering bands with the crossbars that feed them; they are
+removed afterwards, for the detour buffers at the row gaps and for repair.
+Stronger steering, which moved logic to the band of the macros that it
+feeds and gathered the label steering of all four partitions above the
+block, shortened the paths at placement but overflowed global routing in the
+north band (``runs/dtwa_steering.rst``).
+
 The bands set the height. Counted on the placed design, about 850 nets cross
 every vertical cut through the middle of the north band, and 700 through the
 south band, before the detours above are added. A band offers about 3.1
