@@ -53,6 +53,15 @@ remove_fillers
 global_route -start_incremental
 source $::env(PROJECT_ROOT)/flow/common/tie_padding.tcl
 
+# Setup on the extracted parasitics first, by sizing and pin swaps only:
+# these make no new net, so every wire keeps its extracted load. On run G's
+# routed database this took setup from -0.843 to +0.023 ns with 41 cells
+# upsized (runs/dtwa_clean_signoff.rst); the repair below, on the router's
+# estimates, had not seen those misses. It must follow the incremental global
+# route, since resizing marks nets dirty in the router.
+repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap" -verbose
+report_worst_slack -max
+
 # Clock drivers of long wires
 # The planned tree sets each register tap's delay partly by the size of the
 # buffer at its root, and some of those drive up to 1 mm of wire. A clock
