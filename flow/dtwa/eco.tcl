@@ -49,6 +49,38 @@ foreach inst [$block getInsts] {
   dict set ::eco_masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Tie cells that the flow's antenna repair left abutting another cell
+# break their placement padding (flow/common/tie_padding.tcl), and the
+# legalization check after the repair then fails (DPL-0033; in the make run
+# from a clean checkout, u_queue.g_512.u_sram_24 between two diodes). Such a
+# tie cell counts as changed: legalization may move it, and its net is
+# routed again.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {__(fill|tap|decap)} [$master getName]]} continue
+  set box [$inst getBBox]
+  dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set unpadded 0
+dict for {y cells} $row_cells {
+  foreach tie $cells {
+    lassign $tie tie_x0 tie_x1 tie_inst
+    if {[[$tie_inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
+    foreach other $cells {
+      lassign $other x0 x1 inst
+      if {$inst eq $tie_inst} continue
+      if {$x1 > $tie_x0 - $site_width && $x0 < $tie_x1 + $site_width} {
+        dict unset ::eco_masters [$tie_inst getName]
+        incr unpadded
+        break
+      }
+    }
+  }
+}
+puts "ECO: $unpadded tie cells without their padding count as changed"
+
 remove_fillers
 global_route -start_incremental
 source $::env(PROJECT_ROOT)/flow/common/tie_padding.tcl
