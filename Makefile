@@ -166,7 +166,9 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) PART_VIEWS=
 
 top_synth_inputs = $(sort $(wildcard rtl/*.sv)) flow/dtwa/config.mk flow/dtwa/flow.sdc flow/dtwa/sram_views.tcl \
                    $(wildcard $(TOP_PART_VIEWS)/dtwa_part.lef $(TOP_PART_VIEWS)/dtwa_part_*.lib)
-top_floorplan_inputs = $(sort $(wildcard flow/dtwa/*)) $(sort $(wildcard flow/common/*))
+# The ECO's scripts are inputs of the ECO alone, not of the stages before it.
+top_eco_scripts = flow/dtwa/eco.tcl flow/common/eco_extract.tcl flow/common/eco_reroute.tcl
+top_floorplan_inputs = $(sort $(filter-out $(top_eco_scripts),$(wildcard flow/dtwa/* flow/common/*)))
 top_place_inputs = $(top_floorplan_inputs)
 top_cts_inputs = $(top_floorplan_inputs)
 top_grt_inputs = $(top_floorplan_inputs)
