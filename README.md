@@ -13,14 +13,14 @@ control ring on its own clock.
 
 ![Routed top level](runs/dtwa_routed.png)
 
-The design is **not signed off**. The partition `dtwa_part` gives SIGNOFF
-PASS on its own (`runs/dtwa_part_views.rst`). The top is routed at
-2,500 x 2,700 um with no detailed-routing violation and has had its first
-full sign-off run (`runs/dtwa_top_route.rst`): DRC, LVS, the power grid,
-static IR drop, equivalence, the bench on both netlists, coverage and mutants
-pass, and setup (-0.84 ns on 9 endpoints), slew, clock slew at the typical
-corner, one antenna, the RTL comparison of 207 registers and the recording
-run are open, as `signoff/pending` lists.
+The design is **not signed off**. `make signoff` from a clean checkout
+(`runs/dtwa_clean_signoff.rst`) rebuilt both levels: the partition
+`dtwa_part` gives SIGNOFF PASS, and the top now meets setup (+0.163 ns at
+ss) and hold (+0.047 ns), with DRC, LVS, grid, IR, equivalence, the RTL
+comparison, antenna and crossings passing. Open at the top: 4 slew pins,
+the port registers' clock spread (0.545 ns against 0.5) and clock slew at
+tt, the levels check, and three own checks (flat setup -0.001 ns, clock skew
+1.445 ns at ss, the four-state run), as `signoff/pending` lists.
 
 ## Targets and results
 
@@ -33,19 +33,19 @@ from sign-off.
 | tile interval with four sweeps, at most 2,400 cycles | 2,339 cycles | `signoff --only bench`, workload run, commit 1a8dbb6 |
 | 75 MHz at ss_100C_1v60 with 5% OCV, partition | +0.577 ns setup slack, extracted; SIGNOFF PASS | partition sign-off, `runs/dtwa_part_eco.rst` |
 | hold at ss and ff, partition | +0.370 ns (ss), +0.052 ns (ff) | partition sign-off, `runs/dtwa_part_rebuild.rst` and `runs/dtwa_part_eco.rst` |
-| 75 MHz at ss, top | -0.843 ns setup slack, 9 of 20,576 endpoints miss, extracted | top sign-off, `runs/dtwa_top_route.rst` |
-| hold at ss and ff, top | +0.041 ns, extracted | top sign-off, `runs/dtwa_top_route.rst` |
-| flat extracted timing across both levels, both modes | not obtained: the top's SPEF lacks 948 driven nets, so the script stops | `scripts/own/flat_timing.tcl`, `runs/dtwa_top_route.rst` |
+| 75 MHz at ss, top | +0.163 ns setup slack, extracted | top sign-off, `runs/dtwa_clean_signoff.rst` |
+| hold at ss and ff, top | +0.047 ns, extracted | top sign-off, `runs/dtwa_clean_signoff.rst` |
+| flat extracted timing across both levels, both modes | func ss setup -0.001 ns (fails); hold +0.277 ns (ss), +0.016 ns (ff); shift passes | `scripts/own/flat_timing.tcl`, `runs/dtwa_clean_signoff.rst` |
 | scan shift at 20 MHz | +23.37 ns setup slack in shift, partition | partition sign-off, `runs/dtwa_part_rebuild.rst` |
 | four scan chains per partition, four at the top | 20 chains shifted end to end through the routed top and partition netlists (2,110, 2,110, 2,111, 447 and 16 x 619 flops) | `scripts/own/scan_shift.py`, `runs/dtwa_top_route.rst` |
-| insertion within 6.0 ns, skew within 0.7 ns | after the top's tree, placement parasitics: largest insertion 5.40 ns (ss), spread 0.33 ns (ss), partition pins within 0.001 ns (estimates); extracted report not obtained | `runs/dtwa_routes_round.rst` |
+| insertion within 6.0 ns, skew within 0.7 ns | extracted, flat: insertion at most 5.28 ns; skew 1.445 ns at ss (fails, earliest top registers 3.835 ns), 0.555 ns at ff; partitions 5.07 to 5.28 ns, SRAM pins 4.74 to 5.16 ns | `scripts/own/clock_report.tcl`, `runs/dtwa_clean_signoff.rst` |
 | hold buffers under 8% of cell area | 0.25% in the partition, 0.16% at the top | `scripts/own/hold_buffers.tcl` |
 | partitions 2:1 at 50% starting utilization | 767.0 x 383.5 um, 49.5% | `runs/trial_synthesis.rst` |
 | channels between partitions at most 30 um | 29.7 and 29.9 um | floorplan check on the routed top |
 | keep-out 180 x 150 um, no clock buffer within 30 um | clean on the routed top | floorplan check on the routed top |
 | routing layers: partition met1 to met4, top met1 to met5 | as set; both levels routed, sign-off `routing` passes | sign-off at both levels |
 | static IR drop within 3% (partition share 1%) | top 0.057%, partition 0.008%, sum 0.065% (both from sign-off, SRAMs at 8 mW) | `scripts/own/ir_sum.py`, `runs/dtwa_top_route.rst` |
-| cells: partition and top | 16,184 and 25,642 after synthesis; die 2,500 x 2,700 um | sign-off `size` |
+| cells: partition and top | 16,184 and 26,082 after synthesis; die 2,500 x 2,700 um | sign-off `size`, `runs/dtwa_clean_signoff.rst` |
 
 ## Layout of the repository
 
@@ -84,23 +84,22 @@ scripts. Stages rerun when the content of their inputs changes.
 
 ## Open items
 
-- Top setup misses by 0.84 ns on 9 endpoints. The path goes round the
-  partition block more than once in one cycle, because placement does not
-  keep logic fed from both steering bands in one zone (design review T1).
-  Placement regions for the steering and the stage-4 return registers are the
-  next step (T1, T2).
-- Slew and capacitance misses at the top (2,323 pins at ss) and clock slew at
-  the typical corner on 21 pins. The top's ECO (`flow/dtwa/eco.tcl`) lost
-  setup in its first run and was changed. Its second run cut the violator
-  report from 2,332 to 302 lines with setup unchanged, but has not been
-  signed off, so sign-off still reads the database before it.
-- Flat extracted timing and the per-instance clock report could not be
-  obtained: the top's sign-off SPEF has no parasitics for 948 driven nets.
-- The RTL comparison at the top leaves 207 queue-manager registers
-  undecided or differing, while every output is proved equal.
-- The top was built from its work area, not yet by `make signoff` from a
-  clean checkout, and no recording run has been made at the top.
-- RTL freeze has not been declared.
+- Top: 4 slew pins over 1.0 ns after the ECO; the port registers' clock
+  spread at ss (0.545 ns against 0.5); clock slew at tt on 31 pins, on leaf
+  nets that reach round the macro rows; the `levels` check of the partition's
+  GDS (not yet diagnosed).
+- Own checks: flat setup -0.001 ns at ss; clock skew 1.445 ns at ss, from
+  early top registers; the four-state run, which Icarus no longer compiles
+  since the queue manager's arrays were packed (`rtl/queue_mgr.sv`, the
+  assertion at line 360).
+- The make run needed two fixes on the way (the ECO's tie-cell padding and
+  the Makefile's stage inputs), and its top stamps from synthesis to finish
+  were renewed by hand after the second (`runs/dtwa_clean_signoff.rst`).
+- RTL freeze has not been declared: the four-state failure asks for one more
+  RTL change.
+- Review cases T1 and T2 are met on timing by the strip blockages, the seed
+  counts' trees and the ECO's sizing; stronger placement steering overflowed
+  routing (`runs/dtwa_steering.rst`). T5 is open.
 - Mutant survivors that were argued unobservable rather than caught are
   listed in the run records of the mutant checks.
 - The ring node's 16-entry order queue can overflow if `clk` stops for
