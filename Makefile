@@ -322,15 +322,15 @@ ci-floorplan-fault: part-place
 # Both levels from RTL to GDS, the sign-off command at each level, then the
 # project's own checks, which read the sign-off's extracted parasitics. Every
 # step runs even when an earlier one fails, and the target fails at the end.
-# The two levels' runs are independent and go side by side, each logged
-# beside its folder. SIGNOFF_ARGS=--record renews runs/signoff.csv (not in CI).
+# The partition's run comes first: the top's levels check reads its report
+# under build/signoff/dtwa_part, and a run empties its folder when it starts,
+# so side by side the top found no report there. Each run is logged beside
+# its folder. SIGNOFF_ARGS=--record renews runs/signoff.csv (not in CI).
 SIGNOFF_ARGS ?=
 signoff: part-views top-views
 	@failed=""; mkdir -p $(SIGNOFF_OUT); \
-	signoff run signoff/dtwa_part.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dtwa_part > $(SIGNOFF_OUT)/dtwa_part.log 2>&1 & part=$$!; \
-	signoff run signoff/dtwa.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dtwa > $(SIGNOFF_OUT)/dtwa.log 2>&1 & top=$$!; \
-	wait $$part || failed="$$failed dtwa_part"; \
-	wait $$top || failed="$$failed dtwa"; \
+	signoff run signoff/dtwa_part.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dtwa_part > $(SIGNOFF_OUT)/dtwa_part.log 2>&1 || failed="$$failed dtwa_part"; \
+	signoff run signoff/dtwa.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/dtwa > $(SIGNOFF_OUT)/dtwa.log 2>&1 || failed="$$failed dtwa"; \
 	tail -n 40 $(SIGNOFF_OUT)/dtwa_part.log $(SIGNOFF_OUT)/dtwa.log; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi

@@ -355,10 +355,8 @@ module queue_mgr (
   always_ff @(posedge clk) if (rst_n) assert (list_count <= 4'd8 && list_count == 4'($countones(list_valid))) else $error("queue_mgr: list occupancy out of range");
   always_ff @(posedge clk) if (rst_n) assert (!(draining && !list_valid[entry_index])) else $error("queue_mgr: drain of an empty list entry");
   always_ff @(posedge clk) if (rst_n) assert (!(q_rd_valid && !q_rd_addr[8])) else $error("queue_mgr: entry word address outside 256 to 511");
-  always_ff @(posedge clk) if (rst_n) begin
-    for (int i = 0; i < 8; i++) begin
-      assert (!list_valid[i] || list_address[i][8]) else $error("queue_mgr: listed word address outside 256 to 511");
-    end
+  for (genvar g = 0; g < 8; g++) begin : g_list_check
+    always_ff @(posedge clk) if (rst_n) assert (!list_valid[g] || list_address[g][8]) else $error("queue_mgr: listed word address outside 256 to 511");
   end
   always_ff @(posedge clk) if (rst_n) assert (!(push_valid && (draining || drain_start || sweep_start))) else $error("queue_mgr: push during a drain or with sweep_start");
   always_ff @(posedge clk) if (rst_n) assert (!(push_valid && listed_same != 8'd0)) else $error("queue_mgr: group pushed twice in one sweep");

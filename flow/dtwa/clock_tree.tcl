@@ -228,9 +228,10 @@ proc finish_planned_clock_tree {} {
 
   # SRAM clock pins
   # A pin joins the leaf net of its own port's registers when that is within
-  # 200 um, or else the nearest leaf net that has no SRAM pin yet, since a
-  # far pin adds a long wire to its leaf.
+  # 200 um, or else the nearest leaf net within 200 um that has no SRAM pin
+  # yet, since a far pin adds a long wire to its leaf.
   set taken {}
+  set near [ord::microns_to_dbu 200.0]
   foreach held $::held_clock_pins {
     lassign $held inst_name pin_name
     set inst [$block findInst $inst_name]
@@ -245,12 +246,35 @@ proc finish_planned_clock_tree {} {
     if {[dict size $own]} {
       lassign [nearest_leaf $leaves $x $y [dict keys $own] {}] best best_distance
     }
-    if {$best eq "" || $best_distance > [ord::microns_to_dbu 200.0]} {
+    if {$best eq "" || $best_distance > $near} {
       lassign [nearest_leaf $leaves $x $y {} $taken] best best_distance
     }
-    $iterm connect $best
-    lappend taken [$best getName]
-    puts [format "Clock pin %s/%s on %s, %.0f um from its buffer" $inst_name $pin_name [$best getName] [ord::dbu_to_microns $best_distance]]
+    if {$best_distance <= $near} {
+      $iterm connect $best
+      lappend taken [$best getName]
+      puts [format "Clock pin %s/%s on %s, %.0f um from its buffer" $inst_name $pin_name [$best getName] [ord::dbu_to_microns $best_distance]]
+      continue
+    }
+    # A pin beyond that (the write port's, on the SRAM's outer edge) gets a
+    # buffer of its own beside the nearest leaf's driver, fed by the same
+    # net. Hung on the leaf itself, its wire slowed the edges at the leaf's
+    # registers past the clock slew limit.
+    lassign [nearest_leaf $leaves $x $y {} {}] best best_distance
+    set driver ""
+    foreach driver_iterm [$best getITerms] {
+      if {[$driver_iterm isOutputSignal]} { set driver [$driver_iterm getInst] }
+    }
+    set name [regsub -all {[^A-Za-z0-9_]} ${inst_name}_$pin_name _]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] ${name}_buf]
+    set buffer_net [odb::dbNet_create $block ${name}_net]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm X] connect $buffer_net
+    $buffer setOrient [$driver getOrient]
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    $iterm connect $buffer_net
+    puts [format "Clock pin %s/%s on a buffer of its own beside %s, %.0f um away" $inst_name $pin_name [$driver getName] [ord::dbu_to_microns $best_distance]]
   }
 
   set_propagated_clock [all_clocks]
@@ -475,11 +499,15 @@ proc partition_flop_arrival {} {
 }
 
 # Adds clock buffers at the root of a net until the mean arrival of the
-# sinks below it is as near the target as a buffer can bring it. Each new
-# stage takes the cell size that lands nearest, and a stage that brings it
-# no nearer is taken out again.
+# sinks below it is as near the target as a buffer can bring it. The buffer
+# that drives the net itself stays a clkbuf_16, since the net runs from the
+# centre of the die to its band: a weak driver there gives a slew that the
+# placement estimate turns into far too much delay, and that repair later
+# takes away by upsizing. The delay comes from the stages ahead of it, which
+# stand beside it and drive only the next stage.
 proc pad_clock_root {net_name pins target} {
   set block [ord::get_db_block]
+  set strong [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
   set cells {}
   foreach size {16 8 4 2 1} { lappend cells [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size] }
   set gap [expr {$target - [mean [lmap pin $pins { clock_arrival $pin }]]}]
@@ -490,20 +518,12 @@ proc pad_clock_root {net_name pins target} {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
     lassign [$driver getLocation] x y
-    set buffer [insert_buffer -net $net_name -buffer_cell [[lindex $cells 0] getName] \
+    set buffer [insert_buffer -net $net_name -buffer_cell [$strong getName] \
       -buffer_name ${net_name}_delay_$count -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
     set inst [$block findInst [get_full_name $buffer]]
     estimate_parasitics -placement
-    set best ""
-    foreach cell $cells {
-      $inst swapMaster $cell
-      set left [expr {$target - [mean [lmap pin $pins { clock_arrival $pin }]]}]
-      if {$best eq "" || abs($left) < abs($best_left)} {
-        set best $cell
-        set best_left $left
-      }
-    }
-    if {abs($best_left) >= abs($gap)} {
+    set left [expr {$target - [mean [lmap pin $pins { clock_arrival $pin }]]}]
+    if {abs($left) >= abs($gap)} {
       set input [[$inst findITerm A] getNet]
       set output [[$inst findITerm X] getNet]
       odb::dbInst_destroy $inst
@@ -515,15 +535,14 @@ proc pad_clock_root {net_name pins target} {
       estimate_parasitics -placement
       break
     }
-    $inst swapMaster $best
-    estimate_parasitics -placement
-    set gap $best_left
+    set gap $left
     incr count
   }
 
   # Fine step
-  # A buffer's delay moves with its size, so each buffer of the chain ahead
-  # of the net, back to where it branches, keeps the size that lands nearest.
+  # A buffer's delay moves with its size, so each stage ahead of the net's
+  # own driver, back to where the chain branches, keeps the size that lands
+  # nearest. The net's own driver is not resized.
   set chain {}
   set net [$block findNet $net_name]
   while {1} {
@@ -536,9 +555,9 @@ proc pad_clock_root {net_name pins target} {
     set net [[$driver findITerm A] getNet]
     if {[llength [$net getITerms]] != 2} break
   }
-  foreach inst $chain {
+  foreach inst [lrange $chain 1 end] {
     set best [$inst getMaster]
-    foreach cell [lrange $cells 0 3] {
+    foreach cell $cells {
       $inst swapMaster $cell
       set left [expr {$target - [mean [lmap pin $pins { clock_arrival $pin }]]}]
       if {abs($left) < abs($gap)} {
