@@ -93,10 +93,11 @@ T2    medium    The stage-4 return register for a north partition sat in   As T1
                 the south band, so ``u_part2/label_rd_data[11]`` arrived   and the partition closed against it.                        timing
                 4.36 ns after the partition's flip-flop clock against the
                 budget's 4.0 ns.
-T3    medium    Two register-tap roots drove 0.9 and 1.0 mm of wire from   The top's ECO upsizes every clock buffer below clkbuf_8     ECO (``flow/dtwa/eco.tcl``); sign-off
-                the centre with a clkbuf_2 and a clkbuf_4, which the tree  whose net spans more than 400 um.                           electrical and clocks
-                script had downsized to set the tap delay. Slew 1.64 ns
-                against 1.0 ns.
+T3    medium    Two register-tap roots drove 0.9 and 1.0 mm of wire from   The tree script keeps a clkbuf_16 on each tap's root wire   tree script (``flow/dtwa/clock_tree.tcl``)
+                the centre with a clkbuf_2 and a clkbuf_4, which the tree  and sets the delay by stages ahead of it. The ECO still     and ECO; sign-off electrical and clocks,
+                script had downsized to set the tap delay. Slew 1.64 ns    upsizes any clock buffer below clkbuf_8 whose net spans     own clock report
+                against 1.0 ns. Once upsized, the west tap's registers     more than 400 um.
+                came 1.4 ns early.
 T4    medium    Slew misses remained after the repair at global route,     The top's ECO repairs slew and capacitance against the      ECO; sign-off electrical
                 on detour inputs (1.44 ns) and partition pins (1.54 ns),   extracted loads with a 20% margin.
                 with antenna diodes added after the repair.

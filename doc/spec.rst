@@ -542,11 +542,18 @@ planned. The top's registers and the 16 SRAM clock pins are balanced to the
 partitions' flip-flops, not to their pins. After the tree is built, each tap
 root gets delay buffers until its registers' mean arrival equals the
 partition pin arrival plus the mean of the view's two ``clock_tree_path``
-figures, leaves more than 0.3 ns early get one buffer, and each SRAM clock
-pin is moved onto a leaf net of the registers that serve its port, within
-200 um where one exists. The SRAM clock pins are taken off the tree while it
-is built, because the tree builder would put them on a macro tree of their
-own and clock them early.
+figures. The buffer that drives a tap's root wire, up to 1 mm from the
+centre to its band, stays a ``clkbuf_16``; the delay comes from the stages
+ahead of it and their sizes. A weak driver there had set the delay through
+its slew in the placement estimate, and once repair upsized it the west
+tap's registers came 1.4 ns early. Leaves more than 0.3 ns early get one
+buffer. Each SRAM clock pin is moved onto a leaf net of the registers that
+serve its port, or of other registers, within 200 um where one exists. The
+write-port pins on the macros' outer edges have none that near, and each gets
+a ``clkbuf_16`` of its own beside the nearest leaf's driver, fed by the same
+net, so that its wire does not slow that leaf's edges. The SRAM clock pins
+are taken off the tree while it is built, because the tree builder would put
+them on a macro tree of their own and clock them early.
 
 The targets are 6.0 ns of insertion and 0.7 ns of skew over the core domain,
 both read on nominal arrivals at each corner, since OCV is already in the
