@@ -21,19 +21,23 @@ detailed_placement
 global_connect
 
 # Incremental routes after the stage's repairs
-# The first global route must end without overflow, as ever. The flow's
-# incremental routes after repair_design and repair_timing stop the stage on
-# any overflow left among the nets that they reroute; in the run of commit
-# ba1206e that was three gcells, each one track over, after 604 buffers came
-# in. Those incremental routes now report such overflow instead of stopping,
-# and the stage's log and congestion reports give what is left for the
-# detailed router, whose result the sign-off's DRC judges.
+# The flow's incremental routes after repair_design and repair_timing stop
+# the stage on any overflow left among the nets that they reroute; in the
+# run of commit ba1206e that was three gcells, each one track over, after
+# 604 buffers came in. Accepting that overflow is no way out: the router
+# then keeps no routes, and the next parasitic estimate stops the stage. So
+# when an incremental route ends with overflow, every net is routed again
+# from the start with the stage's own rounds, and that route, like the
+# first, must end without overflow or the stage stops.
 if {[info commands ::orfs_global_route] eq ""} {
   rename ::global_route ::orfs_global_route
   proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
+    if {"-end_incremental" ni $args} {
+      return [uplevel 1 [list ::orfs_global_route {*}$args]]
     }
-    uplevel 1 [list ::orfs_global_route {*}$args]
+    if {![catch {uplevel 1 [list ::orfs_global_route {*}$args]} message]} { return }
+    puts "Incremental route ended with overflow ($message): routing every net again"
+    uplevel 1 [list ::orfs_global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_rerouted.rpt]
   }
 }
