@@ -522,6 +522,31 @@ The sensor keep-out is a full blockage of 180 x 150 um at the north-east corner
 on every layer, extended by a 30 um placement blockage so that no clock buffer
 lands near it. The north row ends at least 30 um west of it.
 
+RTL freeze
+----------
+
+The RTL is frozen from commit ba1206e. Its last change rewrote the queue
+manager's check of the listed word addresses as a generate loop, which the
+four-state Icarus run compiles again; it is an assertion only, and top
+synthesis gave the same cell count as before it. From the freeze on, an RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit.
+
+============================  ==========================  ===========================
+figure                        partition ``dtwa_part``     top ``dtwa``
+============================  ==========================  ===========================
+cells after synthesis         16,184 (15,447 logic)       26,082 (24,913 logic)
+cell area, routed             155,741 um2                 518,803 um2
+outline                       767.04 x 383.52 um          2,500 x 2,700 um
+utilization, routed           57.0%                       50.9% (with the macros)
+============================  ==========================  ===========================
+
+The figures are from the sign-off reports of the make run from a clean
+checkout (``runs/dtwa_clean_signoff.rst``), whose RTL differs from the frozen
+RTL only in that assertion. The partition's outline follows from 50%
+starting utilization as a 2:1 rectangle, and the top's from the floorplan
+above.
+
 Clock tree
 ----------
 

@@ -81,26 +81,16 @@ dict for {y cells} $row_cells {
 }
 puts "ECO: $unpadded tie cells without their padding count as changed"
 
-remove_fillers
-global_route -start_incremental
-source $::env(PROJECT_ROOT)/flow/common/tie_padding.tcl
-
-# Setup on the extracted parasitics first, by sizing and pin swaps only:
-# these make no new net, so every wire keeps its extracted load. On run G's
-# routed database this took setup from -0.843 to +0.023 ns with 41 cells
-# upsized (runs/dtwa_clean_signoff.rst); the repair below, on the router's
-# estimates, had not seen those misses. It must follow the incremental global
-# route, since resizing marks nets dirty in the router.
-repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap" -verbose
-report_worst_slack -max
-
 # Partition outputs with a heavy load inside
 # A few of the partition's outputs also feed logic inside it, and its view
 # gives them up to 0.05 pF of pin capacitance on a weak driver, so that a
 # top-level buffer 80 um away already took the edge past the 1.0 ns limit
 # at ss (u_part2/label_rd_queue at 1.106 ns, runs/dtwa_clean_signoff.rst).
 # Where the extracted edge at such a pin is over 0.8 ns, a buffer goes
-# beside the pin and takes the net's wire and loads.
+# beside the pin and takes the net's wire and loads. This comes before the
+# global route below, which then routes the new nets too: inserted after
+# it, they had no global routes, and repair_design stopped on a net
+# without them (RSZ-0074).
 # Point on a row nearest to x, y (database units), in microns, on the row's
 # lower edge and at least one 2 um cell from its east end
 proc nearest_row_point {x y} {
@@ -138,6 +128,19 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $pin_buffers partition outputs buffered beside the pin"
+
+remove_fillers
+global_route -start_incremental
+source $::env(PROJECT_ROOT)/flow/common/tie_padding.tcl
+
+# Setup on the extracted parasitics first, by sizing and pin swaps only:
+# these make no new net, so every wire keeps its extracted load. On run G's
+# routed database this took setup from -0.843 to +0.023 ns with 41 cells
+# upsized (runs/dtwa_clean_signoff.rst); the repair below, on the router's
+# estimates, had not seen those misses. It must follow the incremental global
+# route, since resizing marks nets dirty in the router.
+repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap" -verbose
+report_worst_slack -max
 
 # Clock drivers of long wires
 # A clock buffer smaller than clkbuf_8 whose net spans more than 400 um is
