@@ -81,54 +81,6 @@ dict for {y cells} $row_cells {
 }
 puts "ECO: $unpadded tie cells without their padding count as changed"
 
-# Partition outputs with a heavy load inside
-# A few of the partition's outputs also feed logic inside it, and its view
-# gives them up to 0.05 pF of pin capacitance on a weak driver, so that a
-# top-level buffer 80 um away already took the edge past the 1.0 ns limit
-# at ss (u_part2/label_rd_queue at 1.106 ns, runs/dtwa_clean_signoff.rst).
-# Where the extracted edge at such a pin is over 0.8 ns, a buffer goes
-# beside the pin and takes the net's wire and loads. This comes before the
-# global route below, which then routes the new nets too: inserted after
-# it, they had no global routes, and repair_design stopped on a net
-# without them (RSZ-0074).
-# Point on a row nearest to x, y (database units), in microns, on the row's
-# lower edge and at least one 2 um cell from its east end
-proc nearest_row_point {x y} {
-  set best ""
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    set px [expr {min(max($x, [$box xMin]), [$box xMax] - 2000)}]
-    set py [$box yMin]
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set point [list [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]]
-    }
-  }
-  return $point
-}
-set pin_buffers 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || ![string match u_part* [$inst getName]]} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    set net [$iterm getNet]
-    if {[$net getSigType] ni {SIGNAL}} continue
-    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    set slew [get_property $pin slew_max_rise]
-    set slew [expr {max($slew, [get_property $pin slew_max_fall])}]
-    if {$slew <= 0.8} continue
-    lassign [$iterm getAvgXY] - x y
-    lassign [nearest_row_point $x $y] x y
-    insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_4 \
-      -buffer_name [regsub -all {[^A-Za-z0-9_]} [$inst getName]_[[$iterm getMTerm] getName] _]_out \
-      -location [list $x $y]
-    puts [format "ECO: %s edge %.3f ns, buffered at %.1f %.1f" [get_full_name $pin] $slew $x $y]
-    incr pin_buffers
-  }
-}
-puts "ECO: $pin_buffers partition outputs buffered beside the pin"
-
 remove_fillers
 global_route -start_incremental
 source $::env(PROJECT_ROOT)/flow/common/tie_padding.tcl
