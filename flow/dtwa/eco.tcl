@@ -135,4 +135,37 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 40 -cap_margin 20 -verbose
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -verbose
 
+# Pins without access
+# The detailed router can stop on a pin of a cell that the ECO did not touch
+# (DRT-1231; in the make run of eb20ea7, the reset pin of a register next to
+# moved cells). The wires of every net on that pin's cell are then taken out
+# and the router runs again, at most five times.
+rename ::detailed_route ::eco_detailed_route
+proc ::detailed_route {args} {
+  for {set attempt 0} {1} {incr attempt} {
+    # The error's own message holds only its number, so the log is read.
+    utl::teeStringBegin
+    set failed [catch {uplevel 1 [list ::eco_detailed_route {*}$args]} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} { return }
+    if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+      error $message
+    }
+    set pin [string map {\\ ""} $pin]
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} { error $message }
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr count
+      }
+    }
+    puts "ECO: $pin has no access point; wires of $count nets on [$inst getName] removed, routing again"
+  }
+}
+
 source $::env(PROJECT_ROOT)/flow/common/eco_reroute.tcl
