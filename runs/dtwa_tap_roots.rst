@@ -80,3 +80,10 @@ Steps
 - ECO: a buffer beside each partition output whose extracted edge was over
   0.8 ns (18 outputs, 3d1e501) stopped the ECO twice, after the route start
   (RSZ-0074) and before it (EST-0005); it was taken out again (eb20ea7).
+
+.. image:: dtwa_tap_roots.png
+
+The routed top before the ECO (drawn by ``flow/common/layout_picture.py``
+from the flow's final DEF at 0.25 pixel per um): clock buffers black, egress
+blue, queue manager orange, steering green, ingress purple, detour buffers
+brown, the keep-out outlined red.

@@ -7,31 +7,32 @@ is at ss_100C_1v60, hold at ff_n40C_1v95, both with 5% derates and the
 uncertainties of the specification. Area is standard-cell area. The commit is
 the one whose scripts and RTL the run used.
 
-====================================  =======  =============  ========  ========  =========  ==========  ===  ===========  ==========================
-run                                   commit   stage reached  WNS (ns)  TNS (ns)  hold WNS   overflow    DRC  area (um2)   record
-====================================  =======  =============  ========  ========  =========  ==========  ===  ===========  ==========================
-partition trial synthesis             45e645b  synthesis                                                      123,931      ``trial_synthesis.rst``
-partition, first global route         45e645b  global route                                  61                            ``dtwa_part_flow.rst``
-partition, lighter layer derates      45e645b  routed         +0.59     0.00      +0.05      0           0    160,300      ``dtwa_part_flow.rst``
-partition sign-off on that database   45e645b  sign-off       +0.516    0.00      +0.038                 0    155,664      ``dtwa_part_signoff.rst``
-partition rebuilt, sign-off           efe8358  sign-off       +0.577    0.00      +0.052                 0    155,617      ``dtwa_part_rebuild.rst``
-partition ECO, sign-off PASS          cce5919  sign-off       +0.577    0.00      +0.052     0           0    155,741      ``dtwa_part_eco.rst``
-partition ECO through make, sign-off  101754d  sign-off       +0.577    0.00      +0.052     0           0    155,741      ``dtwa_part_views.rst``
-top, placement with partition views   1a8dbb6  placed         +1.00     0.00      -1.01 (1)                   429,046 (2)  ``dtwa_placement.rst``
-top, clock tree and global route      1a8dbb6  global route                                  205,196                       ``dtwa_placement.rst``
-top, feedthroughs beside the block    trial    global route                                  205,583                       ``dtwa_congestion.rst``
-top A, bands of 340 um                trial    global route                                  stopped                       ``dtwa_routes_round.rst``
-top C, A and buffers round the block  trial    global route                                  stopped                       ``dtwa_routes_round.rst``
-top F, 2,500 x 2,700, routes round    trial    global route                                  599                           ``dtwa_routes_round.rst``
-top G, detour columns spread          c95c45b  global route   -0.18     -0.18     +0.05 (3)  0                520,799      ``dtwa_routes_round.rst``
-top G routed, first full sign-off     c95c45b  sign-off       -0.843    -3.061    +0.041                 0    479,610      ``dtwa_top_route.rst``
-top H, voted cells in band regions    trial    placed         -2.41     -36.92                                             ``dtwa_steering.rst``
-top H2, blockages, seed gathered      trial    global route   -0.30     -0.40                394 (4)                       ``dtwa_steering.rst``
-top H3, H2 and cells moved to bands   trial    global route   -0.22     -0.22                35,305 (4)                    ``dtwa_steering.rst``
-top H4, H3 and label steering packed  433aa65  global route   +0.87     0.00                 44,223 (4)                    ``dtwa_steering.rst``
-top B, strip blockages only, placed   9d58c10  global route   +1.23     0.00                 0                             ``dtwa_steering.rst``
-top B, make signoff, ECO, sign-off    9cfc800  sign-off       +0.163    0.00      +0.047                 0    518,800      ``dtwa_clean_signoff.rst``
-====================================  =======  =============  ========  ========  =========  ==========  ===  ===========  ==========================
+====================================  =======  =============  =========  ========  =========  ==========  ===  ===========  ==========================
+run                                   commit   stage reached  WNS (ns)   TNS (ns)  hold WNS   overflow    DRC  area (um2)   record
+====================================  =======  =============  =========  ========  =========  ==========  ===  ===========  ==========================
+partition trial synthesis             45e645b  synthesis                                                       123,931      ``trial_synthesis.rst``
+partition, first global route         45e645b  global route                                   61                            ``dtwa_part_flow.rst``
+partition, lighter layer derates      45e645b  routed         +0.59      0.00      +0.05      0           0    160,300      ``dtwa_part_flow.rst``
+partition sign-off on that database   45e645b  sign-off       +0.516     0.00      +0.038                 0    155,664      ``dtwa_part_signoff.rst``
+partition rebuilt, sign-off           efe8358  sign-off       +0.577     0.00      +0.052                 0    155,617      ``dtwa_part_rebuild.rst``
+partition ECO, sign-off PASS          cce5919  sign-off       +0.577     0.00      +0.052     0           0    155,741      ``dtwa_part_eco.rst``
+partition ECO through make, sign-off  101754d  sign-off       +0.577     0.00      +0.052     0           0    155,741      ``dtwa_part_views.rst``
+top, placement with partition views   1a8dbb6  placed         +1.00      0.00      -1.01 (1)                   429,046 (2)  ``dtwa_placement.rst``
+top, clock tree and global route      1a8dbb6  global route                                   205,196                       ``dtwa_placement.rst``
+top, feedthroughs beside the block    trial    global route                                   205,583                       ``dtwa_congestion.rst``
+top A, bands of 340 um                trial    global route                                   stopped                       ``dtwa_routes_round.rst``
+top C, A and buffers round the block  trial    global route                                   stopped                       ``dtwa_routes_round.rst``
+top F, 2,500 x 2,700, routes round    trial    global route                                   599                           ``dtwa_routes_round.rst``
+top G, detour columns spread          c95c45b  global route   -0.18      -0.18     +0.05 (3)  0                520,799      ``dtwa_routes_round.rst``
+top G routed, first full sign-off     c95c45b  sign-off       -0.843     -3.061    +0.041                 0    479,610      ``dtwa_top_route.rst``
+top H, voted cells in band regions    trial    placed         -2.41      -36.92                                             ``dtwa_steering.rst``
+top H2, blockages, seed gathered      trial    global route   -0.30      -0.40                394 (4)                       ``dtwa_steering.rst``
+top H3, H2 and cells moved to bands   trial    global route   -0.22      -0.22                35,305 (4)                    ``dtwa_steering.rst``
+top H4, H3 and label steering packed  433aa65  global route   +0.87      0.00                 44,223 (4)                    ``dtwa_steering.rst``
+top B, strip blockages only, placed   9d58c10  global route   +1.23      0.00                 0                             ``dtwa_steering.rst``
+top B, make signoff, ECO, sign-off    9cfc800  sign-off       +0.163     0.00      +0.047                 0    518,800      ``dtwa_clean_signoff.rst``
+top, tap roots strong, routed         9c0a82f  routed         +0.51 (5)  0.00                 0           0                 ``dtwa_tap_roots.rst``
+====================================  =======  =============  =========  ========  =========  ==========  ===  ===========  ==========================
 
 (1) Before the clock tree, with ideal clocks at the top and the partition's
 clock insertion inside its Liberty view, so hold into and out of the
@@ -46,6 +47,8 @@ utilized.
 (``scripts/diag/placed_endpoints.tcl`` and the flow's report); overflow
 summed over the last congestion report before the run was stopped (after 20,
 10 and 20 of the router's 30 rounds).
+
+(5) The flow's final report, on its own parasitics, before the ECO.
 
 A commit of "trial" marks a configuration that was tried on its own run
 folder and not kept, because it did not improve the result; its record gives

@@ -14,13 +14,15 @@ control ring on its own clock.
 ![Routed top level](runs/dtwa_routed.png)
 
 The design is **not signed off**. `make signoff` from a clean checkout
-(`runs/dtwa_clean_signoff.rst`) rebuilt both levels: the partition
-`dtwa_part` gives SIGNOFF PASS, and the top now meets setup (+0.163 ns at
-ss) and hold (+0.047 ns), with DRC, LVS, grid, IR, equivalence, the RTL
-comparison, antenna and crossings passing. Open at the top: 4 slew pins,
-the port registers' clock spread (0.545 ns against 0.5) and clock slew at
-tt, the levels check, and three own checks (flat setup -0.001 ns, clock skew
-1.445 ns at ss, the four-state run), as `signoff/pending` lists.
+(`runs/dtwa_clean_signoff.rst`, commit 9cfc800) rebuilt both levels: the
+partition `dtwa_part` gives SIGNOFF PASS, and the top meets setup (+0.163 ns
+at ss) and hold (+0.047 ns), with DRC, LVS, grid, IR, equivalence, the RTL
+comparison, antenna and crossings passing. Open at the top in that run: 4
+slew pins, the port registers' clock spread (0.545 ns against 0.5) and clock
+slew at tt, and two own checks (flat setup -0.001 ns, clock skew 1.445 ns at
+ss), as `signoff/pending` lists. The clock-tree changes for the last two
+(commit ba1206e, `runs/dtwa_tap_roots.rst`) are being taken through the
+flow. The RTL is frozen (`doc/spec.rst`, RTL freeze).
 
 ## Targets and results
 
@@ -39,6 +41,7 @@ from sign-off.
 | scan shift at 20 MHz | +23.37 ns setup slack in shift, partition | partition sign-off, `runs/dtwa_part_rebuild.rst` |
 | four scan chains per partition, four at the top | 20 chains shifted end to end through the routed top and partition netlists (2,110, 2,110, 2,111, 447 and 16 x 619 flops) | `scripts/own/scan_shift.py`, `runs/dtwa_top_route.rst` |
 | insertion within 6.0 ns, skew within 0.7 ns | extracted, flat: insertion at most 5.28 ns; skew 1.445 ns at ss (fails, earliest top registers 3.835 ns), 0.555 ns at ff; partitions 5.07 to 5.28 ns, SRAM pins 4.74 to 5.16 ns | `scripts/own/clock_report.tcl`, `runs/dtwa_clean_signoff.rst` |
+| no control output unknown after reset | passes: 0 unknown values after both resets, 512 egress beats and 2 ring words known | `scripts/own/four_state_reset.py` (`make own-four-state`), RTL of commit ba1206e |
 | hold buffers under 8% of cell area | 0.25% in the partition, 0.16% at the top | `scripts/own/hold_buffers.tcl` |
 | partitions 2:1 at 50% starting utilization | 767.0 x 383.5 um, 49.5% | `runs/trial_synthesis.rst` |
 | channels between partitions at most 30 um | 29.7 and 29.9 um | floorplan check on the routed top |
@@ -84,19 +87,23 @@ scripts. Stages rerun when the content of their inputs changes.
 
 ## Open items
 
-- Top: 4 slew pins over 1.0 ns after the ECO; the port registers' clock
-  spread at ss (0.545 ns against 0.5); clock slew at tt on 31 pins, on leaf
-  nets that reach round the macro rows; the `levels` check of the partition's
-  GDS (not yet diagnosed).
-- Own checks: flat setup -0.001 ns at ss; clock skew 1.445 ns at ss, from
-  early top registers; the four-state run, which Icarus no longer compiles
-  since the queue manager's arrays were packed (`rtl/queue_mgr.sv`, the
-  assertion at line 360).
-- The make run needed two fixes on the way (the ECO's tie-cell padding and
-  the Makefile's stage inputs), and its top stamps from synthesis to finish
-  were renewed by hand after the second (`runs/dtwa_clean_signoff.rst`).
-- RTL freeze has not been declared: the four-state failure asks for one more
-  RTL change.
+- Top, in the sign-off of `runs/dtwa_clean_signoff.rst`: 4 slew pins over
+  1.0 ns after the ECO, on two partition outputs that the partition's view
+  loads with 0.05 pF and their top buffer; the port registers' clock spread
+  at ss (0.545 ns against 0.5); clock slew at tt on 31 pins, on leaf nets
+  that also carried an SRAM write-port clock pin.
+- Own checks in that run: flat setup -0.001 ns at ss; clock skew 1.445 ns at
+  ss, from the west and east taps, whose root drivers the ECO had upsized.
+- The tree script now keeps each tap's root driver strong and gives far
+  SRAM clock pins buffers of their own (ba1206e). On the routed database of
+  that change, before its ECO, the taps' registers arrive at 4.59 to 5.05 ns
+  at ss on the flow's parasitics (`runs/dtwa_tap_roots.rst`); its ECO and
+  sign-off are not yet recorded.
+- The top's `levels` check failed only because the two levels' sign-off runs
+  went side by side; `make signoff` now runs the partition first, and has not
+  yet been run through with that order.
+- A buffer beside each heavily loaded partition output stopped the ECO
+  twice and was taken out (`runs/dtwa_tap_roots.rst`).
 - Review cases T1 and T2 are met on timing by the strip blockages, the seed
   counts' trees and the ECO's sizing; stronger placement steering overflowed
   routing (`runs/dtwa_steering.rst`). T5 is open.
