@@ -135,6 +135,20 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 40 -cap_margin 20 -verbose
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -verbose
 
+# Padding of changed cells
+# Each cell that the repair changed keeps one free site on either side when
+# it is legalized, so that it does not close off the pins of an unchanged
+# neighbour: in the make run of eb20ea7 the router found no access point on
+# the reset pin of u_egress.return_beat[2] beside the ECO's cells (DRT-1231).
+set padded 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $::eco_masters $name] && [dict get $::eco_masters $name] eq [[$inst getMaster] getName]} continue
+  dpl::set_padding_inst $inst 1 1
+  incr padded
+}
+puts "ECO: $padded changed cells padded by one site"
+
 # Pins without access
 # The detailed router can stop on a pin of a cell that the ECO did not touch
 # (DRT-1231; in the make run of eb20ea7, the reset pin of a register next to
@@ -148,10 +162,19 @@ proc ::detailed_route {args} {
     set failed [catch {uplevel 1 [list ::eco_detailed_route {*}$args]} message]
     set log [utl::teeStringEnd]
     if {!$failed} { return }
-    if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+    # The router's error may pass the captured log by; the ECO's own log
+    # file then holds it.
+    if {![regexp {Pin (\S+) does not have access point} $log]} {
+      flush stdout
+      set handle [open $::env(ECO_WORK)/eco.log]
+      set log [read $handle]
+      close $handle
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$attempt >= 5 || ![llength $pins]} {
       error $message
     }
-    set pin [string map {\\ ""} $pin]
+    set pin [string map {\\ ""} [lindex $pins end]]
     set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
     if {$inst eq "NULL"} { error $message }
     set count 0
