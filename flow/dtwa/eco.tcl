@@ -151,43 +151,58 @@ puts "ECO: $padded changed cells padded by one site"
 
 # Pins without access
 # The detailed router can stop on a pin of a cell that the ECO did not touch
-# (DRT-1231; in the make run of eb20ea7, the reset pin of a register next to
-# moved cells). The wires of every net on that pin's cell are then taken out
-# and the router runs again, at most five times.
+# (DRT-1231; in the make runs of eb20ea7 and 44d009d, the reset pin of
+# u_egress.return_beat[2] beside the ECO's cells). Its error reaches Tcl
+# with its number alone, and the log line that names the pin is not yet
+# written out when the error is caught, so the wires of every net on the
+# cells within 5 um of a changed cell are taken out and the router runs
+# again, at most twice more.
+proc eco_cells_near_changes {margin} {
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu $margin]
+  set boxes {}
+  set others {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {__(fill|tap|decap)} [$master getName]]} continue
+    set box [$inst getBBox]
+    set entry [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set name [$inst getName]
+    if {[dict exists $::eco_masters $name] && [dict get $::eco_masters $name] eq [$master getName]} {
+      lappend others $entry
+    } else {
+      lappend boxes $entry
+    }
+  }
+  set near {}
+  foreach other $others {
+    lassign $other inst x0 y0 x1 y1
+    foreach changed $boxes {
+      lassign $changed - cx0 cy0 cx1 cy1
+      if {$x1 + $margin >= $cx0 && $x0 - $margin <= $cx1 && $y1 + $margin >= $cy0 && $y0 - $margin <= $cy1} {
+        lappend near $inst
+        break
+      }
+    }
+  }
+  return $near
+}
 rename ::detailed_route ::eco_detailed_route
 proc ::detailed_route {args} {
   for {set attempt 0} {1} {incr attempt} {
-    # The error's own message holds only its number, so the log is read.
-    utl::teeStringBegin
-    set failed [catch {uplevel 1 [list ::eco_detailed_route {*}$args]} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} { return }
-    # The router's error may pass the captured log by; the ECO's own log
-    # file then holds it.
-    if {![regexp {Pin (\S+) does not have access point} $log]} {
-      flush stdout
-      set handle [open $::env(ECO_WORK)/eco.log]
-      set log [read $handle]
-      close $handle
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt >= 5 || ![llength $pins]} {
-      error $message
-    }
-    set pin [string map {\\ ""} [lindex $pins end]]
-    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} { error $message }
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr count
+    if {![catch {uplevel 1 [list ::eco_detailed_route {*}$args]} message]} { return }
+    if {$message ne "DRT-1231" || $attempt >= 2} { error $message }
+    set nets [dict create]
+    set cells [eco_cells_near_changes 5.0]
+    foreach inst $cells {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} { dict set nets [$net getName] $net }
       }
     }
-    puts "ECO: $pin has no access point; wires of $count nets on [$inst getName] removed, routing again"
+    dict for {name net} $nets { odb::dbWire_destroy [$net getWire] }
+    puts "ECO: a pin had no access point (DRT-1231); wires of [dict size $nets] nets on [llength $cells] cells near the changes removed, routing again"
   }
 }
 
