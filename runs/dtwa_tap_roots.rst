@@ -80,6 +80,17 @@ Steps
 - ECO: a buffer beside each partition output whose extracted edge was over
   0.8 ns (18 outputs, 3d1e501) stopped the ECO twice, after the route start
   (RSZ-0074) and before it (EST-0005); it was taken out again (eb20ea7).
+- ECO at eb20ea7: on the extracted parasitics before it, setup +0.12 ns and
+  hold +0.08 ns; the sizing pass found no setup miss; repair on the router's
+  estimates found 200 slew and 5 capacitance misses and resized 133 cells
+  and put in 65 buffers (198 cells changed, 375 nets rerouted). Its detailed
+  route stopped in the first round with DRT-1231, no access point on the
+  reset pin of ``u_egress.return_beat[2]``, a cell that the ECO did not
+  touch. The same happened at 3ef691c (a retry that needed the pin's name,
+  which the error does not carry to Tcl) and at 44d009d (changed cells
+  padded by one site). Commit 7688754 removes the wires of the nets on every
+  cell within 5 um of a changed cell when that error comes, and routes again;
+  that run was still going when this record was written.
 
 .. image:: dtwa_tap_roots.png
 
