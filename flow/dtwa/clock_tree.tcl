@@ -265,15 +265,7 @@ proc finish_planned_clock_tree {} {
       if {[$driver_iterm isOutputSignal]} { set driver [$driver_iterm getInst] }
     }
     set name [regsub -all {[^A-Za-z0-9_]} ${inst_name}_$pin_name _]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] ${name}_buf]
-    set buffer_net [odb::dbNet_create $block ${name}_net]
-    $buffer_net setSigType CLOCK
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-    [$buffer findITerm X] connect $buffer_net
-    $buffer setOrient [$driver getOrient]
-    $buffer setLocation {*}[$driver getLocation]
-    $buffer setPlacementStatus PLACED
-    $iterm connect $buffer_net
+    $iterm connect [twin_clock_buffer $driver [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] ${name}_buf ${name}_net]
     puts [format "Clock pin %s/%s on a buffer of its own beside %s, %.0f um away" $inst_name $pin_name [$driver getName] [ord::dbu_to_microns $best_distance]]
   }
 
@@ -314,6 +306,21 @@ proc pad_early_leaves {leaves margin} {
   puts "Clock leaves padded by one stage: $count of [dict size $leaves]"
 }
 
+# A clock buffer of the master given beside a driver, fed by the driver's
+# own input net; returns the new buffer's output net, which has no load yet.
+proc twin_clock_buffer {driver master inst_name net_name} {
+  set block [ord::get_db_block]
+  set twin [odb::dbInst_create $block $master $inst_name]
+  set twin_net [odb::dbNet_create $block $net_name]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  [$twin findITerm X] connect $twin_net
+  $twin setOrient [$driver getOrient]
+  $twin setLocation {*}[$driver getLocation]
+  $twin setPlacementStatus PLACED
+  return $twin_net
+}
+
 # Splits the branch nets above the leaves whose load exceeds the limit (pF).
 # The tree builder leaves some of them with twice the load of others, and
 # their leaves then come late. A second buffer beside the driver takes the
@@ -349,14 +356,7 @@ proc split_heavy_clock_nets {leaves limit} {
                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
     set sinks [lsort -integer -index $axis $sinks]
     set half [expr {[llength $sinks] / 2}]
-    set twin [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
-    set twin_net [odb::dbNet_create $block ${name}_split]
-    $twin_net setSigType CLOCK
-    [$twin findITerm A] connect [[$driver findITerm A] getNet]
-    [$twin findITerm X] connect $twin_net
-    $twin setOrient [$driver getOrient]
-    $twin setLocation {*}[$driver getLocation]
-    $twin setPlacementStatus PLACED
+    set twin_net [twin_clock_buffer $driver [$driver getMaster] [$driver getName]_split ${name}_split]
     foreach sink [lrange $sinks $half end] {
       set iterm [lindex $sink 0]
       $iterm disconnect
