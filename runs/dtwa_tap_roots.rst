@@ -89,8 +89,13 @@ Steps
   touch. The same happened at 3ef691c (a retry that needed the pin's name,
   which the error does not carry to Tcl) and at 44d009d (changed cells
   padded by one site). Commit 7688754 removes the wires of the nets on every
-  cell within 5 um of a changed cell when that error comes, and routes again;
-  that run was still going when this record was written.
+  cell within 5 um of a changed cell when that error comes, and routes again.
+  In its run the error came once more, 2,228 nets on 1,149 cells lost their
+  wires, and the route then ran through, but it ended its 64 rounds at 4,325
+  violations, flat from the middle rounds on. The placement check after the
+  fill then failed (DPL-0033; the one-site padding of the changed cells was
+  still set when fill was placed). No routed ECO database, hence no sign-off
+  of the rebuilt top, came out of this session.
 
 .. image:: dtwa_tap_roots.png
 

@@ -99,9 +99,10 @@ scripts. Stages rerun when the content of their inputs changes.
   that change, before its ECO, the taps' registers arrive at 4.59 to 5.05 ns
   at ss on the flow's parasitics (`runs/dtwa_tap_roots.rst`). Its ECO
   stopped three times in detailed routing (DRT-1231, a pin of an untouched
-  cell beside the ECO's cells without an access point); the retry of commit
-  7688754 is not yet through, and that database's sign-off is not yet
-  recorded.
+  cell beside the ECO's cells without an access point). With the retry of
+  commit 7688754 the route ran through but ended at 4,325 violations, and
+  the placement check after fill failed on the ECO's one-site padding. That
+  database has no ECO or sign-off yet.
 - The top's `levels` check failed only because the two levels' sign-off runs
   went side by side; `make signoff` now runs the partition first, and has not
   yet been run through with that order.
