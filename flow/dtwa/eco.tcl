@@ -135,75 +135,50 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 40 -cap_margin 20 -verbose
 repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -verbose
 
-# Padding of changed cells
-# Each cell that the repair changed keeps one free site on either side when
-# it is legalized, so that it does not close off the pins of an unchanged
-# neighbour: in the make run of eb20ea7 the router found no access point on
-# the reset pin of u_egress.return_beat[2] beside the ECO's cells (DRT-1231).
-set padded 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $::eco_masters $name] && [dict get $::eco_masters $name] eq [[$inst getMaster] getName]} continue
-  dpl::set_padding_inst $inst 1 1
-  incr padded
-}
-puts "ECO: $padded changed cells padded by one site"
-
-# Pins without access
-# The detailed router can stop on a pin of a cell that the ECO did not touch
-# (DRT-1231; in the make runs of eb20ea7 and 44d009d, the reset pin of
-# u_egress.return_beat[2] beside the ECO's cells). Its error reaches Tcl
-# with its number alone, and the log line that names the pin is not yet
-# written out when the error is caught, so the wires of every net on the
-# cells within 5 um of a changed cell are taken out and the router runs
-# again, at most twice more.
-proc eco_cells_near_changes {margin} {
-  set block [ord::get_db_block]
-  set margin [ord::microns_to_dbu $margin]
-  set boxes {}
-  set others {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [regexp {__(fill|tap|decap)} [$master getName]]} continue
-    set box [$inst getBBox]
-    set entry [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    set name [$inst getName]
-    if {[dict exists $::eco_masters $name] && [dict get $::eco_masters $name] eq [$master getName]} {
-      lappend others $entry
-    } else {
-      lappend boxes $entry
-    }
-  }
-  set near {}
-  foreach other $others {
-    lassign $other inst x0 y0 x1 y1
-    foreach changed $boxes {
-      lassign $changed - cx0 cy0 cx1 cy1
-      if {$x1 + $margin >= $cx0 && $x0 - $margin <= $cx1 && $y1 + $margin >= $cy0 && $y0 - $margin <= $cy1} {
-        lappend near $inst
-        break
-      }
-    }
-  }
-  return $near
-}
+# Routing every net again
+# The ECO's route used to keep the wires of every net that the repair did
+# not touch and to route only the touched nets, on guides from an
+# incremental global route. On the top rebuilt at commit 9c0a82f those nets
+# (371, among them feedthrough nets of over 800 um) were laid across the
+# kept wires of untouched nets: the first round of detailed routing ended
+# with 4,325 shorts and spacing violations, 4,251 of them on touched nets,
+# and stopped with DRT-1231 on the reset pin of u_egress.return_beat[2],
+# whose net (net18005) the repair had not touched, once the router tried
+# to route that net again. The same stop came in a session that read the
+# legalized database and routed it on its own, with the flow's layers and
+# derates or without them. The router keeps no access points for the pins
+# of nets that it is not asked to route, and it could not move the kept
+# wires out of the way. So the first detailed route of the ECO takes the
+# wires of every signal net out, and every net is routed globally and then
+# in detail from the start, with the flow's routing layers and derates
+# (flow/dtwa/pre_global_route.tcl, the kit's fastroute.tcl). Later rounds
+# after antenna repair route incrementally, as before.
 rename ::detailed_route ::eco_detailed_route
+set ::eco_full_route 1
 proc ::detailed_route {args} {
-  for {set attempt 0} {1} {incr attempt} {
-    if {![catch {uplevel 1 [list ::eco_detailed_route {*}$args]} message]} { return }
-    if {$message ne "DRT-1231" || $attempt >= 2} { error $message }
-    set nets [dict create]
-    set cells [eco_cells_near_changes 5.0]
-    foreach inst $cells {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[$net getWire] ne "NULL"} { dict set nets [$net getName] $net }
+  if {$::eco_full_route} {
+    set ::eco_full_route 0
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr count
       }
     }
-    dict for {name net} $nets { odb::dbWire_destroy [$net getWire] }
-    puts "ECO: a pin had no access point (DRT-1231); wires of [dict size $nets] nets on [llength $cells] cells near the changes removed, routing again"
+    puts "ECO: wires of $count nets removed, every net is routed again"
+    set_routing_layers -clock met3-met5
+    set_routing_layers -signal met1-met5
+    set_global_routing_layer_adjustment met1 0.45
+    set_global_routing_layer_adjustment met2 0.35
+    set_global_routing_layer_adjustment met3 0.15
+    set_global_routing_layer_adjustment met4 0.1
+    set_global_routing_layer_adjustment met5 0.0
+    global_route -congestion_iterations 30 -verbose \
+      -congestion_report_file $::env(ECO_WORK)/eco_congestion.rpt
   }
+  uplevel 1 [list ::eco_detailed_route {*}$args]
 }
 
 source $::env(PROJECT_ROOT)/flow/common/eco_reroute.tcl
