@@ -55,30 +55,40 @@ foreach inst [$block getInsts] {
 # from a clean checkout, u_queue.g_512.u_sram_24 between two diodes). Such a
 # tie cell counts as changed: legalization may move it, and its net is
 # routed again.
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_cells [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [regexp {__(fill|tap|decap)} [$master getName]]} continue
-  set box [$inst getBBox]
-  dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set unpadded 0
-dict for {y cells} $row_cells {
-  foreach tie $cells {
-    lassign $tie tie_x0 tie_x1 tie_inst
-    if {[[$tie_inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
-    foreach other $cells {
-      lassign $other x0 x1 inst
-      if {$inst eq $tie_inst} continue
-      if {$x1 > $tie_x0 - $site_width && $x0 < $tie_x1 + $site_width} {
-        dict unset ::eco_masters [$tie_inst getName]
-        incr unpadded
-        break
+proc eco_tie_neighbours {} {
+  # pairs of a tie cell and a cell that comes within one site of it in its row
+  set block [ord::get_db_block]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_cells [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {__(fill|tap|decap)} [$master getName]]} continue
+    set box [$inst getBBox]
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set pairs {}
+  dict for {y cells} $row_cells {
+    foreach tie $cells {
+      lassign $tie tie_x0 tie_x1 tie_inst
+      if {[[$tie_inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
+      foreach other $cells {
+        lassign $other x0 x1 inst
+        if {$inst eq $tie_inst} continue
+        if {$x1 > $tie_x0 - $site_width && $x0 < $tie_x1 + $site_width} {
+          lappend pairs [list $tie_inst $inst]
+        }
       }
     }
   }
+  return $pairs
 }
+set unpadded [dict create]
+foreach pair [eco_tie_neighbours] {
+  set name [[lindex $pair 0] getName]
+  dict unset ::eco_masters $name
+  dict set unpadded $name 1
+}
+set unpadded [dict size $unpadded]
 puts "ECO: $unpadded tie cells without their padding count as changed"
 
 remove_fillers
@@ -179,6 +189,58 @@ proc ::detailed_route {args} {
       -congestion_report_file $::env(ECO_WORK)/eco_congestion.rpt
   }
   uplevel 1 [list ::eco_detailed_route {*}$args]
+}
+
+# Diodes beside tie cells
+# The ECO's antenna repair, like the flow's, can put a diode against a tie
+# cell and so break its padding: in the make run of commit 084b37c the
+# placement check after fill failed on one such padding (DPL-0011, DPL-0033)
+# after three rounds of antenna repair. After each round, a new cell within
+# one site of a tie cell is legalized again with every other cell locked,
+# and its nets lose their wires, so that the next detailed route connects
+# them where the cell now stands.
+rename ::repair_antennas ::eco_repair_antennas
+proc ::repair_antennas {args} {
+  set result [uplevel 1 [list ::eco_repair_antennas {*}$args]]
+  set moved [dict create]
+  foreach pair [eco_tie_neighbours] {
+    set inst [lindex $pair 1]
+    if {![dict exists $::eco_masters [$inst getName]]} { dict set moved [$inst getName] $inst }
+  }
+  puts "ECO: [dict size $moved] new cells beside tie cells after antenna repair"
+  if {[dict size $moved] > 0} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![dict exists $moved [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    dict for {name inst} $moved {
+      puts "ECO: $name [[$inst getMaster] getName] legalized again"
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      }
+    }
+  }
+  return $result
+}
+
+# The routed database is kept before fill, and the placement check names
+# each cell that fails it.
+rename ::filler_placement ::eco_filler_placement
+proc ::filler_placement {args} {
+  write_db $::env(ECO_WORK)/6_1_routed.odb
+  uplevel 1 [list ::eco_filler_placement {*}$args]
+}
+rename ::check_placement ::eco_check_placement
+proc ::check_placement {args} {
+  if {"-verbose" ni $args} { lappend args -verbose }
+  uplevel 1 [list ::eco_check_placement {*}$args]
 }
 
 source $::env(PROJECT_ROOT)/flow/common/eco_reroute.tcl
