@@ -7,9 +7,9 @@ is at ss_100C_1v60, hold at ff_n40C_1v95, both with 5% derates and the
 uncertainties of the specification. Area is standard-cell area. The commit is
 the one whose scripts and RTL the run used.
 
-====================================  =======  =============  =========  ========  =========  ==========  ===  ===========  ==========================
+====================================  =======  =============  =========  ========  =========  ==========  ===  ===========  ===========================
 run                                   commit   stage reached  WNS (ns)   TNS (ns)  hold WNS   overflow    DRC  area (um2)   record
-====================================  =======  =============  =========  ========  =========  ==========  ===  ===========  ==========================
+====================================  =======  =============  =========  ========  =========  ==========  ===  ===========  ===========================
 partition trial synthesis             45e645b  synthesis                                                       123,931      ``trial_synthesis.rst``
 partition, first global route         45e645b  global route                                   61                            ``dtwa_part_flow.rst``
 partition, lighter layer derates      45e645b  routed         +0.59      0.00      +0.05      0           0    160,300      ``dtwa_part_flow.rst``
@@ -32,7 +32,8 @@ top H4, H3 and label steering packed  433aa65  global route   +0.87      0.00   
 top B, strip blockages only, placed   9d58c10  global route   +1.23      0.00                 0                             ``dtwa_steering.rst``
 top B, make signoff, ECO, sign-off    9cfc800  sign-off       +0.163     0.00      +0.047                 0    518,800      ``dtwa_clean_signoff.rst``
 top, tap roots strong, routed         9c0a82f  routed         +0.51 (5)  0.00                 0           0                 ``dtwa_tap_roots.rst``
-====================================  =======  =============  =========  ========  =========  ==========  ===  ===========  ==========================
+top, ECO routes every net, sign-off   38ddbf1  sign-off       +0.241     0.00      +0.080     0           0    525,910      ``dtwa_full_route_eco.rst``
+====================================  =======  =============  =========  ========  =========  ==========  ===  ===========  ===========================
 
 (1) Before the clock tree, with ideal clocks at the top and the partition's
 clock insertion inside its Liberty view, so hold into and out of the

@@ -13,16 +13,15 @@ control ring on its own clock.
 
 ![Routed top level](runs/dtwa_routed.png)
 
-The design is **not signed off**. `make signoff` from a clean checkout
-(`runs/dtwa_clean_signoff.rst`, commit 9cfc800) rebuilt both levels: the
-partition `dtwa_part` gives SIGNOFF PASS, and the top meets setup (+0.163 ns
-at ss) and hold (+0.047 ns), with DRC, LVS, grid, IR, equivalence, the RTL
-comparison, antenna and crossings passing. Open at the top in that run: 4
-slew pins, the port registers' clock spread (0.545 ns against 0.5) and clock
-slew at tt, and two own checks (flat setup -0.001 ns, clock skew 1.445 ns at
-ss), as `signoff/pending` lists. The clock-tree changes for the last two
-(commit ba1206e, `runs/dtwa_tap_roots.rst`) are being taken through the
-flow. The RTL is frozen (`doc/spec.rst`, RTL freeze).
+The design is **not signed off**. The latest `make signoff`
+(`runs/dtwa_full_route_eco.rst`, commit 38ddbf1) rebuilt the top with the
+tree script's strong tap roots and an ECO that routes every net again: the
+partition `dtwa_part` gives SIGNOFF PASS, and the top meets setup (+0.241 ns
+at ss) and hold (+0.080 ns), with DRC, LVS, routing, IR, clocks, levels and
+the rest passing. All seven own checks pass, flat timing and the clock report
+included. Open at the top: `electrical`, 81 pins over the 1.0 ns slew limit
+at ss (worst 1.929 ns, on the partitions' outputs) and one capacitance pin,
+as `signoff/pending` lists. The RTL is frozen (`doc/spec.rst`, RTL freeze).
 
 ## Targets and results
 
@@ -35,14 +34,14 @@ from sign-off.
 | tile interval with four sweeps, at most 2,400 cycles | 2,339 cycles | `signoff --only bench`, workload run, commit 1a8dbb6 |
 | 75 MHz at ss_100C_1v60 with 5% OCV, partition | +0.577 ns setup slack, extracted; SIGNOFF PASS | partition sign-off, `runs/dtwa_part_eco.rst` |
 | hold at ss and ff, partition | +0.370 ns (ss), +0.052 ns (ff) | partition sign-off, `runs/dtwa_part_rebuild.rst` and `runs/dtwa_part_eco.rst` |
-| 75 MHz at ss, top | +0.163 ns setup slack, extracted | top sign-off, `runs/dtwa_clean_signoff.rst` |
-| hold at ss and ff, top | +0.047 ns, extracted | top sign-off, `runs/dtwa_clean_signoff.rst` |
-| flat extracted timing across both levels, both modes | func ss setup -0.001 ns (fails); hold +0.277 ns (ss), +0.016 ns (ff); shift passes | `scripts/own/flat_timing.tcl`, `runs/dtwa_clean_signoff.rst` |
+| 75 MHz at ss, top | +0.241 ns setup slack, extracted | top sign-off, `runs/dtwa_full_route_eco.rst` |
+| hold at ss and ff, top | +0.080 ns, extracted | top sign-off, `runs/dtwa_full_route_eco.rst` |
+| flat extracted timing across both levels, both modes | func ss setup +0.077 ns; hold +0.420 ns (ss), +0.080 ns (ff); shift passes | `scripts/own/flat_timing.tcl`, `runs/dtwa_full_route_eco.rst` |
 | scan shift at 20 MHz | +23.37 ns setup slack in shift, partition | partition sign-off, `runs/dtwa_part_rebuild.rst` |
 | four scan chains per partition, four at the top | 20 chains shifted end to end through the routed top and partition netlists (2,110, 2,110, 2,111, 447 and 16 x 619 flops) | `scripts/own/scan_shift.py`, `runs/dtwa_top_route.rst` |
-| insertion within 6.0 ns, skew within 0.7 ns | extracted, flat: insertion at most 5.28 ns; skew 1.445 ns at ss (fails, earliest top registers 3.835 ns), 0.555 ns at ff; partitions 5.07 to 5.28 ns, SRAM pins 4.74 to 5.16 ns | `scripts/own/clock_report.tcl`, `runs/dtwa_clean_signoff.rst` |
+| insertion within 6.0 ns, skew within 0.7 ns | extracted, flat: insertion 4.741 to 5.253 ns, skew 0.512 ns at ss; 1.780 to 1.979 ns, skew 0.199 ns at ff | `scripts/own/clock_report.tcl`, `runs/dtwa_full_route_eco.rst` |
 | no control output unknown after reset | passes: 0 unknown values after both resets, 512 egress beats and 2 ring words known | `scripts/own/four_state_reset.py` (`make own-four-state`), RTL of commit ba1206e |
-| hold buffers under 8% of cell area | 0.25% in the partition, 0.16% at the top | `scripts/own/hold_buffers.tcl` |
+| hold buffers under 8% of cell area | 0.25% in the partition, 0.14% at the top | `scripts/own/hold_buffers.tcl`, `runs/dtwa_full_route_eco.rst` |
 | partitions 2:1 at 50% starting utilization | 767.0 x 383.5 um, 49.5% | `runs/trial_synthesis.rst` |
 | channels between partitions at most 30 um | 29.7 and 29.9 um | floorplan check on the routed top |
 | keep-out 180 x 150 um, no clock buffer within 30 um | clean on the routed top | floorplan check on the routed top |
@@ -87,27 +86,17 @@ scripts. Stages rerun when the content of their inputs changes.
 
 ## Open items
 
-- Top, in the sign-off of `runs/dtwa_clean_signoff.rst`: 4 slew pins over
-  1.0 ns after the ECO, on two partition outputs that the partition's view
-  loads with 0.05 pF and their top buffer; the port registers' clock spread
-  at ss (0.545 ns against 0.5); clock slew at tt on 31 pins, on leaf nets
-  that also carried an SRAM write-port clock pin.
-- Own checks in that run: flat setup -0.001 ns at ss; clock skew 1.445 ns at
-  ss, from the west and east taps, whose root drivers the ECO had upsized.
-- The tree script now keeps each tap's root driver strong and gives far
-  SRAM clock pins buffers of their own (ba1206e). On the routed database of
-  that change, before its ECO, the taps' registers arrive at 4.59 to 5.05 ns
-  at ss on the flow's parasitics (`runs/dtwa_tap_roots.rst`). Its ECO
-  stopped three times in detailed routing (DRT-1231, a pin of an untouched
-  cell beside the ECO's cells without an access point). With the retry of
-  commit 7688754 the route ran through but ended at 4,325 violations, and
-  the placement check after fill failed on the ECO's one-site padding. That
-  database has no ECO or sign-off yet.
-- The top's `levels` check failed only because the two levels' sign-off runs
-  went side by side; `make signoff` now runs the partition first, and has not
-  yet been run through with that order.
-- A buffer beside each heavily loaded partition output stopped the ECO
-  twice and was taken out (`runs/dtwa_tap_roots.rst`).
+- Top, in the sign-off of `runs/dtwa_full_route_eco.rst`: slew over 1.0 ns
+  on 81 pins at ss and 14 at tt, worst 1.929 ns at `u_part2/label_rd_data[0]`,
+  and one capacitance pin (`place22017/X`, 387.3 fF against 353.4). The worst
+  pins are partition outputs, driven inside the partition by weak delay
+  buffers far from their ports; not yet analysed further. The earlier ECO,
+  which kept untouched wires, left 4 such pins but could not route the
+  rebuilt top (DRT-1231; causes in that record).
+- The Makefile counts every top hook as an input of every stage from the
+  floorplan on, so a change to one hook rebuilds the top from its floorplan.
+- A buffer beside each heavily loaded partition output stopped an earlier
+  ECO twice and was taken out (`runs/dtwa_tap_roots.rst`).
 - Review cases T1 and T2 are met on timing by the strip blockages, the seed
   counts' trees and the ECO's sizing; stronger placement steering overflowed
   routing (`runs/dtwa_steering.rst`). T5 is open.
