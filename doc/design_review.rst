@@ -80,17 +80,17 @@ That change was reviewed against the requirements and the plan by working
 cases on the globally routed database. Cases T1 to T6 are what it found. The
 last column gives the state at the time of writing.
 
-====  ========  =========================================================  ==========================================================  =========================================
+====  ========  =========================================================  ==========================================================  ===========================================
 case  severity  failing case                                               fix                                                         state and coverage
-====  ========  =========================================================  ==========================================================  =========================================
-T1    high      Placement does not see the walls, so logic fed from both   Placement regions that keep each bank's write crossbar,     met on timing at sign-off (setup +0.163 ns,
-                bands is spread across them and one cycle can go round     the seed numbering and each stage-4 return register in one  runs/dtwa_clean_signoff.rst) by the strip
+====  ========  =========================================================  ==========================================================  ===========================================
+T1    high      Placement does not see the walls, so logic fed from both   Placement regions that keep each bank's write crossbar,     met on timing at sign-off (setup +0.241 ns,
+                bands is spread across them and one cycle can go round     the seed numbering and each stage-4 return register in one  runs/dtwa_full_route_eco.rst) by the strip
                 the block several times. ``u_steer.seed_total[3]`` missed  zone.                                                       blockages, the seed counts' trees and the
-                setup by 0.18 ns at global route with about 5 mm of wire                                                               ECO's sizing; flat setup -0.001 ns; regions
+                setup by 0.18 ns at global route with about 5 mm of wire                                                               ECO's sizing; flat setup +0.077 ns; regions
                 and four detour buffers, and 95 of 207 endpoints under                                                                 of their own overflowed routing
                 2 ns of slack had four or more.
 T2    medium    The stage-4 return register for a north partition sat in   As T1, or the return budget derived again with the detour   met at sign-off: the port budgets pass
-                the south band, so ``u_part2/label_rd_data[11]`` arrived   and the partition closed against it.                        (slack); flat setup -0.001 ns
+                the south band, so ``u_part2/label_rd_data[11]`` arrived   and the partition closed against it.                        (slack); flat setup +0.077 ns
                 4.36 ns after the partition's flip-flop clock against the
                 budget's 4.0 ns.
 T3    medium    Two register-tap roots drove 0.9 and 1.0 mm of wire from   The tree script keeps a clkbuf_16 on each tap's root wire   tree script (``flow/dtwa/clock_tree.tcl``)
@@ -106,5 +106,5 @@ T5    low       The north row's east opening reaches into the keep-out's   Trim 
                 against its edge.
 T6    low       The specification gave the block as 1,594 um wide and the  Corrected to 1,564 um and 458 um.                           this document set
                 sides as 455 um.
-====  ========  =========================================================  ==========================================================  =========================================
+====  ========  =========================================================  ==========================================================  ===========================================
 
