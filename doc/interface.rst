@@ -102,10 +102,11 @@ bits   field
 The data word holds the write data, 0 for a read, and the read data (or the
 written value) in a response.
 
-A frame whose node number is not ``4'hD``, and every response frame, is passed
-on unchanged and in order. A command to this node is taken off the ring, and
-exactly one response frame to it is put on the ring later, with the same
-address, node ``4'hD`` and a status:
+A frame whose node number is not ``4'hD``, every response frame and every
+command that the node refuses (below) are passed on unchanged and in order. A
+command that the node takes is removed from the ring, and exactly one response
+frame to it is put on the ring later, with the same address, node ``4'hD`` and
+a status:
 
 ======  ======  =======================================================================
 status  name    meaning
@@ -130,6 +131,30 @@ after ``rst_n`` rises. While the core is in reset, and for up to 12
 ``ring_clk`` cycles after its release, commands can be answered RESET. A command that is
 taken while the core runs takes effect in the core a few ``clk`` cycles later,
 and its response follows a few ``ring_clk`` cycles after that.
+
+The node holds at most 16 outstanding commands. A command is outstanding from
+the ``ring_clk`` rising edge that samples its header on ``ring_in_data`` to the
+rising edge that puts its response header on ``ring_out_data``, whatever the
+status. A command for this node is taken only when fewer than 16 earlier
+commands are outstanding just after the edge that samples its header. A
+response header put out on that same edge frees a place for it, and one put
+out on any later edge does not. A command that is not taken is refused. Its
+two words are passed on unchanged, with the delay and order of a forwarded
+frame, it has no effect and it gets no response. The ring master therefore
+sees its own command frame come back in place of a response, and can send the
+command again.
+
+For example, when commands to this node arrive while ``clk`` is stopped and
+none is outstanding, and ``clk`` stays stopped until the 17th header has
+arrived, the commands have these outcomes.
+
+============  =====================================================================================
+command       outcome
+============  =====================================================================================
+1 to 4        enters the command queue and runs once ``clk`` runs again, answered OK or NOADDR
+5 to 16       answered BUSY, after the response to command 4
+17 onwards    refused, until the response header to command 1 is put out
+============  =====================================================================================
 
 Registers
 ---------
@@ -185,6 +210,7 @@ ingress write against a queue push on the queue      the push goes first; ingres
 plane's write port
 ring command while the core is in reset              answered RESET, no effect
 ring command while the command queue is full         answered BUSY, no effect
+ring command while 16 commands are outstanding       refused, passed on unchanged with no response and no effect
 response queue full                                  the core waits before taking the next command, so no
                                                      response is lost
 register write and read of one register              in ring order, since commands are executed in order

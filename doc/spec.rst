@@ -412,12 +412,28 @@ and answers BUSY when it is not taken, or RESET while the core is in reset.
 The registers take a command only when the response FIFO has room and no
 other command is in flight, one command in three ``clk`` cycles. The node
 keeps the order of its outstanding commands in a 16-entry queue, so that
-responses leave in command order. With ``clk`` running this queue never holds
-more than four entries. If ``clk`` stops for several microseconds while
-commands keep arriving, the queue can overflow and a response is lost, which
-its assertion reports. A command that runs in the core just before a core
-reset can still be answered RESET, and a command in flight during a ring reset
-gets no response although it may already have run.
+responses leave in command order. A command answered BUSY or RESET holds its
+entry too, until its answer leaves. With ``clk`` running this queue never
+holds more than four entries.
+
+If ``clk`` stops while commands keep arriving, the command FIFO fills, the
+commands after it are answered BUSY, and all these answers wait behind the
+oldest command, which cannot be answered until ``clk`` runs again. Once the
+queue is full the node takes no further command until an answer leaves. It
+passes such a command frame on unchanged, as it does a frame for another
+node, so the command has no effect and the ring master gets its own frame back
+in place of a response. We do not answer it BUSY, because a refused command
+has no entry in the queue, so its answer would overtake the responses ahead of
+it and the master would match it to the wrong command. The returning frame
+names the refused command exactly, and the master can send it again later.
+The node decides on room when the header arrives, from registers only, so an
+entry freed in that cycle still counts as held. The queue therefore never
+exceeds its depth, and its overflow assertion never fires. The exact boundary
+is stated in Interface, section Control ring.
+
+A command that runs in the core just before a core reset can still be
+answered RESET, and a command in flight during a ring reset gets no response
+although it may already have run.
 
 The minimum length of each reset is 8 ``ring_clk`` periods (320 ns) with both
 clocks running. This covers three ``ring_clk`` periods for the ring node and

@@ -2,6 +2,8 @@
 // Frames for other nodes and all responses are forwarded through a two-word
 // queue. Commands for this node go to the command FIFO, and an order queue
 // keeps one entry per command so that responses leave in command order.
+// A command that finds the order queue full is passed on unchanged, so the
+// ring master gets its own frame back in place of a response.
 // A response is inserted only at a frame boundary while the forward queue is
 // empty, so a forwarded frame is delayed by at most the two response words.
 
@@ -40,6 +42,7 @@ module ring_node (
   logic        expect_data;
 
   logic        header_is_command;
+  logic        order_room;
   logic        in_header;
   logic        own_header;
   logic        own_data;
@@ -93,9 +96,13 @@ module ring_node (
   end
 
   // Frame classification
+  // The room test counts the previous frame's push in this cycle but not a pop,
+  // so the order queue never exceeds its depth and a header that meets a pop
+  // is still passed on.
   assign header_is_command = (in_word[15:14] == KIND_READ || in_word[15:14] == KIND_WRITE) && in_word[13:10] == NODE_NUMBER;
+  assign order_room = order_count + order_push < (ORDER_BITS+1)'(ORDER_DEPTH);
   assign in_header = in_valid && !in_is_data;
-  assign own_header = in_header && header_is_command;
+  assign own_header = in_header && header_is_command && order_room;
   assign own_data = in_valid && in_is_data && frame_is_command;
   assign forward_word = in_valid && !own_header && !own_data;
   assign forward_data = forward_word && in_is_data;
@@ -261,6 +268,7 @@ module ring_node (
   // Checks
   always_ff @(posedge ring_clk) if (ring_rst_n) assert (!(forward_push && forward_count == 2 && !forward_pop)) else $error("ring_node: forward queue overflow");
   always_ff @(posedge ring_clk) if (ring_rst_n) assert (!(order_push && order_count == (ORDER_BITS+1)'(ORDER_DEPTH) && !order_pop)) else $error("ring_node: order queue overflow");
+  always_ff @(posedge ring_clk) if (ring_rst_n) assert (order_count <= (ORDER_BITS+1)'(ORDER_DEPTH)) else $error("ring_node: order queue holds more than its depth");
   always_ff @(posedge ring_clk) if (ring_rst_n) assert (!(rsp_ready && rsp_data[23:16] != order_address[order_head])) else $error("ring_node: response address does not match its command");
 
 endmodule
