@@ -76,3 +76,8 @@ sky130_sram_2kbyte_1rw1r_32x512_8 = 8.0
 [[goal]]
 figure = "bench_tile_cycles"
 max = 2400
+
+# outline at RTL freeze: 2,500 x 2,700 um
+[[goal]]
+figure = "die_area_um2"
+max = 6750000

@@ -21,3 +21,8 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "met4"
 top_supply_layer = "met4"
+
+# outline at RTL freeze: 767.04 x 383.52 um, a 2:1 rectangle at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 294200
