@@ -56,9 +56,47 @@ plane requests                  out    9.933     0.0       3.0 ns      steering 
 
 Plane requests are ``dist_wr_*``, ``dist_rd_valid``, ``dist_rd_bank``,
 ``dist_rd_addr``, ``label_wr_*``, ``label_rd_valid``, ``label_rd_queue``,
-``label_rd_addr`` and ``queue_push_*``. Every port is driven by a
-``sky130_fd_sc_hd__buf_4`` and every output carries 10 fF, the input of the
-first cell that the top puts on the wire.
+``label_rd_addr`` and ``queue_push_*``.
+
+Boundary drivers and loads
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The electrical budget of the boundary is split the same way as the timing
+budget. The partition drives each output from a ``sky130_fd_sc_hd__buf_4``
+placed beside the pin and sized for the load below, and the top may hang no
+more than that load on the pin. Each input is closed inside the partition as
+if a ``sky130_fd_sc_hd__buf_4`` drove it, and its port buffer stands beside
+the pin, so the top sees one short stub and a buffer input. The top must
+deliver every input with a transition of at most 0.5 ns at ss.
+
+===================================  ============  =======================================
+ports                                limit         reason
+===================================  ============  =======================================
+``fwd_out``, ``bwd_out``             30 fF         one 30 um channel to the facing pin
+                                                   (about 12 fF), with a margin of 2.5
+other outputs                        100 fF        about 500 um of met2 or met3 and the
+                                                   first cell, beyond which the top
+                                                   buffers its wire
+every input but ``clk``              0.5 ns        what the top's repair already gives,
+                                                   with its slew margin of half the
+                                                   1.0 ns limit
+===================================  ============  =======================================
+
+The loads stand in the constraints as ``set_load`` and the transition as a
+``set_max_transition`` on the inputs. The flow writes both into the
+partition's timing views, as ``max_capacitance`` on each output pin and
+``max_transition`` on each input pin (``flow/common/write_views.tcl``), so the
+top's repair buffers any wire that would exceed them and the top's sign-off
+judges them as pin limits. The view's input arcs are scalars, so setup is
+characterized with 0.5 ns at every input and hold with an ideal edge, and
+both are safe for any transition within the limit. Against an ideal input,
+0.5 ns adds about 0.22 ns to the setup arcs at ss (``label_rd_data[95]``
+0.867 to 1.084 ns, ``fwd_in[3]`` 6.748 to 6.963 ns, on the placed
+partition), which the top's sign-off carries as pessimism and flat timing
+does not. The output buffers are kept from later repair,
+so hold repair cannot put a delay cell between a buffer and its pin. The
+floorplan check fails any output that is not driven by a plain buffer
+within 30 um of its pin.
 
 Lane exchange
 ~~~~~~~~~~~~~

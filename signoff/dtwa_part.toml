@@ -133,7 +133,33 @@ modes = ["shift"]
 input_ns = [0.0, 17.0]
 output_ns = [0.0, 17.0]
 
-# drivers and loads in every mode
+# boundary loads in every mode: the lane exchange crosses one channel, and
+# every other output may carry up to 100 fF before the top buffers its wire
+[[timing.port]]
+name = "fwd_out*"
+load_ff = 30.0
+
+[[timing.port]]
+name = "bwd_out*"
+load_ff = 30.0
+
+[[timing.port]]
+name = "dist_*"
+load_ff = 100.0
+
+[[timing.port]]
+name = "label_*"
+load_ff = 100.0
+
+[[timing.port]]
+name = "queue_push_*"
+load_ff = 100.0
+
+[[timing.port]]
+name = "scan_out*"
+load_ff = 100.0
+
+# drivers in every mode
 [[timing.port]]
 name = "*"
 driver = "sky130_fd_sc_hd__buf_4"

@@ -23,9 +23,47 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $copy
+
+# Port limits of the boundary budget, taken from the SDC as it is read
+# (partition views only, with VIEW_PORT_LIMITS set)
+set ::port_loads {}
+set ::port_transitions {}
+rename set_load sdc_set_load
+proc set_load {args} {
+  foreach object [lindex $args end] {
+    if {![catch {get_full_name $object} name]} { dict set ::port_loads $name [lindex $args end-1] }
+  }
+  sdc_set_load {*}$args
+}
+rename set_max_transition sdc_set_max_transition
+proc set_max_transition {args} {
+  foreach object [lindex $args end] {
+    if {![catch {get_full_name $object} name]} { dict set ::port_transitions $name [lindex $args end-1] }
+  }
+  sdc_set_max_transition {*}$args
+}
 source $view_sdc
 file delete $view_sdc
-set_drive 0 [all_inputs]
+rename set_load ""
+rename sdc_set_load set_load
+rename set_max_transition ""
+rename sdc_set_max_transition set_max_transition
+if {![info exists ::env(VIEW_PORT_LIMITS)]} {
+  set ::port_loads {}
+  set ::port_transitions {}
+}
+
+# The view's input arcs are scalars at one transition. Setup is taken at the
+# largest transition that the budget lets an input see and hold at none, so
+# both stay on the safe side anywhere in that range.
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {[dict exists $::port_transitions $name]} {
+    set_input_transition -max [dict get $::port_transitions $name] $port
+  } else {
+    set_drive 0 $port
+  }
+}
 
 set spef $::env(VIEW_RESULTS)/$stage.spef
 if {[file exists $spef]} {
@@ -35,7 +73,46 @@ if {[file exists $spef]} {
 }
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name $::env(VIEW_NAME)_$::env(VIEW_CORNER) $::env(VIEW_OUT)/$::env(VIEW_NAME)_$::env(VIEW_CORNER).lib
+set view_lib $::env(VIEW_OUT)/$::env(VIEW_NAME)_$::env(VIEW_CORNER).lib
+write_timing_model -library_name $::env(VIEW_NAME)_$::env(VIEW_CORNER) $view_lib
+
+# Each output pin may carry at most its budgeted load and each input pin may
+# see at most its budgeted transition, so the view holds the level above to
+# the loads and slews that the block was closed with.
+set handle [open $view_lib]
+set lines [split [read $handle] \n]
+close $handle
+set cap_scale 1.0
+set time_scale 1.0
+set pin ""
+set bus ""
+set limits 0
+set text {}
+foreach line $lines {
+  if {[regexp {capacitive_load_unit\s*\(\s*([0-9.]+)\s*,\s*(\w+)\s*\)} $line -> value unit]} {
+    set cap_scale [expr {[dict get {ff 1e-3 pf 1.0} [string tolower $unit]] * $value}]
+  }
+  if {[regexp {time_unit\s*:\s*"?([0-9.]+)(\w+)"?} $line -> value unit]} {
+    set time_scale [expr {[dict get {ps 1e-3 ns 1.0} [string tolower $unit]] * $value}]
+  }
+  if {[regexp {^\s*bus\s*\(\s*"?([^")]+)"?\s*\)} $line -> bus]} { set pin "" }
+  if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {}
+  lappend text $line
+  if {![regexp {^(\s*)direction\s*:\s*(input|output)\s*;} $line -> indent direction]} continue
+  set name [expr {$pin ne "" ? $pin : "$bus\[0\]"}]
+  if {$direction eq "output" && [dict exists $::port_loads $name]} {
+    lappend text "${indent}max_capacitance : [format %.4f [expr {[dict get $::port_loads $name] / $cap_scale}]];"
+    incr limits
+  }
+  if {$direction eq "input" && [dict exists $::port_transitions $name]} {
+    lappend text "${indent}max_transition : [format %.4f [expr {[dict get $::port_transitions $name] / $time_scale}]];"
+    incr limits
+  }
+}
+set handle [open $view_lib w]
+puts -nonewline $handle [join $text \n]
+close $handle
+puts "Boundary limits on $limits pins or buses"
 
 # Abstract with antenna gate areas
 if {$::env(VIEW_CORNER) eq "slow"} {

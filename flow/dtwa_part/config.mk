@@ -41,6 +41,10 @@ export MAX_ROUTING_LAYER = met4
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export SCAN_CHAIN_CLOCKS = clk clk clk clk
+# Port buffers are buf_4: left to choose, the flow takes clkdlybuf4s15_1,
+# a delay cell, for every port.
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/dtwa_part/port_drivers.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/tie_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/supply_connect.tcl
 

@@ -10,9 +10,14 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-# drivers and loads
+# boundary drivers, loads and input transitions
+# Outputs carry the largest load that the top may hang on them, and inputs
+# may see at most 0.5 ns of transition from the top. The views carry both
+# figures as pin limits, so the top's repair and sign-off hold it to them.
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
-set_load 0.010 [all_outputs]
+set_load 0.100 [all_outputs]
+set_load 0.030 [get_ports {fwd_out[*] bwd_out[*]}]
+set_max_transition 0.5 [all_inputs -no_clocks]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

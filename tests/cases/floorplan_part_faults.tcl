@@ -1,0 +1,16 @@
+# Copy of a placed partition with an output fault that scripts/check_floorplan.tcl must catch
+
+read_db $::env(CASE_DB_IN)
+set block [ord::get_db_block]
+
+# label_rd_queue driven by a delay cell 100 um north of its pin
+set bterm [$block findBTerm label_rd_queue]
+foreach iterm [[$bterm getNet] getITerms] {
+  if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+}
+$driver setDoNotTouch 0
+$driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s15_1]
+lassign [$driver getLocation] x y
+$driver setLocation $x [expr {$y + [ord::microns_to_dbu 100]}]
+
+write_db $::env(CASE_DB_OUT)
