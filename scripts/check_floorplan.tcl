@@ -370,7 +370,7 @@ if {$design eq "dtwa_part"} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isCore] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} continue
-    if {[regexp {^(TAP_|input|output|place|rebuffer|split|clkbuf|clkload|hold|wire|max_|ANTENNA|FILLER|PHY_)} [$inst getName]]} continue
+    if {[regexp {^(TAP_|input|output|port_driver|place|rebuffer|split|clkbuf|clkload|hold|wire|max_|ANTENNA|FILLER|PHY_)} [$inst getName]]} continue
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -394,6 +394,32 @@ if {$design eq "dtwa_part"} {
     {fwd_out* bwd_in*} east
     {clk rst_n part_id* scan_* test_mode ctl_*} north
   }]
+
+  # Output drivers
+  # Every output leaves on a plain buffer within 30 um of its pin, so that no
+  # hold delay cell drives a port and the boundary load meets its driver.
+  set problems {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    set driver ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} {
+      lappend problems "[$bterm getName] has no driving cell"
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {__buf_[0-9]+$} $master]} { lappend problems "[$bterm getName] is driven by [$driver getName] ($master)" }
+    set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set box [$driver getBBox]
+    set dx [expr {max(0, max([$box xMin] - [$pin xMax], [$pin xMin] - [$box xMax]))}]
+    set dy [expr {max(0, max([$box yMin] - [$pin yMax], [$pin yMin] - [$box yMax]))}]
+    if {[um [expr {$dx + $dy}]] > 30.0} {
+      lappend problems [format "%s is driven by %s %.1f um from its pin" [$bterm getName] [$driver getName] [um [expr {$dx + $dy}]]]
+    }
+  }
+  verdict output_drivers $problems
 
   # Layers
   set problems [check_layers met4]
@@ -514,6 +540,25 @@ if {$design eq "dtwa_part"} {
   }
   verdict keepout $problems
   verdict keepout_clock $clock_problems
+
+  # Detour buffers
+  # A detour buffer stands clear of every hard placement blockage, so none
+  # has been pushed against the keep-out's margin by the legalizer.
+  set problems {}
+  set clearance [ord::microns_to_dbu 0.5]
+  foreach inst [$block getInsts] {
+    if {![string match feed_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    foreach blockage [$block getBlockages] {
+      if {[$blockage isSoft]} continue
+      set area [$blockage getBBox]
+      if {[overlaps $box [expr {[$area xMin] - $clearance}] [expr {[$area yMin] - $clearance}] \
+          [expr {[$area xMax] + $clearance}] [expr {[$area yMax] + $clearance}]]} {
+        lappend problems "detour buffer [$inst getName] at [box_text $box] against a placement blockage"
+      }
+    }
+  }
+  verdict detour_clearance $problems
 
   # Pins
   verdict pin_edges [check_edges {

@@ -72,12 +72,39 @@ proc row_openings {row core_west core_east} {
   if {$core_east - $edge >= 20.0} { lappend openings [list $edge $core_east] }
   return $openings
 }
+# Openings end where a hard placement blockage crosses the wall, such as the
+# margin round the sensor keep-out, because the legalizer pushes a detour
+# buffer placed in the blockage against its edge.
+proc trim_openings {openings south north} {
+  set trimmed {}
+  foreach opening $openings {
+    lassign $opening low high
+    foreach blockage [[ord::get_db_block] getBlockages] {
+      if {[$blockage isSoft]} continue
+      set box [$blockage getBBox]
+      set x0 [ord::dbu_to_microns [$box xMin]]
+      set x1 [ord::dbu_to_microns [$box xMax]]
+      if {[ord::dbu_to_microns [$box yMax]] <= $south || [ord::dbu_to_microns [$box yMin]] >= $north} continue
+      if {$x1 <= $low || $x0 >= $high} continue
+      if {$x0 <= $low && $x1 >= $high} {
+        set high $low
+      } elseif {$x1 >= $high} {
+        set high $x0
+      } elseif {$x0 <= $low} {
+        set low $x1
+      }
+    }
+    if {$high - $low >= 20.0} { lappend trimmed [list $low $high] }
+  }
+  return $trimmed
+}
+
 lassign [bounds $south_row] - south_row_bottom - south_row_top
 lassign [bounds $north_row] - north_row_bottom - north_row_top
 set ::walls [list \
-  [list $south_row_bottom $south_row_top [row_openings $south_row $core_west $core_east]] \
+  [list $south_row_bottom $south_row_top [trim_openings [row_openings $south_row $core_west $core_east] $south_row_bottom $south_row_top]] \
   [list $block_south $block_north [list [list $core_west $block_west] [list $block_east $core_east]]] \
-  [list $north_row_bottom $north_row_top [row_openings $north_row $core_west $core_east]]]
+  [list $north_row_bottom $north_row_top [trim_openings [row_openings $north_row $core_west $core_east] $north_row_bottom $north_row_top]]]
 foreach wall $::walls {
   puts "Feedthroughs: wall [format %.1f [lindex $wall 0]] to [format %.1f [lindex $wall 1]] um, openings [lindex $wall 2]"
 }

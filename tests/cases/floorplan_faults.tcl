@@ -39,6 +39,15 @@ set buffer [odb::dbInst_create $block $master fault_clock_buffer]
 $buffer setLocation [expr {$corner_x - [ord::microns_to_dbu 100]}] $corner_y
 $buffer setPlacementStatus PLACED
 
+# One detour buffer against the keep-out's placement margin
+foreach inst [$block getInsts] {
+  if {[string match feed_* [$inst getName]]} {
+    set margin_x [expr {[$die xMax] - [ord::microns_to_dbu 210]}]
+    $inst setLocation [expr {$margin_x - [[$inst getMaster] getWidth]}] [expr {[$die yMax] - [ord::microns_to_dbu 170]}]
+    break
+  }
+}
+
 # egress_ready moved to the west edge
 place_pin -pin_name egress_ready -layer met3 -location {0 1000} -pin_size {1.0 0.6} -force_to_die_boundary
 
