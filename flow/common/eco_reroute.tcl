@@ -78,3 +78,8 @@ read_spef -corner fast $work/after_fast.spef
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max
 report_worst_slack -min
+
+# violations left on the extracted route, for the next round
+set handle [open $work/violations.txt w]
+puts $handle "[sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]"
+close $handle

@@ -16,7 +16,14 @@ foreach lib [glob $::env(SRAM_VIEWS)/*_TT_1p8V_25C.lib] {
   read_liberty -corner slow $lib
   read_liberty -corner fast $lib
 }
-read_db $work/input/6_final.odb
+# Round 0 repairs the flow's routed database. Each later round reads the
+# previous round's result and its extracted parasitics.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 0}]
+if {$round == 0} {
+  read_db $work/input/6_final.odb
+} else {
+  read_db $::env(ECO_RESULTS)/6_1_fill.odb
+}
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_dont_use {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
 
@@ -26,8 +33,9 @@ if {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT)} {
   extract $work before
   exit
 }
-read_spef -corner slow $work/before_slow.spef
-read_spef -corner fast $work/before_fast.spef
+set parasitics [expr {$round == 0 ? "before" : "after"}]
+read_spef -corner slow $work/${parasitics}_slow.spef
+read_spef -corner fast $work/${parasitics}_fast.spef
 
 # constraints
 # Port budgets count from the mean clock arrival, which the SDC measures
@@ -95,100 +103,115 @@ remove_fillers
 global_route -start_incremental
 source $::env(PROJECT_ROOT)/flow/common/tie_padding.tcl
 
-# Setup on the extracted parasitics first, by sizing and pin swaps only:
-# these make no new net, so every wire keeps its extracted load. On run G's
-# routed database this took setup from -0.843 to +0.023 ns with 41 cells
-# upsized (runs/dtwa_clean_signoff.rst); the repair below, on the router's
-# estimates, had not seen those misses. It must follow the incremental global
-# route, since resizing marks nets dirty in the router.
-repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap" -verbose
-report_worst_slack -max
+if {$round == 0} {
+  # Setup on the extracted parasitics first, by sizing and pin swaps only:
+  # these make no new net, so every wire keeps its extracted load. On run G's
+  # routed database this took setup from -0.843 to +0.023 ns with 41 cells
+  # upsized (runs/dtwa_clean_signoff.rst); the repair below, on the router's
+  # estimates, had not seen those misses. It must follow the incremental global
+  # route, since resizing marks nets dirty in the router.
+  repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap" -verbose
+  report_worst_slack -max
 
-# Clock drivers of long wires
-# A clock buffer smaller than clkbuf_8 whose net spans more than 400 um is
-# upsized. The tree script keeps a clkbuf_16 on each register tap's root
-# wire, so this should find none there; when it did find the taps' roots
-# (run of runs/dtwa_clean_signoff.rst), their registers came up to 1.4 ns
-# early.
-set strong [lindex [get_lib_cells */sky130_fd_sc_hd__clkbuf_8] 0]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^sky130_fd_sc_hd__clkbuf_([124])$} $master]} continue
-  set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL"} continue
-  set low_x 1e12
-  set low_y 1e12
-  set high_x -1e12
-  set high_y -1e12
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] - x y
-    set low_x [expr {min($low_x, $x)}]
-    set low_y [expr {min($low_y, $y)}]
-    set high_x [expr {max($high_x, $x)}]
-    set high_y [expr {max($high_y, $y)}]
+  # Clock drivers of long wires
+  # A clock buffer smaller than clkbuf_8 whose net spans more than 400 um is
+  # upsized. The tree script keeps a clkbuf_16 on each register tap's root
+  # wire, so this should find none there; when it did find the taps' roots
+  # (run of runs/dtwa_clean_signoff.rst), their registers came up to 1.4 ns
+  # early.
+  set strong [lindex [get_lib_cells */sky130_fd_sc_hd__clkbuf_8] 0]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sky130_fd_sc_hd__clkbuf_([124])$} $master]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set low_x 1e12
+    set low_y 1e12
+    set high_x -1e12
+    set high_y -1e12
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] - x y
+      set low_x [expr {min($low_x, $x)}]
+      set low_y [expr {min($low_y, $y)}]
+      set high_x [expr {max($high_x, $x)}]
+      set high_y [expr {max($high_y, $y)}]
+    }
+    set span [ord::dbu_to_microns [expr {$high_x - $low_x + $high_y - $low_y}]]
+    if {$span > 400.0} {
+      puts "ECO: [$inst getName] $master drives [format %.0f $span] um, now clkbuf_8"
+      replace_cell [get_cells [$inst getName]] $strong
+    }
   }
-  set span [ord::dbu_to_microns [expr {$high_x - $low_x + $high_y - $low_y}]]
-  if {$span > 400.0} {
-    puts "ECO: [$inst getName] $master drives [format %.0f $span] um, now clkbuf_8"
-    replace_cell [get_cells [$inst getName]] $strong
+
+  # Repair with the router's estimates rather than the extracted loads. The
+  # nets that repair creates have no extracted parasitics, so with only the
+  # SPEF read it saw them as ideal and put clkbuf_1 repeaters on millimetre
+  # routes (the first ECO lost 5 ns of setup). The weakest buffers stay out.
+  # Against the estimates, a margin of 20% left about 300 pins over the limit once
+  # extracted (runs/dtwa_top_route.rst), so slew is repaired with 40%.
+  set_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1}
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 40 -cap_margin 20 -verbose
+  repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -verbose
+
+  # Routing every net again
+  # The ECO's route used to keep the wires of every net that the repair did
+  # not touch and to route only the touched nets, on guides from an
+  # incremental global route. On the top rebuilt at commit 9c0a82f those nets
+  # (371, among them feedthrough nets of over 800 um) were laid across the
+  # kept wires of untouched nets: the first round of detailed routing ended
+  # with 4,325 shorts and spacing violations, 4,251 of them on touched nets,
+  # and stopped with DRT-1231 on the reset pin of u_egress.return_beat[2],
+  # whose net (net18005) the repair had not touched, once the router tried
+  # to route that net again. The same stop came in a session that read the
+  # legalized database and routed it on its own, with the flow's layers and
+  # derates or without them. The router keeps no access points for the pins
+  # of nets that it is not asked to route, and it could not move the kept
+  # wires out of the way. So the first detailed route of the ECO takes the
+  # wires of every signal net out, and every net is routed globally and then
+  # in detail from the start, with the flow's routing layers and derates
+  # (flow/dtwa/pre_global_route.tcl, the kit's fastroute.tcl). Later rounds
+  # after antenna repair route incrementally, as before.
+  rename ::detailed_route ::eco_detailed_route
+  set ::eco_full_route 1
+  proc ::detailed_route {args} {
+    if {$::eco_full_route} {
+      set ::eco_full_route 0
+      set count 0
+      foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr count
+        }
+      }
+      puts "ECO: wires of $count nets removed, every net is routed again"
+      set_routing_layers -clock met3-met5
+      set_routing_layers -signal met1-met5
+      set_global_routing_layer_adjustment met1 0.45
+      set_global_routing_layer_adjustment met2 0.35
+      set_global_routing_layer_adjustment met3 0.15
+      set_global_routing_layer_adjustment met4 0.1
+      set_global_routing_layer_adjustment met5 0.0
+      global_route -congestion_iterations 30 -verbose \
+        -congestion_report_file $::env(ECO_WORK)/eco_congestion.rpt
+    }
+    uplevel 1 [list ::eco_detailed_route {*}$args]
   }
 }
 
-# Repair with the router's estimates rather than the extracted loads. The
-# nets that repair creates have no extracted parasitics, so with only the
-# SPEF read it saw them as ideal and put clkbuf_1 repeaters on millimetre
-# routes (the first ECO lost 5 ns of setup). The weakest buffers stay out.
-# Against the estimates, a margin of 20% left about 300 pins over the limit once
-# extracted (runs/dtwa_top_route.rst), so slew is repaired with 40%.
-set_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1}
-estimate_parasitics -global_routing
-repair_design -slew_margin 40 -cap_margin 20 -verbose
-repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -verbose
-
-# Routing every net again
-# The ECO's route used to keep the wires of every net that the repair did
-# not touch and to route only the touched nets, on guides from an
-# incremental global route. On the top rebuilt at commit 9c0a82f those nets
-# (371, among them feedthrough nets of over 800 um) were laid across the
-# kept wires of untouched nets: the first round of detailed routing ended
-# with 4,325 shorts and spacing violations, 4,251 of them on touched nets,
-# and stopped with DRT-1231 on the reset pin of u_egress.return_beat[2],
-# whose net (net18005) the repair had not touched, once the router tried
-# to route that net again. The same stop came in a session that read the
-# legalized database and routed it on its own, with the flow's layers and
-# derates or without them. The router keeps no access points for the pins
-# of nets that it is not asked to route, and it could not move the kept
-# wires out of the way. So the first detailed route of the ECO takes the
-# wires of every signal net out, and every net is routed globally and then
-# in detail from the start, with the flow's routing layers and derates
-# (flow/dtwa/pre_global_route.tcl, the kit's fastroute.tcl). Later rounds
-# after antenna repair route incrementally, as before.
-rename ::detailed_route ::eco_detailed_route
-set ::eco_full_route 1
-proc ::detailed_route {args} {
-  if {$::eco_full_route} {
-    set ::eco_full_route 0
-    set count 0
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr count
-      }
-    }
-    puts "ECO: wires of $count nets removed, every net is routed again"
-    set_routing_layers -clock met3-met5
-    set_routing_layers -signal met1-met5
-    set_global_routing_layer_adjustment met1 0.45
-    set_global_routing_layer_adjustment met2 0.35
-    set_global_routing_layer_adjustment met3 0.15
-    set_global_routing_layer_adjustment met4 0.1
-    set_global_routing_layer_adjustment met5 0.0
-    global_route -congestion_iterations 30 -verbose \
-      -congestion_report_file $::env(ECO_WORK)/eco_congestion.rpt
-  }
-  uplevel 1 [list ::eco_detailed_route {*}$args]
+# Later rounds
+# Round 0 repairs against the router's estimates and then routes every net
+# again, so its final wires were seen by no repair. Each later round repairs
+# what still fails on the extracted loads of the last route, routes the
+# touched nets incrementally and extracts again. The Makefile runs rounds
+# until the extracted check is clean and stops with an error after the
+# fourth. New nets have no extracted load in the round that makes them, so
+# the next round's extraction judges them.
+if {$round > 0} {
+  set_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1}
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
 }
 
 # Diodes beside tie cells
