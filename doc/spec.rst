@@ -426,8 +426,10 @@ in place of a response. We do not answer it BUSY, because a refused command
 has no entry in the queue, so its answer would overtake the responses ahead of
 it and the master would match it to the wrong command. The returning frame
 names the refused command exactly, and the master can send it again later.
-The node decides on room when the header arrives, from registers only, so an
-entry freed in that cycle still counts as held. The queue therefore never
+The node decides on room from registers only, in the cycle after the edge
+that samples the header. An entry whose response header leaves on that same
+edge is already free, and one whose response header leaves later still counts
+as held. The queue therefore never
 exceeds its depth, and its overflow assertion never fires. The exact boundary
 is stated in Interface, section Control ring.
 

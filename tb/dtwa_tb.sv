@@ -5,7 +5,8 @@
 //   +test=random +seed=N    random egress back-pressure, long stalls, ingress gaps
 //   +test=edges             edge-case tiles under mild back-pressure
 //   +test=config            settings over the ring, changes between tiles, status registers
-//   +test=ring              register map, pass-through, back-to-back frames, a clk stop, traffic during tiles
+//   +test=ring              register map, pass-through, back-to-back frames, clk stops, the order queue's depth,
+//                           traffic during tiles
 //   +test=reset_core        core reset alone in mid-traffic and around a pass start
 //   +test=reset_ring        ring reset alone in mid-traffic
 //   +test=reset_min         minimum-length resets, alone and together, swept across a crossing
@@ -41,6 +42,8 @@ module dtwa_tb;
   localparam int STATUS_BUSY = 2;
   localparam int STATUS_NOADDR = 3;
   localparam int STATUS_LOST = -1;
+  localparam int STATUS_REFUSED = -2;
+  localparam int ORDER_DEPTH = 16;
 
   // reset kinds
   localparam int RESET_CORE = 0;
@@ -539,6 +542,7 @@ module dtwa_tb;
     bit          lost_ok;
     bit          reset_ok;
     bit          busy_ok;
+    bit          decided;
   } command_t;
 
   typedef struct {
@@ -569,6 +573,14 @@ module dtwa_tb;
   int       forwarded_count = 0;
   int       responses_seen = 0;
   int       unique_value = 32'h1000;
+
+  // order queue depth
+  longint   last_response_edge = -1;
+  longint   last_refused_edge = -1;
+  bit       refusal_waiting = 1'b0;
+  int       refused_total = 0;
+  int       freed_on_header_edge = 0;
+  int       nearest_refusal = 1000;
 
   function automatic int new_id();
     next_id++;
@@ -623,6 +635,7 @@ module dtwa_tb;
       command.reset_ok = in_core_reset_window();
       command.lost_ok = !rst_n && ($realtime - core_reset_time) < 6.0 * RING_PERIOD;
       command.busy_ok = commands.size() >= 4;
+      command.decided = 1'b0;
       commands.push_back(command);
     end else begin
       forward.header = frame.header;
@@ -704,6 +717,10 @@ module dtwa_tb;
     command_t command;
     status = int'(header[9:8]);
     responses_seen++;
+    last_response_edge = cycle;
+    if (refusal_waiting && cycle - last_refused_edge < nearest_refusal)
+      nearest_refusal = int'(cycle - last_refused_edge);
+    refusal_waiting = 1'b0;
 
     // find the oldest command that fits, skipping only commands that a reset may have lost
     match = -1;
@@ -741,21 +758,33 @@ module dtwa_tb;
     close_command(0, status, data, cycle);
   endtask
 
+  function automatic int find_forward(logic [15:0] header, logic [15:0] data);
+    foreach (forwards[i])
+      if (forwards[i].header === header && forwards[i].data === data)
+        return i;
+    return -1;
+  endfunction
+
   task automatic handle_ring_frame(logic [15:0] header, logic [15:0] data, longint cycle);
     int latency;
     int found;
-    if (header[13:10] != NODE || (header[15:14] == KIND_RESPONSE && header[7:0] >= 8'hf0)) begin
-      found = -1;
-      foreach (forwards[i]) begin
-        if (forwards[i].header === header && forwards[i].data === data) begin
-          found = i;
-          break;
-        end
-      end
+    bit response;
+    response = header[13:10] == NODE && header[15:14] == KIND_RESPONSE && header[7:0] < 8'hf0;
+    found = find_forward(header, data);
+    if (header[13:10] == NODE && header[15:14] != KIND_RESPONSE && found < 0) begin
+      report_error($sformatf("command %04h %04h for this node left on ring_out, but the order queue had room",
+                             header, data));
+    end else if (response) begin
+      handle_response(header, data, cycle);
+    end else begin
       if (found < 0) begin
         report_error($sformatf("ring_out frame %04h %04h was never sent", header, data));
         return;
       end
+      for (int i = 0; i < found; i++)
+        if (forwards[i].header[13:10] == NODE && forwards[i].header[15:14] != KIND_RESPONSE)
+          report_error($sformatf("command %04h %04h, refused with %0d commands outstanding, was not passed on",
+                                 forwards[i].header, forwards[i].data, ORDER_DEPTH));
       if (found > 0)
         report_error($sformatf("frame %04h %04h passed %0d earlier frames", header, data, found));
       latency = int'(cycle - forwards[found].cycle);
@@ -767,10 +796,45 @@ module dtwa_tb;
         forward_latency_max = latency;
       forwarded_count++;
       forwards.delete(found);
-    end else if (header[15:14] == KIND_RESPONSE) begin
-      handle_response(header, data, cycle);
-    end else begin
-      report_error($sformatf("command %04h %04h for this node left on ring_out", header, data));
+    end
+  endtask
+
+  // A command is refused when ORDER_DEPTH earlier ones are still outstanding just after the edge that samples
+  // its header. The decision waits one edge, so that a response header put out on that same edge has been seen
+  // and already removed its command from the list.
+  task automatic decide_commands();
+    forward_t forward;
+    int position;
+    int index = 0;
+    while (index < commands.size()) begin
+      if (commands[index].decided || commands[index].cycle + 1 > ring_cycle) begin
+        index++;
+        continue;
+      end
+      if (index < ORDER_DEPTH) begin
+        commands[index].decided = 1'b1;
+        if (index == ORDER_DEPTH - 1 && last_response_edge == commands[index].cycle)
+          freed_on_header_edge++;
+        index++;
+        continue;
+      end
+
+      // refused, so it comes back among the forwarded frames in the order it arrived
+      forward.header = commands[index].header;
+      forward.data = commands[index].data;
+      forward.cycle = commands[index].cycle;
+      position = forwards.size();
+      while (position > 0 && forwards[position - 1].cycle > forward.cycle)
+        position--;
+      forwards.insert(position, forward);
+      result_status[commands[index].id] = STATUS_REFUSED;
+      result_data[commands[index].id] = 16'h0000;
+      result_cycle[commands[index].id] = commands[index].cycle;
+      result_sent[commands[index].id] = commands[index].cycle;
+      commands.delete(index);
+      refused_total++;
+      last_refused_edge = forward.cycle;
+      refusal_waiting = 1'b1;
     end
   endtask
 
@@ -829,6 +893,7 @@ module dtwa_tb;
       ring_rx_cycle = ring_cycle;
       ring_rx_second = 1'b1;
     end
+    decide_commands();
     check_ring_timeouts();
   endtask
 
@@ -1158,6 +1223,116 @@ module dtwa_tb;
     check_run_end(sent);
   endtask
 
+  // One round at the order queue's depth. With clk stopped, commands 1 to 4 wait in the command queue and
+  // 5 to 16 are answered BUSY behind them, and later commands are refused. The probes keep arriving while clk
+  // restarts, and decide_commands judges each one by the edges on which the response headers leave.
+  task automatic order_queue_round(int round, int gap, int restart_delay, int probes);
+    frame_t frame;
+    int fill_ids [$];
+    int probe_ids [$];
+    int expected [$];
+    int responses_before;
+    int taken;
+    int refused;
+    longint restart_edge;
+
+    wait_ring_quiet();
+    clk_stopped = 1'b1;
+    wait_ring(2);
+    responses_before = responses_seen;
+
+    // commands that fill the queue, each at its own address so that any reordering shows
+    for (int i = 0; i < ORDER_DEPTH; i++) begin
+      frame.gap = gap;
+      frame.id = new_id();
+      frame.data = 16'h0000;
+      case (i)
+        0: begin
+          frame.header = {KIND_WRITE, NODE, 2'b00, ADDR_ID};
+          frame.data = next_unique();
+          expected.push_back(STATUS_OK);
+        end
+        1: begin
+          frame.header = {KIND_READ, NODE, 2'b00, 8'(8'h30 + round)};
+          expected.push_back(STATUS_NOADDR);
+        end
+        2: begin
+          frame.header = {KIND_READ, NODE, 2'b00, ADDR_SWEEPS};
+          expected.push_back(STATUS_OK);
+        end
+        3: begin
+          frame.header = {KIND_WRITE, NODE, 2'b00, 8'(8'h50 + round)};
+          frame.data = next_unique();
+          expected.push_back(STATUS_NOADDR);
+        end
+        default: begin
+          frame.header = {i % 2 == 0 ? KIND_READ : KIND_WRITE, NODE, 2'b00, 8'(8'h60 + i)};
+          if (i % 2 == 1)
+            frame.data = next_unique();
+          expected.push_back(STATUS_BUSY);
+        end
+      endcase
+      fill_ids.push_back(frame.id);
+      ring_tx_queue.push_back(frame);
+    end
+
+    // probes, with a frame for another node among them
+    for (int i = 0; i < probes; i++) begin
+      frame.gap = gap;
+      frame.id = new_id();
+      frame.header = {KIND_WRITE, NODE, 2'b00, ADDR_ID};
+      frame.data = next_unique();
+      probe_ids.push_back(frame.id);
+      ring_tx_queue.push_back(frame);
+      if (i == 0) begin
+        frame.id = 0;
+        frame.header = {KIND_WRITE, 4'h2, 2'b00, 8'(8'h30 + round)};
+        frame.data = next_unique();
+        ring_tx_queue.push_back(frame);
+      end
+    end
+
+    // clk restarts some edges after the second probe's header
+    while (!result_status.exists(probe_ids[1]))
+      @(negedge ring_clk);
+    wait_ring(restart_delay);
+    restart_edge = ring_cycle;
+    if (responses_seen != responses_before)
+      report_error($sformatf("order queue round %0d: %0d responses left while clk was stopped", round,
+                             responses_seen - responses_before));
+    clk_stopped = 1'b0;
+    wait_ring_quiet();
+
+    // outcomes
+    foreach (fill_ids[i]) begin
+      if (!result_status.exists(fill_ids[i]))
+        report_error($sformatf("order queue round %0d: command %0d has no outcome", round, i + 1));
+      else if (result_status[fill_ids[i]] != expected[i])
+        report_error($sformatf("order queue round %0d: command %0d answered %0d, expected %0d", round, i + 1,
+                               result_status[fill_ids[i]], expected[i]));
+    end
+    taken = ORDER_DEPTH;
+    refused = 0;
+    foreach (probe_ids[i]) begin
+      if (!result_status.exists(probe_ids[i])) begin
+        report_error($sformatf("order queue round %0d: probe %0d has no outcome", round, i + 1));
+      end else if (result_status[probe_ids[i]] == STATUS_REFUSED) begin
+        refused++;
+      end else begin
+        taken++;
+        if (result_cycle[probe_ids[i]] <= restart_edge)
+          report_error($sformatf("order queue round %0d: probe %0d answered before clk restarted", round, i + 1));
+      end
+    end
+    for (int i = 0; i < 2; i++)
+      if (result_status[probe_ids[i]] != STATUS_REFUSED)
+        report_error($sformatf("order queue round %0d: command %0d was not refused", round, ORDER_DEPTH + 1 + i));
+    if (responses_seen - responses_before != taken)
+      report_error($sformatf("order queue round %0d: %0d responses for %0d commands taken", round,
+                             responses_seen - responses_before, taken));
+    $display("order queue round %0d, gap %0d: %0d commands taken, %0d refused", round, gap, taken, refused);
+  endtask
+
   task automatic run_ring();
     int suite;
     int status;
@@ -1283,6 +1458,17 @@ module dtwa_tb;
         report_error("a clk stop during a command stream gave too few BUSY or done commands");
     end
     expect_reset_values("after the clk stop");
+
+    // order queue at its depth
+    for (int round = 0; round < 4; round++)
+      order_queue_round(round, round, round, 20);
+    $display("order queue: %0d refused, %0d taken on the edge of a freeing response header, %0d %s",
+             refused_total, freed_on_header_edge, nearest_refusal, "edge from a refusal to the next response header");
+    if (freed_on_header_edge == 0)
+      report_error("no command was taken on the edge of the response header that freed its place");
+    if (nearest_refusal != 1)
+      report_error("no command was refused one edge before the response header that would have freed a place");
+    expect_reset_values("after the order queue rounds");
 
     // traffic while tiles run
     program_settings(suite);
