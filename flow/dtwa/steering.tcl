@@ -32,7 +32,13 @@
 #   (mirror_to_bands). On the first placement so steered, 2,045 of the 9,622
 #   voted cells lay in the other band.
 #
-# The flow uses only the blockages. Moving voted cells and gathering the
+# - A stage-4 return register drives one partition's read-data pin, so its
+#   place is in that partition's band. Global placement left a few in the
+#   other band (design review, case T2), whose output then went round the
+#   block. After global placement each such register is moved to the mirror
+#   place in its partition's band (returns_to_bands).
+#
+# The flow uses the blockages and returns_to_bands. Moving voted cells and gathering the
 # label steering shortened the paths at placement but overflowed global
 # routing in the north band, where they put about 1,200 more cells and the
 # 400 label and seed nets of all four partitions (runs/dtwa_steering.rst,
@@ -262,6 +268,61 @@ namespace eval steer {
       }
     }
     return [list $comb $regs]
+  }
+
+  # Register that drives a net, through buffers
+  proc register_behind {net} {
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq ""} { return "" }
+      set master [$driver getMaster]
+      if {[is_sequential $master]} { return $driver }
+      if {![regexp {__(buf|clkbuf)_} [$master getName]]} { return "" }
+      set net [[$driver findITerm A] getNet]
+    }
+    return ""
+  }
+
+  # Return registers into the band of the partition that they feed
+  proc returns_to_bands {} {
+    set g [geometry]
+    variable halo_clearance
+    set block_south [dict get $g block_south]
+    set block_north [dict get $g block_north]
+    set south_low [expr {[dict get $g south_row_top] + $halo_clearance}]
+    set south_high [expr {$block_south - $halo_clearance}]
+    set north_low [expr {$block_north + $halo_clearance}]
+    set north_high [expr {[dict get $g north_row_bottom] - $halo_clearance}]
+    set registers 0
+    set moved 0
+    foreach part [dict get $g parts] {
+      set box [$part getBBox]
+      set north [expr {[microns [$box yMin]] + [microns [$box yMax]] > 2 * [dict get $g middle]}]
+      foreach iterm [$part getITerms] {
+        if {![regexp {^(dist|label)_rd_data} [[$iterm getMTerm] getName]]} continue
+        set register [register_behind [$iterm getNet]]
+        if {$register eq ""} continue
+        incr registers
+        set box [$register getBBox]
+        set y [microns [$box yMin]]
+        if {$north && $y < $block_south} {
+          set y [expr {min(max($block_north + ($block_south - $y), $north_low), $north_high)}]
+        } elseif {!$north && $y > $block_north} {
+          set y [expr {min(max($block_south - ($y - $block_north), $south_low), $south_high)}]
+        } else {
+          continue
+        }
+        $register setLocation [$box xMin] [dbu $y]
+        incr moved
+      }
+    }
+    if {$registers != 512} {
+      error "steering: expected 512 return registers behind the partitions' read-data pins, found $registers"
+    }
+    puts "steering: $moved of $registers return registers moved into their partition's band"
   }
 
   # Each macro input votes for the band that its macro faces: the logic
