@@ -44,7 +44,7 @@ PART_FLOW = $(ORFS) DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK)
 PART_SOURCES = rtl/dtwa_part.sv rtl/lane.sv rtl/clock_gate.sv
 part_synth_inputs = $(PART_SOURCES) flow/dtwa_part/config.mk flow/dtwa_part/flow.sdc flow/dtwa_part/func.sdc
 part_floorplan_inputs = flow/dtwa_part/die_area.tcl flow/dtwa_part/pins.tcl flow/dtwa_part/pdn.tcl flow/common/scan_swap.tcl
-part_place_inputs = flow/common/scan_stitch.tcl flow/common/tie_padding.tcl flow/common/supply_connect.tcl
+part_place_inputs = flow/common/scan_stitch.tcl flow/dtwa_part/port_drivers.tcl flow/common/tie_padding.tcl flow/common/supply_connect.tcl
 part_check_inputs = flow/common/check_placed.tcl flow/dtwa_part/shift.sdc
 part_cts_inputs = flow/common/post_cts.tcl
 part_grt_inputs = flow/dtwa_part/pre_global_route.tcl
@@ -103,7 +103,7 @@ $(PART_STAMPS)/check.done: $(PART_STAMPS)/check.hash $(PART_STAMPS)/place.done
 # Hand-off views, one timing view a corner in a session of its own
 # Views of the placed partition let the top synthesize and place early.
 part_views = for corner in slow typ fast; do \
-	  VIEW_STAGE=$(1) VIEW_CORNER=$$corner VIEW_NAME=dtwa_part VIEW_RESULTS=$(3) VIEW_OUT=$(2) \
+	  VIEW_PORT_LIMITS=1 VIEW_STAGE=$(1) VIEW_CORNER=$$corner VIEW_NAME=dtwa_part VIEW_RESULTS=$(3) VIEW_OUT=$(2) \
 	  VIEW_SDC=flow/dtwa_part/func.sdc VIEW_LIB=$(KIT_LIB)/sky130_fd_sc_hd__$$(case $$corner in slow) echo ss_100C_1v60;; typ) echo tt_025C_1v80;; *) echo ff_n40C_1v95;; esac).lib \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/common/write_views.tcl > $(2)/views_$$corner.log 2>&1 || exit 1; \
 	done
@@ -166,12 +166,12 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) PART_VIEWS=
 
 top_synth_inputs = $(sort $(wildcard rtl/*.sv)) flow/dtwa/config.mk flow/dtwa/flow.sdc flow/dtwa/sram_views.tcl \
                    $(wildcard $(TOP_PART_VIEWS)/dtwa_part.lef $(TOP_PART_VIEWS)/dtwa_part_*.lib)
-# The ECO's scripts are inputs of the ECO alone, not of the stages before it.
-top_eco_scripts = flow/dtwa/eco.tcl flow/common/eco_extract.tcl flow/common/eco_reroute.tcl
-top_floorplan_inputs = $(sort $(filter-out $(top_eco_scripts),$(wildcard flow/dtwa/* flow/common/*)))
-top_place_inputs = $(top_floorplan_inputs)
-top_cts_inputs = $(top_floorplan_inputs)
-top_grt_inputs = $(top_floorplan_inputs)
+top_floorplan_inputs = flow/dtwa/floorplan.mk flow/dtwa/floorplan.tcl flow/dtwa/pdn.tcl flow/dtwa/pins.tcl \
+                       flow/common/scan_swap.tcl flow/dtwa/func.sdc
+top_place_inputs = flow/dtwa/pre_global_place.tcl flow/dtwa/post_global_place.tcl flow/dtwa/steering.tcl \
+                   flow/common/scan_stitch.tcl flow/dtwa/feedthroughs.tcl flow/common/tie_padding.tcl
+top_cts_inputs = flow/dtwa/clock_tree.tcl flow/dtwa/post_cts.tcl flow/common/post_cts.tcl
+top_grt_inputs = flow/dtwa/pre_global_route.tcl
 top_route_inputs =
 top_finish_inputs =
 top_views_inputs = flow/common/write_views.tcl
@@ -226,6 +226,16 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/finish.done
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_WORK)/input/
 	ECO_EXTRACT=1 $(TOP_ECO) > $(TOP_ECO_WORK)/eco_extract.log 2>&1 || { tail -40 $(TOP_ECO_WORK)/eco_extract.log; exit 1; }
 	$(TOP_ECO) > $(TOP_ECO_WORK)/eco.log 2>&1 || { tail -40 $(TOP_ECO_WORK)/eco.log; exit 1; }
+	round=0; \
+	while true; do \
+	  read slew cap fanout < $(TOP_ECO_WORK)/violations.txt || { echo "ECO: no violation count after round $$round"; exit 1; }; \
+	  echo "ECO: $$slew slew, $$cap capacitance and $$fanout fanout violations on the extracted route after round $$round"; \
+	  [ $$((slew + cap + fanout)) -eq 0 ] && break; \
+	  round=$$((round + 1)); \
+	  if [ $$round -gt 4 ]; then echo "ECO: the extracted check still fails after 4 rounds"; exit 1; fi; \
+	  rm $(TOP_ECO_WORK)/violations.txt; \
+	  ECO_ROUND=$$round $(TOP_ECO) > $(TOP_ECO_WORK)/eco_round$$round.log 2>&1 || { tail -40 $(TOP_ECO_WORK)/eco_round$$round.log; exit 1; }; \
+	done
 	cp $(TOP_ECO_WORK)/input/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_ECO_WORK)/input/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ECO_FLOW) do-6_report
@@ -317,6 +327,14 @@ ci-floorplan-fault: part-place
 	@if CHECK_SETTINGS=tests/cases/floorplan_part_settings_bad.mk openroad -no_init -exit scripts/check_floorplan.tcl; then \
 	  echo "the floorplan check passed a partition routed to met5"; exit 1; \
 	else echo "the floorplan check refused the bad settings, as it must"; fi
+	@mkdir -p $(CI_OUT)
+	CASE_DB_IN=$(PART_RESULTS)/3_place.odb CASE_DB_OUT=$(CI_OUT)/part_faults.odb \
+	  openroad -no_init -exit tests/cases/floorplan_part_faults.tcl > $(CI_OUT)/part_faults.log 2>&1
+	@if CHECK_DB=$(CI_OUT)/part_faults.odb openroad -no_init -exit scripts/check_floorplan.tcl > $(CI_OUT)/part_faults_check.log 2>&1; then \
+	  echo "the floorplan check passed a delay cell far from its output pin"; exit 1; \
+	elif grep -q "^FAIL output_drivers" $(CI_OUT)/part_faults_check.log; then \
+	  echo "the floorplan check refused the misplaced delay cell on an output, as it must"; \
+	else cat $(CI_OUT)/part_faults_check.log; echo "the floorplan check failed, but not on the output driver"; exit 1; fi
 
 .PHONY: signoff own-checks
 # Both levels from RTL to GDS, the sign-off command at each level, then the
