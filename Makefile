@@ -44,7 +44,7 @@ PART_FLOW = $(ORFS) DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_WORK)
 PART_SOURCES = rtl/dtwa_part.sv rtl/lane.sv rtl/clock_gate.sv
 part_synth_inputs = $(PART_SOURCES) flow/dtwa_part/config.mk flow/dtwa_part/flow.sdc flow/dtwa_part/func.sdc
 part_floorplan_inputs = flow/dtwa_part/die_area.tcl flow/dtwa_part/pins.tcl flow/dtwa_part/pdn.tcl flow/common/scan_swap.tcl
-part_place_inputs = flow/common/scan_stitch.tcl flow/dtwa_part/port_drivers.tcl flow/common/tie_padding.tcl flow/common/supply_connect.tcl
+part_place_inputs = flow/common/scan_stitch.tcl flow/dtwa_part/port_drivers.tcl flow/common/tie_padding.tcl flow/common/supply_connect.tcl flow/dtwa_part/post_detail_place.tcl
 part_check_inputs = flow/common/check_placed.tcl flow/dtwa_part/shift.sdc
 part_cts_inputs = flow/common/post_cts.tcl
 part_grt_inputs = flow/dtwa_part/pre_global_route.tcl

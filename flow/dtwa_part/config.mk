@@ -46,7 +46,7 @@ export SCAN_CHAIN_CLOCKS = clk clk clk clk
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/dtwa_part/port_drivers.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/tie_padding.tcl
-export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/dtwa_part/post_detail_place.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/tie_padding.tcl
