@@ -408,3 +408,54 @@ own-ir-sum:
 
 own-floorplan:
 	CHECK_DB=$(TOP_FINAL).odb CHECK_SETTINGS=flow/dtwa/config.mk openroad -no_init -exit scripts/check_floorplan.tcl
+
+# ---------------------------------------------------------------------------
+# Hand-off
+# The views for chip integration, gathered in build/handoff from the final
+# databases, the views of both levels and what the sign-off wrote for them.
+# Run it after make signoff: it rebuilds nothing, and a missing or empty
+# view stops it. The netlists come from the sign-off's copy of each layout,
+# so that their names are those of its parasitics.
+HANDOFF_OUT ?= $(PROJECT_ROOT)/build/handoff
+HANDOFF_PYTHON = $(or $(PYTHON_EXE),python3)
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SRAM_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
+
+# Views of one level as DESTINATION=SOURCE, from its name, results and views
+handoff_views = $(1)/$(1).gds=$(2)/6_final.gds $(1)/$(1).lef=$(3)/$(1).lef \
+	$(foreach corner,slow typ fast,$(1)/$(1)_$(corner).lib=$(3)/$(1)_$(corner).lib) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).spef=$(SIGNOFF_OUT)/$(1)/parasitics/$(corner).spef) \
+	$(foreach mode,func shift,$(1)/$(mode).sdc=flow/$(1)/$(mode).sdc)
+handoff_copies = $(call handoff_views,dtwa,$(TOP_ECO_RESULTS),$(TOP_VIEWS)) \
+	$(call handoff_views,dtwa_part,$(PART_ECO_RESULTS),$(PART_VIEWS)) \
+	doc/integration.rst=doc/integration.rst doc/budget.rst=doc/budget.rst
+handoff_written = $(foreach level,dtwa dtwa_part,$(foreach kind,v pg.v,$(level)/$(level).$(kind)=$(SIGNOFF_OUT)/$(level)/layout/final.odb)) \
+	clock_report.rst=scripts/own/clock_report.tcl
+
+# The clock report is written even when it misses a limit, and its last
+# line then says so. The hand-off goes on from the best routed database.
+.PHONY: handoff
+handoff:
+	rm -rf $(HANDOFF_OUT)
+	mkdir -p $(HANDOFF_OUT)/logs
+	$(HANDOFF_PYTHON) scripts/handoff.py copy $(HANDOFF_OUT) $(handoff_copies)
+
+	for level in dtwa dtwa_part; do \
+	  HANDOFF_ODB=$(SIGNOFF_OUT)/$$level/layout/final.odb HANDOFF_NETLIST=$(HANDOFF_OUT)/$$level/$$level \
+	  openroad -no_init -exit scripts/handoff.tcl > $(HANDOFF_OUT)/logs/netlists_$$level.log 2>&1 \
+	  || { tail -20 $(HANDOFF_OUT)/logs/netlists_$$level.log; exit 1; }; \
+	done
+
+	$(HANDOFF_PYTHON) scripts/handoff.py gds $(HANDOFF_OUT)/dtwa/dtwa.gds --top dtwa --netlist $(HANDOFF_OUT)/dtwa/dtwa.v \
+	  --part-gds $(HANDOFF_OUT)/dtwa_part/dtwa_part.gds --sram-gds $(SRAM_GDS)
+
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  $(call flat,clock_report,func,$$corner) -report $(HANDOFF_OUT)/logs/clock_$$corner.rst > $(HANDOFF_OUT)/logs/clock_$$corner.log 2>&1; \
+	  [ -s $(HANDOFF_OUT)/logs/clock_$$corner.rst ] || { tail -20 $(HANDOFF_OUT)/logs/clock_$$corner.log; exit 1; }; \
+	done
+	{ printf 'Clock report\n============\n\n'; cat $(HANDOFF_OUT)/logs/clock_ss_100C_1v60.rst; echo; \
+	  cat $(HANDOFF_OUT)/logs/clock_ff_n40C_1v95.rst; } > $(HANDOFF_OUT)/clock_report.rst
+
+	$(HANDOFF_PYTHON) scripts/handoff.py manifest $(HANDOFF_OUT) $(handoff_copies) $(handoff_written) \
+	  --run dtwa=$(SIGNOFF_OUT)/dtwa --run dtwa_part=$(SIGNOFF_OUT)/dtwa_part \
+	  --judged $(TOP_FINAL).odb --judged $(PART_FINAL).odb

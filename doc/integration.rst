@@ -1,0 +1,344 @@
+Integration notes
+=================
+
+``dtwa`` is the distance-transform and watershed array of the machine-vision
+processor. It is a hard block of 2,500 x 2,700 um in sky130 (sky130hd cells
+and the kit's SRAM macros) that runs at 75 MHz. It holds eight plane SRAMs, its
+own logic and four instances (``u_part0`` to ``u_part3``) of one hardened
+partition, ``dtwa_part``. The chip sees only the top. The partition's views
+are handed over as well, because flat timing and the clock report read both
+levels. The ports and their behaviour are in the interface document, and the
+derivation of the floorplan and the clock tree is in the specification.
+
+The design is not signed off. The open items are listed at the end.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views in ``build/handoff`` once ``make signoff``
+has built both levels and run the sign-off. It rebuilds nothing, and it stops
+when a view is missing or empty or when a source differs from the file that
+the sign-off judged. ``MANIFEST.txt`` lists every file with its size, its
+hash and its source, the commit of the working tree (and whether it was
+dirty), and the verdict of each level's sign-off run.
+
+Each level has a folder of its own, ``dtwa/`` and ``dtwa_part/``, in which
+``NAME`` stands for the level:
+
+===========================  ===============================================================
+file                         content
+===========================  ===============================================================
+``NAME.gds``                 layout. The top's GDS holds the four partitions and the eight
+                             SRAMs. ``make handoff`` checks each macro cell against its own
+                             GDS and merges it in if the flow left it empty.
+``NAME.lef``                 abstract (``write_abstract_lef -bloat_occupied_layers``) with
+                             the gate area behind each input pin
+``NAME_slow.lib``            timing view at ss_100C_1v60
+``NAME_typ.lib``             timing view at tt_025C_1v80
+``NAME_fast.lib``            timing view at ff_n40C_1v95
+``NAME.v``, ``NAME.pg.v``    netlist without and with supply pins. The first leaves out
+                             cells without a signal pin (taps, decaps, fill).
+``NAME_CORNER.spef``         the sign-off's extracted parasitics at each of the three
+                             corners, with the same names as the netlists
+``func.sdc``, ``shift.sdc``  constraints of each mode
+===========================  ===============================================================
+
+``clock_report.rst`` beside them gives insertion and skew by partition
+instance, by SRAM clock pin and for the ring clock, at ss and ff.
+
+The top's timing views time its SRAMs by their typical view at every corner
+and its partitions by the partition's view of the same corner, so their arcs
+are estimates.
+
+The netlists are written from the sign-off's copy of each level's final
+database, which is the database that its parasitics come from. Both
+documents that the integrator needs, these notes and the partition budget,
+are copied into ``doc/``.
+
+Outline and pins
+----------------
+
+The die is 2,500 x 2,700 um with the core inset by about 10 um. Two rows of
+SRAMs run along the south and north edges, and the partitions form a 2 x 2
+block in the middle with 30 um channels (``u_part0`` south-west and
+``u_part1`` south-east in R0, ``u_part3`` north-west and ``u_part2``
+north-east in R180). The SRAMs' write ports face a 40 um band along each
+die edge, and their read ports face the partitions.
+
+Each interface has an edge of its own:
+
+================  ======  ======  ====================================================================
+interface         edge    layer   ports and placement
+================  ======  ======  ====================================================================
+core clock        north   met2    ``clk``, at the middle of the edge
+ingress           west    met3    ``ingress_valid``, ``ingress_ready``, ``ingress_data``,
+                                  ``ingress_last``, between the two SRAM rows
+egress            east    met3    ``egress_valid``, ``egress_ready``, ``egress_data``,
+                                  ``egress_last``, between the two SRAM rows and below the keep-out
+resets and ring   south   met2    ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
+                                  ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``
+test              south   met2    ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+================  ======  ======  ====================================================================
+
+The side pins stay 10 um clear of the SRAM rows. The exact pin shapes are
+in ``dtwa.lef``. The block routes on met1 to met5.
+
+The north-east corner, 180 x 150 um (x from 2,320 to 2,500 um and y from
+2,550 to 2,700 um in the block's frame), is kept free for the chip's
+temperature sensor. The block has a routing obstruction there on every
+layer, and its cells are kept 30 um further away by a placement blockage, so
+that no clock buffer stands near the sensor. The north SRAM row ends at
+least 30 um west of the corner.
+
+Supplies
+--------
+
+The block has one supply, ``VPWR`` at 1.8 V, and one ground, ``VGND``. Its
+pins are its met5 straps, 1.6 um wide at a pitch of 27.2 um, which run
+across the whole die except the keep-out. sky130 has no layer above met5, so
+the chip's grid joins these straps on met5. Below them, via4 drops onto the
+top's met4 straps (over the top's own cells only, since the partitions and
+the SRAMs obstruct met1 to met4), onto the partitions' met4 supply pins
+(``VDD`` and ``VSS``, joined to ``VPWR`` and ``VGND``) and onto the met4
+rings of the SRAMs (``vccd1`` and ``vssd1``).
+
+The specification's 3% static drop is shared between the levels, 2.0% for
+the top and 1.0% inside a partition, with each SRAM taken at 8 mW. The drop
+is measured from the block's supply pins. The chip's own grid, up to those
+pins, is not part of this budget, and no figure is set for it here.
+
+==============================  ==========  ========================================
+static drop (sign-off ``ir``)   measured    run record
+==============================  ==========  ========================================
+top, worst rail                 0.057%      "Top level routed, first full sign-off"
+partition                       0.008%      "Partition sign-off on the first routed
+                                            database"
+sum of both levels              0.065%      "Top ECO that routes every net again,
+                                            and sign-off of the rebuilt top"
+==============================  ==========  ========================================
+
+The top's figure and the sum are estimates, since the SRAMs' power is an
+assumed 8 mW each. The top's latest sign-off gave 200.6 mW on the bench's workload, with each
+SRAM at that figure and each partition at its own sign-off's power, 14.0 mW
+(same run record).
+
+Clocks and resets
+-----------------
+
+==============  =========  ================================================================
+clock           period     use
+==============  =========  ================================================================
+``clk``         13.333 ns  the array, the registers and the core side of both FIFOs
+``ring_clk``    40 ns      the control ring node and the ring side of both FIFOs
+==============  =========  ================================================================
+
+The two clocks are asynchronous, and every path between them runs through a
+dual-clock FIFO with Gray-coded pointers or through a reset synchronizer. In
+scan shift both clocks run at 50 ns and stay asynchronous, since no chain
+mixes them.
+
+``clk`` enters at the middle of the north edge. Inside the block it reaches
+the registers, the SRAM clock pins and the partitions' flip-flops 4.7 to
+5.3 ns after the port at ss and 1.8 to 2.0 ns after it at ff (Results and
+estimates below). The port budgets count from these arrivals, so the chip's
+registers that talk to the block's ports must be clocked with that insertion
+in mind. ``ring_clk`` has a small tree of its own on the south
+band.
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer in their own domain. Each clears its own domain, and
+the FIFO sides see the other domain's reset through synchronizers of their
+own (specification, section Clocks, resets and modes).
+
+================  ========================================================================
+reset             requirement and behaviour
+================  ========================================================================
+``rst_n``         at least 8 ``ring_clk`` periods (320 ns) with both clocks running. The
+                  array takes an ingress beat from the fifth ``clk`` rising edge after
+                  release. ``ingress_ready`` and ``egress_valid`` are low while the core
+                  is in reset.
+``ring_rst_n``    at least 8 ``ring_clk`` periods (320 ns) with both clocks running. The
+                  ring node takes a frame from the third ``ring_clk`` rising edge after
+                  release. ``ring_out_valid`` is low while the ring is in reset.
+================  ========================================================================
+
+While the core is in reset, and for up to 12 ``ring_clk`` cycles after its
+release, commands on the ring can be answered RESET (interface, section
+Control ring). A shorter reset leaves the state undefined.
+
+Constraints
+-----------
+
+The block was closed and signed off with ``func.sdc`` and ``shift.sdc``. In
+both, every port delay counts from the mean clock arrival at the block's own
+registers, not from the clock port. The SDC gets that reference from the
+procedure ``at_mean_arrival``, which the sign-off installation provides in
+``/opt/signoff/sdc.tcl``. Before a clock tree exists the procedure gives a
+plain ``-clock`` option.
+
+Functional mode holds ``scan_en`` and ``test_mode`` at 0. Clock uncertainty
+is 0.4 ns for setup and 0.05 ns for hold on both clocks. Cell and net delays
+are derated by 5%, early and late, and the SRAMs by 10% because they have a
+typical view only. Every input is driven by a ``sky130_fd_sc_hd__buf_4``,
+the transition limit is 1.0 ns, and each output carries 10 fF (20 fF on the
+egress outputs).
+
+===========  ============  ===  ========  ========  ==================================================
+interface    clock         dir  max (ns)  min (ns)  ports
+===========  ============  ===  ========  ========  ==================================================
+ingress      ``clk``       in   5.3       0.0       ``ingress_valid``, ``ingress_last``, ``ingress_data``
+ingress      ``clk``       out  5.3       0.0       ``ingress_ready``
+egress       ``clk``       in   6.7       0.0       ``egress_ready``
+egress       ``clk``       out  6.7       0.0       ``egress_valid``, ``egress_last``, ``egress_data``
+ring         ``ring_clk``  in   18.0      0.0       ``ring_in_valid``, ``ring_in_data``
+ring         ``ring_clk``  out  18.0      0.0       ``ring_out_valid``, ``ring_out_data``
+===========  ============  ===  ========  ========  ==================================================
+
+These are the port budgets of the specification. The ingress front end sits
+beside the west edge and gets 5.3 ns of the cycle, egress gets 6.7 ns, and
+the ring 18 ns of its 40 ns period. The ready signals carry their
+interface's budget in the other direction.
+
+The timing exceptions in functional mode, each with its reason in the SDC:
+
+- Paths between ``clk`` and ``ring_clk`` are bounded to 13.333 ns without
+  clock latency, and have no hold check.
+- ``rst_n`` and ``ring_rst_n`` are bounded to 13.333 ns from the pins, and
+  have no hold check.
+- ``scan_in`` and ``scan_out`` are static in functional operation and are
+  only bounded to 13.333 ns.
+
+Shift mode holds ``scan_en`` and ``test_mode`` at 1. Every input and output
+has 15 ns on each side of a 50 ns cycle. Chain 3 and the ring ports belong
+to ``ring_clk``, and every other port to ``clk``. Paths between the two
+clocks keep the bound of functional mode.
+
+Partition
+---------
+
+``dtwa_part`` is 767.04 x 383.52 um and routes on met1 to met4. Its
+plane-bus pins are on its south edge (met2), its exchange pins at the north
+ends of its short edges (met3), and its clock pin at the middle of its north
+edge with the control pins west of it and the test pins east of it (met2).
+Its supply pins are its met4 straps, 1.6 um wide at a pitch of 40 um.
+
+The partition is closed against its port budgets alone. The partition
+budget derives them (section Port budgets) and gives the output loads and
+input transitions that the top must respect (section Boundary drivers and
+loads), which the partition's timing views carry as pin limits. The same
+delays stand as port limits in its sign-off configuration. All delays count
+from the mean clock arrival at its registers.
+
+The views are written from the partition's final database in one OpenROAD
+session for each corner, because with several corners loaded
+``write_timing_model`` gives every view the slow clock-to-output. Each session
+reads the functional constraints without their driving cells, so that the
+level above does not count an input driver twice, and the parasitics of the
+flow's own extraction of the final database. The abstract is written at the
+slow corner, and each input pin gets the gate area of the cells that it
+drives, taken from the kit's LEF. The view's clock arcs
+(``min_clock_tree_path`` and ``max_clock_tree_path``) give the partition's
+own insertion, about 2.1 to 2.3 ns at ss (specification, section Clock
+tree). The top balances its registers and SRAM clock pins to the
+partitions' flip-flops through the mean of the two.
+
+Scan chains
+-----------
+
+There are 20 chains. Each starts at ``scan_in[i]`` and ends at
+``scan_out[i]``, and each stays on one clock. In shift the clock gates are
+forced on, the reset synchronizers pass their inputs through and the SRAMs
+are deselected. Scan uses ``sky130_fd_sc_hd__sdfxtp`` and ``sdfrtp``.
+
+================  ============  ==========================================  =================
+chains            clock         where                                       flip-flops each
+================  ============  ==========================================  =================
+0 to 2            ``clk``       top                                         2,110 or 2,111
+3                 ``ring_clk``  top                                         447
+4 + 4P to 7 + 4P  ``clk``       partition ``u_partP`` (its chains 0 to 3)   619
+================  ============  ==========================================  =================
+
+The three ``clk`` chains of the top hold 6,331 flip-flops together. The
+lengths come from the run record "Top level routed, first full sign-off",
+where ``scripts/own/scan_shift.py`` shifted all 20 chains through the top
+and partition netlists in exactly their lengths. It did the same on the
+latest top in 2,175 cycles (run record "Top ECO that routes every net again,
+and sign-off of the rebuilt top").
+
+Results and estimates
+---------------------
+
+Figures marked as estimates rest on the SRAMs' typical-only Liberty view, on
+an assumed SRAM power, or on the partition's abstract, through which the top's
+own sign-off times the partitions.
+
+===============================================  ==================================  ========  ==========================================
+figure                                           value                               estimate  run record
+===============================================  ==================================  ========  ==========================================
+partition sign-off                               SIGNOFF PASS                        no        "Partition ECO and sign-off"
+partition setup slack, func, ss                  +0.577 ns                           no        "Partition ECO and sign-off"
+partition hold slack, func, ff                   +0.052 ns                           no        "Partition ECO and sign-off"
+partition clock latency and skew (sign-off)      2.59 ns, 0.205 ns                   no        "Partition rebuilt with repair margins
+                                                                                               and the new stitcher"
+top setup slack, func, ss                        +0.241 ns                           yes       "Top ECO that routes every net again,
+                                                                                               and sign-off of the rebuilt top"
+top hold slack                                   +0.080 ns                           yes       same
+flat setup slack, func, ss, both levels          +0.077 ns                           yes       same
+flat hold slack, func, ss and ff                 +0.420 ns and +0.080 ns             yes       same
+flat timing in shift                             passes                              yes       same
+clock insertion and skew, flat, ss               4.741 to 5.253 ns, 0.512 ns         yes       same
+clock insertion and skew, flat, ff               1.780 to 1.979 ns, 0.199 ns         yes       same
+static drop, both levels                         0.065%                              yes       same
+===============================================  ==================================  ========  ==========================================
+
+The flat figures read both levels' netlists and extracted parasitics, so
+they do not rest on the partition's abstract, but the SRAMs in them are
+timed by their typical view with a 10% derate. The clock figures include the
+16 SRAM clock pins, whose load comes from that view.
+
+Clock report
+~~~~~~~~~~~~
+
+``clock_report.rst`` in the hand-off is written by
+``scripts/own/clock_report.tcl`` from the sign-off's netlists and
+parasitics, at ss_100C_1v60 and at ff_n40C_1v95, with nominal arrivals (no
+OCV derates). It gives the least, mean and largest insertion and the skew
+of the flip-flops in each of ``u_part0`` to ``u_part3``, of the top's own
+registers, of the 16 SRAM clock pins and of the ``ring_clk`` tree. For each
+SRAM clock pin it also gives its offset from its data registers: those that
+capture the read data of a read port, and those that launch the address and
+write data of a write port, whose read data is left open. The skew plan
+gives 0.3 ns between an SRAM clock pin and its capture registers. The
+report checks the core domain against 6.0 ns of insertion and 0.7 ns of
+skew and says in its last line whether it passes.
+
+Open items
+----------
+
+- The top is not signed off. Its sign-off is open on ``electrical``, with 81
+  pins over the 1.0 ns slew limit at ss and 14 at tt, worst 1.929 ns at
+  ``u_part2/label_rd_data[0]``, and one output at 387.3 fF against 353.4 fF
+  (run record "Top ECO that routes every net again, and sign-off of the
+  rebuilt top"). The worst pins are partition outputs.
+- The partition's hold margin on ``fwd_in`` at the fast corner is 52 ps
+  (run record "Partition ECO and sign-off").
+- The partition's own skew of 0.205 ns is over the plan's share of 0.15 ns,
+  and its insertion of about 2.1 to 2.3 ns at ss is about twice the 1.2 ns
+  first planned. The flat clock figures above include both.
+- The partition's timing views use the parasitics of the flow's own
+  extraction, with one set of rules for all three corners, and not the
+  sign-off's extraction at each corner. The top's own sign-off times the
+  partitions through these views.
+- ``write_abstract_lef -bloat_occupied_layers`` covers every used layer over
+  the whole outline, so the top's abstract shows the keep-out corner as
+  obstructed. The chip's sensor must be placed there against that
+  obstruction.
+- Design review case T5 stands open in the design review (section Review
+  of the changed top floorplan): the north row's east opening reached into
+  the keep-out's placement margin, and detour buffers were pushed against
+  its edge, while the router kept out of the keep-out. The detour openings
+  now end at the placement blockages, and no run record shows that on a
+  built top yet.
+- The constraints source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``.
+  A chip flow without the sign-off installation must give the port delays
+  their reference to the mean register arrival in its own way.
