@@ -172,6 +172,17 @@ if {$round == 0} {
   # in detail from the start, with the flow's routing layers and derates
   # (flow/dtwa/pre_global_route.tcl, the kit's fastroute.tcl). Later rounds
   # after antenna repair route incrementally, as before.
+  # Here the incremental global route only closes the router's incremental
+  # mode, since the first detailed route removes every wire and routes all
+  # nets globally again, where congestion stays fatal. On the top built at
+  # commit 24c72cd the incremental route ended with 10 overflowing gcells
+  # and stopped the ECO (GRT-0116), so that one call lets congestion pass.
+  rename ::global_route ::eco_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args} { lappend args -allow_congestion }
+    uplevel 1 [list ::eco_global_route {*}$args]
+  }
+
   rename ::detailed_route ::eco_detailed_route
   set ::eco_full_route 1
   proc ::detailed_route {args} {
