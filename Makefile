@@ -17,6 +17,7 @@ help:
 	@echo "make top-synth | top-floorplan | top-place | top-cts | top-grt | top-route | top-finish | top-views"
 	@echo "make ci        what CI runs"
 	@echo "make signoff   every level from RTL to GDS, then sign-off"
+	@echo "make handoff   the views for chip integration, after make signoff"
 
 # Stage stamps
 # A stage runs again when the content of its inputs changes, not their dates.
