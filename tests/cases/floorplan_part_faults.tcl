@@ -9,6 +9,7 @@ foreach iterm [[$bterm getNet] getITerms] {
   if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
 }
 $driver setDoNotTouch 0
+$driver setPlacementStatus PLACED
 $driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s15_1]
 lassign [$driver getLocation] x y
 $driver setLocation $x [expr {$y + [ord::microns_to_dbu 100]}]
