@@ -183,12 +183,19 @@ if {$round == 0} {
     uplevel 1 [list ::eco_global_route {*}$args]
   }
 
+  # The clock nets lose the tree's non-default rules before the full route.
+  # On the clean build of commit 1a02631 the global route inside the first
+  # antenna repair disabled one such rule for congestion and then stopped
+  # with GRT-0183 (heap underflow on net25245), a fault that removing the
+  # rules is known to avoid. The router then lays the clock nets at the
+  # normal width and spacing on met3 to met5.
   rename ::detailed_route ::eco_detailed_route
   set ::eco_full_route 1
   proc ::detailed_route {args} {
     if {$::eco_full_route} {
       set ::eco_full_route 0
       set count 0
+      set rules 0
       foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
         set wire [$net getWire]
@@ -196,8 +203,13 @@ if {$round == 0} {
           odb::dbWire_destroy $wire
           incr count
         }
+        if {[$net getNonDefaultRule] ne "NULL"} {
+          $net setNonDefaultRule NULL
+          incr rules
+        }
       }
       puts "ECO: wires of $count nets removed, every net is routed again"
+      puts "ECO: non-default rules taken off $rules clock nets"
       set_routing_layers -clock met3-met5
       set_routing_layers -signal met1-met5
       set_global_routing_layer_adjustment met1 0.45
