@@ -230,11 +230,12 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/finish.done
 	round=0; \
 	while true; do \
 	  read slew cap fanout < $(TOP_ECO_WORK)/violations.txt || { echo "ECO: no violation count after round $$round"; exit 1; }; \
-	  echo "ECO: $$slew slew, $$cap capacitance and $$fanout fanout violations on the extracted route after round $$round"; \
-	  [ $$((slew + cap + fanout)) -eq 0 ] && break; \
+	  read setup < $(TOP_ECO_WORK)/setup_violations.txt || { echo "ECO: no setup count after round $$round"; exit 1; }; \
+	  echo "ECO: $$slew slew, $$cap capacitance and $$fanout fanout violations and $$setup setup endpoints on the extracted route after round $$round"; \
+	  [ $$((slew + cap + fanout + setup)) -eq 0 ] && break; \
 	  round=$$((round + 1)); \
 	  if [ $$round -gt 4 ]; then echo "ECO: the extracted check still fails after 4 rounds"; exit 1; fi; \
-	  rm $(TOP_ECO_WORK)/violations.txt; \
+	  rm $(TOP_ECO_WORK)/violations.txt $(TOP_ECO_WORK)/setup_violations.txt; \
 	  ECO_ROUND=$$round $(TOP_ECO) > $(TOP_ECO_WORK)/eco_round$$round.log 2>&1 || { tail -40 $(TOP_ECO_WORK)/eco_round$$round.log; exit 1; }; \
 	done
 	cp $(TOP_ECO_WORK)/input/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc

@@ -226,13 +226,15 @@ if {$round == 0} {
 
 # Later rounds
 # Round 0 repairs against the router's estimates and then routes every net
-# again, so its final wires were seen by no repair. Each later round repairs
-# what still fails on the extracted loads of the last route, routes the
+# again, so its final wires were seen by no repair. Each later round sizes
+# cells on setup misses and repairs slew and capacitance on the extracted
+# loads of the last route, routes the
 # touched nets incrementally and extracts again. The Makefile runs rounds
 # until the extracted check is clean and stops with an error after the
 # fourth. New nets have no extracted load in the round that makes them, so
 # the next round's extraction judges them.
 if {$round > 0} {
+  repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -verbose
   set_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1}
   repair_design -slew_margin 10 -cap_margin 10 -verbose
 }
@@ -290,3 +292,10 @@ proc ::check_placement {args} {
 }
 
 source $::env(PROJECT_ROOT)/flow/common/eco_reroute.tcl
+
+# Setup endpoints that still fail on the extracted route, for the next
+# round. The working top of commit 1a02631 left round 0 at -0.34 ns
+# (u_steer.seed_offset[14], from u_part3/label_wr_valid round the block).
+set handle [open $work/setup_violations.txt w]
+puts $handle [sta::endpoint_violation_count max]
+close $handle
