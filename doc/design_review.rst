@@ -89,9 +89,9 @@ T1    high      Placement does not see the walls, so logic fed from both   Place
                 setup by 0.18 ns at global route with about 5 mm of wire                                                               ECO's sizing; flat setup +0.077 ns; regions
                 and four detour buffers, and 95 of 207 endpoints under                                                                 of their own overflowed routing
                 2 ns of slack had four or more.
-T2    medium    The stage-4 return register for a north partition sat in   As T1, or the return budget derived again with the detour   met at sign-off: the port budgets pass
-                the south band, so ``u_part2/label_rd_data[11]`` arrived   and the partition closed against it.                        (slack); flat setup +0.077 ns
-                4.36 ns after the partition's flip-flop clock against the
+T2    medium    The stage-4 return register for a north partition sat in   Each return register is moved after global placement into   10 of 512 registers moved by the hook
+                the south band, so ``u_part2/label_rd_data[11]`` arrived   the band of the partition that it feeds. Inputs are held    (``steering.tcl``) on the top build
+                4.36 ns after the partition's flip-flop clock against the  to 0.5 ns of transition by the partition's views.           of 1a02631; sign-off slack and electrical
                 budget's 4.0 ns.
 T3    medium    Two register-tap roots drove 0.9 and 1.0 mm of wire from   The tree script keeps a clkbuf_16 on each tap's root wire   tree script (``flow/dtwa/clock_tree.tcl``)
                 the centre with a clkbuf_2 and a clkbuf_4, which the tree  and sets the delay by stages ahead of it. The ECO still     and ECO; sign-off electrical and clocks,
@@ -101,8 +101,8 @@ T3    medium    Two register-tap roots drove 0.9 and 1.0 mm of wire from   The t
 T4    medium    Slew misses remained after the repair at global route,     The top's ECO repairs slew and capacitance against the      ECO; sign-off electrical
                 on detour inputs (1.44 ns) and partition pins (1.54 ns),   extracted loads with a 20% margin.
                 with antenna diodes added after the repair.
-T5    low       The north row's east opening reaches into the keep-out's   Trim each opening by the placement blockage.                open; the router kept out of the keep-out
-                placement margin, so 19 detour buffers were pushed                                                                     and the floorplan check passes
+T5    low       The north row's east opening reaches into the keep-out's   Each opening ends at the hard placement blockage.           floorplan check ``detour_clearance``,
+                placement margin, so 19 detour buffers were pushed                                                                     clean on the routed top of 1a02631
                 against its edge.
 T6    low       The specification gave the block as 1,594 um wide and the  Corrected to 1,564 um and 458 um.                           this document set
                 sides as 455 um.

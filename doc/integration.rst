@@ -275,9 +275,9 @@ own sign-off times the partitions.
 ===============================================  ==================================  ========  ==========================================
 figure                                           value                               estimate  run record
 ===============================================  ==================================  ========  ==========================================
-partition sign-off                               SIGNOFF PASS                        no        "Partition ECO and sign-off"
-partition setup slack, func, ss                  +0.577 ns                           no        "Partition ECO and sign-off"
-partition hold slack, func, ff                   +0.052 ns                           no        "Partition ECO and sign-off"
+partition sign-off                               SIGNOFF PASS                        no        "Partition boundary drivers and limits"
+partition setup slack, func, ss                  +0.649 ns                           no        "Partition boundary drivers and limits"
+partition hold slack, func, ff                   +0.052 ns                           no        "Partition boundary drivers and limits"
 partition clock latency and skew (sign-off)      2.59 ns, 0.205 ns                   no        "Partition rebuilt with repair margins
                                                                                                and the new stitcher"
 top setup slack, func, ss                        +0.241 ns                           yes       "Top ECO that routes every net again,

@@ -13,15 +13,19 @@ control ring on its own clock.
 
 ![Routed top level](runs/dtwa_routed.png)
 
-The design is **not signed off**. The latest `make signoff`
-(`runs/dtwa_full_route_eco.rst`, commit 38ddbf1) rebuilt the top with the
-tree script's strong tap roots and an ECO that routes every net again: the
-partition `dtwa_part` gives SIGNOFF PASS, and the top meets setup (+0.241 ns
-at ss) and hold (+0.080 ns), with DRC, LVS, routing, IR, clocks, levels and
-the rest passing. All seven own checks pass, flat timing and the clock report
-included. Open at the top: `electrical`, 81 pins over the 1.0 ns slew limit
-at ss (worst 1.929 ns, on the partitions' outputs) and one capacitance pin,
-as `signoff/pending` lists. The RTL is frozen (`doc/spec.rst`, RTL freeze).
+The design is **not signed off**. The last top sign-off
+(`runs/dtwa_full_route_eco.rst`, commit 38ddbf1) failed only `electrical`,
+on slew and capacitance at partition pins. The partition now has an
+electrical budget at its boundary: each output leaves on a `buf_4` beside
+its pin, sized for 100 fF (30 fF on the lane exchange), each input may see
+0.5 ns, and its views hold the top to both (`doc/budget.rst`). Rebuilt from a
+clean clone, `dtwa_part` gives SIGNOFF PASS (`runs/dtwa_part_boundary.rst`).
+The top rebuilt on it is not yet signed off: its ECO's first round left
+setup at -0.34 ns and 72 slew misses on the extracted route, and the round
+that repairs on extracted wires stopped in the resizer
+(`runs/dtwa_boundary_top.rst`). `signoff/pending` lists both. The RTL is
+frozen (`doc/spec.rst`, RTL freeze), with one change since for the ring
+node's order queue.
 
 ## Targets and results
 
@@ -32,9 +36,9 @@ from sign-off.
 | target (from the requirements) | measured | run |
 |---|---|---|
 | tile interval with four sweeps, at most 2,400 cycles | 2,339 cycles | `signoff --only bench`, workload run, commit 1a8dbb6 |
-| 75 MHz at ss_100C_1v60 with 5% OCV, partition | +0.577 ns setup slack, extracted; SIGNOFF PASS | partition sign-off, `runs/dtwa_part_eco.rst` |
-| hold at ss and ff, partition | +0.370 ns (ss), +0.052 ns (ff) | partition sign-off, `runs/dtwa_part_rebuild.rst` and `runs/dtwa_part_eco.rst` |
-| 75 MHz at ss, top | +0.241 ns setup slack, extracted | top sign-off, `runs/dtwa_full_route_eco.rst` |
+| 75 MHz at ss_100C_1v60 with 5% OCV, partition | +0.649 ns setup slack, extracted; SIGNOFF PASS | partition sign-off, `runs/dtwa_part_boundary.rst` |
+| hold at ss and ff, partition | +0.052 ns (worst of both corners) | partition sign-off, `runs/dtwa_part_boundary.rst` |
+| 75 MHz at ss, top | +0.241 ns setup slack, extracted, on the last signed-off top; -0.34 ns on the extracted ECO round 0 of the top rebuilt on the boundary budget, not sign-off | top sign-off, `runs/dtwa_full_route_eco.rst`; `runs/dtwa_boundary_top.rst` |
 | hold at ss and ff, top | +0.080 ns, extracted | top sign-off, `runs/dtwa_full_route_eco.rst` |
 | flat extracted timing across both levels, both modes | func ss setup +0.077 ns; hold +0.420 ns (ss), +0.080 ns (ff); shift passes | `scripts/own/flat_timing.tcl`, `runs/dtwa_full_route_eco.rst` |
 | scan shift at 20 MHz | +23.37 ns setup slack in shift, partition | partition sign-off, `runs/dtwa_part_rebuild.rst` |
@@ -44,7 +48,7 @@ from sign-off.
 | hold buffers under 8% of cell area | 0.25% in the partition, 0.14% at the top | `scripts/own/hold_buffers.tcl`, `runs/dtwa_full_route_eco.rst` |
 | partitions 2:1 at 50% starting utilization | 767.0 x 383.5 um, 49.5% | `runs/trial_synthesis.rst` |
 | channels between partitions at most 30 um | 29.7 and 29.9 um | floorplan check on the routed top |
-| keep-out 180 x 150 um, no clock buffer within 30 um | clean on the routed top | floorplan check on the routed top |
+| keep-out 180 x 150 um, no clock buffer within 30 um | clean on the routed top, detour buffers clear of its margin | floorplan check on the routed top, `runs/dtwa_boundary_top.rst` |
 | routing layers: partition met1 to met4, top met1 to met5 | as set; both levels routed, sign-off `routing` passes | sign-off at both levels |
 | static IR drop within 3% (partition share 1%) | top 0.057%, partition 0.008%, sum 0.065% (both from sign-off, SRAMs at 8 mW) | `scripts/own/ir_sum.py`, `runs/dtwa_top_route.rst` |
 | cells: partition and top | 16,184 and 26,082 after synthesis; die 2,500 x 2,700 um | sign-off `size`, `runs/dtwa_clean_signoff.rst` |
@@ -53,7 +57,7 @@ from sign-off.
 
 | folder | content |
 |---|---|
-| `doc/` | specification (`spec.rst`), interface and register map (`interface.rst`), partition budget (`budget.rst`), design review (`design_review.rst`) |
+| `doc/` | specification (`spec.rst`), interface and register map (`interface.rst`), partition budget (`budget.rst`), integration notes (`integration.rst`), design review (`design_review.rst`) |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking top-level bench |
 | `model/` | the reference model and the generator of the bench's vectors |
@@ -82,29 +86,30 @@ the generator's output, the selftest of the project's own scripts, the
 partition flow through global placement with its placed checks,
 `signoff run --early` on both levels and the floorplan check. `make signoff`
 builds every level to GDS and runs the full sign-off and the project's own
-scripts. Stages rerun when the content of their inputs changes.
+scripts. Stages rerun when the content of their inputs changes, and each
+stage hashes only its own hooks. `make handoff` then gathers the views for
+chip integration in `build/handoff` with a manifest, and fails on a view that
+is missing, empty or not the one that the sign-off judged.
 
 ## Open items
 
-- Top, in the sign-off of `runs/dtwa_full_route_eco.rst`: slew over 1.0 ns
-  on 81 pins at ss and 14 at tt, worst 1.929 ns at `u_part2/label_rd_data[0]`,
-  and one capacitance pin (`place22017/X`, 387.3 fF against 353.4). The worst
-  pins are partition outputs, driven inside the partition by weak delay
-  buffers far from their ports; not yet analysed further. The earlier ECO,
-  which kept untouched wires, left 4 such pins but could not route the
-  rebuilt top (DRT-1231; causes in that record).
-- The Makefile counts every top hook as an input of every stage from the
-  floorplan on, so a change to one hook rebuilds the top from its floorplan.
-- A buffer beside each heavily loaded partition output stopped an earlier
-  ECO twice and was taken out (`runs/dtwa_tap_roots.rst`).
-- Review cases T1 and T2 are met on timing by the strip blockages, the seed
-  counts' trees and the ECO's sizing; stronger placement steering overflowed
-  routing (`runs/dtwa_steering.rst`). T5 is open.
+- Top rebuilt on the partition's boundary budget
+  (`runs/dtwa_boundary_top.rst`): the ECO's round 0 left -0.34 ns of setup
+  on review case T1's path, 72 slew misses (mostly antenna diodes at 1.01 to
+  1.05 ns), 7 capacitance misses (five partition outputs over their new
+  limits) and one antenna net. The later rounds, which repair on the
+  extracted wires, stopped at their first repair with RSZ-0074, because the
+  incremental router's routes do not reach pins that antenna repair added.
+- The views' input setup arcs are taken at 0.5 ns, which the top's
+  sign-off carries as about 0.22 ns of pessimism on paths into the
+  partitions (`doc/budget.rst`).
+- Review case T1 is met on timing only by the ECO's sizing; stronger
+  placement steering overflowed routing (`runs/dtwa_steering.rst`).
 - Mutant survivors that were argued unobservable rather than caught are
   listed in the run records of the mutant checks.
-- The ring node's 16-entry order queue can overflow if `clk` stops for
-  several microseconds while commands keep arriving (`doc/spec.rst`, Clocks,
-  resets and modes).
+- `make handoff` and the per-instance clock tables have run only on the
+  partition and on test cases, not on a signed-off top
+  (`doc/integration.rst`).
 
 No pending row starts with `tool:`. One behaviour of the `signoff` command
 was met and avoided: the netlist that its mutant check simulates wrote a
