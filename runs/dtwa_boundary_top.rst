@@ -67,12 +67,22 @@ Round 1 sized five cells for setup and then stopped in repair::
 
    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place21159/X' and net 'net21158' at grid (2363250, 2018250): found route to 1 pins, expected 28
 
-The incremental router's routes of a net that antenna repair has since
-changed do not reach its new pins. Dropping the guides before the round did
-not change the error, so the router's routes do not come from them. This is
-open: a round needs routes consistent with the final pins, for example a
-global route of its own before the incremental one, and that has not been
-tried.
+The resized driver's net has no route in the incremental router that
+reaches its pins. Four variants of round 1 were run on the same database,
+each from a scratch copy of the ECO script, and none is committed:
+
+- Guides dropped before the incremental route: the same RSZ-0074.
+- A plain global route before the incremental one: it routed no net
+  (``GRT-0014 Routed nets: 0``), since every net has a wire, and RSZ-0074
+  came again.
+- Wires of the resized cells' nets removed after sizing: the resizer had
+  already left them without wires, and RSZ-0074 came again.
+- No incremental route at all: the router's callback crashed on the first
+  resize (signal 11 in ``grt::GlobalRouter::addDirtyNet``).
+
+Without the sizing step, repair ran but found 31 slew and 26 capacitance
+misses with a 10% margin and only resized two cells. So the rounds, as
+committed, stop at their first repair, and the extracted misses stay open.
 
 The working build's round 0 also ended with a Tcl parse error after writing
 all of its results, because ``flow/dtwa/eco.tcl`` was edited in place while

@@ -98,8 +98,9 @@ is missing, empty or not the one that the sign-off judged.
   on review case T1's path, 72 slew misses (mostly antenna diodes at 1.01 to
   1.05 ns), 7 capacitance misses (five partition outputs over their new
   limits) and one antenna net. The later rounds, which repair on the
-  extracted wires, stopped at their first repair with RSZ-0074, because the
-  incremental router's routes do not reach pins that antenna repair added.
+  extracted wires, stopped at their first repair with RSZ-0074: the
+  incremental router has no route that reaches the pins of a resized cell.
+  Four variants of the round failed the same way or worse (record).
 - The views' input setup arcs are taken at 0.5 ns, which the top's
   sign-off carries as about 0.22 ns of pessimism on paths into the
   partitions (`doc/budget.rst`).
