@@ -270,6 +270,16 @@ namespace eval steer {
     return [list $comb $regs]
   }
 
+  # The block's edges, and the range of each band clear of the halos
+  proc band_limits {g} {
+    variable halo_clearance
+    set block_south [dict get $g block_south]
+    set block_north [dict get $g block_north]
+    return [list $block_south $block_north \
+      [expr {[dict get $g south_row_top] + $halo_clearance}] [expr {$block_south - $halo_clearance}] \
+      [expr {$block_north + $halo_clearance}] [expr {[dict get $g north_row_bottom] - $halo_clearance}]]
+  }
+
   # Register that drives a net, through buffers
   proc register_behind {net} {
     while {$net ne "NULL"} {
@@ -289,13 +299,7 @@ namespace eval steer {
   # Return registers into the band of the partition that they feed
   proc returns_to_bands {} {
     set g [geometry]
-    variable halo_clearance
-    set block_south [dict get $g block_south]
-    set block_north [dict get $g block_north]
-    set south_low [expr {[dict get $g south_row_top] + $halo_clearance}]
-    set south_high [expr {$block_south - $halo_clearance}]
-    set north_low [expr {$block_north + $halo_clearance}]
-    set north_high [expr {[dict get $g north_row_bottom] - $halo_clearance}]
+    lassign [band_limits $g] block_south block_north south_low south_high north_low north_high
     set registers 0
     set moved 0
     foreach part [dict get $g parts] {
@@ -357,13 +361,7 @@ namespace eval steer {
         dict set cells $name $cell
       }
     }
-    variable halo_clearance
-    set block_south [dict get $g block_south]
-    set block_north [dict get $g block_north]
-    set south_low [expr {[dict get $g south_row_top] + $halo_clearance}]
-    set south_high [expr {$block_south - $halo_clearance}]
-    set north_low [expr {$block_north + $halo_clearance}]
-    set north_high [expr {[dict get $g north_row_bottom] - $halo_clearance}]
+    lassign [band_limits $g] block_south block_north south_low south_high north_low north_high
     set to_north 0
     set to_south 0
     dict for {name vote} $votes {
