@@ -5,8 +5,8 @@ Two builds of the top ran side by side on the partition with its boundary
 budget (``dtwa_part_boundary.rst``): a working build in the project folder,
 on the partition views of commit 67644fd, and ``make signoff NUM_CORES=8``
 in a clean clone, started at commit fa09287 and brought forward, between
-stages, to the ECO fixes below. Neither reached the top's sign-off before
-this record was written.
+stages, to the ECO fixes below. Neither reached the top's sign-off, since
+both stopped in the ECO's round 1.
 
 Changes under test
 ------------------
@@ -101,9 +101,18 @@ antenna repair stopped in the router::
 
 Commit 0ae4509 takes the tree's non-default rules off the clock nets before
 the ECO routes every net again, a known way round that fault, and the ECO
-was started again from its first round. It was still running when this
-record was written, and its round 1 is expected to meet RSZ-0074 as the
-working build did.
+was started again from its first round at commit 5842218. Round 0 then ran
+through (antenna repair found 1,084, 79 and 17 nets in its first three
+rounds and left one net), and the make run printed::
+
+   worst slack max -0.31
+   worst slack min 0.07
+   ECO: 39 slew, 10 capacitance and 0 fanout violations on the extracted route after round 0
+
+Round 1 stopped as in the working build, and the make run with it::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place20849/X' and net 'net20848' at grid (2363250, 1997550): found route to 1 pins, expected 27
+   make: *** [Makefile:230: .../build/dtwa/stamps/eco.done] Error 1
 
 Figures
 -------
@@ -114,9 +123,10 @@ figure                          working build       clean clone
 return registers moved          10 of 512           10 of 512
 flow WNS, global route          +0.06 ns            +0.44 ns
 flow WNS, routed                +0.01 ns            +0.14 ns
-ECO round 0, extracted WNS      -0.34 ns            running
-ECO round 0, slew / cap misses  72 / 7              running
-ECO round 1                     RSZ-0074            not reached
+ECO round 0, extracted WNS      -0.34 ns            -0.31 ns
+ECO round 0, extracted hold     +0.04 ns            +0.07 ns
+ECO round 0, slew / cap misses  72 / 7              39 / 10
+ECO round 1                     RSZ-0074            RSZ-0074
 ==============================  ==================  ==================
 
 .. image:: dtwa_boundary_top.png

@@ -35,6 +35,7 @@ top, tap roots strong, routed         9c0a82f  routed         +0.51 (5)  0.00   
 top, ECO routes every net, sign-off   38ddbf1  sign-off       +0.241     0.00      +0.080     0           0    525,910      ``dtwa_full_route_eco.rst``
 partition boundary drivers, sign-off  fa09287  sign-off       +0.649     0.00      +0.052     0           0    154,790      ``dtwa_part_boundary.rst``
 top, boundary budget, ECO round 0     1a02631  ECO round 0    -0.34                +0.04      0                             ``dtwa_boundary_top.rst``
+top, clean clone, ECO round 0         5842218  ECO round 0    -0.31                +0.07      0                             ``dtwa_boundary_top.rst``
 ====================================  =======  =============  =========  ========  =========  ==========  ===  ===========  ===========================
 
 (1) Before the clock tree, with ideal clocks at the top and the partition's

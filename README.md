@@ -21,7 +21,7 @@ its pin, sized for 100 fF (30 fF on the lane exchange), each input may see
 0.5 ns, and its views hold the top to both (`doc/budget.rst`). Rebuilt from a
 clean clone, `dtwa_part` gives SIGNOFF PASS (`runs/dtwa_part_boundary.rst`).
 The top rebuilt on it is not yet signed off: its ECO's first round left
-setup at -0.34 ns and 72 slew misses on the extracted route, and the round
+setup at -0.31 ns and 39 slew misses on the extracted route (clean clone), and the round
 that repairs on extracted wires stopped in the resizer
 (`runs/dtwa_boundary_top.rst`). `signoff/pending` lists both. The RTL is
 frozen (`doc/spec.rst`, RTL freeze), with one change since for the ring
@@ -94,10 +94,11 @@ is missing, empty or not the one that the sign-off judged.
 ## Open items
 
 - Top rebuilt on the partition's boundary budget
-  (`runs/dtwa_boundary_top.rst`): the ECO's round 0 left -0.34 ns of setup
-  on review case T1's path, 72 slew misses (mostly antenna diodes at 1.01 to
-  1.05 ns), 7 capacitance misses (five partition outputs over their new
-  limits) and one antenna net. The later rounds, which repair on the
+  (`runs/dtwa_boundary_top.rst`): the ECO's round 0 left -0.31 ns of setup
+  (-0.34 ns in the working build) on review case T1's path, 39 slew and 10
+  capacitance misses (72 and 7 in the working build, mostly antenna diodes
+  at 1.01 to 1.05 ns and partition outputs over their new limits) and one
+  antenna net. The later rounds, which repair on the
   extracted wires, stopped at their first repair with RSZ-0074: the
   incremental router has no route that reaches the pins of a resized cell.
   Four variants of the round failed the same way or worse (record).
