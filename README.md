@@ -38,7 +38,7 @@ from sign-off.
 | tile interval with four sweeps, at most 2,400 cycles | 2,339 cycles | `signoff --only bench`, workload run, commit 1a8dbb6 |
 | 75 MHz at ss_100C_1v60 with 5% OCV, partition | +0.649 ns setup slack, extracted; SIGNOFF PASS | partition sign-off, `runs/dtwa_part_boundary.rst` |
 | hold at ss and ff, partition | +0.052 ns (worst of both corners) | partition sign-off, `runs/dtwa_part_boundary.rst` |
-| 75 MHz at ss, top | +0.241 ns setup slack, extracted, on the last signed-off top; -0.34 ns on the extracted ECO round 0 of the top rebuilt on the boundary budget, not sign-off | top sign-off, `runs/dtwa_full_route_eco.rst`; `runs/dtwa_boundary_top.rst` |
+| 75 MHz at ss, top | +0.241 ns setup slack, extracted, on the last signed-off top; -0.31 ns on the extracted ECO round 0 of the top rebuilt on the boundary budget (clean clone), not sign-off | top sign-off, `runs/dtwa_full_route_eco.rst`; `runs/dtwa_boundary_top.rst` |
 | hold at ss and ff, top | +0.080 ns, extracted | top sign-off, `runs/dtwa_full_route_eco.rst` |
 | flat extracted timing across both levels, both modes | func ss setup +0.077 ns; hold +0.420 ns (ss), +0.080 ns (ff); shift passes | `scripts/own/flat_timing.tcl`, `runs/dtwa_full_route_eco.rst` |
 | scan shift at 20 MHz | +23.37 ns setup slack in shift, partition | partition sign-off, `runs/dtwa_part_rebuild.rst` |
