@@ -163,6 +163,10 @@ TOP_RESULTS = $(TOP_WORK)/results/sky130hd/dtwa/base
 TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_VIEWS = $(TOP_WORK)/views
 TOP_PART_VIEWS ?= $(PART_VIEWS)
+# The stage that writes those views. Synthesis hashes them, so its hash
+# waits for them: without this, `make top-finish` in a clean checkout
+# synthesized before the partition's views existed.
+TOP_PART_STAMP ?= $(PART_STAMPS)/views.done
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) PART_VIEWS=$(TOP_PART_VIEWS)
 
 top_synth_inputs = $(sort $(wildcard rtl/*.sv)) flow/dtwa/config.mk flow/dtwa/flow.sdc flow/dtwa/sram_views.tcl \
@@ -179,6 +183,7 @@ top_views_inputs = flow/common/write_views.tcl
 
 $(TOP_STAMPS)/%.hash: FORCE
 	$(call input_hash,$(top_$*_inputs))
+$(TOP_STAMPS)/synth.hash: $(TOP_PART_STAMP)
 
 # Synthesis reads the partition as a black box through its views.
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash
@@ -311,7 +316,7 @@ ci-part-early: part-place
 	signoff run signoff/dtwa_part.toml --early $(PART_RESULTS)/3_place.odb --out $(CI_OUT)/part_early
 
 ci-top-early: part-views_placed
-	$(MAKE) --no-print-directory top-synth TOP_PART_VIEWS=$(PART_VIEWS_PLACED)
+	$(MAKE) --no-print-directory top-synth TOP_PART_VIEWS=$(PART_VIEWS_PLACED) TOP_PART_STAMP=$(PART_STAMPS)/views_placed.done
 	signoff run signoff/dtwa.toml --early $(TOP_RESULTS)/1_2_yosys.v -D part_views=$(PART_VIEWS_PLACED) --out $(CI_OUT)/top_early
 
 # The floorplan check holds placed layouts and flow settings to the targets.
