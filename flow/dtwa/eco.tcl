@@ -226,17 +226,125 @@ if {$round == 0} {
 
 # Later rounds
 # Round 0 repairs against the router's estimates and then routes every net
-# again, so its final wires were seen by no repair. Each later round sizes
-# cells on setup misses and repairs slew and capacitance on the extracted
-# loads of the last route, routes the
-# touched nets incrementally and extracts again. The Makefile runs rounds
-# until the extracted check is clean and stops with an error after the
-# fourth. New nets have no extracted load in the round that makes them, so
-# the next round's extraction judges them.
+# again, so its final wires were seen by no repair. Each later round repairs
+# on the extracted loads of the last route, routes the touched nets
+# incrementally and extracts again. The Makefile runs rounds until the
+# extracted check is clean and stops with an error after the fourth. New
+# nets have no extracted load in the round that makes them, so the next
+# round's extraction judges them.
+#
+# Setup is sized first, while the router's incremental mode is open, as in
+# round 0. repair_timing marks a routed design's parasitics as coming from
+# detailed routing, and repair_design then builds each net's tree from the
+# global routes that the router derives from the wires; on the clean build
+# of commit 5842218 one such route reached 1 of the 27 pins of net20848 and
+# stopped the round (RSZ-0074). So slew and capacitance are repaired with
+# placement estimates, which build trees from the pins. Every net that the
+# repair does not touch keeps its extracted load, so only nets that fail on
+# the extracted route are repaired, but each is rebuffered against the
+# estimate, which the extraction exceeds on long nets. On that build's
+# round-0 route, over 10,522 nets of more than 150 um, the extracted wire
+# capacitance was a median 1.25 times the estimate, and far-end slew up to 4
+# times it, on the worst net (net14582, 828 um, 1.23 ns against 0.30 ns).
+# With the estimate's resistance and capacitance as they are, the repair
+# found 24 slew and 26 capacitance misses there and inserted one buffer. So
+# both are doubled for this repair, which makes the wire's share of slew four
+# times larger, and wire length alone starts no repair.
+#
+# repair_design leaves clock nets alone. An input port whose net fails
+# (ring_clk, 1.06 ns on its 480 um wire to the ring clock's root buffer on
+# that build) gets a buffer beside the port: a clock buffer on a clock net.
+proc eco_port_buffers {slew_limit} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clk [all_clocks] {
+    foreach source [get_property $clk sources] { lappend clock_ports [get_full_name $source] }
+  }
+  set count 0
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+    set net [get_nets -quiet [[$bterm getNet] getName]]
+    if {$net eq ""} continue
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} { set worst $slew }
+    }
+    if {$worst <= $slew_limit} continue
+    set box [$bterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set cell [expr {$name in $clock_ports ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_8"}]
+    puts "ECO: port $name reads [format %.3f $worst] ns on its net, $cell beside it"
+    insert_buffer -net $net -buffer_cell $cell -location [list $x $y] \
+      -buffer_name eco_port_[string map {[ _ ] _} $name] -net_name eco_port_net
+    incr count
+  }
+  return $count
+}
+
+# A partition output over its capacitance limit gets a buffer beside its pin,
+# outside the partition. repair_design put its buffer for bwd_in[29] on the
+# clean build (u_part2/bwd_out[13], 30 fF limit) 55 um below the pin, at the
+# wire's bend towards the load, so that the pin still drove 29.8 fF of wire
+# and read 34.9 fF in all.
+proc eco_block_output_buffers {} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -digits 4
+  set text [sta::redirect_string_end]
+  set count 0
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)/(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line - iname pname limit cap slack]} continue
+    set inst [$block findInst $iname]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm $pname]
+    if {$iterm eq "NULL"} { error "ECO: no pin $pname on $iname" }
+    # the pin's centre, moved 4 um out of the block across its nearest edge
+    set pin [$iterm getBBox]
+    set box [$inst getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set step [expr {4 * [$block getDbUnitsPerMicron]}]
+    set edges [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+                    [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+    set edge [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+    switch $edge {
+      west  { set x [expr {[$box xMin] - $step}] }
+      east  { set x [expr {[$box xMax] + $step}] }
+      south { set y [expr {[$box yMin] - $step}] }
+      north { set y [expr {[$box yMax] + $step}] }
+    }
+    set net [get_nets -quiet [[$iterm getNet] getName]]
+    if {$net eq ""} { error "ECO: no timing net on $iname/$pname" }
+    puts "ECO: $iname/$pname drives $cap pF against $limit, buf_4 beside it on the $edge"
+    insert_buffer -net $net -buffer_cell sky130_fd_sc_hd__buf_4 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_out -net_name eco_out_net
+    incr count
+  }
+  return $count
+}
+
 if {$round > 0} {
   repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -verbose
+  report_worst_slack -max
+
+  est::set_parasitics_src "placement"
+  # The estimate's values are the kit's met1 values in the flow's setRC.tcl.
+  set handle [open $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl]
+  set rc [read $handle]
+  close $handle
+  if {![regexp {set_layer_rc -layer met1 -capacitance (\S+) -resistance (\S+)} $rc - cap res]} {
+    error "ECO: no met1 values in setRC.tcl"
+  }
+  set_wire_rc -signal -resistance [expr {2.0 * $res}] -capacitance [expr {2.0 * $cap}]
+  puts "ECO: [eco_port_buffers 0.9] input ports buffered"
+  puts "ECO: [eco_block_output_buffers] partition outputs buffered"
   set_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1}
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 20000 -verbose
 }
 
 # Diodes beside tie cells
@@ -248,7 +356,64 @@ if {$round > 0} {
 # and its nets lose their wires, so that the next detailed route connects
 # them where the cell now stands.
 rename ::repair_antennas ::eco_repair_antennas
+#
+# A net that still fails after a diode was put on it gets its buffers and
+# inverters upsized instead. On the clean build of commit 5842218 the met1
+# side-area ratio of qm_dist_rd_data[104] stayed at 404.86 against 400 through
+# five rounds, with one more diode each round: the router joined each diode
+# above the met1 piece that fails, so only more gate area on that piece helps.
+# Its buffer place17555 (buf_2) is such gate area, and buf_8 has about four
+# times the input gate.
+set ::eco_antenna_nets [dict create]
+proc eco_antenna_pins {} {
+  # violating nets of the current route, each with its pins and their masters
+  set file $::env(ECO_WORK)/eco_antenna_round.rpt
+  file delete $file
+  check_antennas -report_file $file
+  set nets [dict create]
+  if {![file exists $file]} { return $nets }
+  set handle [open $file]
+  set net ""
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^Net: (\S+)} $line - net]} {
+      dict set nets $net {}
+    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+) \((\S+)\)} $line - inst pin master]} {
+      if {$net eq ""} { error "ECO: antenna report names a pin before a net: $line" }
+      dict lappend nets $net [list $inst $master]
+    }
+  }
+  close $handle
+  return $nets
+}
+proc eco_antenna_upsize {} {
+  set upsized [dict create]
+  dict for {net pins} [eco_antenna_pins] {
+    if {![dict exists $::eco_antenna_nets $net]} {
+      dict set ::eco_antenna_nets $net 1
+      continue
+    }
+    foreach entry $pins {
+      lassign $entry name master
+      if {![regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_(\d+)$} $master - kind drive]} continue
+      if {$drive >= 8} continue
+      set target [expr {$kind in {buf clkbuf} ? "sky130_fd_sc_hd__buf_8" : "sky130_fd_sc_hd__inv_8"}]
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL"} { error "ECO: antenna report names $name, which is not in the block" }
+      # Placement estimates, so that the resizer asks no global route for
+      # the nets that the swap touches once the router's incremental mode
+      # is closed.
+      est::set_parasitics_src "placement"
+      if {![replace_cell [get_cells $name] [lindex [get_lib_cells */$target] 0]]} {
+        error "ECO: $name could not become $target"
+      }
+      puts "ECO: antenna net $net still fails after a diode, $name $master now $target"
+      dict set upsized $name $inst
+    }
+  }
+  return $upsized
+}
 proc ::repair_antennas {args} {
+  set upsized [eco_antenna_upsize]
   set result [uplevel 1 [list ::eco_repair_antennas {*}$args]]
   set moved [dict create]
   foreach pair [eco_tie_neighbours] {
@@ -256,6 +421,7 @@ proc ::repair_antennas {args} {
     if {![dict exists $::eco_masters [$inst getName]]} { dict set moved [$inst getName] $inst }
   }
   puts "ECO: [dict size $moved] new cells beside tie cells after antenna repair"
+  set moved [dict merge $moved $upsized]
   if {[dict size $moved] > 0} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
