@@ -357,63 +357,102 @@ if {$round > 0} {
 # them where the cell now stands.
 rename ::repair_antennas ::eco_repair_antennas
 #
-# A net that still fails after a diode was put on it gets its buffers and
-# inverters upsized instead. On the clean build of commit 5842218 the met1
-# side-area ratio of qm_dist_rd_data[104] stayed at 404.86 against 400 through
-# five rounds, with one more diode each round: the router joined each diode
-# above the met1 piece that fails, so only more gate area on that piece helps.
-# Its buffer place17555 (buf_2) is such gate area, and buf_8 has about four
-# times the input gate.
+# A pin that still fails after a diode was put on its net gets a buffer in
+# front of it instead. On the clean build of commit 5842218 the met1
+# side-area ratio of the scan input SCD of u_queue_mgr.own_distance[91] on
+# qm_dist_rd_data[104] stayed at 404.86 against 400 through five rounds,
+# with one more diode each round: the router joined each diode above the
+# met1 piece that fails. Upsizing the net's other buffer (place17555, buf_2
+# to buf_8) left that piece as it was, and a jumper could not be asked for
+# on the routed net (repair_antennas -jumper_only inserted none). A buf_8
+# beside the pin ends the long piece on its input, whose gate area is
+# several times that of a flop's data input, and drives the pin through a
+# stub. Buffers are inserted in the router's incremental mode, so that the
+# new and changed nets get guides for the next detailed route.
 set ::eco_antenna_nets [dict create]
 proc eco_antenna_pins {} {
-  # violating nets of the current route, each with its pins and their masters
+  # failing pins of the current route: net, instance, pin, master
   set file $::env(ECO_WORK)/eco_antenna_round.rpt
   file delete $file
   check_antennas -report_file $file
-  set nets [dict create]
-  if {![file exists $file]} { return $nets }
+  set pins {}
+  if {![file exists $file]} { error "ECO: check_antennas wrote no report" }
   set handle [open $file]
   set net ""
+  set pin {}
   foreach line [split [read $handle] \n] {
     if {[regexp {^Net: (\S+)} $line - net]} {
-      dict set nets $net {}
-    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+) \((\S+)\)} $line - inst pin master]} {
+      set pin {}
+    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+) \((\S+)\)} $line - inst name master]} {
       if {$net eq ""} { error "ECO: antenna report names a pin before a net: $line" }
-      dict lappend nets $net [list $inst $master]
+      set pin [list $net $inst $name $master]
+    } elseif {[string match "*(VIOLATED)*" $line]} {
+      if {$pin eq {}} { error "ECO: antenna report marks a violation outside a pin: $line" }
+      if {[lsearch -exact $pins $pin] < 0} { lappend pins $pin }
     }
   }
   close $handle
-  return $nets
+  return $pins
 }
-proc eco_antenna_upsize {} {
-  set upsized [dict create]
-  dict for {net pins} [eco_antenna_pins] {
-    if {![dict exists $::eco_antenna_nets $net]} {
-      dict set ::eco_antenna_nets $net 1
-      continue
-    }
-    foreach entry $pins {
-      lassign $entry name master
-      if {![regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv)_(\d+)$} $master - kind drive]} continue
-      if {$drive >= 8} continue
-      set target [expr {$kind in {buf clkbuf} ? "sky130_fd_sc_hd__buf_8" : "sky130_fd_sc_hd__inv_8"}]
-      set inst [[ord::get_db_block] findInst $name]
-      if {$inst eq "NULL"} { error "ECO: antenna report names $name, which is not in the block" }
-      # Placement estimates, so that the resizer asks no global route for
-      # the nets that the swap touches once the router's incremental mode
-      # is closed.
-      est::set_parasitics_src "placement"
-      if {![replace_cell [get_cells $name] [lindex [get_lib_cells */$target] 0]]} {
-        error "ECO: $name could not become $target"
-      }
-      puts "ECO: antenna net $net still fails after a diode, $name $master now $target"
-      dict set upsized $name $inst
+proc eco_antenna_buffers {} {
+  set stubborn {}
+  set seen [dict create]
+  foreach pin [eco_antenna_pins] {
+    set net [lindex $pin 0]
+    dict set seen $net 1
+    if {[dict exists $::eco_antenna_nets $net]} { lappend stubborn $pin }
+  }
+  set ::eco_antenna_nets [dict merge $::eco_antenna_nets $seen]
+  if {[llength $stubborn] == 0} { return 0 }
+
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+  # Placement estimates, so that the resizer asks no global route for the
+  # nets that the insertion touches.
+  est::set_parasitics_src "placement"
+  global_route -start_incremental
+  foreach pin $stubborn {
+    lassign $pin net name pin_name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "ECO: antenna report names $name, which is not in the block" }
+    set box [[$inst findITerm $pin_name] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set load [get_pins -quiet $name/$pin_name]
+    if {$load eq ""} { error "ECO: no timing pin $name/$pin_name" }
+    puts "ECO: antenna net $net still fails at $name/$pin_name ($master) after a diode, buf_8 in front of it"
+    insert_buffer -load_pins $load -buffer_cell sky130_fd_sc_hd__buf_8 -location [list $x $y] \
+      -buffer_name eco_antenna -net_name eco_antenna_net
+  }
+  set added {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  return $upsized
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach inst $added {
+    puts "ECO: [$inst getName] [[$inst getMaster] getName] added"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+  }
+  global_route -end_incremental
+  return [llength $added]
 }
 proc ::repair_antennas {args} {
-  set upsized [eco_antenna_upsize]
+  if {[eco_antenna_buffers] > 0} {
+    # this round's fix is the buffers; diodes again only if they fail too
+    return 1
+  }
   set result [uplevel 1 [list ::eco_repair_antennas {*}$args]]
   set moved [dict create]
   foreach pair [eco_tie_neighbours] {
@@ -421,7 +460,6 @@ proc ::repair_antennas {args} {
     if {![dict exists $::eco_masters [$inst getName]]} { dict set moved [$inst getName] $inst }
   }
   puts "ECO: [dict size $moved] new cells beside tie cells after antenna repair"
-  set moved [dict merge $moved $upsized]
   if {[dict size $moved] > 0} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
