@@ -36,6 +36,8 @@ top, ECO routes every net, sign-off   38ddbf1  sign-off       +0.241     0.00   
 partition boundary drivers, sign-off  fa09287  sign-off       +0.649     0.00      +0.052     0           0    154,790      ``dtwa_part_boundary.rst``
 top, boundary budget, ECO round 0     1a02631  ECO round 0    -0.34                +0.04      0                             ``dtwa_boundary_top.rst``
 top, clean clone, ECO round 0         5842218  ECO round 0    -0.31                +0.07      0                             ``dtwa_boundary_top.rst``
+top ECO round 1, doubled estimates    e787f80  ECO round 1    +0.25                +0.07      0                             ``dtwa_eco_rounds.rst``
+top ECO, clean clone, sign-off        3d4872c  sign-off       +0.234     0.00      +0.071     0           0    532,068      ``dtwa_eco_rounds.rst``
 ====================================  =======  =============  =========  ========  =========  ==========  ===  ===========  ===========================
 
 (1) Before the clock tree, with ideal clocks at the top and the partition's

@@ -1,18 +1,18 @@
 name,figure,value
 dtwa,bench_tile_cycles,2339
-dtwa,cell_area_um2,525912
+dtwa,cell_area_um2,532068
 dtwa,core_area_um2,6.63606e+06
 dtwa,die_area_um2,6.75e+06
-dtwa,excepted_endpoints,498
+dtwa,excepted_endpoints,466
 dtwa,exceptions,18
-dtwa,hold_slack_ns,0.079639
+dtwa,hold_slack_ns,0.070514
 dtwa,max_delays_ns,13.333
 dtwa,period_ns,13.333
-dtwa,power_mw,200.623
-dtwa,setup_slack_ns,0.240572
-dtwa,synth_cells,26082
-dtwa,timed_endpoints,42687
-dtwa,wire_length_um,5.93638e+06
+dtwa,power_mw,201.217
+dtwa,setup_slack_ns,0.23438
+dtwa,synth_cells,25990
+dtwa,timed_endpoints,42671
+dtwa,wire_length_um,6.04837e+06
 dtwa_part,bench_tile_cycles,2339
 dtwa_part,cell_area_um2,155741
 dtwa_part,core_area_um2,281634

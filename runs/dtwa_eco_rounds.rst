@@ -1,0 +1,215 @@
+Top ECO, extracted rounds that run
+==================================
+
+The ECO's round 1 had stopped at its first repair in both top builds of the
+boundary budget (``dtwa_boundary_top.rst``). This record gives the cause, the
+repair that replaced it and its trial runs. Every trial ran by hand, with
+``ECO_ROUND`` set, on copies of the clean clone's round-0 result (clean
+clone of commit 5842218: ``6_1_fill.odb`` with ``after_slow.spef`` and
+``after_fast.spef``), in scratch folders with 7 threads, and with the
+scripts of the commit named. Figures are from the ECO's own OpenSTA
+session on OpenRCX extraction (ss for setup and slew, ff for hold), not
+from sign-off.
+
+Starting point
+--------------
+
+Round 0 of the clean clone, on its extracted route::
+
+   worst slack max -0.31
+   worst slack min 0.07
+   39 slew pins over 1.0 ns (worst feed_898_022728/A, 1.23 ns, and four
+   antenna diodes on the same net), 10 capacitance pins over their limits
+   (worst u_part3/queue_push_data[24], 0.12 pF against 0.10), one antenna net
+
+Why round 1 stopped
+-------------------
+
+``repair_timing`` marks a routed design's parasitics as coming from detailed
+routing (its Tcl procedure calls ``est::set_parasitics_src
+"detailed_routing"`` when ``design_is_routed``). ``repair_design`` then
+builds the tree of every net it examines from the global routes, which the
+router derives from the wires, and one of them reached 1 of its 27 pins::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place20849/X' and net 'net20848' at grid (2363250, 1997550): found route to 1 pins, expected 27
+
+Trials
+------
+
+1. ``estimate_parasitics -placement`` and the SPEF read again after it: the
+   repair stopped at once with ``[ERROR EST-0104] inconsistent parasitics
+   state``.
+2. Sizing for setup first (as before), then ``est::set_parasitics_src
+   "placement"`` and ``repair_design -slew_margin 10 -cap_margin 10``
+   (commit e12872e's script otherwise): no stop. Sizing took setup from
+   -0.310 to +0.134 ns with 4 cells upsized. The repair found the misses on
+   the extracted loads but rebuffered each net against the placement
+   estimate, which saw none of them::
+
+      [INFO RSZ-0034] Found 24 slew violations.
+      [INFO RSZ-0036] Found 26 capacitance violations.
+      [INFO RSZ-0039] Resized 1 instances.
+      [INFO RSZ-0038] Inserted 1 buffers in 49 nets.
+
+   Stopped in its antenna rounds once this was seen.
+3. How far the estimate falls short, measured in one OpenSTA session on the
+   round-0 route (10,522 nets whose pins span more than 150 um; extracted
+   against ``estimate_parasitics -placement`` with the kit's RC values):
+
+   ==============  =====  ==================  ==================
+   pin span (um)   nets   wire C, extracted   far-end slew,
+                          over estimate       extracted over
+                          (median, p90)       estimate (median,
+                                              p90, max)
+   ==============  =====  ==================  ==================
+   150 to 300      4,250  1.20, 1.46          1.13, 1.35, 2.67
+   300 to 600      4,371  1.29, 1.81          1.25, 1.71, 5.21
+   600 to 1,000    1,674  1.29, 1.82          1.31, 1.87, 4.14
+   over 1,000        227  1.21, 1.50          1.27, 1.77, 2.76
+   ==============  =====  ==================  ==================
+
+   The worst net, net14582 (828 um from ``place14583``, a ``buf_12``, to a
+   detour buffer and four diodes), read 0.341 pF and 1.23 ns extracted
+   against 0.143 pF and 0.30 ns estimated. 25 nets were over 0.9 ns
+   extracted, one on the estimate.
+4. Commit e787f80: as trial 2, with the estimate's resistance and
+   capacitance doubled for this repair (the wire's share of slew four times
+   larger), wire length alone starting no repair, and a clock buffer beside
+   any input port whose net fails (``ring_clk``: 1.06 ns on its 480 um wire
+   to the ring clock's root buffer). In 25 minutes::
+
+      worst slack max 0.13          (after sizing, 4 cells)
+      ECO: port ring_clk reads 1.059 ns on its net, sky130_fd_sc_hd__clkbuf_16 beside it
+      [INFO RSZ-0034] Found 24 slew violations.
+      [INFO RSZ-0036] Found 26 capacitance violations.
+      [INFO RSZ-0039] Resized 1 instances.
+      [INFO RSZ-0038] Inserted 49 buffers in 49 nets.
+      ECO: 53 new or resized cells
+      max displacement          191.6 u
+      [INFO GRT-0009] rerouting 103 nets.
+
+   On the new extraction::
+
+      max capacitance
+      u_part2/bwd_out[13]                     0.03    0.03   -0.00 (VIOLATED)
+      worst slack max 0.25
+      worst slack min 0.07
+
+   No slew miss was left, one capacitance pin and the antenna net. The
+   remaining pin's net (``bwd_in[29]``) had 29.8 fF of wire on a 55 um run:
+   the repair's buffer had been put at the wire's bend towards the load,
+   13 um below the partition, and the pin read 34.9 fF against 30 fF.
+5. Commit e787f80 as round 2 on trial 4's result: a ``buf_4`` beside each
+   partition output over its limit, 4 um outside the block's edge::
+
+      ECO: u_part2/bwd_out[13] drives 0.0349 pF against 0.0300, buf_4 beside it on the east
+      max displacement            1.9 u
+
+   The antenna net again took a diode and then, as the script of that
+   commit does for a net that a diode did not mend, its other buffer was
+   upsized (``place17555``, ``buf_2`` to ``buf_8``). The next check still
+   failed the same pin, so the run was stopped::
+
+      Pin:   u_queue_mgr.own_distance\[91\]$_DFFE_PP_/SCD (sky130_fd_sc_hd__sedfxtp_1)
+        Layer: met1
+          Partial area ratio:  404.86
+          Required ratio:  400.00 (Side area) (VIOLATED)
+
+   The failing met1 piece ends at the flop's scan input alone; the diodes
+   that each round added (ten by then, in the same row) were joined above
+   it, so the required ratio never rose above the plain 400.
+6. ``repair_antennas -jumper_only`` on trial 4's routed result, in a
+   session of its own: the router found the violation and inserted no
+   jumper, and nothing was rerouted. Stopped.
+7. Commit 3d4872c as round 2 on trial 4's result, in 15 minutes: the
+   partition output buffered as in trial 5, one diode on the antenna net,
+   and at the next antenna round a ``buf_8`` in front of the scan input::
+
+      ECO: antenna net qm_dist_rd_data\[104\] still fails at u_queue_mgr.own_distance\[91\]$_DFFE_PP_/SCD (sky130_fd_sc_hd__sedfxtp_1) after a diode, buf_8 in front of it
+      max displacement            4.1 u
+      [INFO DRT-0199]   Number of violations = 0.
+      [INFO ANT-0002] Found 0 net violations.
+
+   On the new extraction no slew, capacitance or fanout pin failed
+   (``violations.txt``: ``0 0 0``) and::
+
+      worst slack max 0.25
+      worst slack min 0.07
+
+   So on this build round 0 and two later rounds leave nothing for the ECO
+   to repair. Sign-off has not judged this database; the ``make signoff``
+   runs that carry these scripts are recorded in the sections below.
+
+Sign-off of the clean clone's top
+---------------------------------
+
+``make signoff NUM_CORES=8`` in the clean clone of the boundary-budget
+builds (``dtwa_boundary_top.rst``). Its partition and its top up to the
+flow's final database were built there from a clean checkout at commit
+5842218. For this run the checkout was moved to commit e787f80 with
+``flow/dtwa/steering.tcl`` kept at 5842218 (commit c01530e only rewrote
+that file's band limits as one procedure, and a changed file would have
+placed the top again), so that only the ECO stage and the steps after it
+ran. After round 0 had read its script, ``flow/dtwa/eco.tcl`` was brought
+to commit 3d4872c, so round 0 ran the script of e787f80 and round 1 that of
+3d4872c. This is therefore not the closing clean run that the project
+needs; the section after it is.
+
+- ECO round 0, 61 minutes: sizing took the flow's extracted route from
+  -0.35 to +0.17 ns, repair, every net routed again, five antenna rounds
+  (3, 1, 1, 1 and 1 nets), and one net left over the antenna rule. Then::
+
+     ECO: 38 slew, 10 capacitance and 0 fanout violations and 2 setup endpoints on the extracted route after round 0
+
+- Round 1, 17 minutes: 4 cells upsized for setup (-0.31 to +0.136 ns), a
+  ``clkbuf_16`` beside ``ring_clk`` (1.061 ns), a ``buf_4`` beside each of
+  the 10 partition outputs over their limits, 36 buffers from the repair on
+  doubled estimates, 100 nets rerouted, and the antenna net's scan input
+  given a ``buf_8`` at its second antenna round. Then::
+
+     ECO: 0 slew, 0 capacitance and 0 fanout violations and 0 setup endpoints on the extracted route after round 1
+     [INFO ANT-0002] Found 0 net violations.
+
+- Sign-off. ``dtwa_part``: SIGNOFF PASS (setup +0.649 ns, hold +0.052 ns,
+  as in ``dtwa_part_boundary.rst``). ``dtwa``: every check passed except
+  three items::
+
+     FAIL  electrical   19 of 20 items passed, 216 s
+             fail pending/*: nothing fails under the pending row dtwa:electrical: remove the row
+     FAIL  slack        48 of 49 items passed, 218 s
+             fail pending/*: nothing fails under the pending row dtwa:slack: remove the row
+     FAIL  record       15 of 16 items passed, 0 s
+             fail excepted_endpoints: 466, recorded as 498 (within 0.02)
+     figures: bench_tile_cycles=2339 synth_cells=25990 die_area_um2=6.75e+06 core_area_um2=6.6361e+06 cell_area_um2=5.3207e+05 wire_length_um=6.0484e+06 power_mw=201.22 period_ns=13.333 setup_slack_ns=0.23438 hold_slack_ns=0.070514 timed_endpoints=42671 exceptions=18 excepted_endpoints=466 max_delays_ns=13.333
+     SIGNOFF FAIL dtwa (not signed off): 27 passed; failed: slack, electrical, record; not applicable: lock, frozen, rebuilt, faults
+
+  ``lock`` is not applicable because the clone has no lock folder beside
+  it. So the design met every limit, and what failed were the two pending
+  rows, now removed, and the record of an older top. ``runs/signoff.csv``
+  was then renewed from this database by ``signoff run signoff/dtwa.toml
+  --only bench,size,exceptions,slack,electrical,power,routing,parasitics,corners,record
+  --record`` and ``--only placement,constrained,goals,clocks,record
+  --record``; all of them passed except ``goals``, which failed only because
+  ``bench`` was left out of that second run and the goals read its figure.
+- Own checks, all 7 passed::
+
+     flat timing func ss_100C_1v60: worst setup 0.219 ns, worst hold 0.436 ns
+     flat timing func ff_n40C_1v95: worst setup 4.388 ns, worst hold 0.071 ns
+     flat timing shift ss_100C_1v60: worst setup 8.901 ns, worst hold 0.436 ns
+     flat timing shift ff_n40C_1v95: worst setup 12.169 ns, worst hold 0.071 ns
+     Core domain at ss_100C_1v60: insertion 4.778 to 5.230 ns against 6.0 ns, skew 0.452 ns against 0.7 ns, PASS.
+     Core domain at ff_n40C_1v95: insertion 1.799 to 1.965 ns against 6.0 ns, skew 0.166 ns against 0.7 ns, PASS.
+     0 of 16 SRAM clock pins are more than 0.3 ns, the skew budget between an SRAM clock pin and its capture registers, from their data registers.
+     PASS: 20 chains shift through dtwa in exactly their lengths (2175 cycles at 50 ns)
+     dtwa_part: 62 hold buffers, 620.6 of 154284.2 um2 of standard cells, 0.40%
+     dtwa: 73 hold buffers, 720.7 of 514183.1 um2 of standard cells, 0.14%
+     PASS: no unknown control output after both resets, and known egress and ring data
+     static drop: top 0.057%, partition 0.008%, sum 0.064% (limit 3.0%)
+     own checks: 7 passed, 0 failed
+
+  The floorplan check passed its 8 rules on the routed top; its
+  ``scan_chains`` rule printed "(not stitched at this stage)".
+
+``dtwa_eco_rounds.png`` is this run's final top (partitions and SRAMs in
+blue, the keep-out in red, steering, queue, ingress, egress and detour
+buffers in their colours).

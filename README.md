@@ -11,21 +11,20 @@ partition (`dtwa_part`) do the pixel work, and the top (`dtwa`) holds the eight
 plane SRAMs, the steering, the queue manager, the sequencer, the streams and a
 control ring on its own clock.
 
-![Routed top level](runs/dtwa_routed.png)
+![Routed top level](runs/dtwa_eco_rounds.png)
 
-The design is **not signed off**. The last top sign-off
-(`runs/dtwa_full_route_eco.rst`, commit 38ddbf1) failed only `electrical`,
-on slew and capacitance at partition pins. The partition now has an
-electrical budget at its boundary: each output leaves on a `buf_4` beside
-its pin, sized for 100 fF (30 fF on the lane exchange), each input may see
-0.5 ns, and its views hold the top to both (`doc/budget.rst`). Rebuilt from a
-clean clone, `dtwa_part` gives SIGNOFF PASS (`runs/dtwa_part_boundary.rst`).
-The top rebuilt on it is not yet signed off: its ECO's first round left
-setup at -0.31 ns and 39 slew misses on the extracted route (clean clone), and the round
-that repairs on extracted wires stopped in the resizer
-(`runs/dtwa_boundary_top.rst`). `signoff/pending` lists both. The RTL is
-frozen (`doc/spec.rst`, RTL freeze), with one change since for the ring
-node's order queue.
+The design is **not yet signed off** by a single clean run. The partition
+gives SIGNOFF PASS from a clean clone (`runs/dtwa_part_boundary.rst`). The
+top, rebuilt on the partition's boundary budget and closed by the ECO's
+extracted rounds, met every limit of its last sign-off
+(`runs/dtwa_eco_rounds.rst`: setup +0.234 ns, hold +0.071 ns, all seven own
+checks passing). That run still ended in SIGNOFF FAIL, because two pending
+rows had nothing left under them and the figure record came from an older
+top; the rows are removed and the record renewed from that database. That
+build was not one clean checkout (the record says how its stages were
+brought forward), and a `make signoff` from a clean checkout of the current
+files has not yet completed. The RTL is frozen (`doc/spec.rst`, RTL
+freeze), with one change since for the ring node's order queue.
 
 ## Targets and results
 
@@ -38,20 +37,20 @@ from sign-off.
 | tile interval with four sweeps, at most 2,400 cycles | 2,339 cycles | `signoff --only bench`, workload run, commit 1a8dbb6 |
 | 75 MHz at ss_100C_1v60 with 5% OCV, partition | +0.649 ns setup slack, extracted; SIGNOFF PASS | partition sign-off, `runs/dtwa_part_boundary.rst` |
 | hold at ss and ff, partition | +0.052 ns (worst of both corners) | partition sign-off, `runs/dtwa_part_boundary.rst` |
-| 75 MHz at ss, top | +0.241 ns setup slack, extracted, on the last signed-off top; -0.31 ns on the extracted ECO round 0 of the top rebuilt on the boundary budget (clean clone), not sign-off | top sign-off, `runs/dtwa_full_route_eco.rst`; `runs/dtwa_boundary_top.rst` |
-| hold at ss and ff, top | +0.080 ns, extracted | top sign-off, `runs/dtwa_full_route_eco.rst` |
-| flat extracted timing across both levels, both modes | func ss setup +0.077 ns; hold +0.420 ns (ss), +0.080 ns (ff); shift passes | `scripts/own/flat_timing.tcl`, `runs/dtwa_full_route_eco.rst` |
+| 75 MHz at ss, top | +0.234 ns setup slack, extracted (all other limits met; verdict FAIL on two stale pending rows and the record, since mended) | top sign-off, `runs/dtwa_eco_rounds.rst` |
+| hold at ss and ff, top | +0.071 ns, extracted | top sign-off, `runs/dtwa_eco_rounds.rst` |
+| flat extracted timing across both levels, both modes | func ss setup +0.219 ns; hold +0.436 ns (ss), +0.071 ns (ff); shift passes | `scripts/own/flat_timing.tcl`, `runs/dtwa_eco_rounds.rst` |
 | scan shift at 20 MHz | +23.37 ns setup slack in shift, partition | partition sign-off, `runs/dtwa_part_rebuild.rst` |
-| four scan chains per partition, four at the top | 20 chains shifted end to end through the routed top and partition netlists (2,110, 2,110, 2,111, 447 and 16 x 619 flops) | `scripts/own/scan_shift.py`, `runs/dtwa_top_route.rst` |
-| insertion within 6.0 ns, skew within 0.7 ns | extracted, flat: insertion 4.741 to 5.253 ns, skew 0.512 ns at ss; 1.780 to 1.979 ns, skew 0.199 ns at ff | `scripts/own/clock_report.tcl`, `runs/dtwa_full_route_eco.rst` |
+| four scan chains per partition, four at the top | 20 chains shifted end to end through the routed top and partition netlists, each in exactly its length | `scripts/own/scan_shift.py`, `runs/dtwa_eco_rounds.rst` |
+| insertion within 6.0 ns, skew within 0.7 ns | extracted, flat: insertion 4.778 to 5.230 ns, skew 0.452 ns at ss; 1.799 to 1.965 ns, skew 0.166 ns at ff | `scripts/own/clock_report.tcl`, `runs/dtwa_eco_rounds.rst` |
 | no control output unknown after reset | passes: 0 unknown values after both resets, 512 egress beats and 2 ring words known | `scripts/own/four_state_reset.py` (`make own-four-state`), RTL of commit ba1206e |
-| hold buffers under 8% of cell area | 0.25% in the partition, 0.14% at the top | `scripts/own/hold_buffers.tcl`, `runs/dtwa_full_route_eco.rst` |
+| hold buffers under 8% of cell area | 0.40% in the partition, 0.14% at the top | `scripts/own/hold_buffers.tcl`, `runs/dtwa_eco_rounds.rst` |
 | partitions 2:1 at 50% starting utilization | 767.0 x 383.5 um, 49.5% | `runs/trial_synthesis.rst` |
 | channels between partitions at most 30 um | 29.7 and 29.9 um | floorplan check on the routed top |
 | keep-out 180 x 150 um, no clock buffer within 30 um | clean on the routed top, detour buffers clear of its margin | floorplan check on the routed top, `runs/dtwa_boundary_top.rst` |
 | routing layers: partition met1 to met4, top met1 to met5 | as set; both levels routed, sign-off `routing` passes | sign-off at both levels |
-| static IR drop within 3% (partition share 1%) | top 0.057%, partition 0.008%, sum 0.065% (both from sign-off, SRAMs at 8 mW) | `scripts/own/ir_sum.py`, `runs/dtwa_top_route.rst` |
-| cells: partition and top | 16,184 and 26,082 after synthesis; die 2,500 x 2,700 um | sign-off `size`, `runs/dtwa_clean_signoff.rst` |
+| static IR drop within 3% (partition share 1%) | top 0.057%, partition 0.008%, sum 0.064% (both from sign-off, SRAMs at 8 mW) | `scripts/own/ir_sum.py`, `runs/dtwa_eco_rounds.rst` |
+| cells: partition and top | 16,184 and 25,990 after synthesis; die 2,500 x 2,700 um | sign-off `size`, `runs/dtwa_eco_rounds.rst` |
 
 ## Layout of the repository
 
@@ -93,15 +92,11 @@ is missing, empty or not the one that the sign-off judged.
 
 ## Open items
 
-- Top rebuilt on the partition's boundary budget
-  (`runs/dtwa_boundary_top.rst`): the ECO's round 0 left -0.31 ns of setup
-  (-0.34 ns in the working build) on review case T1's path, 39 slew and 10
-  capacitance misses (72 and 7 in the working build, mostly antenna diodes
-  at 1.01 to 1.05 ns and partition outputs over their new limits) and one
-  antenna net. The later rounds, which repair on the
-  extracted wires, stopped at their first repair with RSZ-0074: the
-  incremental router has no route that reaches the pins of a resized cell.
-  Four variants of the round failed the same way or worse (record).
+- No `make signoff` from one clean checkout of the current files has
+  completed yet. The last top sign-off (`runs/dtwa_eco_rounds.rst`) ran on a
+  clean clone's build whose ECO scripts were brought forward during the run;
+  it met every limit and failed only on the pending rows and record that
+  have since been mended.
 - The views' input setup arcs are taken at 0.5 ns, which the top's
   sign-off carries as about 0.22 ns of pessimism on paths into the
   partitions (`doc/budget.rst`).
@@ -109,9 +104,8 @@ is missing, empty or not the one that the sign-off judged.
   placement steering overflowed routing (`runs/dtwa_steering.rst`).
 - Mutant survivors that were argued unobservable rather than caught are
   listed in the run records of the mutant checks.
-- `make handoff` and the per-instance clock tables have run only on the
-  partition and on test cases, not on a signed-off top
-  (`doc/integration.rst`).
+- `make handoff` and the release run have not run on the top, which has
+  no SIGNOFF PASS yet (`doc/integration.rst`).
 
 No pending row starts with `tool:`. One behaviour of the `signoff` command
 was met and avoided: the netlist that its mutant check simulates wrote a
