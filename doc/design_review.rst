@@ -83,10 +83,10 @@ last column gives the state at the time of writing.
 ====  ========  =========================================================  ==========================================================  ===========================================
 case  severity  failing case                                               fix                                                         state and coverage
 ====  ========  =========================================================  ==========================================================  ===========================================
-T1    high      Placement does not see the walls, so logic fed from both   Placement regions that keep each bank's write crossbar,     met on timing at sign-off (setup +0.241 ns,
-                bands is spread across them and one cycle can go round     the seed numbering and each stage-4 return register in one  runs/dtwa_full_route_eco.rst) by the strip
+T1    high      Placement does not see the walls, so logic fed from both   Placement regions that keep each bank's write crossbar,     met on timing at sign-off (setup +0.234 ns,
+                bands is spread across them and one cycle can go round     the seed numbering and each stage-4 return register in one  runs/dtwa_eco_rounds.rst) by the strip
                 the block several times. ``u_steer.seed_total[3]`` missed  zone.                                                       blockages, the seed counts' trees and the
-                setup by 0.18 ns at global route with about 5 mm of wire                                                               ECO's sizing; flat setup +0.077 ns; regions
+                setup by 0.18 ns at global route with about 5 mm of wire                                                               ECO's sizing; flat setup +0.219 ns; regions
                 and four detour buffers, and 95 of 207 endpoints under                                                                 of their own overflowed routing
                 2 ns of slack had four or more.
 T2    medium    The stage-4 return register for a north partition sat in   Each return register is moved after global placement into   10 of 512 registers moved by the hook
@@ -98,12 +98,12 @@ T3    medium    Two register-tap roots drove 0.9 and 1.0 mm of wire from   The t
                 script had downsized to set the tap delay. Slew 1.64 ns    upsizes any clock buffer below clkbuf_8 whose net spans     own clock report
                 against 1.0 ns. Once upsized, the west tap's registers     more than 400 um.
                 came 1.4 ns early.
-T4    medium    Slew misses remained after the repair at global route,     The top's ECO repairs slew and capacitance against the      ECO; sign-off electrical
-                on detour inputs (1.44 ns) and partition pins (1.54 ns),   extracted loads with a 20% margin.
-                with antenna diodes added after the repair.
+T4    medium    Slew misses remained after the repair at global route,     The top's ECO repairs slew and capacitance on the           ECO rounds; sign-off electrical passed
+                on detour inputs (1.44 ns) and partition pins (1.54 ns),   extracted loads of the last route, round after round,       on the top of runs/dtwa_eco_rounds.rst
+                with antenna diodes added after the repair.                until none fails.
 T5    low       The north row's east opening reaches into the keep-out's   Each opening ends at the hard placement blockage.           floorplan check ``detour_clearance``,
-                placement margin, so 19 detour buffers were pushed                                                                     clean on the routed top of 1a02631
-                against its edge.
+                placement margin, so 19 detour buffers were pushed                                                                     clean on the routed tops of 1a02631 and
+                against its edge.                                                                                                      runs/dtwa_eco_rounds.rst
 T6    low       The specification gave the block as 1,594 um wide and the  Corrected to 1,564 um and 458 um.                           this document set
                 sides as 455 um.
 ====  ========  =========================================================  ==========================================================  ===========================================

@@ -10,7 +10,7 @@ are handed over as well, because flat timing and the clock report read both
 levels. The ports and their behaviour are in the interface document, and the
 derivation of the floorplan and the clock tree is in the specification.
 
-The design is not signed off. The open items are listed at the end.
+The design is not yet signed off. The open items are listed at the end.
 
 Hand-off views
 --------------
@@ -315,14 +315,16 @@ skew and says in its last line whether it passes.
 Open items
 ----------
 
-- The top is not signed off. Its sign-off is open on ``electrical``, with 81
-  pins over the 1.0 ns slew limit at ss and 14 at tt, worst 1.929 ns at
-  ``u_part2/label_rd_data[0]``, and one output at 387.3 fF against 353.4 fF
-  (run record "Top ECO that routes every net again, and sign-off of the
-  rebuilt top"). The worst pins are partition outputs.
+- The top is not yet signed off by one clean run. Its last sign-off (run
+  record "Top ECO, extracted rounds that run") met every limit, with setup
+  at +0.234 ns and hold at +0.071 ns, and failed only on two pending rows
+  that nothing failed under and on the figure record of an older top; both
+  are mended, and that build was brought forward during its run rather
+  than built from one checkout.
 - The partition's hold margin on ``fwd_in`` at the fast corner is 52 ps
   (run record "Partition ECO and sign-off").
-- The partition's own skew of 0.205 ns is over the plan's share of 0.15 ns,
+- The partition's own skew (0.252 ns at ss in the clock report of that
+  last sign-off's build) is over the plan's share of 0.15 ns,
   and its insertion of about 2.1 to 2.3 ns at ss is about twice the 1.2 ns
   first planned. The flat clock figures above include both.
 - The partition's timing views use the parasitics of the flow's own
@@ -333,12 +335,9 @@ Open items
   the whole outline, so the top's abstract shows the keep-out corner as
   obstructed. The chip's sensor must be placed there against that
   obstruction.
-- Design review case T5 stands open in the design review (section Review
-  of the changed top floorplan): the north row's east opening reached into
-  the keep-out's placement margin, and detour buffers were pushed against
-  its edge, while the router kept out of the keep-out. The detour openings
-  now end at the placement blockages, and no run record shows that on a
-  built top yet.
+- Design review case T5: the detour openings now end at the placement
+  blockages, and the floorplan check's ``detour_clearance`` rule passed on
+  the routed top of that last sign-off.
 - The constraints source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``.
   A chip flow without the sign-off installation must give the port delays
   their reference to the mean register arrival in its own way.
