@@ -357,8 +357,8 @@ if {$round > 0} {
 # them where the cell now stands.
 rename ::repair_antennas ::eco_repair_antennas
 #
-# A pin that still fails after a diode was put on its net gets a buffer in
-# front of it instead. On the clean build of commit 5842218 the met1
+# A pin that still fails after two rounds of diodes on its net gets a buffer
+# in front of it instead. On the clean build of commit 5842218 the met1
 # side-area ratio of the scan input SCD of u_queue_mgr.own_distance[91] on
 # qm_dist_rd_data[104] stayed at 404.86 against 400 through five rounds,
 # with one more diode each round: the router joined each diode above the
@@ -395,22 +395,35 @@ proc eco_antenna_pins {} {
   return $pins
 }
 proc eco_antenna_buffers {} {
+  # A net counts the antenna rounds in a row in which it failed; from its
+  # third, its failing pins get buffers. The first two rounds of a route
+  # are left to diodes, which mend most nets: on the clean clone of commit
+  # 3d4872c, round 0's first antenna round found 1,084 nets and its second
+  # 79.
   set stubborn {}
-  set seen [dict create]
+  set counts [dict create]
   foreach pin [eco_antenna_pins] {
     set net [lindex $pin 0]
-    dict set seen $net 1
-    if {[dict exists $::eco_antenna_nets $net]} { lappend stubborn $pin }
+    if {![dict exists $counts $net]} {
+      set count [expr {[dict exists $::eco_antenna_nets $net] ? [dict get $::eco_antenna_nets $net] + 1 : 1}]
+      dict set counts $net $count
+    }
+    if {[dict get $counts $net] >= 3} { lappend stubborn $pin }
   }
-  set ::eco_antenna_nets [dict merge $::eco_antenna_nets $seen]
+  set ::eco_antenna_nets $counts
   if {[llength $stubborn] == 0} { return 0 }
 
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
   # Placement estimates, so that the resizer asks no global route for the
-  # nets that the insertion touches.
-  est::set_parasitics_src "placement"
+  # nets that the insertion touches. They are estimated, not only named as
+  # the source: in round 0, where the repair had estimated from global
+  # routes, naming placement alone stopped the clean clone of commit
+  # b1e1eed at its first buffer (EST-0104, inconsistent parasitics state).
+  # Nothing after the antenna rounds reads them, since the route is
+  # extracted again.
+  estimate_parasitics -placement
   global_route -start_incremental
   foreach pin $stubborn {
     lassign $pin net name pin_name master
@@ -421,7 +434,7 @@ proc eco_antenna_buffers {} {
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     set load [get_pins -quiet $name/$pin_name]
     if {$load eq ""} { error "ECO: no timing pin $name/$pin_name" }
-    puts "ECO: antenna net $net still fails at $name/$pin_name ($master) after a diode, buf_8 in front of it"
+    puts "ECO: antenna net $net still fails at $name/$pin_name ($master) after two rounds of diodes, buf_8 in front of it"
     insert_buffer -load_pins $load -buffer_cell sky130_fd_sc_hd__buf_8 -location [list $x $y] \
       -buffer_name eco_antenna -net_name eco_antenna_net
   }
