@@ -213,3 +213,30 @@ needs; the section after it is.
 ``dtwa_eco_rounds.png`` is this run's final top (partitions and SRAMs in
 blue, the keep-out in red, steering, queue, ingress, egress and detour
 buffers in their colours).
+
+Closing clean run
+-----------------
+
+A ``make signoff NUM_CORES=8`` in a new clean clone: ``make part-views``
+and ``make top-finish`` from a clean checkout of commit e12872e (an earlier
+``make top-finish`` there had stopped at once, since top synthesis then did
+not wait for the partition's views; commit baba1de mends that). The flow
+gave the same top as the first clean clone: +0.44 ns at global route,
++0.14 ns in its final report, 10 of 512 return registers moved.
+
+- First ``make signoff``, checkout moved to commit 3d4872c (then b1541e5
+  and b1e1eed, which changed only records and documents): the ECO's round 0
+  stopped in its second antenna round, when the antenna script named
+  placement as the parasitics' source after the repair had estimated them
+  from global routes::
+
+     ECO: antenna net net21973 still fails at place14964/A (sky130_fd_sc_hd__buf_4) after a diode, buf_8 in front of it
+     [ERROR EST-0104] inconsistent parasitics state
+
+  That round's antenna rounds had found 1,084 and then 79 nets. Commit
+  3dfc399 estimates placement parasitics there instead, and keeps buffers
+  for a net's third failing round. In a session of its own on trial 7's
+  routed result, estimates from global routes, then from placement, and a
+  ``buf_8`` inserted in the router's incremental mode ran through without
+  an error.
+- Second ``make signoff`` at commit 3dfc399: see below.
