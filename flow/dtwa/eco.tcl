@@ -495,6 +495,97 @@ proc ::repair_antennas {args} {
   return $result
 }
 
+# Detailed routes that leave violations
+# On the clean builds of commit 628fe98 the route of ECO round 1 reached
+# three met1 shorts at its 19th iteration, in the crowded band north of a
+# partition near (2040, 1760) um, among antenna diodes and the egress return
+# registers, and kept them through its 60th iteration, whose stubborn-tile
+# pass alone took 50 minutes (runs/dtwa_eco_rounds.rst). So each detailed
+# route of the top's ECO stops after 20 iterations; when violations remain,
+# the wires of every signal net that the router's report names, and of each
+# net on a cell within 2 um of a violation, are taken out and routed again
+# on their guides, with the wires around them already final. The ECO stops
+# with an error when three such passes leave violations.
+set ::eco_route_iterations 20
+set ::eco_ripup_passes 3
+rename ::detailed_route ::eco_route_pass
+proc eco_route_violations {report} {
+  if {![file exists $report]} { error "ECO: no detailed route report $report" }
+  set f [open $report]
+  set text [read $f]
+  close $f
+  set nets [dict create]
+  set boxes {}
+  set count 0
+  foreach line [split $text "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> srcs]} {
+      foreach src $srcs {
+        if {[string match "net:*" $src]} { dict set nets [string range $src 4 end] 1 }
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [list $x1 $y1 $x2 $y2]
+    } elseif {[string trim $line] ne ""} {
+      error "ECO: unread line in $report: $line"
+    }
+  }
+  if {[llength $boxes] != $count} {
+    error "ECO: $count violations but [llength $boxes] boxes in $report"
+  }
+  return [list $count [dict keys $nets] $boxes]
+}
+proc eco_rip_up {names boxes} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL"} { error "ECO: the route report names net $name, which the block lacks" }
+    if {[$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+  }
+  set margin [expr {2 * $dbu}]
+  foreach inst [$block getInsts] {
+    set b [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {[$b xMax] >= round($x1 * $dbu) - $margin && [$b xMin] <= round($x2 * $dbu) + $margin &&
+          [$b yMax] >= round($y1 * $dbu) - $margin && [$b yMin] <= round($y2 * $dbu) + $margin} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+        }
+        break
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  return [dict size $nets]
+}
+proc ::detailed_route {args} {
+  set i [lsearch -exact $args -droute_end_iter]
+  if {$i >= 0} { lset args [expr {$i + 1}] $::eco_route_iterations }
+  set i [lsearch -exact $args -output_drc]
+  if {$i < 0} { error "ECO: detailed route without -output_drc" }
+  set report [lindex $args [expr {$i + 1}]]
+  uplevel 1 [list ::eco_route_pass {*}$args]
+  set pass 0
+  while {1} {
+    lassign [eco_route_violations $report] count names boxes
+    puts "ECO: detailed route leaves $count violations after rip-up pass $pass"
+    if {$count == 0} break
+    if {$pass >= $::eco_ripup_passes} {
+      error "ECO: detailed route still leaves $count violations after $pass rip-up passes ($report)"
+    }
+    incr pass
+    puts "ECO: wires of [eco_rip_up $names $boxes] nets taken out around $count violations"
+    uplevel 1 [list ::eco_route_pass {*}$args]
+  }
+}
+
 # The routed database is kept before fill, and the placement check names
 # each cell that fails it.
 rename ::filler_placement ::eco_filler_placement
