@@ -521,7 +521,9 @@ proc eco_route_violations {report} {
     if {[string match "violation type:*" $line]} {
       incr count
     } elseif {[regexp {^\s*srcs:(.*)$} $line -> srcs]} {
-      foreach src $srcs {
+      # split on blanks, not as a Tcl list, which would drop the escapes
+      # of bus bits that the block's net names keep
+      foreach src [regexp -all -inline {\S+} $srcs] {
         if {[string match "net:*" $src]} { dict set nets [string range $src 4 end] 1 }
       }
     } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
