@@ -320,7 +320,10 @@ Open items
   at +0.234 ns and hold at +0.071 ns, and failed only on two pending rows
   that nothing failed under and on the figure record of an older top; both
   are mended, and that build was brought forward during its run rather
-  than built from one checkout.
+  than built from one checkout. Two later runs, at commit 628fe98,
+  stopped in the ECO's second round, whose detailed route kept three met1
+  shorts (run record "Top ECO, extracted rounds that run", section "Round
+  1's route that did not converge").
 - The partition's hold margin on ``fwd_in`` at the fast corner is 52 ps
   (run record "Partition ECO and sign-off").
 - The partition's own skew (0.252 ns at ss in the clock report of that

@@ -239,4 +239,62 @@ gave the same top as the first clean clone: +0.44 ns at global route,
   routed result, estimates from global routes, then from placement, and a
   ``buf_8`` inserted in the router's incremental mode ran through without
   an error.
-- Second ``make signoff`` at commit 3dfc399: see below.
+- Second ``make signoff`` at commit 3dfc399: it ended with the session in
+  ECO round 1 and gave no result.
+
+Round 1's route that did not converge
+-------------------------------------
+
+Two ``make signoff`` runs at commit 628fe98: the closing clone's build
+resumed at the ECO with ``NUM_CORES=6``, and a new clone with an empty
+build, ``HOME`` empty, ``NUM_CORES=8``. The new clone built the partition
+(sign-off stages 14:39 to 15:11) and the top through finish (15:12 to
+16:41) from the clean checkout. Both ECOs gave the same figures, the
+router's counts included, at either thread count:
+
+- Round 0: 40 slew, 10 capacitance and 2 setup endpoints on the extracted
+  route, as before. Its antenna rounds found 17, 5, 4 and then 2 nets.
+- Round 1: 53 new or resized cells (repeaters sized up, mostly to
+  ``buf_16``; ``ring_clk`` buffered with a ``clkbuf_16``; 10 partition
+  outputs buffered beside their pins), wires of 105 nets taken out. The
+  incremental detailed route then went from 2,122 violations at its first
+  iteration to 4 at its 13th and 3 at its 19th::
+
+     [INFO DRT-0199]   Number of violations = 3.
+     Viol/Layer        met1
+     Short                3
+
+  and kept those three shorts through its 60th iteration, where one
+  stubborn-tile pass ran for over 50 minutes. Both runs were stopped by
+  hand (at iterations 60 and 43).
+- A trial that ran the same round 1 on the resumed build's round-0
+  database and stopped its route after 7 iterations put 158 of the 168
+  violations then left in one 50 um square, x 2,000 to 2,050 um and
+  y 1,750 to 1,800 um: the band north of a partition, crowded with antenna
+  diodes, egress return registers and feedthrough buffers. No cell that the
+  round changed lies there; the nets routed again through it belong to the
+  round's resized repeaters and partition-output buffers.
+
+Commit 630779a stops each detailed route of the top's ECO after 20
+iterations. When violations remain, it takes out the wires of each signal
+net that the router's report names and of each net on a cell within 2 um
+of a violation, and routes them again on their guides. The ECO stops with
+an error if three such passes still leave violations. Its report parser
+read the trial's 168 violations and failed on a report with an unread
+line.
+
+A trial of commit 630779a ran round 1 again on the resumed build's round-0
+database. Its route stopped at 20 iterations with the same three shorts,
+all on met1 at y 1,758.24 um between ``part_label_rd_data[200]`` and
+``net20827``::
+
+     violation type: Short
+             srcs: net:part_label_rd_data\[200\] net:net20827
+             bbox = (2039.5700, 1758.2400) - (2040.7050, 1758.3800) on Layer met1
+
+The ECO then stopped with its own error, because the parser had read the
+sources as a Tcl list and so dropped the escapes of the bus bits, and the
+block has no net ``part_label_rd_data[200]`` without them. Commit e804172
+splits the sources on blanks. The function of that commit then read both
+reports on the trial's databases: 168 violations (533 nets taken out) and
+the three shorts (11 nets taken out).

@@ -96,7 +96,13 @@ is missing, empty or not the one that the sign-off judged.
   completed yet. The last top sign-off (`runs/dtwa_eco_rounds.rst`) ran on a
   clean clone's build whose ECO scripts were brought forward during the run;
   it met every limit and failed only on the pending rows and record that
-  have since been mended.
+  have since been mended. Two `make signoff` runs at commit 628fe98, one of
+  them from an empty build, stopped in ECO round 1, whose detailed route
+  kept three met1 shorts north of a partition from its 19th iteration on
+  (`runs/dtwa_eco_rounds.rst`, "Round 1's route that did not converge").
+  The ECO now stops each route at 20 iterations, routes the nets at the
+  remaining violations again and stops with an error if three passes do
+  not clear them; no full run has yet shown that it clears these.
 - The views' input setup arcs are taken at 0.5 ns, which the top's
   sign-off carries as about 0.22 ns of pessimism on paths into the
   partitions (`doc/budget.rst`).
