@@ -579,7 +579,14 @@ proc ::detailed_route {args} {
     lassign [eco_route_violations $report] count names boxes
     puts "ECO: detailed route leaves $count violations after rip-up pass $pass"
     if {$count == 0} break
+    if {$pass == 0} {
+      # the router's own result, before any rip-up, for trials
+      write_db $::env(ECO_WORK)/eco_route_first.odb
+      file copy -force $report $::env(ECO_WORK)/eco_route_first_drc.rpt
+    }
     if {$pass >= $::eco_ripup_passes} {
+      # kept, so that a trial can start from the routes that failed
+      write_db $::env(ECO_WORK)/eco_route_failed.odb
       error "ECO: detailed route still leaves $count violations after $pass rip-up passes ($report)"
     }
     incr pass
