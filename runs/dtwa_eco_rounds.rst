@@ -298,3 +298,25 @@ block has no net ``part_label_rd_data[200]`` without them. Commit e804172
 splits the sources on blanks. The function of that commit then read both
 reports on the trial's databases: 168 violations (533 nets taken out) and
 the three shorts (11 nets taken out).
+
+A trial of commit e804172 on the same round-0 database, at 7 threads, shows
+that rip-up alone does not clear them::
+
+     ECO: detailed route leaves 3 violations after rip-up pass 0
+     ECO: wires of 11 nets taken out around 3 violations
+     ECO: detailed route leaves 6 violations after rip-up pass 1
+     ECO: wires of 11 nets taken out around 6 violations
+
+Pass 1 went from 268 violations to 6 by its 5th iteration and kept them to
+its 20th; all six are shorts between the same two nets. Pass 2 had 11
+violations at its 5th iteration when the trial ended with the session.
+The database names the cause: ``part_label_rd_data[200]`` is the scan data
+into the SCD pin, and ``net20827`` the scan enable into the SCE pin, of
+``u_steer.egress_dist_rd_data[36]`` (``sedfxtp_1`` at x 2,034.58, y
+1,757.12 um), and the shorts lie on met1 over that cell, where its SCD and
+SCE pins sit side by side. Taking out the wires of every net on that cell
+leaves the router the same access to the same two pins. The fix has to
+change that access (move the cell or its neighbours in the rip-up pass, or
+keep scan flops out of the row beside the partition's edge); it is not yet
+written. Commit 702ad0e keeps the failing route's database and report for
+that work.

@@ -40,6 +40,7 @@ top ECO round 1, doubled estimates    e787f80  ECO round 1    +0.25             
 top ECO, clean clone, sign-off        3d4872c  sign-off       +0.234     0.00      +0.071     0           0    532,068      ``dtwa_eco_rounds.rst``
 top, closing clone, ECO stopped       3d4872c  ECO round 0                                    0                             ``dtwa_eco_rounds.rst``
 top, two clean builds, round 1 route  628fe98  ECO round 1                                    0           3                 ``dtwa_eco_rounds.rst``
+top, rip-up passes, round 1 trial     e804172  ECO round 1                                    0           6                 ``dtwa_eco_rounds.rst``
 ====================================  =======  =============  =========  ========  =========  ==========  ===  ===========  ===========================
 
 (1) Before the clock tree, with ideal clocks at the top and the partition's

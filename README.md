@@ -102,7 +102,9 @@ is missing, empty or not the one that the sign-off judged.
   (`runs/dtwa_eco_rounds.rst`, "Round 1's route that did not converge").
   The ECO now stops each route at 20 iterations, routes the nets at the
   remaining violations again and stops with an error if three passes do
-  not clear them; no full run has yet shown that it clears these.
+  not clear them. A trial showed that this does not clear these shorts,
+  which sit on two side-by-side scan pins (SCD and SCE) of one flop; the
+  fix that changes their access is open.
 - The views' input setup arcs are taken at 0.5 ns, which the top's
   sign-off carries as about 0.22 ns of pessimism on paths into the
   partitions (`doc/budget.rst`).
