@@ -309,7 +309,7 @@ that rip-up alone does not clear them::
 
 Pass 1 went from 268 violations to 6 by its 5th iteration and kept them to
 its 20th; all six are shorts between the same two nets. Pass 2 had 11
-violations at its 5th iteration when the trial ended with the session.
+violations at its 5th iteration when this record was written.
 The database names the cause: ``part_label_rd_data[200]`` is the scan data
 into the SCD pin, and ``net20827`` the scan enable into the SCE pin, of
 ``u_steer.egress_dist_rd_data[36]`` (``sedfxtp_1`` at x 2,034.58, y
