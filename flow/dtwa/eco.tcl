@@ -179,7 +179,7 @@ if {$round == 0} {
   # and stopped the ECO (GRT-0116), so that one call lets congestion pass.
   rename ::global_route ::eco_global_route
   proc ::global_route {args} {
-    if {"-end_incremental" in $args} { lappend args -allow_congestion }
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} { lappend args -allow_congestion }
     uplevel 1 [list ::eco_global_route {*}$args]
   }
 
@@ -500,12 +500,19 @@ proc ::repair_antennas {args} {
 # three met1 shorts at its 19th iteration, in the crowded band north of a
 # partition near (2040, 1760) um, among antenna diodes and the egress return
 # registers, and kept them through its 60th iteration, whose stubborn-tile
-# pass alone took 50 minutes (runs/dtwa_eco_rounds.rst). So each detailed
-# route of the top's ECO stops after 20 iterations; when violations remain,
-# the wires of every signal net that the router's report names, and of each
-# net on a cell within 2 um of a violation, are taken out and routed again
-# on their guides, with the wires around them already final. The ECO stops
-# with an error when three such passes leave violations.
+# pass alone took 50 minutes (runs/dtwa_eco_rounds.rst). The shorts lay
+# between the scan data and scan enable nets over the side-by-side SCD and
+# SCE pins of u_steer.egress_dist_rd_data[36], a sedfxtp_1 hemmed in by
+# diodes and return registers. So each detailed route of the top's ECO
+# stops after 20 iterations; when violations remain, each movable cell under
+# a violation moves to the nearest free spot that does not overlap where it
+# stood and that leaves a free site on each side of it, and the wires of
+# its nets and of every net that the router's report names are taken out
+# and routed again, on guides from an incremental global route. Taking out
+# only the wires, with the wires of every net on a cell within 2 um of a
+# violation, did not clear the shorts in a trial of commit e804172 (3, then
+# 6, then 11 violations). The ECO stops with an error when three such
+# passes leave violations.
 set ::eco_route_iterations 20
 set ::eco_ripup_passes 3
 rename ::detailed_route ::eco_route_pass
@@ -537,9 +544,111 @@ proc eco_route_violations {report} {
   }
   return [list $count [dict keys $nets] $boxes]
 }
-proc eco_rip_up {names boxes} {
+# Standard cells in the PLACED state whose outline a violation's box
+# enters; cells that the flow fixed in place stay where they are.
+proc eco_cells_under {boxes} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set b [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {[$b xMax] > round($x1 * $dbu) && [$b xMin] < round($x2 * $dbu) &&
+          [$b yMax] > round($y1 * $dbu) && [$b yMin] < round($y2 * $dbu)} {
+        dict set cells [$inst getName] $inst
+        break
+      }
+    }
+  }
+  return [dict values $cells]
+}
+# Moves a cell to the nearest free spot within 8 rows and 40 um, on a site
+# of a row of the cell's own site, clear of every other cell, of macro
+# halos and of placement blockages, not overlapping its old outline, and
+# with a free site on each side.
+proc eco_move_cell {inst} {
+  set block [ord::get_db_block]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set old [$inst getBBox]
+  set ox [$old xMin]
+  set oy [$old yMin]
+  set height [$master getHeight]
+  set reach [expr {40 * [$block getDbUnitsPerMicron]}]
+  set rows {}
+  foreach row [$block getRows] {
+    if {[[$row getSite] getName] ne [[$master getSite] getName]} continue
+    set rb [$row getBBox]
+    if {abs([$rb yMin] - $oy) > 8 * $height || [$rb xMax] < $ox - $reach || [$rb xMin] > $ox + $reach} continue
+    lappend rows $row
+  }
+  if {[llength $rows] == 0} { error "ECO: no row near [$inst getName]" }
+  # obstructions in the window: other cells, macros with their halos, blockages
+  set lo_x [expr {$ox - $reach}]
+  set hi_x [expr {$ox + $reach + $width}]
+  set lo_y [expr {$oy - 9 * $height}]
+  set hi_y [expr {$oy + 10 * $height}]
+  set obstructions {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst} continue
+    set b [$other getBBox]
+    set x0 [$b xMin]; set y0 [$b yMin]; set x1 [$b xMax]; set y1 [$b yMax]
+    set halo [$other getHalo]
+    if {$halo ne "NULL"} {
+      set x0 [expr {$x0 - [$halo xMin]}]; set y0 [expr {$y0 - [$halo yMin]}]
+      set x1 [expr {$x1 + [$halo xMax]}]; set y1 [expr {$y1 + [$halo yMax]}]
+    }
+    if {$x1 < $lo_x - $height || $x0 > $hi_x + $height || $y1 < $lo_y || $y0 > $hi_y} continue
+    lappend obstructions [list $x0 $y0 $x1 $y1]
+  }
+  foreach blockage [$block getBlockages] {
+    set b [$blockage getBBox]
+    lappend obstructions [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+  }
+  set best {}
+  set best_cost 1e18
+  foreach row $rows {
+    set rb [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set y [$rb yMin]
+    set dy [expr {abs($y - $oy)}]
+    # occupied spans of this row, widened by one site on each side
+    set spans {}
+    foreach o $obstructions {
+      lassign $o x0 y0 x1 y1
+      if {$y1 <= $y || $y0 >= $y + $height} continue
+      lappend spans [list [expr {$x0 - $site}] [expr {$x1 + $site}]]
+    }
+    if {$y == $oy} { lappend spans [list [expr {$ox - $width}] [expr {$ox + $width}]] }
+    set first [expr {max([$rb xMin], $lo_x)}]
+    set first [expr {[$rb xMin] + (($first - [$rb xMin] + $site - 1) / $site) * $site}]
+    set last [expr {min([$rb xMax], $hi_x) - $width}]
+    for {set x $first} {$x <= $last} {incr x $site} {
+      set cost [expr {abs($x - $ox) + $dy}]
+      if {$cost >= $best_cost} {
+        if {$x > $ox} break
+        continue
+      }
+      set free 1
+      foreach span $spans {
+        if {[lindex $span 1] > $x && [lindex $span 0] < $x + $width} { set free 0; break }
+      }
+      if {$free} {
+        set best [list $x $y [$row getOrient]]
+        set best_cost $cost
+      }
+    }
+  }
+  if {$best eq {}} { error "ECO: no free spot near [$inst getName]" }
+  lassign $best x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  puts "ECO: [$inst getName] [$master getName] moved from ([ord::dbu_to_microns $ox], [ord::dbu_to_microns $oy]) to ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um, $orient"
+}
+proc eco_rip_up {names boxes} {
+  set block [ord::get_db_block]
   set nets [dict create]
   foreach name $names {
     set net [$block findNet $name]
@@ -547,24 +656,18 @@ proc eco_rip_up {names boxes} {
     if {$net eq "NULL"} { error "ECO: the route report names net $name, which the block lacks" }
     if {[$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
   }
-  set margin [expr {2 * $dbu}]
-  foreach inst [$block getInsts] {
-    set b [$inst getBBox]
-    foreach box $boxes {
-      lassign $box x1 y1 x2 y2
-      if {[$b xMax] >= round($x1 * $dbu) - $margin && [$b xMin] <= round($x2 * $dbu) + $margin &&
-          [$b yMax] >= round($y1 * $dbu) - $margin && [$b yMin] <= round($y2 * $dbu) + $margin} {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
-        }
-        break
-      }
+  global_route -start_incremental
+  foreach inst [eco_cells_under $boxes] {
+    eco_move_cell $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
     }
   }
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
+  global_route -end_incremental -allow_congestion
   return [dict size $nets]
 }
 proc ::detailed_route {args} {
