@@ -517,32 +517,82 @@ set ::eco_route_iterations 20
 set ::eco_ripup_passes 3
 rename ::detailed_route ::eco_route_pass
 proc eco_route_violations {report} {
+  # each violation of a router report as {type nets box}, box in um
   if {![file exists $report]} { error "ECO: no detailed route report $report" }
   set f [open $report]
   set text [read $f]
   close $f
-  set nets [dict create]
-  set boxes {}
-  set count 0
+  set violations {}
+  set type ""
+  set nets {}
   foreach line [split $text "\n"] {
-    if {[string match "violation type:*" $line]} {
-      incr count
+    if {[regexp {^violation type:\s*(.*)$} $line -> next]} {
+      if {$type ne ""} { error "ECO: violation without a box in $report: $type" }
+      set type $next
+      set nets {}
     } elseif {[regexp {^\s*srcs:(.*)$} $line -> srcs]} {
       # split on blanks, not as a Tcl list, which would drop the escapes
       # of bus bits that the block's net names keep
       foreach src [regexp -all -inline {\S+} $srcs] {
-        if {[string match "net:*" $src]} { dict set nets [string range $src 4 end] 1 }
+        if {[string match "net:*" $src]} { lappend nets [string range $src 4 end] }
       }
     } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
-      lappend boxes [list $x1 $y1 $x2 $y2]
+      if {$type eq ""} { error "ECO: box without a violation type in $report: $line" }
+      lappend violations [list $type $nets [list $x1 $y1 $x2 $y2]]
+      set type ""
     } elseif {[string trim $line] ne ""} {
       error "ECO: unread line in $report: $line"
     }
   }
-  if {[llength $boxes] != $count} {
-    error "ECO: $count violations but [llength $boxes] boxes in $report"
+  if {$type ne ""} { error "ECO: violation without a box in $report: $type" }
+  return $violations
+}
+# The router's report after a second route in one session can keep the
+# markers of places that the route did not visit again. In the trial of
+# commit cd5aa27 the cell under round 1's three shorts moved and its nets
+# were routed again, and three further passes each reported the same three
+# shorts at its old place, where neither net had a wire left; a new session
+# routed that database to 0 violations, and the router's own check
+# (drt::check_drc) found the shorts on the first database and not on the
+# last. So each reported violation is checked again by drt::check_drc on
+# its surroundings, and only those that the check finds count. The check
+# runs once per 20 um tile that holds violations, on the box around them
+# widened by 1 um.
+proc eco_route_confirm {violations} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tiles [dict create]
+  foreach v $violations {
+    lassign [lindex $v 2] x1 y1 x2 y2
+    set key [expr {int(floor(($x1 + $x2) / 40.0))}],[expr {int(floor(($y1 + $y2) / 40.0))}]
+    if {[dict exists $tiles $key]} {
+      lassign [dict get $tiles $key] a1 b1 a2 b2
+      dict set tiles $key [list [expr {min($a1, $x1)}] [expr {min($b1, $y1)}] [expr {max($a2, $x2)}] [expr {max($b2, $y2)}]]
+    } else {
+      dict set tiles $key [list $x1 $y1 $x2 $y2]
+    }
   }
-  return [list $count [dict keys $nets] $boxes]
+  set check $::env(ECO_WORK)/eco_route_check.rpt
+  set confirmed [dict create]
+  dict for {key box} $tiles {
+    lassign $box x1 y1 x2 y2
+    set area [list [expr {round(($x1 - 1.0) * $dbu)}] [expr {round(($y1 - 1.0) * $dbu)}] \
+                   [expr {round(($x2 + 1.0) * $dbu)}] [expr {round(($y2 + 1.0) * $dbu)}]]
+    file delete $check
+    drt::check_drc -box $area -output_file $check
+    foreach found [eco_route_violations $check] {
+      lassign [lindex $found 2] c1 d1 c2 d2
+      # only what lies in the widened box of a reported violation
+      foreach v $violations {
+        lassign [lindex $v 2] x1 y1 x2 y2
+        if {$c2 >= $x1 - 1.0 && $c1 <= $x2 + 1.0 && $d2 >= $y1 - 1.0 && $d1 <= $y2 + 1.0} {
+          dict set confirmed $found 1
+          break
+        }
+      }
+    }
+  }
+  return [dict keys $confirmed]
 }
 # Standard cells in the PLACED state whose outline a violation's box
 # enters; cells that the flow fixed in place stay where they are.
@@ -679,8 +729,21 @@ proc ::detailed_route {args} {
   uplevel 1 [list ::eco_route_pass {*}$args]
   set pass 0
   while {1} {
-    lassign [eco_route_violations $report] count names boxes
-    puts "ECO: detailed route leaves $count violations after rip-up pass $pass"
+    set reported [eco_route_violations $report]
+    puts "ECO: detailed route leaves [llength $reported] violations after rip-up pass $pass"
+    if {[llength $reported] == 0} break
+    set violations [eco_route_confirm $reported]
+    set count [llength $violations]
+    puts "ECO: the router's check finds $count of them"
+    foreach v $reported {
+      lassign [lindex $v 2] x1 y1 x2 y2
+      set seen 0
+      foreach found $violations {
+        lassign [lindex $found 2] c1 d1 c2 d2
+        if {$c2 >= $x1 - 1.0 && $c1 <= $x2 + 1.0 && $d2 >= $y1 - 1.0 && $d1 <= $y2 + 1.0} { set seen 1; break }
+      }
+      if {!$seen} { puts "ECO: the check does not find again: $v" }
+    }
     if {$count == 0} break
     if {$pass == 0} {
       # the router's own result, before any rip-up, for trials
@@ -693,6 +756,12 @@ proc ::detailed_route {args} {
       error "ECO: detailed route still leaves $count violations after $pass rip-up passes ($report)"
     }
     incr pass
+    set names {}
+    set boxes {}
+    foreach v $violations {
+      foreach name [lindex $v 1] { if {$name ni $names} { lappend names $name } }
+      lappend boxes [lindex $v 2]
+    }
     puts "ECO: wires of [eco_rip_up $names $boxes] nets taken out around $count violations"
     uplevel 1 [list ::eco_route_pass {*}$args]
   }
