@@ -320,3 +320,59 @@ change that access (move the cell or its neighbours in the rip-up pass, or
 keep scan flops out of the row beside the partition's edge); it is not yet
 written. Commit 702ad0e keeps the failing route's database and report for
 that work.
+
+Moving the cell, and the router's stale markers
+-----------------------------------------------
+
+Commit cd5aa27 changes the rip-up pass: each placed cell under a remaining
+violation moves to the nearest free spot within 8 rows and 40 um that does
+not overlap its old outline and leaves a free site on each side, and the
+wires of its nets and of the nets that the report names are taken out and
+routed again on guides from an incremental global route. The 2 um
+neighbourhood rip-up of commit 630779a is gone, since its trial ended worse
+than it began. On the resumed build's round-0 database the function moved
+``u_steer.egress_dist_rd_data[36]`` from (2,034.58, 1,757.12) to
+(2,034.12, 1,746.24) um, and ``check_placement`` passed.
+
+A trial of commit cd5aa27 ran round 1 again on that database, at 7 threads
+(log ``eco_round1.log`` of its work folder). The router's first route gave
+the same three met1 shorts after 20 iterations; the pass then moved the
+cell, as above, and took out 6 nets. The next three passes each reported
+the same three shorts, at the same boxes (x 2,039.57 to 2,040.705 um,
+y 1,758.24 um), and the ECO stopped with its error::
+
+     ECO: detailed route leaves 3 violations after rip-up pass 0
+     ECO: u_steer.egress_dist_rd_data\[36\]$_DFFE_PP_ sky130_fd_sc_hd__sedfxtp_1 moved from (2034.58, 1757.12) to (2034.12, 1746.24) um, R0
+     ECO: wires of 6 nets taken out around 3 violations
+     ECO: detailed route leaves 3 violations after rip-up pass 1
+     ...
+     ECO: detailed route leaves 3 violations after rip-up pass 3
+
+The databases that the ECO kept show that those three were not there:
+
+- In ``eco_route_failed.odb`` neither net has a wire shape within x 2,036
+  to 2,044 um and y 1,755 to 1,761 um; the scan data net reaches the
+  moved cell's SCD pin on met1 at y 1,747.43 um.
+- A new OpenROAD session that read ``eco_route_failed.odb`` and ran
+  ``detailed_route`` on it found 0 violations at its first iteration.
+- ``drt::check_drc`` over the whole die, each in a session of its own,
+  found the three shorts on ``eco_route_first.odb`` and not on
+  ``eco_route_failed.odb``. On both it also reported the same ten
+  zero-area li1 markers ("Metal Spacing" and "NS Metal", inside standard
+  cells at y 2,653.275 and 679.404 um and one at 1,832.175 um), which the
+  router's route reports never list; they are not routing shapes, and the
+  sign-off DRC judges the cells' li1.
+- Over the box x 2,035 to 2,045 um, y 1,755 to 1,762 um it found the three
+  shorts on the first database when given in database units, and nothing
+  when given in microns: ``-box`` is in database units. Each such call took
+  1.3 to 2.8 s.
+
+A second ``detailed_route`` in one session keeps the design that the first
+read (its log has no "Reading design" then) and so the markers of places
+that it does not route again. Commit b6ccc4d therefore checks each reported
+violation again with ``drt::check_drc`` on the box around it, once per
+20 um tile and widened by 1 um, and counts only those that the check finds;
+the others are logged as not found again. On the two kept databases, in a
+session of their own, the function found 3 of 3 and 0 of 3. Its report
+parser failed on a missing report, on an unread line and on a violation
+without a box.

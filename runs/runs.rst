@@ -41,6 +41,7 @@ top ECO, clean clone, sign-off        3d4872c  sign-off       +0.234     0.00   
 top, closing clone, ECO stopped       3d4872c  ECO round 0                                    0                             ``dtwa_eco_rounds.rst``
 top, two clean builds, round 1 route  628fe98  ECO round 1                                    0           3                 ``dtwa_eco_rounds.rst``
 top, rip-up passes, round 1 trial     e804172  ECO round 1                                    0           6                 ``dtwa_eco_rounds.rst``
+top, cell moved, round 1 trial (6)    cd5aa27  ECO round 1                                    0           3                 ``dtwa_eco_rounds.rst``
 ====================================  =======  =============  =========  ========  =========  ==========  ===  ===========  ===========================
 
 (1) Before the clock tree, with ideal clocks at the top and the partition's
@@ -58,6 +59,9 @@ summed over the last congestion report before the run was stopped (after 20,
 10 and 20 of the router's 30 rounds).
 
 (5) The flow's final report, on its own parasitics, before the ECO.
+
+(6) The DRC figure is the router's report after the cell moved; a new
+session and ``drt::check_drc`` found none of the three on that database.
 
 A commit of "trial" marks a configuration that was tried on its own run
 folder and not kept, because it did not improve the result; its record gives
