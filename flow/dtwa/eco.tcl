@@ -2,6 +2,11 @@
 
 set_thread_count $::env(NUM_CORES)
 set work $::env(ECO_WORK)
+# The global router writes the congestion report of each later incremental
+# route under a garbled file name in the working folder (seen as 690-byte
+# files in the checkout's root after the ECOs of the clean builds), so the
+# ECO works in its own folder. Every path that it reads is absolute.
+cd $work
 
 # design and corners
 set kit_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -458,7 +463,7 @@ proc eco_antenna_buffers {} {
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
   }
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   return [llength $added]
 }
 proc ::repair_antennas {args} {
@@ -466,6 +471,16 @@ proc ::repair_antennas {args} {
     # this round's fix is the buffers; diodes again only if they fail too
     return 1
   }
+  # The diodes' incremental global route may leave gcells over capacity,
+  # whose guides the router then refuses (DRT-0352): in the trial of commit
+  # b6ccc4d, round 1's first antenna round put 5 diodes in and the next
+  # detailed route stopped so. The corner north-east of u_part2, among the
+  # feedthrough corner buffers, had 4 gcells over capacity after the
+  # round-0 antenna repair in three clean builds whose congestion reports
+  # were read. The router's own check and the sign-off DRC judge the
+  # routes that such guides give, so congestion is let pass here, as in
+  # the ECO's own incremental global routes.
+  if {"-allow_congestion" ni $args} { lappend args -allow_congestion }
   set result [uplevel 1 [list ::eco_repair_antennas {*}$args]]
   set moved [dict create]
   foreach pair [eco_tie_neighbours] {
