@@ -376,3 +376,32 @@ the others are logged as not found again. On the two kept databases, in a
 session of their own, the function found 3 of 3 and 0 of 3. Its report
 parser failed on a missing report, on an unread line and on a violation
 without a box.
+
+A trial of commit b6ccc4d ran round 1 again on the same round-0 database,
+at 7 threads. The check confirmed the three shorts of the first route, the
+pass moved the cell, and the router's next route reported them again at the
+old place, where the check no longer found them::
+
+     ECO: detailed route leaves 3 violations after rip-up pass 0
+     ECO: the router's check finds 3 of them
+     ECO: u_steer.egress_dist_rd_data\[36\]$_DFFE_PP_ sky130_fd_sc_hd__sedfxtp_1 moved from (2034.58, 1757.12) to (2034.12, 1746.24) um, R0
+     ECO: wires of 6 nets taken out around 3 violations
+     ECO: detailed route leaves 3 violations after rip-up pass 1
+     ECO: the router's check finds 0 of them
+
+The first antenna round then found 5 nets and put 5 diodes in, and the next
+detailed route stopped before its first iteration::
+
+     [ERROR DRT-0352] Input route guides are congested.
+
+The antenna repair's own incremental global route had run without
+``-allow_congestion``. The corner north-east of ``u_part2``, among the
+feedthrough corner buffers, is where the round-0 antenna repairs left 4
+gcells over capacity, by 1 each, in the three runs whose congestion reports
+were read (the resumed build at 628fe98, the new clone's ECO restarted at
+e804172, and an earlier ECO of the resumed build). The global
+router wrote those reports under garbled file names into the checkout's
+root. Commit 0162aec passes ``-allow_congestion`` to the antenna repair and
+to the antenna buffers' global route, as round 0's global routes and the
+rip-up pass's already did, and moves the ECO into its own work folder, where such
+reports now land. The router's check and the sign-off DRC judge the routes.
