@@ -405,3 +405,43 @@ root. Commit 0162aec passes ``-allow_congestion`` to the antenna repair and
 to the antenna buffers' global route, as round 0's global routes and the
 rip-up pass's already did, and moves the ECO into its own work folder, where such
 reports now land. The router's check and the sign-off DRC judge the routes.
+
+A trial of commit 0162aec ran round 1 and then round 2 on the same
+round-0 database, at 7 threads. Round 1: the first route's three shorts
+were confirmed, the cell moved, the next route's report kept them at the
+old place and the check found none; one antenna round with 5 diodes, whose
+route's report again held only those three stale markers; then 0 antenna
+violations, fill, and on the extracted route 30 slew, 1 capacitance and 0
+fanout violations and 0 setup endpoints (``violations.txt`` and
+``setup_violations.txt``), with::
+
+     worst slack max 0.23
+     worst slack min 0.07
+
+All 30 slew misses (1.04 to 1.17 ns) and the capacitance miss are on the
+moved cell's nets. Their wires, against the round-0 database (lengths from
+the database's wires, HPWL from the pins):
+
+=============================  ====  ========  ===============  ===============
+net                            pins  HPWL um   wire um, before  wire um, after
+=============================  ====  ========  ===============  ===============
+``net20827`` (scan enable)     24    351.6     528.6            1,686.3
+``part_label_rd_data[200]``    3     147.8     139.4            1,236.7
+``net22346`` (data enable)     15    142.9     275.9            1,258.0
+=============================  ====  ========  ===============  ===============
+
+The incremental global route put each of them on a detour of about 1 mm
+round the congested corner (``part_label_rd_data[200]`` runs north to
+y 1,976 um and east to x 2,340 um before it comes back to the cell at
+x 2,040 um). Round 2 sized the three drivers up (the scan data flop to
+``sedfxtp_4``, ``place20828`` to ``buf_12``, ``feed_705_022347`` to
+``clkbuf_8``), routed with 0 violations and left 3 slew misses and nothing else::
+
+     u_steer.egress_dist_rd_data[36]$_DFFE_PP_/SCD    1.00    1.31   -0.31 (VIOLATED)
+     place17726/A                            1.00    1.24   -0.24 (VIOLATED)
+     u_steer.part_label_rd_data[200]$_DFFE_PP_/Q    1.00    1.24   -0.24 (VIOLATED)
+
+on the 1.2 mm detour of ``part_label_rd_data[200]``, whose driver is now
+the largest scan flop. The repair builds its trees from the pins, where
+that net is 148 um long, so later rounds would not buffer it. Moving a cell
+in this corner sends its nets round it; the move is the wrong fix here.
