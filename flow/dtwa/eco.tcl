@@ -519,15 +519,21 @@ proc ::repair_antennas {args} {
 # between the scan data and scan enable nets over the side-by-side SCD and
 # SCE pins of u_steer.egress_dist_rd_data[36], a sedfxtp_1 hemmed in by
 # diodes and return registers. So each detailed route of the top's ECO
-# stops after 20 iterations; when violations remain, each movable cell under
-# a violation moves to the nearest free spot that does not overlap where it
-# stood and that leaves a free site on each side of it, and the wires of
-# its nets and of every net that the router's report names are taken out
-# and routed again, on guides from an incremental global route. Taking out
-# only the wires, with the wires of every net on a cell within 2 um of a
-# violation, did not clear the shorts in a trial of commit e804172 (3, then
-# 6, then 11 violations). The ECO stops with an error when three such
-# passes leave violations.
+# stops after 20 iterations; when violations remain, each placed cell under
+# one is mirrored in its row (R0 and MY, MX and R180), on the same sites,
+# so that its pins change sides, and the wires of its nets and of every net
+# that the router's report names are taken out and routed again on their
+# guides. Taking out only the wires of the nets around the violations did
+# not clear the shorts in a trial of commit e804172 (3, then 6, then 11
+# violations). Moving the cell to the nearest free spot (commit cd5aa27)
+# cleared them, but the incremental global route then sent its three nets
+# round the congested corner on detours of about 1 mm, which left slew
+# misses that no later round could repair. Mirrored in place, the cell's
+# pins stay in their gcells and the guides serve as they are; on the first
+# route's database, in a session of its own, the route then ended with 0
+# violations and the cell's nets within 25 um of their earlier lengths. A
+# cell is mirrored once; the ECO stops with an error when three passes
+# leave violations.
 set ::eco_route_iterations 20
 set ::eco_ripup_passes 3
 rename ::detailed_route ::eco_route_pass
@@ -629,88 +635,23 @@ proc eco_cells_under {boxes} {
   }
   return [dict values $cells]
 }
-# Moves a cell to the nearest free spot within 8 rows and 40 um, on a site
-# of a row of the cell's own site, clear of every other cell, of macro
-# halos and of placement blockages, not overlapping its old outline, and
-# with a free site on each side.
-proc eco_move_cell {inst} {
-  set block [ord::get_db_block]
-  set master [$inst getMaster]
-  set width [$master getWidth]
-  set old [$inst getBBox]
-  set ox [$old xMin]
-  set oy [$old yMin]
-  set height [$master getHeight]
-  set reach [expr {40 * [$block getDbUnitsPerMicron]}]
-  set rows {}
-  foreach row [$block getRows] {
-    if {[[$row getSite] getName] ne [[$master getSite] getName]} continue
-    set rb [$row getBBox]
-    if {abs([$rb yMin] - $oy) > 8 * $height || [$rb xMax] < $ox - $reach || [$rb xMin] > $ox + $reach} continue
-    lappend rows $row
-  }
-  if {[llength $rows] == 0} { error "ECO: no row near [$inst getName]" }
-  # obstructions in the window: other cells, macros with their halos, blockages
-  set lo_x [expr {$ox - $reach}]
-  set hi_x [expr {$ox + $reach + $width}]
-  set lo_y [expr {$oy - 9 * $height}]
-  set hi_y [expr {$oy + 10 * $height}]
-  set obstructions {}
-  foreach other [$block getInsts] {
-    if {$other eq $inst} continue
-    set b [$other getBBox]
-    set x0 [$b xMin]; set y0 [$b yMin]; set x1 [$b xMax]; set y1 [$b yMax]
-    set halo [$other getHalo]
-    if {$halo ne "NULL"} {
-      set x0 [expr {$x0 - [$halo xMin]}]; set y0 [expr {$y0 - [$halo yMin]}]
-      set x1 [expr {$x1 + [$halo xMax]}]; set y1 [expr {$y1 + [$halo yMax]}]
-    }
-    if {$x1 < $lo_x - $height || $x0 > $hi_x + $height || $y1 < $lo_y || $y0 > $hi_y} continue
-    lappend obstructions [list $x0 $y0 $x1 $y1]
-  }
-  foreach blockage [$block getBlockages] {
-    set b [$blockage getBBox]
-    lappend obstructions [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
-  }
-  set best {}
-  set best_cost 1e18
-  foreach row $rows {
-    set rb [$row getBBox]
-    set site [[$row getSite] getWidth]
-    set y [$rb yMin]
-    set dy [expr {abs($y - $oy)}]
-    # occupied spans of this row, widened by one site on each side
-    set spans {}
-    foreach o $obstructions {
-      lassign $o x0 y0 x1 y1
-      if {$y1 <= $y || $y0 >= $y + $height} continue
-      lappend spans [list [expr {$x0 - $site}] [expr {$x1 + $site}]]
-    }
-    if {$y == $oy} { lappend spans [list [expr {$ox - $width}] [expr {$ox + $width}]] }
-    set first [expr {max([$rb xMin], $lo_x)}]
-    set first [expr {[$rb xMin] + (($first - [$rb xMin] + $site - 1) / $site) * $site}]
-    set last [expr {min([$rb xMax], $hi_x) - $width}]
-    for {set x $first} {$x <= $last} {incr x $site} {
-      set cost [expr {abs($x - $ox) + $dy}]
-      if {$cost >= $best_cost} {
-        if {$x > $ox} break
-        continue
-      }
-      set free 1
-      foreach span $spans {
-        if {[lindex $span 1] > $x && [lindex $span 0] < $x + $width} { set free 0; break }
-      }
-      if {$free} {
-        set best [list $x $y [$row getOrient]]
-        set best_cost $cost
-      }
-    }
-  }
-  if {$best eq {}} { error "ECO: no free spot near [$inst getName]" }
-  lassign $best x y orient
-  $inst setOrient $orient
+# Mirrors a cell about its vertical axis on the sites that it holds.
+set ::eco_mirrored [dict create]
+proc eco_mirror_cell {inst} {
+  set box [$inst getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  set orient [$inst getOrient]
+  set mirrored [dict create R0 MY MY R0 MX R180 R180 MX]
+  if {![dict exists $mirrored $orient]} { error "ECO: [$inst getName] has orientation $orient, which has no mirror in its row" }
+  $inst setOrient [dict get $mirrored $orient]
   $inst setLocation $x $y
-  puts "ECO: [$inst getName] [$master getName] moved from ([ord::dbu_to_microns $ox], [ord::dbu_to_microns $oy]) to ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um, $orient"
+  set after [$inst getBBox]
+  if {[$after xMin] != $x || [$after yMin] != $y || [$after xMax] != [$box xMax] || [$after yMax] != [$box yMax]} {
+    error "ECO: [$inst getName] left its sites when mirrored"
+  }
+  dict set ::eco_mirrored [$inst getName] 1
+  puts "ECO: [$inst getName] [[$inst getMaster] getName] at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um mirrored from $orient to [$inst getOrient]"
 }
 proc eco_rip_up {names boxes} {
   set block [ord::get_db_block]
@@ -721,18 +662,20 @@ proc eco_rip_up {names boxes} {
     if {$net eq "NULL"} { error "ECO: the route report names net $name, which the block lacks" }
     if {[$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
   }
-  global_route -start_incremental
+  set mirrored 0
   foreach inst [eco_cells_under $boxes] {
-    eco_move_cell $inst
+    if {[dict exists $::eco_mirrored [$inst getName]]} continue
+    eco_mirror_cell $inst
+    incr mirrored
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
     }
   }
+  if {$mirrored > 0} { check_placement -verbose }
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  global_route -end_incremental -allow_congestion
   return [dict size $nets]
 }
 proc ::detailed_route {args} {
