@@ -445,3 +445,33 @@ on the 1.2 mm detour of ``part_label_rd_data[200]``, whose driver is now
 the largest scan flop. The repair builds its trees from the pins, where
 that net is 148 um long, so later rounds would not buffer it. Moving a cell
 in this corner sends its nets round it; the move is the wrong fix here.
+
+Mirroring the cell in place
+---------------------------
+
+On the trial's first-route database (``eco_route_first.odb`` of the trial
+of commit 0162aec), in a session of its own at 7 threads,
+``u_steer.egress_dist_rd_data[36]`` was mirrored from R0 to MY on the same
+sites, ``check_placement`` passed, the wires of its six nets (the clock
+leaf ``clknet_leaf_207_clk_tap_north`` among them) were taken out, and
+``detailed_route`` ran on the guides as they were, without a global route.
+It had 143 violations after iteration 0, 54, 43, 40 and 40 after
+iterations 1 to 4, and 0 after iteration 5. The nets kept their lengths:
+
+=================================  ====================  ===================
+net                                wire um, round 0      wire um, mirrored
+=================================  ====================  ===================
+``net20827`` (scan enable)         528.6                 553.7
+``part_label_rd_data[200]``        139.4                 137.9
+``net22346`` (data enable)         275.9                 258.3
+``net16012`` (data)                1,147.6               1,165.4
+``egress_dist_rd_data[36]``        44.2                  63.1
+``clknet_leaf_207_clk_tap_north``  154.0                 149.0
+=================================  ====================  ===================
+
+Commit 1c1a4ae makes that the rip-up pass: each placed cell under a
+confirmed violation is mirrored once on its own sites, and the wires of its
+nets and of the nets that the report names are routed again on their
+guides; the move is gone. The function mirrored the cell on that database,
+took out 6 nets, then 2 on a second call (the cell already mirrored), and
+failed on a cell in R90.

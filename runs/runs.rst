@@ -42,6 +42,8 @@ top, closing clone, ECO stopped       3d4872c  ECO round 0                      
 top, two clean builds, round 1 route  628fe98  ECO round 1                                    0           3                 ``dtwa_eco_rounds.rst``
 top, rip-up passes, round 1 trial     e804172  ECO round 1                                    0           6                 ``dtwa_eco_rounds.rst``
 top, cell moved, round 1 trial (6)    cd5aa27  ECO round 1                                    0           3                 ``dtwa_eco_rounds.rst``
+top, route check, trial, stopped      b6ccc4d  ECO round 1                                    0                             ``dtwa_eco_rounds.rst``
+top, rounds 1 and 2 trial             0162aec  ECO round 2    +0.23                +0.07      0           0                 ``dtwa_eco_rounds.rst``
 ====================================  =======  =============  =========  ========  =========  ==========  ===  ===========  ===========================
 
 (1) Before the clock tree, with ideal clocks at the top and the partition's
