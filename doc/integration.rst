@@ -323,7 +323,10 @@ Open items
   than built from one checkout. Two later runs, at commit 628fe98,
   stopped in the ECO's second round, whose detailed route kept three met1
   shorts (run record "Top ECO, extracted rounds that run", section "Round
-  1's route that did not converge").
+  1's route that did not converge"). The ECO now mirrors the cell under
+  such shorts on its own sites and routes its nets again; the corner
+  north-east of ``u_part2`` where they arose stays crowded (same record,
+  "Mirroring the cell in place").
 - The partition's hold margin on ``fwd_in`` at the fast corner is 52 ps
   (run record "Partition ECO and sign-off").
 - The partition's own skew (0.252 ns at ss in the clock report of that

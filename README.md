@@ -100,11 +100,19 @@ is missing, empty or not the one that the sign-off judged.
   them from an empty build, stopped in ECO round 1, whose detailed route
   kept three met1 shorts north of a partition from its 19th iteration on
   (`runs/dtwa_eco_rounds.rst`, "Round 1's route that did not converge").
-  The ECO now stops each route at 20 iterations, routes the nets at the
-  remaining violations again and stops with an error if three passes do
-  not clear them. A trial showed that this does not clear these shorts,
-  which sit on two side-by-side scan pins (SCD and SCE) of one flop; the
-  fix that changes their access is open.
+  The ECO now stops each route at 20 iterations, checks each violation
+  that the router still reports with the router's own check (a second
+  route in one session kept reporting markers of places it had left), and
+  mirrors each cell under a confirmed violation on its own sites before
+  its nets are routed again. Moving the cell instead cleared the shorts
+  but sent its nets on 1 mm detours round the congested corner north-east
+  of `u_part2`, which left slew misses that later rounds could not repair.
+  On the first route's database the mirrored cell routed to 0 violations.
+  A clean `make signoff` with that change (commit 1c1a4ae) had not
+  completed when this was written. The corner itself stays crowded
+  (feedthrough corner buffers, return registers and diodes; 4 gcells over
+  capacity after round 0's antenna repair), and a placement that spreads
+  it is not yet written.
 - The views' input setup arcs are taken at 0.5 ns, which the top's
   sign-off carries as about 0.22 ns of pessimism on paths into the
   partitions (`doc/budget.rst`).
