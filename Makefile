@@ -226,13 +226,34 @@ TOP_ECO = NUM_CORES=$(NUM_CORES) PROJECT_ROOT=$(PROJECT_ROOT) ECO_WORK=$(TOP_ECO
 	openroad -no_init -threads $(NUM_CORES) -exit flow/dtwa/eco.tcl
 top_eco_inputs = flow/dtwa/eco.tcl flow/dtwa/flow.sdc flow/dtwa/func.sdc flow/common/tie_padding.tcl flow/common/eco_extract.tcl flow/common/eco_reroute.tcl
 
+# Each finished round is saved in $(TOP_ECO_SAVED) with a key of the ECO's
+# inputs and thread count, and a stopped build resumes after the last saved
+# round when the key still matches. A round that was cut off left its own
+# files half written, so the run never resumes from the work folder itself.
+TOP_ECO_SAVED = $(PROJECT_ROOT)/build/dtwa_eco_saved
+TOP_ECO_ROUND_FILES = $(TOP_ECO_RESULTS)/6_1_fill.odb $(addprefix $(TOP_ECO_WORK)/,after_slow.spef after_fast.spef violations.txt setup_violations.txt)
+
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/finish.done
 	rm -rf $(TOP_ECO_WORK)
 	mkdir -p $(TOP_ECO_WORK)/input $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_WORK)/input/
-	ECO_EXTRACT=1 $(TOP_ECO) > $(TOP_ECO_WORK)/eco_extract.log 2>&1 || { tail -40 $(TOP_ECO_WORK)/eco_extract.log; exit 1; }
-	$(TOP_ECO) > $(TOP_ECO_WORK)/eco.log 2>&1 || { tail -40 $(TOP_ECO_WORK)/eco.log; exit 1; }
-	round=0; \
+	save_round() { rm -rf $(TOP_ECO_SAVED).new && mkdir -p $(TOP_ECO_SAVED).new && cp $(TOP_ECO_ROUND_FILES) $(TOP_ECO_SAVED).new/ \
+	  && echo "$$key" > $(TOP_ECO_SAVED).new/key && echo $$round > $(TOP_ECO_SAVED).new/round \
+	  && rm -rf $(TOP_ECO_SAVED) && mv $(TOP_ECO_SAVED).new $(TOP_ECO_SAVED); }; \
+	key="$$( { echo threads $(NUM_CORES); sha256sum $(TOP_STAMPS)/eco.hash $(TOP_RESULTS)/6_final.odb $(TOP_PART_VIEWS)/dtwa_part_slow.lib \
+	  $(TOP_PART_VIEWS)/dtwa_part_fast.lib $(TOP_SRAM_LIBS) | cut -d' ' -f1; } | sha256sum | cut -d' ' -f1)"; \
+	if [ -f $(TOP_ECO_SAVED)/round ] && [ "$$(cat $(TOP_ECO_SAVED)/key)" = "$$key" ]; then \
+	  round=$$(cat $(TOP_ECO_SAVED)/round); \
+	  echo "ECO: resumes after round $$round, from $(TOP_ECO_SAVED)"; \
+	  cp $(TOP_ECO_SAVED)/6_1_fill.odb $(TOP_ECO_RESULTS)/; \
+	  cp $(addprefix $(TOP_ECO_SAVED)/,after_slow.spef after_fast.spef violations.txt setup_violations.txt) $(TOP_ECO_WORK)/; \
+	else \
+	  rm -rf $(TOP_ECO_SAVED); \
+	  ECO_EXTRACT=1 $(TOP_ECO) > $(TOP_ECO_WORK)/eco_extract.log 2>&1 || { tail -40 $(TOP_ECO_WORK)/eco_extract.log; exit 1; }; \
+	  $(TOP_ECO) > $(TOP_ECO_WORK)/eco.log 2>&1 || { tail -40 $(TOP_ECO_WORK)/eco.log; exit 1; }; \
+	  round=0; \
+	  save_round || exit 1; \
+	fi; \
 	while true; do \
 	  read slew cap fanout < $(TOP_ECO_WORK)/violations.txt || { echo "ECO: no violation count after round $$round"; exit 1; }; \
 	  read setup < $(TOP_ECO_WORK)/setup_violations.txt || { echo "ECO: no setup count after round $$round"; exit 1; }; \
@@ -242,6 +263,7 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/finish.done
 	  if [ $$round -gt 4 ]; then echo "ECO: the extracted check still fails after 4 rounds"; exit 1; fi; \
 	  rm $(TOP_ECO_WORK)/violations.txt $(TOP_ECO_WORK)/setup_violations.txt; \
 	  ECO_ROUND=$$round $(TOP_ECO) > $(TOP_ECO_WORK)/eco_round$$round.log 2>&1 || { tail -40 $(TOP_ECO_WORK)/eco_round$$round.log; exit 1; }; \
+	  save_round || exit 1; \
 	done
 	cp $(TOP_ECO_WORK)/input/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp $(TOP_ECO_WORK)/input/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc

@@ -86,7 +86,9 @@ partition flow through global placement with its placed checks,
 `signoff run --early` on both levels and the floorplan check. `make signoff`
 builds every level to GDS and runs the full sign-off and the project's own
 scripts. Stages rerun when the content of their inputs changes, and each
-stage hashes only its own hooks. `make handoff` then gathers the views for
+stage hashes only its own hooks. The top's ECO saves each finished round with a key
+of its inputs and thread count, and a stopped build resumes after the last
+saved round. `make handoff` then gathers the views for
 chip integration in `build/handoff` with a manifest, and fails on a view that
 is missing, empty or not the one that the sign-off judged.
 
