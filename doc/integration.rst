@@ -326,7 +326,9 @@ Open items
   1's route that did not converge"). The ECO now mirrors the cell under
   such shorts on its own sites and routes its nets again; the corner
   north-east of ``u_part2`` where they arose stays crowded (same record,
-  "Mirroring the cell in place").
+  "Mirroring the cell in place"). A build from an empty folder at commit cfca119 had
+  reached the ECO's round 0 when this was written (same record, "Clean
+  build of commit cfca119").
 - The partition's hold margin on ``fwd_in`` at the fast corner is 52 ps
   (run record "Partition ECO and sign-off").
 - The partition's own skew (0.252 ns at ss in the clock report of that

@@ -475,3 +475,41 @@ nets and of the nets that the report names are routed again on their
 guides; the move is gone. The function mirrored the cell on that database,
 took out 6 nets, then 2 on a second call (the cell already mirrored), and
 failed on a cell in R90.
+
+Clean build of commit cfca119
+-----------------------------
+
+A new machine came with an empty build folder, so ``make signoff
+NUM_CORES=8 SIGNOFF_ARGS=--release`` started again from a clean clone of
+commit cfca119, with ``HOME`` empty. The partition was built to its views
+from the clean checkout (23:42 to 00:55), and ``signoff run
+signoff/dtwa_part.toml --release -j 6`` on that build, run beside the top's
+flow, gave::
+
+   PASS  slack        42 of 42 items passed, 326 s
+   PASS  drc          3 of 3 items passed, 554 s
+   figures: ... setup_slack_ns=0.64852 hold_slack_ns=0.05214 timed_endpoints=12590 ...
+   SIGNOFF PASS dtwa_part: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+
+Lock is not applicable in a clone outside the working folder. Setup and
+hold slack are those of the earlier clean clones (+0.649 and +0.052 ns).
+
+The top's flow gave the same final report as before: +0.14 ns worst setup
+slack and 0.00 ns TNS in its final report. Its stages took longer on this
+machine than the earlier clean clones' 89 minutes through finish: placement
+53 minutes, clock tree 8, global route 28, detailed route and antenna
+repair 92, finish 7. With the ECO's rounds, the views and both sign-offs, a
+build from an empty folder takes longer than one working session here.
+
+The run was stopped once, two minutes into the top's detailed route, and
+started again at commit 491fe5f, whose Makefile saves every finished ECO
+round (only the Makefile and the README changed, and no stage hashes the
+Makefile). Detailed route then started again from the global route's
+result. The ECO's round 0 had routed every net to 0 violations at
+its first pass, with no rip-up pass, and was in its antenna rounds when
+this record was written; the run had not reached round 1, so the mirrored
+cell of commit 1c1a4ae has not yet been tried in a make run.
+
+``dtwa_clean_cfca119.png`` is that build's top after the flow's finish,
+before the ECO, drawn from its final database (colours as in
+``dtwa_eco_rounds.png``).

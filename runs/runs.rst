@@ -44,6 +44,8 @@ top, rip-up passes, round 1 trial     e804172  ECO round 1                      
 top, cell moved, round 1 trial (6)    cd5aa27  ECO round 1                                    0           3                 ``dtwa_eco_rounds.rst``
 top, route check, trial, stopped      b6ccc4d  ECO round 1                                    0                             ``dtwa_eco_rounds.rst``
 top, rounds 1 and 2 trial             0162aec  ECO round 2    +0.23                +0.07      0           0                 ``dtwa_eco_rounds.rst``
+partition, clean build, sign-off      cfca119  sign-off       +0.649     0.00      +0.052     0           0    154,790      ``dtwa_eco_rounds.rst``
+top, clean build, flow, ECO stopped   cfca119  finish         +0.14 (5)  0.00                             0                 ``dtwa_eco_rounds.rst``
 ====================================  =======  =============  =========  ========  =========  ==========  ===  ===========  ===========================
 
 (1) Before the clock tree, with ideal clocks at the top and the partition's

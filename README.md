@@ -110,8 +110,13 @@ is missing, empty or not the one that the sign-off judged.
   but sent its nets on 1 mm detours round the congested corner north-east
   of `u_part2`, which left slew misses that later rounds could not repair.
   On the first route's database the mirrored cell routed to 0 violations.
-  A clean `make signoff` with that change (commit 1c1a4ae) had not
-  completed when this was written. The corner itself stays crowded
+  A `make signoff` from an empty build at commit cfca119, on a new
+  machine, gave SIGNOFF PASS for the partition and the same top as before
+  through the flow, and was in the ECO's round 0 when this was written, so
+  the mirrored cell has not yet run in a make build. From an empty folder
+  the whole build takes longer than one working session on this machine,
+  and the ECO now saves each finished round so that a stopped build
+  resumes (`runs/dtwa_eco_rounds.rst`, "Clean build of commit cfca119"). The corner itself stays crowded
   (feedthrough corner buffers, return registers and diodes; 4 gcells over
   capacity after round 0's antenna repair), and a placement that spreads
   it is not yet written.
