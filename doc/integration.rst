@@ -10,7 +10,11 @@ are handed over as well, because flat timing and the clock report read both
 levels. The ports and their behaviour are in the interface document, and the
 derivation of the floorplan and the clock tree is in the specification.
 
-The design is not yet signed off. The open items are listed at the end.
+Release 1.0 (commit b57ee28) is signed off at both levels: SIGNOFF PASS for
+``dtwa_part`` and ``dtwa`` under the release bars, from one build of an
+empty folder, with the project's own checks passing (run record "Release
+run: clean build at commit b57ee28"). The open items and weaknesses are
+listed at the end.
 
 Hand-off views
 --------------
@@ -110,17 +114,16 @@ pins, is not part of this budget, and no figure is set for it here.
 ==============================  ==========  ========================================
 static drop (sign-off ``ir``)   measured    run record
 ==============================  ==========  ========================================
-top, worst rail                 0.057%      "Top level routed, first full sign-off"
-partition                       0.008%      "Partition sign-off on the first routed
-                                            database"
-sum of both levels              0.065%      "Top ECO that routes every net again,
-                                            and sign-off of the rebuilt top"
+top, worst rail                 0.057%      "Release run: clean build at commit
+                                            b57ee28"
+partition                       0.008%      same
+sum of both levels              0.064%      same
 ==============================  ==========  ========================================
 
 The top's figure and the sum are estimates, since the SRAMs' power is an
-assumed 8 mW each. The top's latest sign-off gave 200.6 mW on the bench's workload, with each
-SRAM at that figure and each partition at its own sign-off's power, 14.0 mW
-(same run record).
+assumed 8 mW each. The release run's sign-off gave 201.2 mW on the bench's
+workload, with each SRAM at that figure and each partition at its own
+sign-off's power, 14.1 mW (same run record).
 
 Clocks and resets
 -----------------
@@ -262,8 +265,8 @@ The three ``clk`` chains of the top hold 6,331 flip-flops together. The
 lengths come from the run record "Top level routed, first full sign-off",
 where ``scripts/own/scan_shift.py`` shifted all 20 chains through the top
 and partition netlists in exactly their lengths. It did the same on the
-latest top in 2,175 cycles (run record "Top ECO that routes every net again,
-and sign-off of the rebuilt top").
+release run's top in 2,175 cycles (run record "Release run: clean build at
+commit b57ee28").
 
 Results and estimates
 ---------------------
@@ -275,20 +278,20 @@ own sign-off times the partitions.
 ===============================================  ==================================  ========  ==========================================
 figure                                           value                               estimate  run record
 ===============================================  ==================================  ========  ==========================================
-partition sign-off                               SIGNOFF PASS                        no        "Partition boundary drivers and limits"
-partition setup slack, func, ss                  +0.649 ns                           no        "Partition boundary drivers and limits"
-partition hold slack, func, ff                   +0.052 ns                           no        "Partition boundary drivers and limits"
-partition clock latency and skew (sign-off)      2.59 ns, 0.205 ns                   no        "Partition rebuilt with repair margins
-                                                                                               and the new stitcher"
-top setup slack, func, ss                        +0.241 ns                           yes       "Top ECO that routes every net again,
-                                                                                               and sign-off of the rebuilt top"
-top hold slack                                   +0.080 ns                           yes       same
-flat setup slack, func, ss, both levels          +0.077 ns                           yes       same
-flat hold slack, func, ss and ff                 +0.420 ns and +0.080 ns             yes       same
+partition sign-off                               SIGNOFF PASS                        no        "Release run: clean build at commit
+                                                                                               b57ee28"
+partition setup slack, func, ss                  +0.649 ns                           no        same
+partition hold slack, func, ff                   +0.052 ns                           no        same
+partition clock latency and skew (sign-off)      2.58 ns, 0.252 ns                   no        same
+top sign-off                                     SIGNOFF PASS                        yes       same
+top setup slack, func, ss                        +0.235 ns                           yes       same
+top hold slack                                   +0.072 ns                           yes       same
+flat setup slack, func, ss, both levels          +0.216 ns                           yes       same
+flat hold slack, func, ss and ff                 +0.436 ns and +0.072 ns             yes       same
 flat timing in shift                             passes                              yes       same
-clock insertion and skew, flat, ss               4.741 to 5.253 ns, 0.512 ns         yes       same
-clock insertion and skew, flat, ff               1.780 to 1.979 ns, 0.199 ns         yes       same
-static drop, both levels                         0.065%                              yes       same
+clock insertion and skew, flat, ss               4.794 to 5.237 ns, 0.444 ns         yes       same
+clock insertion and skew, flat, ff               1.808 to 1.974 ns, 0.166 ns         yes       same
+static drop, both levels                         0.064%                              yes       same
 ===============================================  ==================================  ========  ==========================================
 
 The flat figures read both levels' netlists and extracted parasitics, so
@@ -315,24 +318,20 @@ skew and says in its last line whether it passes.
 Open items
 ----------
 
-- The top is not yet signed off by one clean run. Its last sign-off (run
-  record "Top ECO, extracted rounds that run") met every limit, with setup
-  at +0.234 ns and hold at +0.071 ns, and failed only on two pending rows
-  that nothing failed under and on the figure record of an older top; both
-  are mended, and that build was brought forward during its run rather
-  than built from one checkout. Two later runs, at commit 628fe98,
-  stopped in the ECO's second round, whose detailed route kept three met1
-  shorts (run record "Top ECO, extracted rounds that run", section "Round
-  1's route that did not converge"). The ECO now mirrors the cell under
-  such shorts on its own sites and routes its nets again; the corner
-  north-east of ``u_part2`` where they arose stays crowded (same record,
-  "Mirroring the cell in place"). A build from an empty folder at commit cfca119 had
-  reached the ECO's round 0 when this was written (same record, "Clean
-  build of commit cfca119").
+``signoff/pending`` is empty. These items stay open or are listed as
+weaknesses:
+
+- The top's ECO needs, in its round 1, its rip-up pass: the route keeps
+  three met1 shorts over one scan flop's SCD and SCE pins in the crowded
+  corner north-east of ``u_part2`` until that flop is mirrored in place
+  (run record "Top ECO, extracted rounds that run", and the release run's
+  record). The router then still reports those markers at the old place,
+  where its own check finds none, and the sign-off DRC passes. A placement
+  that spreads that corner is not written.
 - The partition's hold margin on ``fwd_in`` at the fast corner is 52 ps
   (run record "Partition ECO and sign-off").
-- The partition's own skew (0.252 ns at ss in the clock report of that
-  last sign-off's build) is over the plan's share of 0.15 ns,
+- The partition's own skew (0.252 ns at ss in the release run's clock
+  report) is over the plan's share of 0.15 ns,
   and its insertion of about 2.1 to 2.3 ns at ss is about twice the 1.2 ns
   first planned. The flat clock figures above include both.
 - The partition's timing views use the parasitics of the flow's own
@@ -345,7 +344,7 @@ Open items
   obstruction.
 - Design review case T5: the detour openings now end at the placement
   blockages, and the floorplan check's ``detour_clearance`` rule passed on
-  the routed top of that last sign-off.
+  the release run's routed top.
 - The constraints source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``.
   A chip flow without the sign-off installation must give the port delays
   their reference to the mean register arrival in its own way.

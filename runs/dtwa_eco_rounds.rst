@@ -513,3 +513,7 @@ cell of commit 1c1a4ae has not yet been tried in a make run.
 ``dtwa_clean_cfca119.png`` is that build's top after the flow's finish,
 before the ECO, drawn from its final database (colours as in
 ``dtwa_eco_rounds.png``).
+
+The same build was resumed in the next session at the ECO, whose round 1
+ran the mirrored cell, and ended in SIGNOFF PASS at both levels
+(``dtwa_release.rst``).

@@ -11,46 +11,48 @@ partition (`dtwa_part`) do the pixel work, and the top (`dtwa`) holds the eight
 plane SRAMs, the steering, the queue manager, the sequencer, the streams and a
 control ring on its own clock.
 
-![Routed top level](runs/dtwa_eco_rounds.png)
+![Routed top level of the release run](runs/dtwa_release.png)
 
-The design is **not yet signed off** by a single clean run. The partition
-gives SIGNOFF PASS from a clean clone (`runs/dtwa_part_boundary.rst`). The
-top, rebuilt on the partition's boundary budget and closed by the ECO's
-extracted rounds, met every limit of its last sign-off
-(`runs/dtwa_eco_rounds.rst`: setup +0.234 ns, hold +0.071 ns, all seven own
-checks passing). That run still ended in SIGNOFF FAIL, because two pending
-rows had nothing left under them and the figure record came from an older
-top; the rows are removed and the record renewed from that database. That
-build was not one clean checkout (the record says how its stages were
-brought forward), and a `make signoff` from a clean checkout of the current
-files has not yet completed. The RTL is frozen (`doc/spec.rst`, RTL
-freeze), with one change since for the ring node's order queue.
+**Release 1.0**, commit b57ee28. Both levels are signed off by one
+`make signoff NUM_CORES=8 SIGNOFF_ARGS=--release` in a clone built from an
+empty folder, with `HOME` empty: SIGNOFF PASS for `dtwa_part` and for
+`dtwa` under the release bars, and all seven of the project's own checks
+passing (`runs/dtwa_release.rst`). `make handoff` then built the hand-off
+folder from the signed-off databases. The clone was made at commit
+cfca119, and moved to 491fe5f and b57ee28 while it ran; those two commits
+changed only the Makefile's ECO recipe, this README and the run records,
+and the build stopped once at a session's end and resumed at the top's ECO
+(the record says which stage ran at which commit). The RTL is frozen
+(`doc/spec.rst`, RTL freeze), with one change since for the ring node's
+order queue. `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures name the run that made them (`runs/runs.rst`). "Estimate" marks
-a figure from the flow's own parasitics or from typical-only SRAM views, not
-from sign-off.
+Every figure is from the release run (`runs/dtwa_release.rst`, commit
+b57ee28) unless the row names another run (`runs/runs.rst`). "Estimate"
+marks a figure that rests on the SRAMs' typical-only Liberty view, on their
+assumed power, or on the partition's abstract.
 
 | target (from the requirements) | measured | run |
 |---|---|---|
-| tile interval with four sweeps, at most 2,400 cycles | 2,339 cycles | `signoff --only bench`, workload run, commit 1a8dbb6 |
-| 75 MHz at ss_100C_1v60 with 5% OCV, partition | +0.649 ns setup slack, extracted; SIGNOFF PASS | partition sign-off, `runs/dtwa_part_boundary.rst` |
-| hold at ss and ff, partition | +0.052 ns (worst of both corners) | partition sign-off, `runs/dtwa_part_boundary.rst` |
-| 75 MHz at ss, top | +0.234 ns setup slack, extracted (all other limits met; verdict FAIL on two stale pending rows and the record, since mended) | top sign-off, `runs/dtwa_eco_rounds.rst` |
-| hold at ss and ff, top | +0.071 ns, extracted | top sign-off, `runs/dtwa_eco_rounds.rst` |
-| flat extracted timing across both levels, both modes | func ss setup +0.219 ns; hold +0.436 ns (ss), +0.071 ns (ff); shift passes | `scripts/own/flat_timing.tcl`, `runs/dtwa_eco_rounds.rst` |
-| scan shift at 20 MHz | +23.37 ns setup slack in shift, partition | partition sign-off, `runs/dtwa_part_rebuild.rst` |
-| four scan chains per partition, four at the top | 20 chains shifted end to end through the routed top and partition netlists, each in exactly its length | `scripts/own/scan_shift.py`, `runs/dtwa_eco_rounds.rst` |
-| insertion within 6.0 ns, skew within 0.7 ns | extracted, flat: insertion 4.778 to 5.230 ns, skew 0.452 ns at ss; 1.799 to 1.965 ns, skew 0.166 ns at ff | `scripts/own/clock_report.tcl`, `runs/dtwa_eco_rounds.rst` |
-| no control output unknown after reset | passes: 0 unknown values after both resets, 512 egress beats and 2 ring words known | `scripts/own/four_state_reset.py` (`make own-four-state`), RTL of commit ba1206e |
-| hold buffers under 8% of cell area | 0.40% in the partition, 0.14% at the top | `scripts/own/hold_buffers.tcl`, `runs/dtwa_eco_rounds.rst` |
+| tile interval with four sweeps, at most 2,400 cycles | 2,339 cycles | sign-off `bench` at both levels, release run |
+| 75 MHz at ss_100C_1v60 with 5% OCV, partition | +0.649 ns setup slack, extracted; SIGNOFF PASS | partition sign-off, release run |
+| hold at ss and ff, partition | +0.052 ns (ff, worst of the three corners) | partition sign-off, release run |
+| 75 MHz at ss, top | +0.235 ns setup slack, extracted; SIGNOFF PASS (estimate: SRAMs typical-only, partitions through their abstract) | top sign-off, release run |
+| hold at ss and ff, top | +0.072 ns (ff), extracted (estimate, as above) | top sign-off, release run |
+| flat extracted timing across both levels, both modes | func setup +0.216 ns at ss; hold +0.436 ns (ss), +0.072 ns (ff); shift passes (estimate: SRAMs typical-only) | `scripts/own/flat_timing.tcl`, release run |
+| scan shift at 20 MHz | +23.24 ns setup slack in shift, partition; +8.90 ns at the top | sign-off at both levels, release run |
+| four scan chains per partition, four at the top | 20 chains shifted end to end through the routed top and partition netlists, each in exactly its length (2,175 cycles) | `scripts/own/scan_shift.py`, release run |
+| insertion within 6.0 ns, skew within 0.7 ns | extracted, flat: insertion 4.794 to 5.237 ns, skew 0.444 ns at ss; 1.808 to 1.974 ns, skew 0.166 ns at ff (estimate: SRAM pin loads typical-only) | `scripts/own/clock_report.tcl`, release run (`runs/dtwa_clock_report.rst`) |
+| no control output unknown after reset | passes: 0 unknown values after both resets, known egress and ring data | `scripts/own/four_state_reset.py`, release run |
+| hold buffers under 8% of cell area | 0.40% in the partition (62 cells), 0.14% at the top (73 cells) | `scripts/own/hold_buffers.tcl`, release run |
 | partitions 2:1 at 50% starting utilization | 767.0 x 383.5 um, 49.5% | `runs/trial_synthesis.rst` |
-| channels between partitions at most 30 um | 29.7 and 29.9 um | floorplan check on the routed top |
-| keep-out 180 x 150 um, no clock buffer within 30 um | clean on the routed top, detour buffers clear of its margin | floorplan check on the routed top, `runs/dtwa_boundary_top.rst` |
-| routing layers: partition met1 to met4, top met1 to met5 | as set; both levels routed, sign-off `routing` passes | sign-off at both levels |
-| static IR drop within 3% (partition share 1%) | top 0.057%, partition 0.008%, sum 0.064% (both from sign-off, SRAMs at 8 mW) | `scripts/own/ir_sum.py`, `runs/dtwa_eco_rounds.rst` |
-| cells: partition and top | 16,184 and 25,990 after synthesis; die 2,500 x 2,700 um | sign-off `size`, `runs/dtwa_eco_rounds.rst` |
+| channels between partitions at most 30 um | 29.68 um (east-west) and 29.92 um (north-south), from the partitions' places in the final DEF; rule `partition_channels` passes | floorplan check on the routed top, release run |
+| keep-out 180 x 150 um, no clock buffer within 30 um | rules `keepout`, `keepout_clock` and `detour_clearance` pass, with the other five rules of the check |  floorplan check on the routed top, release run |
+| routing layers: partition met1 to met4, top met1 to met5 | as set; sign-off `routing`, `drc` (0 violations) and `lvs` pass at both levels | sign-off at both levels, release run |
+| static IR drop within 3% (partition share 1%) | top 0.057%, partition 0.008%, sum 0.064% (estimate: SRAMs at an assumed 8 mW) | `scripts/own/ir_sum.py`, release run |
+| cells: partition and top | 16,184 and 25,990 after synthesis; cell area 154,790 and 532,390 um2; die 2,500 x 2,700 um | sign-off `size`, release run |
+| power | 201.2 mW at the top, with each partition at 14.1 mW (estimate: SRAM power assumed, activity without cell delays) | sign-off `power`, release run |
 
 ## Layout of the repository
 
@@ -92,43 +94,41 @@ saved round. `make handoff` then gathers the views for
 chip integration in `build/handoff` with a manifest, and fails on a view that
 is missing, empty or not the one that the sign-off judged.
 
+The release was built, signed off and handed off with
+
+    make signoff NUM_CORES=8 SIGNOFF_ARGS=--release
+    make handoff
+
+from an empty `build` folder. Runs repeat exactly at a fixed thread
+count, so keep `NUM_CORES=8` to reproduce its figures.
+
 ## Open items
 
-- No `make signoff` from one clean checkout of the current files has
-  completed yet. The last top sign-off (`runs/dtwa_eco_rounds.rst`) ran on a
-  clean clone's build whose ECO scripts were brought forward during the run;
-  it met every limit and failed only on the pending rows and record that
-  have since been mended. Two `make signoff` runs at commit 628fe98, one of
-  them from an empty build, stopped in ECO round 1, whose detailed route
-  kept three met1 shorts north of a partition from its 19th iteration on
-  (`runs/dtwa_eco_rounds.rst`, "Round 1's route that did not converge").
-  The ECO now stops each route at 20 iterations, checks each violation
-  that the router still reports with the router's own check (a second
-  route in one session kept reporting markers of places it had left), and
-  mirrors each cell under a confirmed violation on its own sites before
-  its nets are routed again. Moving the cell instead cleared the shorts
-  but sent its nets on 1 mm detours round the congested corner north-east
-  of `u_part2`, which left slew misses that later rounds could not repair.
-  On the first route's database the mirrored cell routed to 0 violations.
-  A `make signoff` from an empty build at commit cfca119, on a new
-  machine, gave SIGNOFF PASS for the partition and the same top as before
-  through the flow, and was in the ECO's round 0 when this was written, so
-  the mirrored cell has not yet run in a make build. From an empty folder
-  the whole build takes longer than one working session on this machine,
-  and the ECO now saves each finished round so that a stopped build
-  resumes (`runs/dtwa_eco_rounds.rst`, "Clean build of commit cfca119"). The corner itself stays crowded
-  (feedthrough corner buffers, return registers and diodes; 4 gcells over
-  capacity after round 0's antenna repair), and a placement that spreads
-  it is not yet written.
+Nothing is open in `signoff/pending`. These weaknesses stay listed:
+
+- A build from an empty folder takes longer than one working session on
+  this machine (about 8 h at 8 threads, stage times in
+  `runs/dtwa_eco_rounds.rst`, "Clean build of commit cfca119"). The ECO
+  saves each finished round, and the stage stamps hash their inputs, so a
+  stopped build resumes; the release run resumed once, at the ECO.
+- The ECO's round 1 needs its rip-up pass: its route keeps three met1
+  shorts over one scan flop's SCD and SCE pins in the crowded corner
+  north-east of `u_part2`, until that flop is mirrored in place. The
+  router then keeps reporting those three markers at the old place, where
+  its own check finds none, and the sign-off DRC passes. A placement that
+  spreads that corner (feedthrough corner buffers, return registers and
+  diodes) is not written.
 - The views' input setup arcs are taken at 0.5 ns, which the top's
   sign-off carries as about 0.22 ns of pessimism on paths into the
   partitions (`doc/budget.rst`).
 - Review case T1 is met on timing only by the ECO's sizing; stronger
   placement steering overflowed routing (`runs/dtwa_steering.rst`).
+- The top's timing, clock and power figures rest on the SRAMs'
+  typical-only Liberty view and assumed power, and the top's own sign-off
+  times the partitions through their abstract; the flat own checks read
+  both levels' extracted netlists but the same SRAM view.
 - Mutant survivors that were argued unobservable rather than caught are
   listed in the run records of the mutant checks.
-- `make handoff` and the release run have not run on the top, which has
-  no SIGNOFF PASS yet (`doc/integration.rst`).
 
 No pending row starts with `tool:`. One behaviour of the `signoff` command
 was met and avoided: the netlist that its mutant check simulates wrote a
