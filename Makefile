@@ -102,11 +102,22 @@ $(PART_STAMPS)/check.done: $(PART_STAMPS)/check.hash $(PART_STAMPS)/place.done
 	touch $@
 
 # Hand-off views, one timing view a corner in a session of its own
-# Views of the placed partition let the top synthesize and place early.
+# Views of the placed partition let the top synthesize and place early. The
+# routed views read the sign-off's own extraction of their corner, given as
+# the folder of its SPEF files.
+view_corner = $$(case $$corner in slow) echo ss_100C_1v60;; typ) echo tt_025C_1v80;; *) echo ff_n40C_1v95;; esac)
 part_views = for corner in slow typ fast; do \
 	  VIEW_PORT_LIMITS=1 VIEW_STAGE=$(1) VIEW_CORNER=$$corner VIEW_NAME=dtwa_part VIEW_RESULTS=$(3) VIEW_OUT=$(2) \
-	  VIEW_SDC=flow/dtwa_part/func.sdc VIEW_LIB=$(KIT_LIB)/sky130_fd_sc_hd__$$(case $$corner in slow) echo ss_100C_1v60;; typ) echo tt_025C_1v80;; *) echo ff_n40C_1v95;; esac).lib \
+	  $(if $(4),VIEW_SPEF=$(4)/$(view_corner).spef) \
+	  VIEW_SDC=flow/dtwa_part/func.sdc VIEW_LIB=$(KIT_LIB)/sky130_fd_sc_hd__$(view_corner).lib \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/common/write_views.tcl > $(2)/views_$$corner.log 2>&1 || exit 1; \
+	done
+
+# The sign-off's extraction of a level, in a folder of its own
+signoff_parasitics = signoff run signoff/$(1).toml --only parasitics -j $(NUM_CORES) --out $(2) > $(2).log 2>&1 \
+	  || { tail -20 $(2).log; exit 1; }; \
+	for spef in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  [ -s $(2)/parasitics/$$spef.spef ] || { echo "no extraction at $$spef in $(2)"; exit 1; }; \
 	done
 
 $(PART_STAMPS)/views_placed.done: $(PART_STAMPS)/views_placed.hash $(PART_STAMPS)/place.done
@@ -139,9 +150,11 @@ $(PART_STAMPS)/eco.done: $(PART_STAMPS)/eco.hash $(PART_STAMPS)/finish.done
 	touch $@
 
 # The hand-off views come from the ECO's final database.
+PART_RC = $(PART_WORK)/signoff_rc
 $(PART_STAMPS)/views.done: $(PART_STAMPS)/views.hash $(PART_STAMPS)/eco.done
 	mkdir -p $(PART_VIEWS)
-	$(call part_views,6_final,$(PART_VIEWS),$(PART_ECO_RESULTS))
+	$(call signoff_parasitics,dtwa_part,$(PART_RC))
+	$(call part_views,6_final,$(PART_VIEWS),$(PART_ECO_RESULTS),$(PART_RC)/parasitics)
 	cp $(PART_ECO_RESULTS)/6_final.gds $(PART_VIEWS)/dtwa_part.gds
 	cp $(PART_ECO_RESULTS)/6_final.v $(PART_VIEWS)/dtwa_part.v
 	cp $(PART_ECO_RESULTS)/6_final.spef $(PART_VIEWS)/dtwa_part.spef
@@ -274,11 +287,14 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/finish.done
 # The top's timing views read its macros' views of the same corner.
 TOP_SRAM_LIBS = $(foreach name,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8,$(TOP_WORK)/sram/$(name)_TT_1p8V_25C.lib)
 
+TOP_RC = $(TOP_WORK)/signoff_rc
 $(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.hash $(TOP_STAMPS)/eco.done
 	mkdir -p $(TOP_VIEWS)
+	$(call signoff_parasitics,dtwa,$(TOP_RC))
 	for corner in slow typ fast; do \
-	  cell=$$(case $$corner in slow) echo ss_100C_1v60;; typ) echo tt_025C_1v80;; *) echo ff_n40C_1v95;; esac); \
+	  cell=$(view_corner); \
 	  VIEW_CORNER=$$corner VIEW_NAME=dtwa VIEW_RESULTS=$(TOP_ECO_RESULTS) VIEW_OUT=$(TOP_VIEWS) VIEW_SDC=flow/dtwa/func.sdc \
+	  VIEW_SPEF=$(TOP_RC)/parasitics/$$cell.spef \
 	  VIEW_LIB="$(KIT_LIB)/sky130_fd_sc_hd__$$cell.lib $(TOP_PART_VIEWS)/dtwa_part_$$corner.lib $(TOP_SRAM_LIBS)" \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/common/write_views.tcl > $(TOP_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	done

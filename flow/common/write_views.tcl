@@ -65,9 +65,13 @@ foreach port [all_inputs] {
   }
 }
 
-set spef $::env(VIEW_RESULTS)/$stage.spef
-if {[file exists $spef]} {
-  read_spef $spef
+# A routed view reads the extraction of its own corner; a placed one has
+# only the placement estimate.
+if {[info exists ::env(VIEW_SPEF)]} {
+  if {![file readable $::env(VIEW_SPEF)]} { error "no parasitics $::env(VIEW_SPEF)" }
+  read_spef $::env(VIEW_SPEF)
+} elseif {$stage ne "3_place"} {
+  error "a view of $stage needs VIEW_SPEF"
 } else {
   estimate_parasitics -placement
 }
