@@ -403,7 +403,7 @@ OWN = $(PROJECT_ROOT)/scripts/own
 OWN_WORK = $(PROJECT_ROOT)/build/own
 TOP_FINAL = $(TOP_ECO_RESULTS)/6_final
 PART_FINAL = $(PART_ECO_RESULTS)/6_final
-OWN_CHECKS = own-four-state own-scan-shift own-hold-buffers own-flat-timing own-clock-report own-ir-sum own-floorplan
+OWN_CHECKS = own-four-state own-scan-shift own-hold-buffers own-flat-timing own-clock-report own-clock-rules own-ir-sum own-floorplan
 
 .PHONY: $(OWN_CHECKS)
 own-checks:
@@ -447,6 +447,11 @@ own-clock-report:
 	  $(call flat,clock_report,func,$$corner) || failed=1; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# Every clock net that the tree stage gave a non-default rule keeps it
+own-clock-rules:
+	$(OWN)/run_tcl.sh openroad $(OWN)/clock_rules.tcl $(PART_RESULTS)/4_cts.odb $(PART_FINAL).odb
+	$(OWN)/run_tcl.sh openroad $(OWN)/clock_rules.tcl $(TOP_RESULTS)/4_cts.odb $(TOP_FINAL).odb
 
 own-ir-sum:
 	python3 $(OWN)/ir_sum.py $(SIGNOFF_OUT)/dtwa/report.json $(SIGNOFF_OUT)/dtwa_part/report.json

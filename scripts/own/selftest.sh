@@ -65,6 +65,13 @@ done
 expect pass - hold_buffers_balanced $own/run_tcl.sh openroad $own/hold_buffers.tcl "$scratch/balanced.odb"
 expect fail "hold buffers take" hold_buffers_skewed $own/run_tcl.sh openroad $own/hold_buffers.tcl "$scratch/skewed.odb"
 
+# Clock routing rules, on the balanced database with a rule put on its clock
+$own/run_tcl.sh openroad $cases/clock_rules/rules.tcl "$scratch/balanced.odb" "$scratch/rules_tree.odb" \
+  "$scratch/rules_lost.odb" > "$scratch/rules.log" 2>&1
+expect pass - clock_rules_kept $own/run_tcl.sh openroad $own/clock_rules.tcl "$scratch/rules_tree.odb" "$scratch/rules_tree.odb"
+expect fail "lost their tree rule" clock_rules_lost \
+  $own/run_tcl.sh openroad $own/clock_rules.tcl "$scratch/rules_tree.odb" "$scratch/rules_lost.odb"
+
 # Summed IR drop
 expect pass - ir_sum_within python3 $own/ir_sum.py $cases/ir_sum/top.json $cases/ir_sum/part_within.json
 expect fail "is over 3.0%" ir_sum_over python3 $own/ir_sum.py $cases/ir_sum/top.json $cases/ir_sum/part_over.json
