@@ -468,19 +468,44 @@ own-floorplan:
 # so that their names are those of its parasitics.
 HANDOFF_OUT ?= $(PROJECT_ROOT)/build/handoff
 HANDOFF_PYTHON = $(or $(PYTHON_EXE),python3)
+HANDOFF_LEVELS = dtwa dtwa_part
+HANDOFF_MODES = func shift
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_THREADS = 2
 SRAM_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
 
 # Views of one level as DESTINATION=SOURCE, from its name, results and views
 handoff_views = $(1)/$(1).gds=$(2)/6_final.gds $(1)/$(1).lef=$(3)/$(1).lef \
 	$(foreach corner,slow typ fast,$(1)/$(1)_$(corner).lib=$(3)/$(1)_$(corner).lib) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).spef=$(SIGNOFF_OUT)/$(1)/parasitics/$(corner).spef) \
-	$(foreach mode,func shift,$(1)/$(mode).sdc=flow/$(1)/$(mode).sdc)
+	$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(1)_$(corner).spef=$(SIGNOFF_OUT)/$(1)/parasitics/$(corner).spef)
 handoff_copies = $(call handoff_views,dtwa,$(TOP_ECO_RESULTS),$(TOP_VIEWS)) \
 	$(call handoff_views,dtwa_part,$(PART_ECO_RESULTS),$(PART_VIEWS)) \
 	doc/integration.rst=doc/integration.rst doc/budget.rst=doc/budget.rst
-handoff_written = $(foreach level,dtwa dtwa_part,$(foreach kind,v pg.v,$(level)/$(level).$(kind)=$(SIGNOFF_OUT)/$(level)/layout/final.odb)) \
-	clock_report.rst=scripts/own/clock_report.tcl
+handoff_written = $(foreach level,$(HANDOFF_LEVELS),$(foreach kind,v pg.v,$(level)/$(level).$(kind)=$(SIGNOFF_OUT)/$(level)/layout/final.odb)) \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(level)/$(mode)_$(corner).sdc=flow/$(level)/$(mode).sdc))) \
+	clock_report.rst=scripts/own/clock_report.tcl timing_check.txt=scripts/handoff_check.tcl
+
+# Constraints of one level, mode and corner with every port delay in numbers,
+# written in a session that loads the layout, parasitics and Liberty that the
+# sign-off timed at that corner
+handoff_view_of = $(if $(filter ss_%,$(1)),slow,$(if $(filter tt_%,$(1)),typ,fast))
+handoff_libs_dtwa_part = $(KIT_LIB)/sky130_fd_sc_hd__$(1).lib
+handoff_libs_dtwa = $(KIT_LIB)/sky130_fd_sc_hd__$(1).lib $(TOP_PART_VIEWS)/dtwa_part_$(call handoff_view_of,$(1)).lib $(TOP_SRAM_LIBS)
+define handoff_sdc
+	HANDOFF_ODB=$(SIGNOFF_OUT)/$(1)/layout/final.odb HANDOFF_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$(3).spef \
+	  HANDOFF_LIBS="$(call handoff_libs_$(1),$(3))" HANDOFF_SDC=flow/$(1)/$(2).sdc HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
+	  HANDOFF_OUT=$(HANDOFF_OUT)/$(1)/$(2)_$(3).sdc HANDOFF_PORTS=$(HANDOFF_OUT)/logs/ports_$(1)_$(2)_$(3).tsv openroad -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl \
+	  > $(HANDOFF_OUT)/logs/sdc_$(1)_$(2)_$(3).log 2>&1 || { tail -20 $(HANDOFF_OUT)/logs/sdc_$(1)_$(2)_$(3).log; exit 1; }
+
+endef
+
+# The written constraints are checked in a fresh sta session that reads only
+# the hand-off and the kit, at every corner: its worst slack against the
+# sign-off's, and its slack through each port against the writing session's.
+HANDOFF_TIMING = $(HANDOFF_PYTHON) scripts/handoff.py timing $(HANDOFF_OUT) \
+	$(foreach level,$(HANDOFF_LEVELS),--run $(level)=$(SIGNOFF_OUT)/$(level)) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
+	--kit $(PDK_ROOT)/sky130A/libs.ref --kit-lib $(KIT_LIB) --sram-lib $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib \
+	--threads $(HANDOFF_THREADS)
 
 # The clock report is written even when it misses a limit, and its last
 # line then says so. The hand-off goes on from the best routed database.
@@ -490,11 +515,14 @@ handoff:
 	mkdir -p $(HANDOFF_OUT)/logs
 	$(HANDOFF_PYTHON) scripts/handoff.py copy $(HANDOFF_OUT) $(handoff_copies)
 
-	for level in dtwa dtwa_part; do \
+	for level in $(HANDOFF_LEVELS); do \
 	  HANDOFF_ODB=$(SIGNOFF_OUT)/$$level/layout/final.odb HANDOFF_NETLIST=$(HANDOFF_OUT)/$$level/$$level \
 	  openroad -no_init -exit scripts/handoff.tcl > $(HANDOFF_OUT)/logs/netlists_$$level.log 2>&1 \
 	  || { tail -20 $(HANDOFF_OUT)/logs/netlists_$$level.log; exit 1; }; \
 	done
+
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(level),$(mode),$(corner)))))
+	$(HANDOFF_TIMING)
 
 	$(HANDOFF_PYTHON) scripts/handoff.py gds $(HANDOFF_OUT)/dtwa/dtwa.gds --top dtwa --netlist $(HANDOFF_OUT)/dtwa/dtwa.v \
 	  --part-gds $(HANDOFF_OUT)/dtwa_part/dtwa_part.gds --sram-gds $(SRAM_GDS)

@@ -44,11 +44,15 @@ file                         content
                              cells without a signal pin (taps, decaps, fill).
 ``NAME_CORNER.spef``         the sign-off's extracted parasitics at each of the three
                              corners, with the same names as the netlists
-``func.sdc``, ``shift.sdc``  constraints of each mode
+``MODE_CORNER.sdc``          constraints of each mode (``func``, ``shift``) at each of the
+                             three corners, with every port delay in numbers (see
+                             Constraints)
 ===========================  ===============================================================
 
 ``clock_report.rst`` beside them gives insertion and skew by partition
 instance, by SRAM clock pin and for the ring clock, at ss and ff.
+``timing_check.txt`` gives the slack that the hand-off views alone reproduce
+against the sign-off's.
 
 The top's timing views time its SRAMs by their typical view at every corner
 and its partitions by the partition's view of the same corner, so their arcs
@@ -172,12 +176,36 @@ Control ring). A shorter reset leaves the state undefined.
 Constraints
 -----------
 
-The block was closed and signed off with ``func.sdc`` and ``shift.sdc``. In
-both, every port delay counts from the mean clock arrival at the block's own
-registers, not from the clock port. The SDC gets that reference from the
-procedure ``at_mean_arrival``, which the sign-off installation provides in
-``/opt/signoff/sdc.tcl``. Before a clock tree exists the procedure gives a
-plain ``-clock`` option.
+The block was closed and signed off with the project's ``func.sdc`` and
+``shift.sdc``. In both, every port delay counts from the mean clock arrival at
+the block's own registers, not from the clock port. Those files get that
+reference from a procedure of the sign-off installation, which names the
+register nearest the mean as ``-reference_pin``. The hand-off does not carry
+them.
+
+The hand-off carries instead one SDC for each mode and corner, written by
+``make handoff`` from the signed-off layout, its parasitics and its Liberty
+at that corner. It keeps the project's constraints and their comments, and
+gives every port delay as a number from the ideal clock edge. That number
+already holds the reference register's clock arrival at that corner, the late
+one for ``-max`` and the early one for ``-min``, and the file's header names
+the register and both arrivals. For example, the partition's ``fwd_in``
+budget of 2.7 ns reads about 5.41 ns in ``func_ss_100C_1v60.sdc`` when the
+reference register's late arrival at ss is about 2.71 ns. The numbers hold
+for this layout only, and the clocks must be propagated, which each file
+sets.
+The files read no other file and name no path.
+
+``make handoff`` checks every file in a fresh OpenSTA session that reads only
+the hand-off's netlist, SPEF, Liberty and SDC, and the kit's libraries. The
+session times with on-chip variation and with recovery, removal and clock
+gating checks, as the sign-off does. Its worst setup and hold slack must
+equal the sign-off's within 5 ps in each mode at each corner, and the slack
+through each port must equal that of the session that wrote the file within
+5 ps, or the hand-off stops. The top's SRAMs are read there by the kit's own
+typical view. The flow uses a copy without the 0.04 ns limit on the input
+transition, which changes no delay and no check, so the integrator needs no
+file of ours for them.
 
 Functional mode holds ``scan_en`` and ``test_mode`` at 0. Clock uncertainty
 is 0.4 ns for setup and 0.05 ns for hold on both clocks. Cell and net delays
@@ -345,6 +373,3 @@ weaknesses:
 - Design review case T5: the detour openings now end at the placement
   blockages, and the floorplan check's ``detour_clearance`` rule passed on
   the release run's routed top.
-- The constraints source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``.
-  A chip flow without the sign-off installation must give the port delays
-  their reference to the mean register arrival in its own way.

@@ -152,6 +152,154 @@ def gds(args):
         print(f"{args.top_gds}: {count} x {master}, layout present")
 
 
+# Timing of the written constraints
+
+VIEWS = {"ss_100C_1v60": "slow", "tt_025C_1v80": "typ", "ff_n40C_1v95": "fast"}
+OUTSIDE = re.compile(r"^\s*(source|read_\w+|exec|open|load|package|cd)\b|\[\s*(exec|open|glob|file|source)\b|\$(::)?env\b|/opt/", re.M)
+
+
+def signed_off(report, path, side, mode, corner):
+    """The sign-off's worst slack of one side, mode and corner, from its slack check."""
+    slack = report.get("checks", {}).get("slack", {})
+    item = next((item for item in slack.get("items", []) if item.get("name") == f"{side}/{mode}/{corner}"), None)
+    if item is None or item.get("status") == "error":
+        fail(f"{path}: the slack check has no {side}/{mode}/{corner} figure" + (f" ({item.get('text')})" if item else ""))
+    figure = slack.get("figures", {}).get(f"{side}_slack_{mode}_{corner}_ns", {}).get("value")
+    if not isinstance(figure, (int, float)):
+        fail(f"{path}: the slack check has no figure {side}_slack_{mode}_{corner}_ns")
+    return figure
+
+
+def port_slacks(path):
+    """{port: (setup, hold)} as the writing session or the check wrote them."""
+    if lacking(path):
+        fail(f"{path} is {lacking(path)}")
+    table = {}
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) != 3 or not all(re.fullmatch(r"-?[0-9.]+(e[-+]?[0-9]+)?|none", value) for value in fields[1:]):
+            fail(f"{path}: cannot read the line {line!r}")
+        table[fields[0]] = tuple(None if value == "none" else float(value) for value in fields[1:])
+    if not table:
+        fail(f"{path} lists no port")
+    return table
+
+
+def port_misses(reference, checked, tolerance):
+    """Ports whose setup or hold slack differs, and the largest difference in ns."""
+    misses, apart = [], 0.0
+    for port in sorted(set(reference) | set(checked)):
+        if port not in reference or port not in checked:
+            misses.append(f"{port} is only in the {'check' if port in checked else 'writing session'}")
+            continue
+        for side, want, got in zip(("setup", "hold"), reference[port], checked[port]):
+            if (want is None) != (got is None):
+                misses.append(f"{port} {side} is {'unconstrained' if got is None else 'constrained'} in the check only")
+            elif want is not None:
+                apart = max(apart, abs(got - want))
+                if abs(got - want) > tolerance:
+                    misses.append(f"{port} {side} {got:.4f} ns against {want:.4f} ns")
+    return misses, apart
+
+
+def session_inputs(args, out, level, mode, corner):
+    """The files that one check session reads, each in the hand-off or the kit."""
+    netlist = out / level / f"{level}.v"
+    inputs = {"netlist": netlist, "spef": out / level / f"{level}_{corner}.spef", "sdc": out / level / f"{mode}_{corner}.sdc"}
+    if lacking(netlist):
+        fail(f"{netlist} is {lacking(netlist)}")
+    inputs["libs"] = [Path(args.kit_lib) / f"sky130_fd_sc_hd__{corner}.lib"]
+    for master in sorted(macro_instances(netlist)):
+        if master.startswith("sky130_sram_"):
+            inputs["libs"].append(Path(args.sram_lib) / f"{master}_TT_1p8V_25C.lib")
+        else:
+            inputs["libs"].append(out / master / f"{master}_{VIEWS[corner]}.lib")
+    kit = Path(args.kit).resolve()
+    for path in [inputs["netlist"], inputs["spef"], inputs["sdc"], *inputs["libs"]]:
+        if lacking(path):
+            fail(f"{path} is {lacking(path)}")
+        if not (path.resolve().is_relative_to(out) or path.resolve().is_relative_to(kit)):
+            fail(f"{path} is neither in the hand-off nor in the kit")
+    if found := OUTSIDE.search(inputs["sdc"].read_text()):
+        fail(f"{inputs['sdc']} reads or names something outside the hand-off: {found.group(0).strip()}")
+    return inputs
+
+
+def check_session(args, inputs, ports, log_path):
+    """Worst setup and hold in ns from a fresh sta session, or the reason that it gave none."""
+    environment = dict(os.environ, HANDOFF_TOP=inputs["netlist"].stem, HANDOFF_NETLIST=str(inputs["netlist"]),
+                       HANDOFF_SPEF=str(inputs["spef"]), HANDOFF_LIBS=" ".join(map(str, inputs["libs"])),
+                       HANDOFF_SDC=str(inputs["sdc"]), HANDOFF_PORTS=str(ports))
+    command = ["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", str(Path(args.script).resolve())]
+    try:
+        run = subprocess.run(command, env=environment, capture_output=True, text=True, timeout=args.timeout)
+        log, status = run.stdout + run.stderr, run.returncode
+    except subprocess.TimeoutExpired as stopped:
+        log, status = f"{stopped.stdout or ''}{stopped.stderr or ''}\nFAIL: timed out after {args.timeout} s", 1
+    log_path.write_text(log)
+    found = re.findall(r"^worst setup (\S+) ns, worst hold (\S+) ns$", log, re.M)
+    failed = next((line for line in log.splitlines() if line.startswith("FAIL")), None)
+    if status != 0 or failed or len(found) != 1:
+        return None, failed or f"status {status}, no figures"
+    return tuple(float(value) for value in found[0]), None
+
+
+def timing(args):
+    out = Path(args.out).resolve()
+    logs = out / "logs"
+    logs.mkdir(parents=True, exist_ok=True)
+    tolerance = args.tolerance_ps / 1000
+    rows = [("level", "mode", "corner", "setup sign-off", "setup hand-off", "hold sign-off", "hold hand-off", "apart (ps)",
+             "ports, apart (ps)", "result")]
+    problems = []
+    for item in args.run:
+        level, _, folder = item.partition("=")
+        report_path = Path(folder) / "report.json"
+        if lacking(report_path):
+            fail(f"{report_path} is {lacking(report_path)}: the sign-off of {level} has not run")
+        report = json.loads(report_path.read_text())
+        for corner in args.corners:
+            for mode in args.modes:
+                inputs = session_inputs(args, out, level, mode, corner)
+                expected = [signed_off(report, report_path, side, mode, corner) for side in ("setup", "hold")]
+                label = f"{level} {mode} {corner}"
+                checked_ports = logs / f"ports_check_{level}_{mode}_{corner}.tsv"
+                log_path = logs / f"timing_{level}_{mode}_{corner}.log"
+                figures, reason = check_session(args, inputs, checked_ports, log_path)
+                if figures is None:
+                    problems.append(f"{label}: {reason} (see {log_path})")
+                    rows.append((level, mode, corner, f"{expected[0]:.4f}", "-", f"{expected[1]:.4f}", "-", "-", "-", "no figures"))
+                    continue
+
+                misses = []
+                for side, want, got in zip(("setup", "hold"), expected, figures):
+                    if abs(got - want) > tolerance:
+                        misses.append(side)
+                        problems.append(f"{label}: {side} {got:.4f} ns from the hand-off against {want:.4f} ns at sign-off, "
+                                        f"{abs(got - want) * 1000:.1f} ps apart")
+                apart = max(abs(got - want) for want, got in zip(expected, figures))
+                # The session that wrote the SDC also wrote the slack through each port.
+                reference = port_slacks(logs / f"ports_{level}_{mode}_{corner}.tsv")
+                ports, port_apart = port_misses(reference, port_slacks(checked_ports), tolerance)
+                if ports:
+                    misses.append(f"{len(ports)} ports")
+                    problems.append(f"{label}: {len(ports)} of {len(reference)} ports differ in slack from the writing session: "
+                                    + "; ".join(ports[:4]))
+                rows.append((level, mode, corner, f"{expected[0]:.4f}", f"{figures[0]:.4f}", f"{expected[1]:.4f}", f"{figures[1]:.4f}",
+                             f"{apart * 1000:.1f}", f"{len(reference)}, {port_apart * 1000:.1f}",
+                             "differs in " + " and ".join(misses) if misses else "within"))
+
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    lines = ["Worst slack in ns from the hand-off views in a fresh sta session against the sign-off's, and the slack through each port",
+             f"against the writing session's, each at most {args.tolerance_ps:g} ps apart", ""]
+    lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    (out / "timing_check.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    if problems:
+        fail("the hand-off constraints do not give the sign-off's slack:\n  " + "\n  ".join(problems))
+    print(f"PASS: {len(rows) - 1} sessions within {args.tolerance_ps:g} ps of the sign-off")
+
+
 # Manifest
 
 def git(*words):
@@ -211,7 +359,7 @@ def manifest(args):
     rows = [("file", "bytes", "sha256", "run", "source")]
     for destination, source in found:
         level = destination.split("/")[0]
-        run = level if level in runs else "both" if destination == "clock_report.rst" else "-"
+        run = level if level in runs else "both" if destination in ("clock_report.rst", "timing_check.txt") else "-"
         path = out / destination
         digest = sha256(path)
         origin = os.path.relpath(source)
@@ -241,6 +389,20 @@ def main():
     step.add_argument("--part-gds", required=True)
     step.add_argument("--sram-gds", required=True, help="folder of the kit's SRAM GDS")
     step.set_defaults(handler=gds)
+
+    step = commands.add_parser("timing", help="time the written constraints on the hand-off views against the sign-off")
+    step.add_argument("out")
+    step.add_argument("--run", action="append", required=True, metavar="LEVEL=FOLDER", help="a level and its sign-off output folder")
+    step.add_argument("--modes", nargs="+", required=True)
+    step.add_argument("--corners", nargs="+", required=True, choices=sorted(VIEWS))
+    step.add_argument("--kit", required=True, help="the kit's folder, the only one outside the hand-off that the check reads")
+    step.add_argument("--kit-lib", required=True, help="folder of the kit's standard cell Liberty")
+    step.add_argument("--sram-lib", required=True, help="folder of the kit's SRAM Liberty")
+    step.add_argument("--script", default=str(Path(__file__).with_name("handoff_check.tcl")))
+    step.add_argument("--threads", type=int, default=2)
+    step.add_argument("--timeout", type=int, default=3600)
+    step.add_argument("--tolerance-ps", type=float, default=5.0)
+    step.set_defaults(handler=timing)
 
     step = commands.add_parser("manifest", help="check every view and write MANIFEST.txt")
     step.add_argument("out")

@@ -77,5 +77,56 @@ expect pass - ir_sum_within python3 $own/ir_sum.py $cases/ir_sum/top.json $cases
 expect fail "is over 3.0%" ir_sum_over python3 $own/ir_sum.py $cases/ir_sum/top.json $cases/ir_sum/part_over.json
 expect fail "has no ir_drop_pct" ir_sum_missing python3 $own/ir_sum.py $cases/ir_sum/top.json $cases/ir_sum/part_missing.json
 
+# Hand-off constraints
+# The small block's report holds the worst slack of an openroad session that
+# reads its database, parasitics and SDC as the sign-off does. The writer
+# resolves the SDC at both corners, and the check must reproduce that slack
+# from the written files alone, and refuse each spoiled copy.
+block=$cases/handoff
+handoff=$scratch/handoff
+kit_lib=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib
+mkdir -p $handoff/handoff_block $handoff/logs
+$own/run_tcl.sh openroad $block/database.tcl "$PWD/$block/handoff_block.v" "$scratch/handoff_block.odb" > "$scratch/handoff_database.log" 2>&1
+HANDOFF_ODB=$scratch/handoff_block.odb HANDOFF_NETLIST=$handoff/handoff_block/handoff_block \
+  openroad -no_init -exit scripts/handoff.tcl > "$scratch/handoff_netlist.log" 2>&1
+write_sdc() {
+  HANDOFF_ODB=$scratch/handoff_block.odb HANDOFF_SPEF=$block/handoff_block.spef HANDOFF_LIBS=$kit_lib/sky130_fd_sc_hd__$2.lib \
+    HANDOFF_SDC=$1 HANDOFF_MODE=func HANDOFF_CORNER=$2 HANDOFF_OUT=$3 HANDOFF_PORTS=$handoff/logs/ports_handoff_block_func_$2.tsv \
+    openroad -no_init -threads 2 -exit scripts/handoff_sdc.tcl
+}
+for corner in ss_100C_1v60 ff_n40C_1v95; do
+  cp $block/handoff_block.spef $handoff/handoff_block/handoff_block_$corner.spef
+  write_sdc $block/func.sdc $corner $handoff/handoff_block/func_$corner.sdc > "$scratch/handoff_sdc_$corner.log" 2>&1
+done
+check_handoff() {
+  python3 scripts/handoff.py timing "$1" --run handoff_block="$2" --modes func --corners ss_100C_1v60 ff_n40C_1v95 \
+    --kit $PDK_ROOT/sky130A/libs.ref --kit-lib $kit_lib --sram-lib $PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib
+}
+# spoil NAME CORNER: a copy of the hand-off, and the path of its SDC at that corner
+spoil() {
+  rm -rf "$scratch/$1"
+  cp -r $handoff "$scratch/$1"
+  echo "$scratch/$1/handoff_block/func_$2.sdc"
+}
+shift_input() {
+  awk '/^set_input_delay -clock clk -min / && !done { $5 = sprintf("%.4f", $5 + 0.1); done = 1 } { print }' "$1"
+}
+expect pass - handoff_timing check_handoff $handoff $block/signed_off
+shifted=$(spoil handoff_shifted_worst ss_100C_1v60)
+shift_input $handoff/handoff_block/func_ss_100C_1v60.sdc > "$shifted"
+expect fail "ns at sign-off" handoff_timing_shifted_worst check_handoff "$scratch/handoff_shifted_worst" $block/signed_off
+shifted=$(spoil handoff_shifted_port ff_n40C_1v95)
+shift_input $handoff/handoff_block/func_ff_n40C_1v95.sdc > "$shifted"
+expect fail "ports differ in slack" handoff_timing_shifted_port check_handoff "$scratch/handoff_shifted_port" $block/signed_off
+unclocked=$(spoil handoff_unclocked ff_n40C_1v95)
+grep -v "^create_clock" $handoff/handoff_block/func_ff_n40C_1v95.sdc > "$unclocked"
+expect fail "defines no clock" handoff_timing_no_clock check_handoff "$scratch/handoff_unclocked" $block/signed_off
+sourcing=$(spoil handoff_sourcing ff_n40C_1v95)
+{ echo "source /opt/signoff/sdc.tcl"; cat $handoff/handoff_block/func_ff_n40C_1v95.sdc; } > "$sourcing"
+expect fail "outside the hand-off" handoff_timing_sourcing check_handoff "$scratch/handoff_sourcing" $block/signed_off
+expect fail "the slack check has no" handoff_timing_no_figure check_handoff $handoff $block/no_figure
+{ echo "source $PWD/$block/database.tcl"; cat $block/func.sdc; } > "$scratch/handoff_sourcing.sdc"
+expect fail "which the hand-off cannot carry" handoff_sdc_sourcing write_sdc "$scratch/handoff_sourcing.sdc" ss_100C_1v60 "$scratch/handoff_sourcing_out.sdc"
+
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]
