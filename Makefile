@@ -494,8 +494,9 @@ handoff_libs_dtwa = $(KIT_LIB)/sky130_fd_sc_hd__$(1).lib $(TOP_PART_VIEWS)/dtwa_
 define handoff_sdc
 	HANDOFF_ODB=$(SIGNOFF_OUT)/$(1)/layout/final.odb HANDOFF_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$(3).spef \
 	  HANDOFF_LIBS="$(call handoff_libs_$(1),$(3))" HANDOFF_SDC=flow/$(1)/$(2).sdc HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
-	  HANDOFF_OUT=$(HANDOFF_OUT)/$(1)/$(2)_$(3).sdc HANDOFF_PORTS=$(HANDOFF_OUT)/logs/ports_$(1)_$(2)_$(3).tsv openroad -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl \
-	  > $(HANDOFF_OUT)/logs/sdc_$(1)_$(2)_$(3).log 2>&1 || { tail -20 $(HANDOFF_OUT)/logs/sdc_$(1)_$(2)_$(3).log; exit 1; }
+	  HANDOFF_OUT=$(HANDOFF_OUT)/$(1)/$(2)_$(3).sdc HANDOFF_PORTS=$(HANDOFF_OUT)/logs/ports_$(1)_$(2)_$(3).tsv \
+	  openroad -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl > $(HANDOFF_OUT)/logs/sdc_$(1)_$(2)_$(3).log 2>&1 \
+	  || { tail -20 $(HANDOFF_OUT)/logs/sdc_$(1)_$(2)_$(3).log; exit 1; }
 
 endef
 

@@ -18,9 +18,7 @@ foreach path [concat $::env(HANDOFF_NETLIST) $::env(HANDOFF_SPEF) $::env(HANDOFF
 
 # Netlist and libraries
 foreach lib $::env(HANDOFF_LIBS) {
-  if {[read_liberty $lib] eq "0"} {
-    fail "cannot read $lib"
-  }
+  read_liberty $lib
 }
 read_verilog $::env(HANDOFF_NETLIST)
 if {![link_design $::env(HANDOFF_TOP)]} {
@@ -59,7 +57,7 @@ foreach line [split $annotation \n] {
   }
 }
 if {[llength $bare] || $partial > 0} {
-  fail "[llength $bare] loaded drivers without parasitics (first [lrange $bare 0 4]) and $partial partly annotated in $::env(HANDOFF_SPEF)"
+  fail "$::env(HANDOFF_SPEF) leaves [llength $bare] of $count unannotated drivers with loads (first [lrange $bare 0 4]) and $partial partly annotated"
 }
 
 # Analysis as the sign-off sets it

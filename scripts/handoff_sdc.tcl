@@ -184,7 +184,7 @@ if {!$propagated} {
 }
 
 set handle [open $::env(HANDOFF_OUT) w]
-puts $handle "# [file rootname [file tail $::env(HANDOFF_SDC)]] mode of [[ord::get_db_block] getName] at $::env(HANDOFF_CORNER), written by scripts/handoff_sdc.tcl from [file tail $::env(HANDOFF_SDC)]"
+puts $handle "# $::env(HANDOFF_MODE) mode of [[ord::get_db_block] getName] at $::env(HANDOFF_CORNER), written by make handoff from the signed-off layout"
 puts $handle "# Port delays count from the ideal clock edge. The SDC gave them against the clock arrival at the"
 puts $handle "# register nearest the mean arrival at this corner, which is now part of each number (late for -max,"
 puts $handle "# early for -min):"

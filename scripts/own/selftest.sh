@@ -124,6 +124,10 @@ expect fail "defines no clock" handoff_timing_no_clock check_handoff "$scratch/h
 sourcing=$(spoil handoff_sourcing ff_n40C_1v95)
 { echo "source /opt/signoff/sdc.tcl"; cat $handoff/handoff_block/func_ff_n40C_1v95.sdc; } > "$sourcing"
 expect fail "outside the hand-off" handoff_timing_sourcing check_handoff "$scratch/handoff_sourcing" $block/signed_off
+spoil handoff_unannotated ss_100C_1v60 > /dev/null
+awk '/^\*D_NET q_mid / { skip = 1 } !skip { print } /^\*END/ { skip = 0 }' $block/handoff_block.spef \
+  > "$scratch/handoff_unannotated/handoff_block/handoff_block_ss_100C_1v60.spef"
+expect fail "unannotated drivers with loads" handoff_timing_unannotated check_handoff "$scratch/handoff_unannotated" $block/signed_off
 expect fail "the slack check has no" handoff_timing_no_figure check_handoff $handoff $block/no_figure
 { echo "source $PWD/$block/database.tcl"; cat $block/func.sdc; } > "$scratch/handoff_sourcing.sdc"
 expect fail "which the hand-off cannot carry" handoff_sdc_sourcing write_sdc "$scratch/handoff_sourcing.sdc" ss_100C_1v60 "$scratch/handoff_sourcing_out.sdc"
