@@ -138,9 +138,10 @@ sta::set_gated_clk_checks_enabled 1
 read_parasitics
 
 # Reference arrivals
-# A delay against a reference pin counts from that pin's clock arrival on the
-# same side: the late arrival for -max and the early one for -min, input and
-# output alike. We take the rising edge, as at_mean_arrival does.
+# OpenSTA counts a delay against a reference pin from that pin's clock
+# arrival on the delay's own side, the late one for -max and the early one for
+# -min, for outputs too (not the opposite side that a capturing clock gets).
+# We take the rising edge, as at_mean_arrival does.
 proc arrival {pin clock side} {
   set vertex [lindex [$pin vertices] 0]
   set found {}
