@@ -73,7 +73,7 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export SCAN_CHAIN_CLOCKS = clk clk clk ring_clk
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/feedthroughs.tcl
-export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/tie_padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/padding.tcl
 
 # Clock tree and repair
 # The hook places the trunk, the partition H and one register tap for each
@@ -91,6 +91,10 @@ export SETUP_SLACK_MARGIN = 0.05
 # on long routes and on nets that antenna diodes joined after the repair.
 export SLEW_MARGIN = 50
 export CAP_MARGIN = 20
+
+# Parasitics
+# Layer values correlated with the kit's extraction, one set for each corner
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = met1
