@@ -108,153 +108,33 @@ remove_fillers
 global_route -start_incremental
 source $::env(PROJECT_ROOT)/flow/common/tie_padding.tcl
 
-if {$round == 0} {
-  # Setup on the extracted parasitics first, by sizing and pin swaps only:
-  # these make no new net, so every wire keeps its extracted load. On run G's
-  # routed database this took setup from -0.843 to +0.023 ns with 41 cells
-  # upsized (runs/dtwa_clean_signoff.rst); the repair below, on the router's
-  # estimates, had not seen those misses. It must follow the incremental global
-  # route, since resizing marks nets dirty in the router.
-  repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap" -verbose
-  report_worst_slack -max
-
-  # Clock drivers of long wires
-  # A clock buffer smaller than clkbuf_8 whose net spans more than 400 um is
-  # upsized. The tree script keeps a clkbuf_16 on each register tap's root
-  # wire, so this should find none there; when it did find the taps' roots
-  # (run of runs/dtwa_clean_signoff.rst), their registers came up to 1.4 ns
-  # early.
-  set strong [lindex [get_lib_cells */sky130_fd_sc_hd__clkbuf_8] 0]
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^sky130_fd_sc_hd__clkbuf_([124])$} $master]} continue
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL"} continue
-    set low_x 1e12
-    set low_y 1e12
-    set high_x -1e12
-    set high_y -1e12
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] - x y
-      set low_x [expr {min($low_x, $x)}]
-      set low_y [expr {min($low_y, $y)}]
-      set high_x [expr {max($high_x, $x)}]
-      set high_y [expr {max($high_y, $y)}]
-    }
-    set span [ord::dbu_to_microns [expr {$high_x - $low_x + $high_y - $low_y}]]
-    if {$span > 400.0} {
-      puts "ECO: [$inst getName] $master drives [format %.0f $span] um, now clkbuf_8"
-      replace_cell [get_cells [$inst getName]] $strong
-    }
-  }
-
-  # Repair with the router's estimates rather than the extracted loads. The
-  # nets that repair creates have no extracted parasitics, so with only the
-  # SPEF read it saw them as ideal and put clkbuf_1 repeaters on millimetre
-  # routes (the first ECO lost 5 ns of setup). The weakest buffers stay out.
-  # Against the estimates, a margin of 20% left about 300 pins over the limit once
-  # extracted (runs/dtwa_top_route.rst), so slew is repaired with 40%.
-  set_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1}
-  estimate_parasitics -global_routing
-  repair_design -slew_margin 40 -cap_margin 20 -verbose
-  repair_timing -setup -hold -setup_margin 0.05 -hold_margin 0.05 -verbose
-
-  # Routing every net again
-  # The ECO's route used to keep the wires of every net that the repair did
-  # not touch and to route only the touched nets, on guides from an
-  # incremental global route. On the top rebuilt at commit 9c0a82f those nets
-  # (371, among them feedthrough nets of over 800 um) were laid across the
-  # kept wires of untouched nets: the first round of detailed routing ended
-  # with 4,325 shorts and spacing violations, 4,251 of them on touched nets,
-  # and stopped with DRT-1231 on the reset pin of u_egress.return_beat[2],
-  # whose net (net18005) the repair had not touched, once the router tried
-  # to route that net again. The same stop came in a session that read the
-  # legalized database and routed it on its own, with the flow's layers and
-  # derates or without them. The router keeps no access points for the pins
-  # of nets that it is not asked to route, and it could not move the kept
-  # wires out of the way. So the first detailed route of the ECO takes the
-  # wires of every signal net out, and every net is routed globally and then
-  # in detail from the start, with the flow's routing layers and derates
-  # (flow/dtwa/pre_global_route.tcl, the kit's fastroute.tcl). Later rounds
-  # after antenna repair route incrementally, as before.
-  # Here the incremental global route only closes the router's incremental
-  # mode, since the first detailed route removes every wire and routes all
-  # nets globally again, where congestion stays fatal. On the top built at
-  # commit 24c72cd the incremental route ended with 10 overflowing gcells
-  # and stopped the ECO (GRT-0116), so that one call lets congestion pass.
-  rename ::global_route ::eco_global_route
-  proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} { lappend args -allow_congestion }
-    uplevel 1 [list ::eco_global_route {*}$args]
-  }
-
-  # The clock nets lose the tree's non-default rules before the full route.
-  # On the clean build of commit 1a02631 the global route inside the first
-  # antenna repair disabled one such rule for congestion and then stopped
-  # with GRT-0183 (heap underflow on net25245), a fault that removing the
-  # rules is known to avoid. The router then lays the clock nets at the
-  # normal width and spacing on met3 to met5.
-  rename ::detailed_route ::eco_detailed_route
-  set ::eco_full_route 1
-  proc ::detailed_route {args} {
-    if {$::eco_full_route} {
-      set ::eco_full_route 0
-      set count 0
-      set rules 0
-      foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-          incr count
-        }
-        if {[$net getNonDefaultRule] ne "NULL"} {
-          $net setNonDefaultRule NULL
-          incr rules
-        }
-      }
-      puts "ECO: wires of $count nets removed, every net is routed again"
-      puts "ECO: non-default rules taken off $rules clock nets"
-      set_routing_layers -clock met3-met5
-      set_routing_layers -signal met1-met5
-      set_global_routing_layer_adjustment met1 0.45
-      set_global_routing_layer_adjustment met2 0.35
-      set_global_routing_layer_adjustment met3 0.15
-      set_global_routing_layer_adjustment met4 0.1
-      set_global_routing_layer_adjustment met5 0.0
-      global_route -congestion_iterations 30 -verbose \
-        -congestion_report_file $::env(ECO_WORK)/eco_congestion.rpt
-    }
-    uplevel 1 [list ::eco_detailed_route {*}$args]
-  }
-}
-
-# Later rounds
-# Round 0 repairs against the router's estimates and then routes every net
-# again, so its final wires were seen by no repair. Each later round repairs
-# on the extracted loads of the last route, routes the touched nets
-# incrementally and extracts again. The Makefile runs rounds until the
-# extracted check is clean and stops with an error after the fourth. New
-# nets have no extracted load in the round that makes them, so the next
-# round's extraction judges them.
+# Repair of the remainder
+# Every round repairs on the extracted loads of the route before it, routes
+# only the nets that it touched and extracts again, and the Makefile runs
+# rounds until the extracted check is clean, stopping with an error after
+# the fourth. The flow's own route is closed against the extraction's layer
+# values (flow/dtwa/layer_rc.tcl), so round 0 finds only a remainder. No
+# round takes out the wires of a net that it did not touch, and the clock
+# nets keep the tree's non-default rules. New nets have no extracted load
+# in the round that makes them, so the next round's extraction judges them.
 #
-# Setup is sized first, while the router's incremental mode is open, as in
-# round 0. repair_timing marks a routed design's parasitics as coming from
-# detailed routing, and repair_design then builds each net's tree from the
-# global routes that the router derives from the wires; on the clean build
-# of commit 5842218 one such route reached 1 of the 27 pins of net20848 and
-# stopped the round (RSZ-0074). So slew and capacitance are repaired with
-# placement estimates, which build trees from the pins. Every net that the
-# repair does not touch keeps its extracted load, so only nets that fail on
-# the extracted route are repaired, but each is rebuffered against the
-# estimate, which the extraction exceeds on long nets. On that build's
-# round-0 route, over 10,522 nets of more than 150 um, the extracted wire
-# capacitance was a median 1.25 times the estimate, and far-end slew up to 4
-# times it, on the worst net (net14582, 828 um, 1.23 ns against 0.30 ns).
-# With the estimate's resistance and capacitance as they are, the repair
-# found 24 slew and 26 capacitance misses there and inserted one buffer. So
-# both are doubled for this repair, which makes the wire's share of slew four
-# times larger, and wire length alone starts no repair.
+# Setup is sized first, while the router's incremental mode is open, since
+# resizing marks nets dirty in the router. repair_timing marks a routed
+# design's parasitics as coming from detailed routing, and repair_design
+# then builds each net's tree from the global routes that the router derives
+# from the wires; on the clean build of commit 5842218 one such route reached
+# 1 of the 27 pins of net20848 and stopped the round (RSZ-0074). So slew and
+# capacitance are repaired with placement estimates, which build trees from
+# the pins. Every net that the repair does not touch keeps its extracted
+# load, so only nets that fail on the extracted route are repaired, but each
+# is rebuffered against the estimate, which the extraction exceeds on long
+# nets. On that build's round-0 route, over 10,522 nets of more than 150 um,
+# the extracted wire capacitance was a median 1.25 times the estimate, and
+# far-end slew up to 4 times it, on the worst net (net14582, 828 um, 1.23 ns
+# against 0.30 ns). With the estimate's resistance and capacitance as they
+# are, the repair found 24 slew and 26 capacitance misses there and inserted
+# one buffer. So both are doubled for this repair, which makes the wire's
+# share of slew four times larger, and wire length alone starts no repair.
 #
 # repair_design leaves clock nets alone. An input port whose net fails
 # (ring_clk, 1.06 ns on its 480 um wire to the ring clock's root buffer on
@@ -333,24 +213,57 @@ proc eco_block_output_buffers {} {
   return $count
 }
 
-if {$round > 0} {
-  repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -verbose
-  report_worst_slack -max
+repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -verbose
+report_worst_slack -max
 
-  est::set_parasitics_src "placement"
-  # The estimate's values are the kit's met1 values in the flow's setRC.tcl.
-  set handle [open $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl]
-  set rc [read $handle]
-  close $handle
-  if {![regexp {set_layer_rc -layer met1 -capacitance (\S+) -resistance (\S+)} $rc - cap res]} {
-    error "ECO: no met1 values in setRC.tcl"
+# Hold on the extracted loads, with delay cells on the failing endpoints only
+repair_timing -hold -hold_margin 0.05 -verbose
+report_worst_slack -min
+
+# Clock drivers of long wires
+# A clock buffer smaller than clkbuf_8 whose net spans more than 400 um is
+# upsized. The tree script keeps a clkbuf_16 on each register tap's root
+# wire, so this should find none there; when it did find the taps' roots
+# (run of runs/dtwa_clean_signoff.rst), their registers came up to 1.4 ns
+# early.
+set strong [lindex [get_lib_cells */sky130_fd_sc_hd__clkbuf_8] 0]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^sky130_fd_sc_hd__clkbuf_([124])$} $master]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  set low_x 1e12
+  set low_y 1e12
+  set high_x -1e12
+  set high_y -1e12
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] - x y
+    set low_x [expr {min($low_x, $x)}]
+    set low_y [expr {min($low_y, $y)}]
+    set high_x [expr {max($high_x, $x)}]
+    set high_y [expr {max($high_y, $y)}]
   }
-  set_wire_rc -signal -resistance [expr {2.0 * $res}] -capacitance [expr {2.0 * $cap}]
-  puts "ECO: [eco_port_buffers 0.9] input ports buffered"
-  puts "ECO: [eco_block_output_buffers] partition outputs buffered"
-  set_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1}
-  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 20000 -verbose
+  set span [ord::dbu_to_microns [expr {$high_x - $low_x + $high_y - $low_y}]]
+  if {$span > 400.0} {
+    puts "ECO: [$inst getName] $master drives [format %.0f $span] um, now clkbuf_8"
+    replace_cell [get_cells [$inst getName]] $strong
+  }
 }
+
+# Slew and capacitance on placement estimates
+est::set_parasitics_src "placement"
+# The estimate's values are the kit's met1 values in the flow's setRC.tcl.
+set handle [open $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl]
+set rc [read $handle]
+close $handle
+if {![regexp {set_layer_rc -layer met1 -capacitance (\S+) -resistance (\S+)} $rc - cap res]} {
+  error "ECO: no met1 values in setRC.tcl"
+}
+set_wire_rc -signal -resistance [expr {2.0 * $res}] -capacitance [expr {2.0 * $cap}]
+puts "ECO: [eco_port_buffers 0.9] input ports buffered"
+puts "ECO: [eco_block_output_buffers] partition outputs buffered"
+set_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1}
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 20000 -verbose
 
 # Diodes beside tie cells
 # The ECO's antenna repair, like the flow's, can put a diode against a tie
