@@ -1,6 +1,6 @@
 # Top-level clock tree: trunk, partition H and register taps
 
-source $::env(PROJECT_ROOT)/flow/common/tie_padding.tcl
+source $::env(PROJECT_ROOT)/flow/dtwa/padding.tcl
 
 set block [ord::get_db_block]
 

@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 
 # Levels follow from legal places only: global placement leaves some cells
 # over the macros until legalization.
-source $::env(PROJECT_ROOT)/flow/common/tie_padding.tcl
+source $::env(PROJECT_ROOT)/flow/dtwa/padding.tcl
 detailed_placement
 
 proc microns {value} { ord::dbu_to_microns $value }

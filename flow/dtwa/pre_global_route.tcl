@@ -1,6 +1,6 @@
 # Global routing settings
 
-source $::env(PROJECT_ROOT)/flow/common/tie_padding.tcl
+source $::env(PROJECT_ROOT)/flow/dtwa/padding.tcl
 
 # Layer derates
 # met1 carries the cells' own pins, so it keeps fewer tracks for through
