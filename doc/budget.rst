@@ -8,9 +8,9 @@ budget splits that cycle between the partition and the top. The partition is
 closed against the budget alone, and flat timing of both levels with extracted
 parasitics is the final check.
 
-All figures count from the mean clock arrival at the partition's registers
-(``at_mean_arrival clk`` in the constraints), so the tree's own insertion
-delay is not part of any budget. The constraints are
+All port figures count from the mean clock arrival at the partition's
+registers (``at_mean_arrival clk`` in the constraints), so the tree's own
+insertion delay is not part of any port budget. The constraints are
 ``flow/dtwa_part/func.sdc`` and ``flow/dtwa_part/shift.sdc``, and the same
 figures stand as port limits in ``signoff/dtwa_part.toml``.
 
@@ -18,16 +18,43 @@ Cycle and margins
 -----------------
 
 The core clock runs at 13.333 ns. Setup uncertainty is 0.4 ns, so a boundary
-path has 12.933 ns to share out. Two small allowances come from the clock
-tree plan:
+path has 12.933 ns to share out. The clock tree and the channels take the
+allowances below, each set at or just above what was measured. Tree figures
+are nominal delays from the partition's ``clk`` pin.
 
-=========================================  ========  ==================================
-allowance                                  value     source
-=========================================  ========  ==================================
-clock difference between partition pins    0.1 ns    the H in the central channel
-leaf spread inside a partition             0.15 ns   the partition's own tree
-channel wire between facing exchange pins  0.1 ns    under 130 um of met3 across 30 um
-=========================================  ========  ==================================
+=========================================  =======  ========  ========  ==================================
+allowance                                  value    at ss     at ff     measured on
+=========================================  =======  ========  ========  ==================================
+clock difference between partition pins    0.1 ns   0.002 ns  0.000 ns  release 1.0 top, extracted
+insertion inside a partition               2.6 ns   2.473 ns  0.898 ns  release 1.1 partition, extracted
+leaf spread inside a partition             0.26 ns  0.252 ns  0.062 ns  release 1.1 partition, extracted
+earliest flip-flop ahead of the mean       0.2 ns   0.175 ns  0.040 ns  release 1.1 partition, extracted
+channel wire between facing exchange pins  0.1 ns   0.279 ns  0.110 ns  release 1.1 top, clock tree stage
+=========================================  =======  ========  ========  ==================================
+
+The partition figures come from the release 1.1 build's routed partition
+(commit 2a67b8c, the same partition as release 1.0). We timed it alone in
+OpenSTA with the sign-off's netlist and its extraction of each corner,
+propagated clocks and the ``buf_4`` of the constraints on ``clk``. Insertion
+is the latest of the 2,476 flip-flops, the spread is the latest less the
+earliest, and the lead is the mean less the earliest. The pin difference is
+read from the release 1.0 clock report (run record "Release run: clean build
+at commit b57ee28"), where the four instances' flip-flops have mean arrivals
+of 5.091 to 5.093 ns at ss and 1.909 ns at ff. The instances are copies, so
+their means differ as their pins do.
+
+The channel figures are estimates from placement parasitics on the clock
+tree stage of the release 1.1 top, because its routed database does not exist
+yet. 95 of the 96 exchange wires take under 2 ps. The one over the allowance,
+``u_part2/bwd_out[15]`` to ``u_part1/bwd_in[15]``, got a ``buf_2`` from the
+top's repair, since the pins between ``u_part1`` and ``u_part2`` are about
+120 um apart. That sender reaches its pin with 1.46 ns of its 2.5 ns to
+spare, so the path still meets setup, but the allowance holds only for an
+unbuffered wire. Flat timing of the routed top is the check.
+
+``scripts/own/partition_tree.tcl`` reads the insertion, spread and lead rows
+of this table and fails when the partition's tree exceeds any of them at the
+corner that it is given.
 
 Hold uncertainty is 0.05 ns. Cell and net delays carry 5% derates, early and
 late, at both corners.
@@ -110,14 +137,48 @@ same 2.5 ns plus the channel wire (0.1 ns) and the clock difference between
 the two partitions' pins (0.1 ns), an input delay of 2.7 ns, and keeps
 10.233 ns for its logic.
 
-Hold is closed by the receiver. The clock reaches the two flip-flops of an
-exchange path through about 1.6 ns of unshared branches, and 5% on each side
-gives about 0.3 ns of pessimism. Add the 0.1 ns between partition pins and a
-margin of 0.05 ns and the hold budget is 0.45 ns. The minimum input delay of
--0.45 ns means the receiver takes no credit for the sender's clock-to-output
-and must itself delay ``fwd_in`` and ``bwd_in`` by 0.45 ns beyond the flop's
-hold time. The top adds no delay on these wires, and the sender's output has
-no hold requirement (minimum output delay 0).
+Hold is closed by the receiver, which takes no credit for the sender's
+clock-to-output. The minimum input delay of -0.45 ns lets ``fwd_in`` and
+``bwd_in`` change 0.45 ns before the receiver's reference register is
+clocked, and the receiver must still meet hold beyond that. The top adds no
+hold delay on these wires, and the sender's output has no hold requirement
+(minimum output delay 0).
+
+The 0.45 ns must cover what the flat path sees and the partition's own check
+does not. That check derates the partition's whole tree from the ``clk`` pin,
+early to the reference register and late to the capture register, and its
+hold report gives the two no reconvergence credit (0.000 ns, while
+register-to-register paths in the same session get it). So 5% on each side
+of the partition's own tree is already in the check, and the budget keeps
+only the top's H below the last buffer that both partitions share, 5% on each
+side of it, the pin difference, a sending flip-flop clocked ahead of the
+receiver's reference register (which sits at the mean arrival), and a margin.
+
+============================================  ========  ========  =================================
+item                                          ss        ff        source
+============================================  ========  ========  =================================
+H from ``clk_h_buf`` to a partition pin       0.435 ns  0.173 ns  release 1.1 top, clock tree stage
+5% on each side of it                         0.044 ns  0.017 ns
+difference between partition pins             0.1 ns    0.1 ns    allowance
+earliest sending flip-flop ahead of the mean  0.2 ns    0.2 ns    allowance
+margin                                        0.05 ns   0.05 ns
+hold budget                                   0.394 ns  0.367 ns
+============================================  ========  ========  =================================
+
+Both corners stay under 0.45 ns, so the minimum input delay of -0.45 ns
+still covers the budget with 56 ps to spare at ss and 83 ps at ff. The H
+figure is an estimate from placement parasitics, like the channel figures
+above, and holds for the boundaries between ``u_part0`` and ``u_part1`` and
+between ``u_part2`` and ``u_part3``, whose pins hang on different legs of the
+H. ``u_part1`` and ``u_part2`` share the east leg, so their boundary sees
+only about 3 ps of unshared wire.
+
+On the release 1.1 partition the closest exchange input is ``bwd_in[9]``,
++0.052 ns beyond the -0.45 ns at ff and +1.381 ns at ss (``fwd_in[7]``
++0.126 ns at ff). The 88 capture registers of each bus are clocked 0.852 to
+0.891 ns after the pin at ff and 2.334 to 2.448 ns at ss, and the sending
+flip-flops of ``fwd_out`` and ``bwd_out`` sit 0.004 to 0.050 ns ahead of the
+mean, well inside their allowance.
 
 Plane buses
 ~~~~~~~~~~~
@@ -158,8 +219,16 @@ Clock tree
 ----------
 
 The partition's tree is built by the flow from the ``clk`` pin at the middle of
-the north edge. The plan gives the partition about 1.2 ns of insertion and at
-most 0.15 ns of leaf spread, and the top balances its own registers and macro
-pins to the partition's flip-flops, not to its pin. The measured insertion is
-given in the run records. It is the same in every instance, because the
+the north edge. Its insertion is about twice the 1.2 ns first planned. In the
+release 1.1 build the flip-flops are clocked 2.221 to 2.473 ns after the pin
+at ss (mean 2.396 ns) and 0.836 to 0.898 ns at ff (mean 0.876 ns). The lanes'
+2,180 flip-flops behind the clock gate come 0.135 ns later at ss, on
+average, than the 296 on the free branch. That gives most of the spread,
+because the tree builder balances a gated branch against a free one only
+coarsely. The
+allowances in section Cycle and margins hold the tree to these figures, and
+within the 6.0 ns insertion target they leave the top 3.4 ns from its clock
+port to the partition pins (2.751 ns at ss on the 1.1 top's clock tree
+stage). The top balances its own registers and macro pins to the partition's
+flip-flops, not to its pin. Every instance has the same tree, because the
 instances are copies.

@@ -579,9 +579,12 @@ the taps and on ``ring_clk``, so it never draws a clock net across the
 partitions. ``flow/dtwa/clock_tree.tcl`` places the trunk, the H and the taps
 by query before the tree is built, and finishes the tree after it.
 
-The partition's own tree has 2.1 to 2.3 ns of insertion at the slow corner
-(the ``clock_tree_path`` arcs of its timing view), not the 1.2 ns first
-planned. The top's registers and the 16 SRAM clock pins are balanced to the
+The partition's own tree has about 2.4 ns of insertion from its ``clk`` pin
+at the slow corner and 0.9 ns at the fast one, not the 1.2 ns first planned,
+and about 0.25 ns of leaf spread at ss, measured on the release 1.1 build's
+partition (commit 2a67b8c). The partition budget gives the measured figures
+and the allowances that hold the tree to them (section Cycle and margins).
+The top's registers and the 16 SRAM clock pins are balanced to the
 partitions' flip-flops, not to their pins. After the tree is built, each tap
 root gets delay buffers until its registers' mean arrival equals the
 partition pin arrival plus the mean of the view's two ``clock_tree_path``
@@ -600,13 +603,18 @@ them on a macro tree of their own and clock them early.
 
 The targets are 6.0 ns of insertion and 0.7 ns of skew over the core domain,
 both read on nominal arrivals at each corner, since OCV is already in the
-timing checks. The skew budget is 0.1 ns between partition pins, 0.15 ns
-inside a partition and 0.3 ns between the SRAM clock pins and the capture
-registers, which leaves about 5 ns of the half-cycle read path after the
-falling edge. With 5% OCV on about 3.5 ns of unshared branches below the
-centre, an exchange path sees about 0.35 to 0.45 ns of hold pessimism, so each
-partition closes hold on ``fwd_in`` and ``bwd_in`` against 0.45 ns and the top
-adds no delay there. ``ring_clk`` has its own small tree on the south band.
+timing checks. The skew budget gives 0.3 ns between the SRAM clock pins and
+the capture registers, which leaves about 5 ns of the half-cycle read path
+after the falling edge. The partition budget sets what the partition pins
+and the partitions' own trees may take of the rest, and with its insertion
+allowance the top has about 3.4 ns from the clock port to the partition pins.
+Each partition closes hold on ``fwd_in`` and ``bwd_in`` against 0.45 ns, and
+the top adds no hold delay there. The partition's own check already derates
+its whole tree on both sides, so the 0.45 ns need to cover only the top's H
+below its last shared buffer, the pin difference, a sending flip-flop clocked
+ahead of the mean and a margin. On the clock tree stage of the release 1.1
+top that comes to about 0.39 ns at ss and 0.37 ns at ff (partition budget,
+section Lane exchange). ``ring_clk`` has its own small tree on the south band.
 
 Power grid
 ----------

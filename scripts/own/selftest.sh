@@ -57,6 +57,19 @@ done
 expect fail "negative slack" flat_timing_slow_wire flat $own/flat_timing.tcl $level/top.spef $level/part_slow.spef ss_100C_1v60
 expect fail "skew .* is over" clock_report_skewed flat $own/clock_report.tcl $level/top_skew.spef $level/part.spef ss_100C_1v60
 
+# Partition tree against the budget, on the small partition alone
+tree=$cases/partition_tree
+partition_tree() {
+  local spef=$1
+  shift
+  $own/run_tcl.sh sta $own/partition_tree.tcl -part $level/part.v -part_spef "$spef" -module tiny_part \
+    -sdc $level/func.sdc -corner ss_100C_1v60 "$@"
+}
+expect pass - partition_tree partition_tree $level/part.spef
+expect fail "insertion .* is over the budget" partition_tree_low_budget partition_tree $level/part.spef -budget $tree/budget_low.rst
+expect fail "leaf spread .* is over the budget" partition_tree_uneven partition_tree $tree/part_uneven.spef
+expect fail "no table row" partition_tree_no_row partition_tree $level/part.spef -budget $tree/budget_no_insertion.rst
+
 # Hold buffers, on databases placed and hold-repaired here
 for name in balanced skewed; do
   $own/run_tcl.sh openroad $cases/hold_buffers/place.tcl "$PWD/$cases/hold_buffers/$name.v" \
