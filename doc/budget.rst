@@ -19,8 +19,9 @@ Cycle and margins
 
 The core clock runs at 13.333 ns. Setup uncertainty is 0.4 ns, so a boundary
 path has 12.933 ns to share out. The clock tree and the channels take the
-allowances below, each set at or just above what was measured. Tree figures
-are nominal delays from the partition's ``clk`` pin.
+allowances below. The tree allowances are set at or just above what the
+release 1.1 build (commit 2a67b8c) measured, as nominal delays from the
+partition's ``clk`` pin.
 
 =========================================  =======  ========  ========  ==================================
 allowance                                  value    at ss     at ff     measured on
@@ -29,11 +30,11 @@ clock difference between partition pins    0.1 ns   0.002 ns  0.000 ns  release 
 insertion inside a partition               2.6 ns   2.473 ns  0.898 ns  release 1.1 partition, extracted
 leaf spread inside a partition             0.26 ns  0.252 ns  0.062 ns  release 1.1 partition, extracted
 earliest flip-flop ahead of the mean       0.2 ns   0.175 ns  0.040 ns  release 1.1 partition, extracted
-channel wire between facing exchange pins  0.1 ns   0.279 ns  0.110 ns  release 1.1 top, clock tree stage
+channel wire between facing exchange pins  0.1 ns   0.338 ns  0.133 ns  release 1.1 top, routed
 =========================================  =======  ========  ========  ==================================
 
-The partition figures come from the release 1.1 build's routed partition
-(commit 2a67b8c, the same partition as release 1.0). We timed it alone in
+The partition figures come from that build's routed partition, which is
+release 1.0's partition built again. We timed it alone in
 OpenSTA with the sign-off's netlist and its extraction of each corner,
 propagated clocks and the ``buf_4`` of the constraints on ``clk``. Insertion
 is the latest of the 2,476 flip-flops, the spread is the latest less the
@@ -43,14 +44,17 @@ at commit b57ee28"), where the four instances' flip-flops have mean arrivals
 of 5.091 to 5.093 ns at ss and 1.909 ns at ff. The instances are copies, so
 their means differ as their pins do.
 
-The channel figures are estimates from placement parasitics on the clock
-tree stage of the release 1.1 top, because its routed database does not exist
-yet. 95 of the 96 exchange wires take under 2 ps. The one over the allowance,
-``u_part2/bwd_out[15]`` to ``u_part1/bwd_in[15]``, got a ``buf_2`` from the
-top's repair, since the pins between ``u_part1`` and ``u_part2`` are about
-120 um apart. That sender reaches its pin with 1.46 ns of its 2.5 ns to
-spare, so the path still meets setup, but the allowance holds only for an
-unbuffered wire. Flat timing of the routed top is the check.
+The routed release 1.1 top, before its ECO and with the flow's own
+extraction, gives 0.004 ns between pins at ss and 0.003 ns at ff, and the
+channel figures. 77 of the 96 exchange wires take under 3 ps. The other 19
+are all between ``u_part1`` and ``u_part2``, where the facing pins are up to
+122 um apart. The top's repair keeps 20% below the 30 fF load limit of the
+exchange outputs (section Boundary drivers and loads), which was set for a
+30 um wire, so it gave each of them a ``buf_2``, and they take 0.270 to
+0.338 ns at ss, over the allowance. Each of those 19 senders reaches its pin
+with at least 1.30 ns of its 2.5 ns to spare (``bwd_out[11]``), so flat
+setup still holds, but the allowance holds only for an unbuffered wire. Flat
+timing of the signed-off top is the check.
 
 ``scripts/own/partition_tree.tcl`` reads the insertion, spread and lead rows
 of this table and fails when the partition's tree exceeds any of them at the
@@ -157,21 +161,21 @@ receiver's reference register (which sits at the mean arrival), and a margin.
 ============================================  ========  ========  =================================
 item                                          ss        ff        source
 ============================================  ========  ========  =================================
-H from ``clk_h_buf`` to a partition pin       0.435 ns  0.173 ns  release 1.1 top, clock tree stage
-5% on each side of it                         0.044 ns  0.017 ns
+H from ``clk_h_buf`` to a partition pin       0.421 ns  0.172 ns  release 1.1 top, routed
+5% on each side of it                         0.042 ns  0.017 ns
 difference between partition pins             0.1 ns    0.1 ns    allowance
 earliest sending flip-flop ahead of the mean  0.2 ns    0.2 ns    allowance
 margin                                        0.05 ns   0.05 ns
-hold budget                                   0.394 ns  0.367 ns
+hold budget                                   0.392 ns  0.367 ns
 ============================================  ========  ========  =================================
 
 Both corners stay under 0.45 ns, so the minimum input delay of -0.45 ns
-still covers the budget with 56 ps to spare at ss and 83 ps at ff. The H
-figure is an estimate from placement parasitics, like the channel figures
-above, and holds for the boundaries between ``u_part0`` and ``u_part1`` and
-between ``u_part2`` and ``u_part3``, whose pins hang on different legs of the
-H. ``u_part1`` and ``u_part2`` share the east leg, so their boundary sees
-only about 3 ps of unshared wire.
+still covers the budget, with 58 ps to spare at ss and 83 ps at ff. The H
+figure comes from the flow's extraction, like the channel figures above, and
+holds for the boundaries between ``u_part0`` and ``u_part1`` and between
+``u_part2`` and ``u_part3``, whose pins hang on different legs of the H.
+``u_part1`` and ``u_part2`` share the east leg, so their boundary sees only
+about 3 ps of unshared wire.
 
 On the release 1.1 partition the closest exchange input is ``bwd_in[9]``,
 +0.052 ns beyond the -0.45 ns at ff and +1.381 ns at ss (``fwd_in[7]``
@@ -225,10 +229,9 @@ at ss (mean 2.396 ns) and 0.836 to 0.898 ns at ff (mean 0.876 ns). The lanes'
 2,180 flip-flops behind the clock gate come 0.135 ns later at ss, on
 average, than the 296 on the free branch. That gives most of the spread,
 because the tree builder balances a gated branch against a free one only
-coarsely. The
-allowances in section Cycle and margins hold the tree to these figures, and
-within the 6.0 ns insertion target they leave the top 3.4 ns from its clock
-port to the partition pins (2.751 ns at ss on the 1.1 top's clock tree
-stage). The top balances its own registers and macro pins to the partition's
+coarsely. The allowances in section Cycle and margins hold the tree to these
+figures, and within the 6.0 ns insertion target they leave the top 3.4 ns
+from its clock port to the partition pins (2.59 ns at ss on the routed 1.1
+top). The top balances its own registers and macro pins to the partition's
 flip-flops, not to its pin. Every instance has the same tree, because the
 instances are copies.

@@ -612,9 +612,9 @@ Each partition closes hold on ``fwd_in`` and ``bwd_in`` against 0.45 ns, and
 the top adds no hold delay there. The partition's own check already derates
 its whole tree on both sides, so the 0.45 ns need to cover only the top's H
 below its last shared buffer, the pin difference, a sending flip-flop clocked
-ahead of the mean and a margin. On the clock tree stage of the release 1.1
-top that comes to about 0.39 ns at ss and 0.37 ns at ff (partition budget,
-section Lane exchange). ``ring_clk`` has its own small tree on the south band.
+ahead of the mean and a margin. On the routed release 1.1 top that comes to
+about 0.39 ns at ss and 0.37 ns at ff (partition budget, section Lane
+exchange). ``ring_clk`` has its own small tree on the south band.
 
 Power grid
 ----------
