@@ -403,7 +403,8 @@ OWN = $(PROJECT_ROOT)/scripts/own
 OWN_WORK = $(PROJECT_ROOT)/build/own
 TOP_FINAL = $(TOP_ECO_RESULTS)/6_final
 PART_FINAL = $(PART_ECO_RESULTS)/6_final
-OWN_CHECKS = own-four-state own-scan-shift own-hold-buffers own-flat-timing own-clock-report own-clock-rules own-ir-sum own-floorplan
+OWN_CHECKS = own-four-state own-scan-shift own-hold-buffers own-flat-timing own-clock-report own-partition-tree own-clock-rules \
+	own-ir-sum own-floorplan
 
 .PHONY: $(OWN_CHECKS)
 own-checks:
@@ -445,6 +446,15 @@ own-clock-report:
 	@failed=0; \
 	for corner in ss_100C_1v60 ff_n40C_1v95; do \
 	  $(call flat,clock_report,func,$$corner) || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# The partition's tree from its clk pin against the partition budget's allowances
+own-partition-tree:
+	@failed=0; \
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  $(OWN)/run_tcl.sh sta $(OWN)/partition_tree.tcl -part $(SIGNOFF_OUT)/dtwa_part/layout/final.v \
+	    -part_spef $(SIGNOFF_OUT)/dtwa_part/parasitics/$$corner.spef -sdc flow/dtwa_part/func.sdc -corner $$corner || failed=1; \
 	done; \
 	[ $$failed -eq 0 ]
 

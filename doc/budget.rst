@@ -20,17 +20,17 @@ Cycle and margins
 The core clock runs at 13.333 ns. Setup uncertainty is 0.4 ns, so a boundary
 path has 12.933 ns to share out. The clock tree and the channels take the
 allowances below. The tree allowances are set at or just above what the
-release 1.1 build (commit 2a67b8c) measured, as nominal delays from the
+rebuild of release 1.0 (commit 2a67b8c) measured, as nominal delays from the
 partition's ``clk`` pin.
 
 =========================================  =======  ========  ========  ==================================
 allowance                                  value    at ss     at ff     measured on
 =========================================  =======  ========  ========  ==================================
 clock difference between partition pins    0.1 ns   0.002 ns  0.000 ns  release 1.0 top, extracted
-insertion inside a partition               2.6 ns   2.473 ns  0.898 ns  release 1.1 partition, extracted
-leaf spread inside a partition             0.26 ns  0.252 ns  0.062 ns  release 1.1 partition, extracted
-earliest flip-flop ahead of the mean       0.2 ns   0.175 ns  0.040 ns  release 1.1 partition, extracted
-channel wire between facing exchange pins  0.1 ns   0.338 ns  0.133 ns  release 1.1 top, routed
+insertion inside a partition               2.6 ns   2.473 ns  0.898 ns  release 1.0 rebuilt, extracted
+leaf spread inside a partition             0.26 ns  0.252 ns  0.062 ns  release 1.0 rebuilt, extracted
+earliest flip-flop ahead of the mean       0.2 ns   0.175 ns  0.040 ns  release 1.0 rebuilt, extracted
+channel wire between facing exchange pins  0.1 ns   0.338 ns  0.133 ns  release 1.0 rebuilt, routed
 =========================================  =======  ========  ========  ==================================
 
 The partition figures come from that build's routed partition, which is
@@ -44,7 +44,7 @@ at commit b57ee28"), where the four instances' flip-flops have mean arrivals
 of 5.091 to 5.093 ns at ss and 1.909 ns at ff. The instances are copies, so
 their means differ as their pins do.
 
-The routed release 1.1 top, before its ECO and with the flow's own
+The routed top of that rebuild, before its ECO and with the flow's own
 extraction, gives 0.004 ns between pins at ss and 0.003 ns at ff, and the
 channel figures. 77 of the 96 exchange wires take under 3 ps. The other 19
 are all between ``u_part1`` and ``u_part2``, where the facing pins are up to
@@ -161,7 +161,7 @@ receiver's reference register (which sits at the mean arrival), and a margin.
 ============================================  ========  ========  =================================
 item                                          ss        ff        source
 ============================================  ========  ========  =================================
-H from ``clk_h_buf`` to a partition pin       0.421 ns  0.172 ns  release 1.1 top, routed
+H from ``clk_h_buf`` to a partition pin       0.421 ns  0.172 ns  release 1.0 rebuilt, routed
 5% on each side of it                         0.042 ns  0.017 ns
 difference between partition pins             0.1 ns    0.1 ns    allowance
 earliest sending flip-flop ahead of the mean  0.2 ns    0.2 ns    allowance
@@ -177,7 +177,7 @@ holds for the boundaries between ``u_part0`` and ``u_part1`` and between
 ``u_part1`` and ``u_part2`` share the east leg, so their boundary sees only
 about 3 ps of unshared wire.
 
-On the release 1.1 partition the closest exchange input is ``bwd_in[9]``,
+On that partition the closest exchange input is ``bwd_in[9]``,
 +0.052 ns beyond the -0.45 ns at ff and +1.381 ns at ss (``fwd_in[7]``
 +0.126 ns at ff). The 88 capture registers of each bus are clocked 0.852 to
 0.891 ns after the pin at ff and 2.334 to 2.448 ns at ss, and the sending
@@ -224,14 +224,14 @@ Clock tree
 
 The partition's tree is built by the flow from the ``clk`` pin at the middle of
 the north edge. Its insertion is about twice the 1.2 ns first planned. In the
-release 1.1 build the flip-flops are clocked 2.221 to 2.473 ns after the pin
+rebuild of release 1.0 the flip-flops are clocked 2.221 to 2.473 ns after the pin
 at ss (mean 2.396 ns) and 0.836 to 0.898 ns at ff (mean 0.876 ns). The lanes'
 2,180 flip-flops behind the clock gate come 0.135 ns later at ss, on
 average, than the 296 on the free branch. That gives most of the spread,
 because the tree builder balances a gated branch against a free one only
 coarsely. The allowances in section Cycle and margins hold the tree to these
 figures, and within the 6.0 ns insertion target they leave the top 3.4 ns
-from its clock port to the partition pins (2.59 ns at ss on the routed 1.1
-top). The top balances its own registers and macro pins to the partition's
+from its clock port to the partition pins (2.59 ns at ss on the rebuilt release
+1.0 top). The top balances its own registers and macro pins to the partition's
 flip-flops, not to its pin. Every instance has the same tree, because the
 instances are copies.

@@ -581,8 +581,8 @@ by query before the tree is built, and finishes the tree after it.
 
 The partition's own tree has about 2.4 ns of insertion from its ``clk`` pin
 at the slow corner and 0.9 ns at the fast one, not the 1.2 ns first planned,
-and about 0.25 ns of leaf spread at ss, measured on the release 1.1 build's
-partition (commit 2a67b8c). The partition budget gives the measured figures
+and about 0.25 ns of leaf spread at ss, measured on the partition of the
+rebuild of release 1.0 (commit 2a67b8c). The partition budget gives the measured figures
 and the allowances that hold the tree to them (section Cycle and margins).
 The top's registers and the 16 SRAM clock pins are balanced to the
 partitions' flip-flops, not to their pins. After the tree is built, each tap
@@ -612,7 +612,7 @@ Each partition closes hold on ``fwd_in`` and ``bwd_in`` against 0.45 ns, and
 the top adds no hold delay there. The partition's own check already derates
 its whole tree on both sides, so the 0.45 ns need to cover only the top's H
 below its last shared buffer, the pin difference, a sending flip-flop clocked
-ahead of the mean and a margin. On the routed release 1.1 top that comes to
+ahead of the mean and a margin. On the rebuilt release 1.0 top that comes to
 about 0.39 ns at ss and 0.37 ns at ff (partition budget, section Lane
 exchange). ``ring_clk`` has its own small tree on the south band.
 
