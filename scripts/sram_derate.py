@@ -192,20 +192,31 @@ def subcircuit(text, name):
 def spice_delays(process, temperature, supply, folder):
     netlist = read(SRAM_SPICE)
     cells = folder / "cells.sp"
-    cells.write_text(subcircuit(netlist, "sky130_fd_bd_sram__openram_sense_amp") + "\n"
-                     + subcircuit(netlist, "pinv_2") + "\n")
+    cells.write_text("\n".join(subcircuit(netlist, name) for name in (
+        "sky130_fd_bd_sram__openram_dp_cell", "sky130_fd_bd_sram__openram_sense_amp", "pinv_2")) + "\n")
     deck = folder / f"read_{process}_{temperature:g}_{supply:g}.sp"
-    deck.write_text(f"""* SRAM sense amplifier and output inverters at {process} {temperature:g} C {supply:g} V
+    deck.write_text(f"""* SRAM bit cell, sense amplifier and output inverters at {process} {temperature:g} C {supply:g} V
 .lib "{MODELS}" {process}
 .include {cells}
 .temp {temperature}
 .param vdd={supply}
 .option scale=1e-6
 Vdd vdd 0 {{vdd}}
-Vbl bl 0 {{vdd}}
-Vbr br 0 {{vdd*0.85}}
+
+* bit cell holding 0 onto a precharged bit line of 100 fF
+Vwl wl 0 pulse(0 {{vdd}} 0.5n 20p 20p 5n 10n)
+Xcell bl br bl1 br1 wl 0 vdd 0 sky130_fd_bd_sram__openram_dp_cell
+Cbl bl 0 100f
+Cbr br 0 100f
+Cbl1 bl1 0 100f
+Cbr1 br1 0 100f
+.ic v(bl)={{vdd}} v(br)={{vdd}} v(bl1)={{vdd}} v(br1)={{vdd}} v(xcell.q)=0 v(xcell.q_bar)={{vdd}}
+
+* sense amplifier on a 15% split, then four inverters
+Vsl sl 0 {{vdd}}
+Vsr sr 0 {{vdd*0.85}}
 Ven en 0 pulse(0 {{vdd}} 1n 20p 20p 5n 10n)
-Xsense bl br dout en vdd 0 sky130_fd_bd_sram__openram_sense_amp
+Xsense sl sr dout en vdd 0 sky130_fd_bd_sram__openram_sense_amp
 Xi1 dout n1 vdd 0 pinv_2
 Xi2 n1 n2 vdd 0 pinv_2
 Xi3 n2 n3 vdd 0 pinv_2
@@ -214,19 +225,22 @@ C1 n1 0 5f
 C2 n2 0 5f
 C3 n3 0 5f
 C4 n4 0 10f
+
 .tran 1p 4n
+.measure tran bitline trig v(wl) val={{vdd/2}} rise=1 targ v(bl) val={{vdd*0.9}} fall=1
 .measure tran sense trig v(en) val={{vdd/2}} rise=1 targ v(dout) val={{vdd/2}} cross=1
 .measure tran chain trig v(dout) val={{vdd/2}} cross=1 targ v(n4) val={{vdd/2}} cross=1
 .end
 """)
     try:
-        run = subprocess.run(["ngspice", "-b", str(deck)], capture_output=True, text=True, timeout=600)
+        run = subprocess.run(["ngspice", "-b", deck.name], capture_output=True, text=True,
+                             timeout=600, cwd=folder)
     except (OSError, subprocess.TimeoutExpired) as error:
         fail(f"ngspice did not run: {error}")
-    found = dict(re.findall(r"^(sense|chain)\s*=\s*([-\d.e+]+)", run.stdout, re.M))
-    if len(found) != 2:
+    found = dict(re.findall(r"^(bitline|sense|chain)\s*=\s*([-\d.e+]+)", run.stdout, re.M))
+    if len(found) != 3:
         fail(f"ngspice gave no delays for {deck.name}:\n{run.stdout[-2000:]}{run.stderr[-2000:]}")
-    return float(found["sense"]), float(found["chain"])
+    return tuple(float(found[key]) for key in ("bitline", "sense", "chain"))
 
 
 def spice_ratios():
@@ -236,7 +250,7 @@ def spice_ratios():
                   "slow": SLOW[1:], "fast": FAST[1:]}
         delays = {key: spice_delays(*point, folder) for key, point in points.items()}
     base = delays["nominal"]
-    return {key: (value[0] / base[0], value[1] / base[1]) for key, value in delays.items()}
+    return {key: tuple(a / b for a, b in zip(value, base)) for key, value in delays.items()}
 
 
 # Derates
@@ -294,9 +308,9 @@ def report(result):
         lines.append("  %-13s delay %.3f to %.3f  setup %.3f to %.3f  hold %.3f to %.3f" % (
             corner, *ratios["delay"], *ratios["setup"], *ratios["hold"]))
     if result["spice"]:
-        lines.append("SPICE of the sense amplifier and four output inverters against tt 25 C 1.80 V:")
-        for key, (sense, chain) in result["spice"].items():
-            lines.append(f"  {key:8s} sense x{sense:.3f}  inverters x{chain:.3f}")
+        lines.append("SPICE of the bit cell, sense amplifier and four inverters against tt 25 C 1.80 V:")
+        for key, (bitline, sense, chain) in result["spice"].items():
+            lines.append(f"  {key:8s} bit line x{bitline:.3f}  sense x{sense:.3f}  inverters x{chain:.3f}")
     lines.append("Derates (estimates, then the factor rounded outward to 0.05):")
     for arc, values in result["estimates"].items():
         text = ", ".join(f"{source} {value:.3f}" for source, value in values)

@@ -2,15 +2,6 @@
 set required {-top -part -top_spef -part_spef -sdc -mode -corner}
 source [file join [file dirname [info script]] flat_load.tcl]
 
-# OCV, and more on the typical-only SRAM views
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
-set srams [get_lib_cells -quiet */sky130_sram_*]
-if {[llength $srams] > 0} {
-  set_timing_derate -cell_delay -early 0.90 $srams
-  set_timing_derate -cell_delay -late 1.10 $srams
-}
-
 # Worst paths
 set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]

@@ -57,6 +57,18 @@ done
 expect fail "negative slack" flat_timing_slow_wire flat $own/flat_timing.tcl $level/top.spef $level/part_slow.spef ss_100C_1v60
 expect fail "skew .* is over" clock_report_skewed flat $own/clock_report.tcl $level/top_skew.spef $level/part.spef ss_100C_1v60
 
+# SRAM margin, on a top with one path into an SRAM and one out of it
+sram=$cases/sram_margin
+margin() {
+  $own/run_tcl.sh sta $own/sram_margin.tcl -top "$1" -part $level/part.v -top_module "$2" -part_module tiny_part \
+    -top_spef "$3" -part_spef $level/part.spef -sdc "$4" -mode func -corner ss_100C_1v60
+}
+expect pass - sram_margin margin $sram/top.v sram_top $sram/top.spef $sram/func.sdc
+# The read wire of top_slow_read.spef passes with the SRAM's read delay at 1.10 and fails at 2.20.
+expect fail "negative slack at an SRAM" sram_margin_slow_read margin $sram/top.v sram_top $sram/top_slow_read.spef $sram/func.sdc
+expect fail "no constrained setup or hold path at an SRAM" sram_margin_no_path margin $level/top.v tiny_top $level/top.spef $level/func.sdc
+expect fail "cannot read" sram_margin_missing margin $sram/top.v sram_top $sram/missing.spef $sram/func.sdc
+
 # Hold buffers, on databases placed and hold-repaired here
 for name in balanced skewed; do
   $own/run_tcl.sh openroad $cases/hold_buffers/place.tcl "$PWD/$cases/hold_buffers/$name.v" \

@@ -1,0 +1,171 @@
+# Slack at the SRAM pins under the mode's derates, and the SRAM derates that bring it to zero, one mode and corner a run
+proc fail {message} {
+  puts "FAIL: $message"
+  exit 1
+}
+
+if {[lsearch -exact $argv -odb] < 0} {
+  set required {-top -part -top_spef -part_spef -sdc -mode -corner}
+  source [file join [file dirname [info script]] flat_load.tcl]
+} else {
+
+  # Placed or routed database in openroad, with parasitics estimated from placement
+  if {[llength $argv] % 2} {
+    fail "arguments must come as option and value pairs"
+  }
+  array set arg $argv
+  foreach key {-odb -part_lib -sdc -mode -corner -clock_tree} {
+    if {![info exists arg($key)]} {
+      fail "missing argument $key"
+    }
+  }
+  foreach key {-odb -part_lib -sdc} {
+    if {![file readable $arg($key)]} {
+      fail "cannot read $arg($key) (given as $key)"
+    }
+  }
+  set kit $::env(PDK_ROOT)/sky130A/libs.ref
+  set cell_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$arg(-corner).lib
+  if {![file readable $cell_lib]} {
+    fail "no kit library for corner $arg(-corner)"
+  }
+  read_liberty $cell_lib
+  read_liberty $arg(-part_lib)
+  foreach lib [glob -nocomplain $kit/sky130_sram_macros/lib/sky130_sram_*kbyte_1rw1r_32x*_8_TT_1p8V_25C.lib] {
+    read_liberty $lib
+  }
+  read_db $arg(-odb)
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  set ::env(SIGNOFF_MODE) $arg(-mode)
+  set ::clock_tree_built [expr {$arg(-clock_tree) eq "yes"}]
+  read_sdc $arg(-sdc)
+  if {[llength [all_clocks]] == 0} {
+    fail "$arg(-sdc) defines no clock"
+  }
+  estimate_parasitics -placement
+  puts "note: parasitics estimated from placement, clock tree $arg(-clock_tree)"
+}
+set label "$arg(-mode) $arg(-corner)"
+
+# SRAM pins
+set srams [get_cells -hierarchical -quiet * -filter "ref_name =~ sky130_sram_*"]
+if {[llength $srams] == 0} {
+  fail "no SRAM instance in the design"
+}
+set names {}
+foreach sram $srams {
+  lappend names [get_property $sram ref_name]
+}
+set sram_cells {}
+foreach name [lsort -unique $names] {
+  lappend sram_cells {*}[get_lib_cells */$name]
+}
+set outputs [get_pins -of_objects $srams -filter "direction == output"]
+set inputs {}
+foreach pin [get_pins -of_objects $srams -filter "direction == input"] {
+  if {![regexp {/clk[01]$} [get_full_name $pin]]} {
+    lappend inputs $pin
+  }
+}
+
+# Worst path out of or into an SRAM, as {slack startpoint endpoint}
+proc worst_sram_path {delay} {
+  global outputs inputs
+  set worst {}
+  foreach through [list [list -through $outputs] [list -to $inputs]] {
+    foreach path [find_timing_paths -path_delay $delay {*}$through -group_path_count 1 -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name [get_property $path startpoint]] \
+                     [get_full_name [get_property $path endpoint]]]
+      }
+    }
+  }
+  return $worst
+}
+
+proc set_sram_derates {late early} {
+  global sram_cells
+  set_timing_derate -late -cell_delay $late $sram_cells
+  set_timing_derate -late -cell_check $late $sram_cells
+  set_timing_derate -early -cell_delay $early $sram_cells
+  set_timing_derate -early -cell_check $early $sram_cells
+}
+
+# Under the mode's own derates
+set setup [worst_sram_path max]
+set hold [worst_sram_path min]
+if {$setup eq "" || $hold eq ""} {
+  fail "$label has no constrained setup or hold path at an SRAM"
+}
+report_checks -path_delay max -through $outputs -group_path_count 2
+report_checks -path_delay max -to $inputs -group_path_count 2
+report_checks -path_delay min -through $outputs -group_path_count 2
+report_checks -path_delay min -to $inputs -group_path_count 2
+foreach kind {setup hold} {
+  lassign [set $kind] slack from to
+  puts [format "sram margin %s: worst %s %.3f ns, %s to %s" $label $kind $slack $from $to]
+}
+
+# Zero slack
+# Each path's slack is linear in the derate of its SRAM arc, and the worst is
+# the least of those lines, so a secant from two trial factors settles in a
+# few steps. Setup sees only the late factors and hold only the early ones,
+# so both searches share each timing update.
+set tolerance 0.001
+set points(setup) {}
+set points(hold) {}
+set trial(setup) 1.0
+set trial(hold) 1.0
+set done(setup) 0
+set done(hold) 0
+for {set step 0} {$step < 12} {incr step} {
+  set_sram_derates $trial(setup) $trial(hold)
+  foreach kind {setup hold} delay {max min} {
+    if {$done($kind)} continue
+    set path [worst_sram_path $delay]
+    lappend points($kind) [list $trial($kind) {*}$path]
+    if {abs([lindex $path 0]) < $tolerance} {
+      set done($kind) 1
+      continue
+    }
+    if {[llength $points($kind)] == 1} {
+      set trial($kind) [expr {$kind eq "setup" ? 2.0 : 0.5}]
+      continue
+    }
+    lassign [lindex $points($kind) end-1] f0 s0
+    lassign [lindex $points($kind) end] f1 s1
+    if {$s1 == $s0} {
+      fail "the worst SRAM $kind slack does not change with the SRAM derate"
+    }
+    set next [expr {$f1 - $s1 * ($f1 - $f0) / ($s1 - $s0)}]
+    if {$kind eq "hold" && $next <= 0} {
+      # Even with no delay and no hold time at the SRAM, the path keeps its slack.
+      if {$f1 == 0.0} {
+        set done($kind) 2
+        continue
+      }
+      set next 0.0
+    }
+    set trial($kind) $next
+  }
+  if {$done(setup) && $done(hold)} break
+}
+if {!$done(setup) || !$done(hold)} {
+  fail "the zero-slack search did not settle in $step steps"
+}
+foreach kind {setup hold} side {late early} {
+  lassign [lindex $points($kind) end] factor slack from to
+  if {$done($kind) == 2} {
+    puts [format "sram margin %s: %s stays %.3f ns with the SRAM %s derate at 0, %s to %s" \
+            $label $kind $slack $side $from $to]
+  } else {
+    puts [format "sram margin %s: %s reaches zero at an SRAM %s derate of %.3f, %s to %s" \
+            $label $kind $side $factor $from $to]
+  }
+}
+
+if {[lindex $setup 0] < 0 || [lindex $hold 0] < 0} {
+  fail "negative slack at an SRAM in $label"
+}
+puts "PASS: sram margin $label"
