@@ -608,6 +608,71 @@ centre, an exchange path sees about 0.35 to 0.45 ns of hold pessimism, so each
 partition closes hold on ``fwd_in`` and ``bwd_in`` against 0.45 ns and the top
 adds no delay there. ``ring_clk`` has its own small tree on the south band.
 
+SRAM timing at the sign-off corners
+-----------------------------------
+
+The kit characterizes the two plane SRAMs at TT, 1.8 V and 25 C only, so that
+view stands in at ss_100C_1v60 and ff_n40C_1v95, and each mode's SDC scales
+its arcs with derates of its own. ``scripts/sram_derate.py`` derives them
+from three sources and prints every figure below. For each arc we take the
+widest of the sources and round it outward to 0.05.
+
+The first source is the kit's views of an earlier build of the 32 x 256
+macro (``sram_1rw1r_32_256_8_sky130``) at SS, FF, 1.7 V, 1.9 V, 0 C and
+100 C. Each of them is the typical view times a single factor. Delay, output
+transition, minimum period and pulse width all change by that factor, the
+clock pin's power by its inverse, and setup and hold not at all. So these
+views come from an analytical model, not from a characterization of the
+macro. The model takes 1.10 for SS and 0.90 for FF and scales by 1.8 V over
+the supply, which gives 1.10 x 1.8/1.6 = 1.24 at ss_100C_1v60 and
+0.90 x 1.8/1.95 = 0.83 at ff_n40C_1v95.
+
+We do not use the 100 C view (clk0 to dout0 5.919 ns, 13.2 times typical).
+Its factor and that of the 0 C view (0.764) both follow
+(V - Vt) / (V - Vt - 2k (T - 25 C)) with Vt = 0.400 V and k = 8.625 mV/K.
+That k is a hundred times Boltzmann's constant over the electron charge, and
+the term grows without bound near 106 C, so the 100 C view is this model
+close to its pole and says nothing about the macro. Its clock power, 13 times
+below typical, is not physical either. The macro's own cells in SPICE (below)
+slow down by 2% to 13% from 25 C to 100 C at tt. Taken at face value, the
+view would put clk0 to dout0 of the 2 kbyte macro at about 6.2 ns at
+ss_100C_1v60, more than the 5 ns that the half-cycle read path leaves after
+the falling edge (see Clock tree), and no derate could close the read.
+
+The second source is the standard cells, which the kit characterizes at both
+corners. We compare the first table entry of each arc at the corner against
+tt_025C_1v80, as for the SRAM: the clock-to-output of ``dfxtp_1`` to
+``dfxtp_4`` and the delays of ``inv``, ``nand2_1``, ``buf`` and ``clkbuf``,
+and the setup and hold of the flops. The third source is ngspice with the
+kit's models on pieces of the macro's netlist: a bit cell that pulls a
+precharged 100 fF bit line down by 10%, the sense amplifier resolving a 15%
+split, four of the macro's output inverters, and the input flop of the
+address and data registers, whose setup and hold are searched to 1 ps.
+
+.. include:: sram_derates.rst
+
+Both measured sources spread about twice as wide as the model's views,
+because the kit's ss and ff devices lie much further from tt than 10%. The
+macro's read path is built of the same devices, so the measured figures set
+the derates. The views never vary setup or hold, so the checks at the SRAM
+inputs follow the flops. The hold time is negative (-0.056 ns), and a factor
+below 1 brings it closer to zero, which is the pessimistic side.
+
+The flow times both corners in one session and the sign-off reads the same
+SDC at each corner, so one set of factors serves both. The late factors of
+ss_100C_1v60 and the early factors of ff_n40C_1v95 apply at both corners,
+which is pessimistic at the other one. In OpenSTA, ``-cell_delay`` on the
+SRAMs' library cells scales clk0 to dout0, and ``-cell_check`` scales their
+setup (``-late``) and hold (``-early``) checks. OpenSTA warns about factors
+over 2.0 (Warning 469) and applies them. Timing figures on SRAM paths remain
+estimates, since no slow or fast view of the macros exists.
+
+``scripts/own/sram_margin.tcl`` reports the worst setup and hold slack at the
+SRAM pins under these derates, and the SRAM derate at which each reaches
+zero. It takes the arguments of the flat timing script, or a placed or routed
+top database (``-odb``) with the partition's timing view (``-part_lib``), for
+which it estimates the parasitics from placement.
+
 Power grid
 ----------
 

@@ -8,6 +8,7 @@ import re
 import subprocess
 import sys
 import tempfile
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "sky130A"
@@ -191,7 +192,7 @@ def subcircuit(text, name):
 
 def spice_delays(process, temperature, supply, folder):
     netlist = read(SRAM_SPICE)
-    cells = folder / "cells.sp"
+    cells = folder / f"cells_{process}_{temperature:g}_{supply:g}.sp"
     cells.write_text("\n".join(subcircuit(netlist, name) for name in (
         "sky130_fd_bd_sram__openram_dp_cell", "sky130_fd_bd_sram__openram_sense_amp", "pinv_2")) + "\n")
     deck = folder / f"read_{process}_{temperature:g}_{supply:g}.sp"
@@ -243,14 +244,93 @@ C4 n4 0 10f
     return tuple(float(found[key]) for key in ("bitline", "sense", "chain"))
 
 
+def flop_deck(process, temperature, supply, windows, folder, name):
+    clock = 2e-9
+    lines = [f"* SRAM input flop at {process} {temperature:g} C {supply:g} V",
+             f'.lib "{MODELS}" {process}', f".include {folder / 'flop.sp'}", f".temp {temperature}",
+             ".option scale=1e-6", f"Vdd vdd 0 {supply}",
+             # a first pulse loads the old value
+             f"Vclk clk 0 pwl(0 0 0.4n 0 0.42n {supply} 0.9n {supply} 0.92n 0 {clock} 0 {clock + 20e-12} {supply})"]
+    probes = []
+    for (check, edge), offsets in windows.items():
+        start, end = (0, supply) if edge == "rise" else (supply, 0)
+        # a far offset gives the reference clock-to-output delay
+        for offset in offsets + [1e-9]:
+            index = len(probes)
+            change = clock - offset if check == "setup" else clock + offset
+            lines.append(f"Vd{index} d{index} 0 pwl(0 {start} {change:.4e} {start} {change + 20e-12:.4e} {end})")
+            lines.append(f"X{index} d{index} q{index} clk vdd 0 sky130_fd_bd_sram__openram_dff")
+            lines.append(f"Cq{index} q{index} 0 5f")
+            lines.append(f".measure tran end{index} find v(q{index}) at=3.4n")
+            lines.append(f".measure tran cq{index} trig v(clk) val={supply / 2} rise=2 "
+                         f"targ v(q{index}) val={supply / 2} cross=last")
+            probes.append((check, edge, offset))
+    lines += [".tran 2p 3.5n", ".end"]
+    deck = folder / name
+    deck.write_text("\n".join(lines) + "\n")
+    try:
+        run = subprocess.run(["ngspice", "-b", deck.name], capture_output=True, text=True,
+                             timeout=1200, cwd=folder)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fail(f"ngspice did not run: {error}")
+    results = {}
+    for index, probe in enumerate(probes):
+        end = re.search(rf"^end{index}\s*=\s*([-\d.e+]+)", run.stdout, re.M)
+        delay = re.search(rf"^cq{index}\s*=\s*([-\d.e+]+)", run.stdout, re.M)
+        if not end:
+            fail(f"ngspice gave no output level for {deck.name}:\n{run.stdout[-2000:]}{run.stderr[-2000:]}")
+        results[probe] = (float(end.group(1)), float(delay.group(1)) if delay else None)
+    return results
+
+
+def flop_checks(process, temperature, supply, folder):
+    # Setup is the least lead at which the flop takes the new value within 10%
+    # of its clock-to-output delay, and hold the least lag at which it keeps the
+    # old one. Three rounds of ten steps narrow a 1 ns window to 1 ps.
+    netlist = read(SRAM_SPICE)
+    (folder / "flop.sp").write_text(subcircuit(netlist, "sky130_fd_bd_sram__openram_dff") + "\n")
+    kinds = [("setup", "rise"), ("setup", "fall"), ("hold", "rise"), ("hold", "fall")]
+    bounds = {kind: (-0.4e-9, 0.6e-9) for kind in kinds}
+    for round_number in range(3):
+        windows = {kind: [low + (high - low) * step / 10 for step in range(11)]
+                   for kind, (low, high) in bounds.items()}
+        results = flop_deck(process, temperature, supply, windows, folder,
+                            f"flop_{process}_{temperature:g}_{supply:g}_{round_number}.sp")
+        for (check, edge), offsets in windows.items():
+            new_high = edge == "rise"
+            wanted_high = new_high if check == "setup" else not new_high
+            reference = results[(check, edge, 1e-9)][1]
+            passing = []
+            for offset in offsets:
+                level, delay = results[(check, edge, offset)]
+                good = (level > supply / 2) == wanted_high
+                if check == "setup":
+                    good = good and delay is not None and reference is not None and 0 < delay <= 1.1 * reference
+                passing.append(good)
+            if not passing[-1] or passing[0]:
+                fail(f"the {check} of the SRAM input flop ({edge}) lies outside "
+                     f"{offsets[0] * 1e12:.0f} to {offsets[-1] * 1e12:.0f} ps at {process} {temperature:g} C")
+            first = passing.index(True)
+            bounds[(check, edge)] = (offsets[first - 1], offsets[first])
+    return {kind: bounds[kind][1] for kind in kinds}
+
+
 def spice_ratios():
+    points = {"nominal": TYPICAL[1:], "hot": ("tt", 100.0, 1.80), "slow": SLOW[1:], "fast": FAST[1:]}
     with tempfile.TemporaryDirectory() as scratch:
         folder = Path(scratch)
-        points = {"nominal": TYPICAL[1:], "hot": ("tt", 100.0, 1.80),
-                  "slow": SLOW[1:], "fast": FAST[1:]}
-        delays = {key: spice_delays(*point, folder) for key, point in points.items()}
-    base = delays["nominal"]
-    return {key: tuple(a / b for a, b in zip(value, base)) for key, value in delays.items()}
+        with ThreadPoolExecutor(max_workers=2) as pool:
+            read_path = {key: pool.submit(spice_delays, *point, folder) for key, point in points.items()}
+            flops = {key: pool.submit(flop_checks, *point, folder)
+                     for key, point in points.items() if key != "hot"}
+            read_path = {key: job.result() for key, job in read_path.items()}
+            flops = {key: job.result() for key, job in flops.items()}
+    base = read_path["nominal"]
+    ratios = {key: tuple(a / b for a, b in zip(value, base)) for key, value in read_path.items()}
+    checks = {}
+    for key, value in flops.items():
+        checks[key] = {kind: value[kind] / flops["nominal"][kind] for kind in value}
+    return {"read": ratios, "read_base": base, "flop": checks, "flop_base": flops["nominal"]}
 
 
 # Derates
@@ -280,8 +360,12 @@ def derive(spice_off):
         "early hold": [("cells", min(cells[FAST[0]]["hold"][0], cells[SLOW[0]]["hold"][0]))],
     }
     if spice:
-        estimates["late delay"].append(("SPICE", max(spice["slow"])))
-        estimates["early delay"].append(("SPICE", min(spice["fast"])))
+        estimates["late delay"].append(("SPICE", max(spice["read"]["slow"])))
+        estimates["early delay"].append(("SPICE", min(spice["read"]["fast"])))
+        slow, fast = spice["flop"]["slow"], spice["flop"]["fast"]
+        estimates["late setup"].append(("SPICE", max(slow[("setup", "rise")], slow[("setup", "fall")])))
+        estimates["early hold"].append(("SPICE", min(fast[("hold", "rise")], fast[("hold", "fall")],
+                                                     slow[("hold", "rise")], slow[("hold", "fall")])))
     derates = {}
     for arc, values in estimates.items():
         late = arc.startswith("late")
@@ -308,9 +392,18 @@ def report(result):
         lines.append("  %-13s delay %.3f to %.3f  setup %.3f to %.3f  hold %.3f to %.3f" % (
             corner, *ratios["delay"], *ratios["setup"], *ratios["hold"]))
     if result["spice"]:
-        lines.append("SPICE of the bit cell, sense amplifier and four inverters against tt 25 C 1.80 V:")
-        for key, (bitline, sense, chain) in result["spice"].items():
+        spice = result["spice"]
+        bitline, sense, chain = (value * 1e12 for value in spice["read_base"])
+        lines.append(f"SPICE of the bit cell ({bitline:.0f} ps), sense amplifier ({sense:.0f} ps) and four"
+                     f" inverters ({chain:.0f} ps) against tt 25 C 1.80 V:")
+        for key, (bitline, sense, chain) in spice["read"].items():
             lines.append(f"  {key:8s} bit line x{bitline:.3f}  sense x{sense:.3f}  inverters x{chain:.3f}")
+        base = spice["flop_base"]
+        lines.append("SPICE of the SRAM input flop at tt 25 C 1.80 V: " + ", ".join(
+            f"{check} {edge} {base[(check, edge)] * 1e12:.0f} ps" for check, edge in base))
+        for key, ratios in spice["flop"].items():
+            lines.append(f"  {key:8s} " + "  ".join(
+                f"{check} {edge} x{ratio:.3f}" for (check, edge), ratio in ratios.items()))
     lines.append("Derates (estimates, then the factor rounded outward to 0.05):")
     for arc, values in result["estimates"].items():
         text = ", ".join(f"{source} {value:.3f}" for source, value in values)

@@ -1,4 +1,4 @@
-# Both levels linked flat in OpenSTA at one corner, shared by flat_timing.tcl and clock_report.tcl
+# Both levels linked flat in OpenSTA at one corner, or the top's database in OpenROAD, for the own timing checks
 
 proc fail {message} {
   puts "FAIL: $message"
@@ -16,7 +16,7 @@ foreach key $required {
     fail "missing argument $key"
   }
 }
-foreach key {-top -part -top_spef -part_spef -sdc} {
+foreach key {-top -part -top_spef -part_spef -sdc -odb -part_lib} {
   if {[info exists arg($key)] && ![file readable $arg($key)]} {
     fail "cannot read $arg($key) (given as $key)"
   }
@@ -35,6 +35,22 @@ if {[llength $sram_libs] != 2} {
 }
 foreach lib $sram_libs {
   read_liberty $lib
+}
+
+# Placed or routed database, partitions by their timing view and parasitics estimated from placement
+if {[info exists arg(-odb)]} {
+  read_liberty $arg(-part_lib)
+  read_db $arg(-odb)
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  set ::env(SIGNOFF_MODE) $arg(-mode)
+  set ::clock_tree_built [expr {$arg(-clock_tree) eq "yes"}]
+  read_sdc $arg(-sdc)
+  if {[llength [all_clocks]] == 0} {
+    fail "$arg(-sdc) defines no clock"
+  }
+  estimate_parasitics -placement
+  puts "note: parasitics estimated from placement, clock tree $arg(-clock_tree)"
+  return
 }
 
 # Netlists, partitions expanded

@@ -1,50 +1,10 @@
 # Slack at the SRAM pins under the mode's derates, and the SRAM derates that bring it to zero, one mode and corner a run
-proc fail {message} {
-  puts "FAIL: $message"
-  exit 1
-}
-
 if {[lsearch -exact $argv -odb] < 0} {
   set required {-top -part -top_spef -part_spef -sdc -mode -corner}
-  source [file join [file dirname [info script]] flat_load.tcl]
 } else {
-
-  # Placed or routed database in openroad, with parasitics estimated from placement
-  if {[llength $argv] % 2} {
-    fail "arguments must come as option and value pairs"
-  }
-  array set arg $argv
-  foreach key {-odb -part_lib -sdc -mode -corner -clock_tree} {
-    if {![info exists arg($key)]} {
-      fail "missing argument $key"
-    }
-  }
-  foreach key {-odb -part_lib -sdc} {
-    if {![file readable $arg($key)]} {
-      fail "cannot read $arg($key) (given as $key)"
-    }
-  }
-  set kit $::env(PDK_ROOT)/sky130A/libs.ref
-  set cell_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$arg(-corner).lib
-  if {![file readable $cell_lib]} {
-    fail "no kit library for corner $arg(-corner)"
-  }
-  read_liberty $cell_lib
-  read_liberty $arg(-part_lib)
-  foreach lib [glob -nocomplain $kit/sky130_sram_macros/lib/sky130_sram_*kbyte_1rw1r_32x*_8_TT_1p8V_25C.lib] {
-    read_liberty $lib
-  }
-  read_db $arg(-odb)
-  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-  set ::env(SIGNOFF_MODE) $arg(-mode)
-  set ::clock_tree_built [expr {$arg(-clock_tree) eq "yes"}]
-  read_sdc $arg(-sdc)
-  if {[llength [all_clocks]] == 0} {
-    fail "$arg(-sdc) defines no clock"
-  }
-  estimate_parasitics -placement
-  puts "note: parasitics estimated from placement, clock tree $arg(-clock_tree)"
+  set required {-odb -part_lib -sdc -mode -corner -clock_tree}
 }
+source [file join [file dirname [info script]] flat_load.tcl]
 set label "$arg(-mode) $arg(-corner)"
 
 # SRAM pins
