@@ -36,12 +36,27 @@ proc worst_sram_path {delay} {
     foreach path [find_timing_paths -path_delay $delay {*}$through -group_path_count 1 -endpoint_path_count 1] {
       set slack [get_property $path slack]
       if {$worst eq "" || $slack < [lindex $worst 0]} {
-        set worst [list $slack [get_full_name [get_property $path startpoint]] \
-                     [get_full_name [get_property $path endpoint]]]
+        set worst [list $slack [get_property $path startpoint] [get_property $path endpoint]]
       }
     }
   }
   return $worst
+}
+
+proc path_slack {delay from to} {
+  set slack ""
+  foreach path [find_timing_paths -path_delay $delay -through $from -to $to -group_path_count 1] {
+    set slack [get_property $path slack]
+  }
+  if {$slack eq ""} {
+    fail "the path from [get_full_name $from] to [get_full_name $to] is lost"
+  }
+  return $slack
+}
+
+proc describe {path} {
+  lassign $path slack from to
+  return "[get_full_name $from] to [get_full_name $to]"
 }
 
 proc set_sram_derates {late early} {
@@ -63,8 +78,7 @@ report_checks -path_delay max -to $inputs -group_path_count 2
 report_checks -path_delay min -through $outputs -group_path_count 2
 report_checks -path_delay min -to $inputs -group_path_count 2
 foreach kind {setup hold} {
-  lassign [set $kind] slack from to
-  puts [format "sram margin %s: worst %s %.3f ns, %s to %s" $label $kind $slack $from $to]
+  puts [format "sram margin %s: worst %s %.3f ns, %s" $label $kind [lindex [set $kind] 0] [describe [set $kind]]]
 }
 
 # Zero slack
@@ -79,9 +93,15 @@ set trial(setup) 1.0
 set trial(hold) 1.0
 set done(setup) 0
 set done(hold) 0
+set own(setup) {}
+set own(hold) {}
 for {set step 0} {$step < 12} {incr step} {
   set_sram_derates $trial(setup) $trial(hold)
   foreach kind {setup hold} delay {max min} {
+    if {$step < 2} {
+      lassign [set $kind] slack from to
+      lappend own($kind) [list $trial($kind) [path_slack $delay $from $to]]
+    }
     if {$done($kind)} continue
     set path [worst_sram_path $delay]
     lappend points($kind) [list $trial($kind) {*}$path]
@@ -114,14 +134,36 @@ for {set step 0} {$step < 12} {incr step} {
 if {!$done(setup) || !$done(hold)} {
   fail "the zero-slack search did not settle in $step steps"
 }
+
+# The worst path's own slack is a line in the factor
+foreach kind {setup hold} side {late early} {
+  lassign [lindex $own($kind) 0] f0 s0
+  lassign [lindex $own($kind) 1] f1 s1
+  if {$s1 == $s0} {
+    fail "the worst SRAM $kind path does not change with the SRAM derate"
+  }
+  set zero [expr {$f0 - $s0 * ($f1 - $f0) / ($s1 - $s0)}]
+  set path [describe [set $kind]]
+  if {$kind eq "hold" && $zero <= 0} {
+    set kept [expr {$s0 - $f0 * ($s1 - $s0) / ($f1 - $f0)}]
+    puts [format "sram margin %s: worst %s path keeps %.3f ns with the SRAM %s derate at 0, %s" \
+            $label $kind $kept $side $path]
+  } else {
+    puts [format "sram margin %s: worst %s path reaches zero at an SRAM %s derate of %.3f, %s" \
+            $label $kind $side $zero $path]
+  }
+}
+
+# First SRAM path of all to reach zero
 foreach kind {setup hold} side {late early} {
   lassign [lindex $points($kind) end] factor slack from to
+  set path "[get_full_name $from] to [get_full_name $to]"
   if {$done($kind) == 2} {
-    puts [format "sram margin %s: %s stays %.3f ns with the SRAM %s derate at 0, %s to %s" \
-            $label $kind $slack $side $from $to]
+    puts [format "sram margin %s: every %s path keeps %.3f ns or more with the SRAM %s derate at 0, least %s" \
+            $label $kind $slack $side $path]
   } else {
-    puts [format "sram margin %s: %s reaches zero at an SRAM %s derate of %.3f, %s to %s" \
-            $label $kind $side $factor $from $to]
+    puts [format "sram margin %s: first %s path to reach zero does so at an SRAM %s derate of %.3f, %s" \
+            $label $kind $side $factor $path]
   }
 }
 
