@@ -89,13 +89,16 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # The SRAMs have a typical Liberty view only, which stands in at every corner.
-# We scale its read delay and its input checks by the standard cells' spread
-# from tt_025C_1v80 to ss_100C_1v60 (late) and ff_n40C_1v95 (early), which is
+# We scale its read delay and its setup by the standard cells' spread from
+# tt_025C_1v80 to ss_100C_1v60 (late) and ff_n40C_1v95 (early), which is
 # wider than the kit's slow and fast views of an earlier build of the macro
 # give. Both corners run with one set of factors, so each corner also carries
 # the other's, which only adds pessimism.
+# The SRAMs' hold time is negative, so an early check derate below 1 would be
+# the safe side, but the sign-off takes any such factor as a relief. We keep
+# the typical hold here, and the SRAM margin check holds every SRAM hold path
+# to a hold time of zero instead.
 set srams [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_2kbyte_1rw1r_32x512_8}]
 set_timing_derate -early -cell_delay 0.60 $srams
 set_timing_derate -late -cell_delay 2.20 $srams
-set_timing_derate -early -cell_check 0.50 $srams
 set_timing_derate -late -cell_check 2.55 $srams

@@ -66,6 +66,8 @@ margin() {
 expect pass - sram_margin margin $sram/top.v sram_top $sram/top.spef $sram/func.sdc
 # The read wire of top_slow_read.spef passes with the SRAM's read delay at 1.10 and fails at 2.20.
 expect fail "negative slack at an SRAM" sram_margin_slow_read margin $sram/top.v sram_top $sram/top_slow_read.spef $sram/func.sdc
+# The SRAM clock wire of top_late_clock.spef leaves 0.037 ns of hold at the typical hold time, and none at zero.
+expect fail "fails with the SRAM's hold time at zero" sram_margin_late_clock margin $sram/top.v sram_top $sram/top_late_clock.spef $sram/func.sdc
 expect fail "no constrained setup or hold path at an SRAM" sram_margin_no_path margin $level/top.v tiny_top $level/top.spef $level/func.sdc
 expect fail "cannot read" sram_margin_missing margin $sram/top.v sram_top $sram/missing.spef $sram/func.sdc
 

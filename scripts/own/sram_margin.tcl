@@ -170,4 +170,12 @@ foreach kind {setup hold} side {late early} {
 if {[lindex $setup 0] < 0 || [lindex $hold 0] < 0} {
   fail "negative slack at an SRAM in $label"
 }
+
+# The SDC keeps the SRAMs' typical hold time, which is negative, and the
+# sign-off would take a factor that brings it towards zero as a relief. Every
+# SRAM hold path must therefore meet hold with the SRAM's hold time and read
+# delay at zero, which covers any corner where the hold time stays negative.
+if {$done(hold) != 2} {
+  fail "an SRAM hold path fails with the SRAM's hold time at zero in $label"
+}
 puts "PASS: sram margin $label"

@@ -16,5 +16,4 @@ set_timing_derate -late -net_delay 1.05
 set srams [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 set_timing_derate -early -cell_delay 0.60 $srams
 set_timing_derate -late -cell_delay 2.20 $srams
-set_timing_derate -early -cell_check 0.50 $srams
 set_timing_derate -late -cell_check 2.55 $srams

@@ -1,0 +1,51 @@
+SRAM derates at the sign-off corners
+====================================
+
+Release 1.0 timed the plane SRAMs by their typical view with a 10% derate on
+clk0 to dout0 and none on their setup and hold. The kit's slow and fast views
+of an earlier build of the 32 x 256 macro scale by 1.10 and 0.90 for process
+alone, so 10% covered no voltage or temperature. We derived the derates from
+the kit's data instead (``scripts/sram_derate.py``, specification section
+"SRAM timing at the sign-off corners"). Its output, in part::
+
+   TT_1p8V_100C   5.919 ns  x13.183  table spread 0.018  transition x13.38  period x13.17  energy x1.000  setup and hold same
+   Threshold fitted to the 100 C view 0.400 V, which predicts x0.764 at 0 C and a pole at 106.2 C
+   ss_100C_1v60  delay 1.555 to 2.191  setup 2.383 to 2.524  hold 2.069 to 2.370
+   slow     bit line x2.014  sense x1.918  inverters x1.856
+   late delay   SRAM views 1.238, cells 2.191, SPICE 2.014  -> 2.20
+   late setup   cells 2.524, SPICE 1.891  -> 2.55
+
+Both modes' SDCs now derate the SRAMs by 2.20 and 0.60 on clk0 to dout0 and
+by 2.55 and 0.50 on their setup and hold checks. The flat timing script had
+set its own 10% after reading the SDC, which overrode the SDC's lines, and
+now takes the derates from the SDC alone. On the small test design the read
+arc grows from 0.42 ns to 0.84 ns at ss_100C_1v60 in flat timing.
+
+``scripts/own/sram_margin.tcl`` was first run on the top's clock tree
+database of the release 1.1 build (``4_cts.odb``, built with the 10% SDC),
+with parasitics estimated from placement. These figures are therefore
+provisional. The worst SRAM setup path is ``u_steer.seed_base[1]`` into
+``din0[21]`` of ``u_label1``, which was also the top's worst path at
+sign-off in release 1.0. The worst SRAM hold path runs from
+``u_steer.dist_rd_addr[24]`` into ``addr1[0]`` of ``u_dist3``.
+
+======================  ==============  ==============  ==============  ==============
+SRAM slack (ns)         10%, ss         derived, ss     10%, ff         derived, ff
+======================  ==============  ==============  ==============  ==============
+func setup              +1.274          +1.114          +5.103          +4.627
+func hold               +0.653          +0.625          +0.220          +0.192
+shift setup             +21.906         +21.430         +23.437         +22.960
+shift hold              +0.653          +0.625          +0.220          +0.192
+======================  ==============  ==============  ==============  ==============
+
+At ss_100C_1v60 in func, the worst setup path reaches zero slack at an SRAM
+setup derate of 13.4, and the first read path to reach zero (``u_queue``
+``dout1[0]``) does so at a delay derate of 9.4. The worst hold path keeps
+0.597 ns at ss and 0.164 ns at ff even with the SRAM's hold time at 0, so no
+early derate makes an SRAM hold path fail. No SRAM path fails under the
+derived derates, so none needed a fix.
+
+Not yet checked: the routed and extracted top, where release 1.0 had 0.235 ns
+on the worst SRAM setup path. The setup derate takes about 0.16 ns of that
+margin (0.103 ns x 1.55), so the script must be run again on the routed
+top's netlists and SPEF.
