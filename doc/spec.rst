@@ -655,21 +655,31 @@ Both measured sources spread about twice as wide as the model's views,
 because the kit's ss and ff devices lie much further from tt than 10%. The
 macro's read path is built of the same devices, so the measured figures set
 the derates. The views never vary setup or hold, so the checks at the SRAM
-inputs follow the flops. The hold time is negative (-0.056 ns), and a factor
-below 1 brings it closer to zero, which is the pessimistic side.
+inputs follow the flops.
+
+The hold time is negative (-0.056 ns), so the derived early factor of 0.50
+would bring it closer to zero, which is the pessimistic side. The sign-off
+reads any early check derate below 1 as a relief, though, which is right for
+a positive hold time, and fails it. The SDC therefore keeps the typical hold
+time, and the SRAM margin check below demands instead that every SRAM hold
+path meets hold with the SRAM's hold time and read delay at zero. That bound
+holds at any corner where the hold time stays negative, and both the
+flops' first table entry and the macro's flop in SPICE keep it negative at
+both corners.
 
 The flow times both corners in one session and the sign-off reads the same
 SDC at each corner, so one set of factors serves both. The late factors of
 ss_100C_1v60 and the early factors of ff_n40C_1v95 apply at both corners,
 which is pessimistic at the other one. In OpenSTA, ``-cell_delay`` on the
-SRAMs' library cells scales clk0 to dout0, and ``-cell_check`` scales their
-setup (``-late``) and hold (``-early``) checks. OpenSTA warns about factors
-over 2.0 (Warning 469) and applies them. Timing figures on SRAM paths remain
-estimates, since no slow or fast view of the macros exists.
+SRAMs' library cells scales clk0 to dout0, and ``-cell_check -late`` scales
+their setup checks. OpenSTA warns about factors over 2.0 (Warning 469) and
+applies them. Timing figures on SRAM paths remain estimates, since no slow
+or fast view of the macros exists.
 
 ``scripts/own/sram_margin.tcl`` reports the worst setup and hold slack at the
-SRAM pins under these derates, and the SRAM derate at which each reaches
-zero. It takes the arguments of the flat timing script, or a placed or routed
+SRAM pins under these derates, the SRAM derate at which each reaches zero,
+and fails on a negative slack or on a hold path that the zero bound breaks.
+It takes the arguments of the flat timing script, or a placed or routed
 top database (``-odb``) with the partition's timing view (``-part_lib``), for
 which it estimates the parasitics from placement.
 

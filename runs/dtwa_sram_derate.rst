@@ -16,10 +16,24 @@ the kit's data instead (``scripts/sram_derate.py``, specification section
    late setup   cells 2.524, SPICE 1.891  -> 2.55
 
 Both modes' SDCs now derate the SRAMs by 2.20 and 0.60 on clk0 to dout0 and
-by 2.55 and 0.50 on their setup and hold checks. The flat timing script had
-set its own 10% after reading the SDC, which overrode the SDC's lines, and
-now takes the derates from the SDC alone. On the small test design the read
-arc grows from 0.42 ns to 0.84 ns at ss_100C_1v60 in flat timing.
+by 2.55 on their setup checks. The first version also had 0.50 on their hold
+checks, which the early sign-off run failed::
+
+   signoff run signoff/dtwa.toml -j 2 --out build/signoff/dtwa_early --early .../4_cts.odb
+   FAIL  sdc          21 of 23 items passed, 55 s
+           fail derate/func: sky130_sram_2kbyte_1rw1r_32x512_8 -early -cell_check, sky130_sram_1kbyte_1rw1r_32x256_8 -early -cell_check: the derate helps, by 50%
+
+The SRAMs' hold time is negative, where 0.50 is the pessimistic side, but the
+sign-off reads any early check factor below 1 as a relief. The SDCs now keep
+the typical hold, and the SRAM margin script fails any SRAM hold path that
+does not meet hold with the SRAM's hold time at zero. The same early run
+then gave ``PASS  sdc  23 of 23 items passed``, with four notes of OpenSTA's
+warning about factors over 2.0.
+
+The flat timing script had set its own 10% after reading the SDC, which
+overrode the SDC's lines, and now takes the derates from the SDC alone. On
+the small test design the read arc grows from 0.42 ns to 0.84 ns at
+ss_100C_1v60 in flat timing.
 
 ``scripts/own/sram_margin.tcl`` was first run on the top's clock tree
 database of the release 1.1 build (``4_cts.odb``, built with the 10% SDC),
@@ -33,15 +47,16 @@ sign-off in release 1.0. The worst SRAM hold path runs from
 SRAM slack (ns)         10%, ss         derived, ss     10%, ff         derived, ff
 ======================  ==============  ==============  ==============  ==============
 func setup              +1.274          +1.114          +5.103          +4.627
-func hold               +0.653          +0.625          +0.220          +0.192
+func hold               +0.653          +0.653          +0.220          +0.220
+func hold at zero       \-              +0.597          \-              +0.164
 shift setup             +21.906         +21.430         +23.437         +22.960
-shift hold              +0.653          +0.625          +0.220          +0.192
+shift hold              +0.653          +0.653          +0.220          +0.220
 ======================  ==============  ==============  ==============  ==============
 
 At ss_100C_1v60 in func, the worst setup path reaches zero slack at an SRAM
 setup derate of 13.4, and the first read path to reach zero (``u_queue``
 ``dout1[0]``) does so at a delay derate of 9.4. The worst hold path keeps
-0.597 ns at ss and 0.164 ns at ff even with the SRAM's hold time at 0, so no
+0.597 ns at ss and 0.164 ns at ff with the SRAM's hold time at 0, so no
 early derate makes an SRAM hold path fail. No SRAM path fails under the
 derived derates, so none needed a fix.
 

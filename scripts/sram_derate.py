@@ -28,6 +28,11 @@ PATH_CELLS = ["dfxtp_1", "dfxtp_2", "dfxtp_4", "inv_2", "inv_4", "nand2_1",
               "buf_2", "buf_4", "buf_8", "clkbuf_4"]
 FLOP_CELLS = ["dfxtp_1", "dfxtp_2", "dfxtp_4"]
 
+# The SRAMs' hold is negative, and the sign-off reads an early check derate
+# below 1 as a relief, so the SDC keeps the typical hold and the SRAM margin
+# check holds every SRAM hold path to zero hold time instead.
+TYPICAL_IN_SDC = {"early hold"}
+
 
 def fail(message):
     print(f"FAIL: {message}")
@@ -407,7 +412,8 @@ def report(result):
     lines.append("Derates (estimates, then the factor rounded outward to 0.05):")
     for arc, values in result["estimates"].items():
         text = ", ".join(f"{source} {value:.3f}" for source, value in values)
-        lines.append(f"  {arc:12s} {text}  -> {result['derates'][arc]:.2f}")
+        applied = "  (the SDC keeps 1.00)" if arc in TYPICAL_IN_SDC else ""
+        lines.append(f"  {arc:12s} {text}  -> {result['derates'][arc]:.2f}{applied}")
     return "\n".join(lines)
 
 
@@ -423,8 +429,9 @@ def rst_table(result):
         for source in ("SRAM views", "cells", "SPICE"):
             cells.append(f"{found[source]:.2f}" if source in found else "")
         cells.append(f"{result['derates'][arc]:.2f}")
+        cells.append("1.00" if arc in TYPICAL_IN_SDC else cells[-1])
         rows.append(cells)
-    header = ["arc", "corner", "SRAM views", "cells", "SPICE", "derate"]
+    header = ["arc", "corner", "SRAM views", "cells", "SPICE", "derived", "SDC"]
     widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     def line(cells):
