@@ -35,32 +35,43 @@ overrode the SDC's lines, and now takes the derates from the SDC alone. On
 the small test design the read arc grows from 0.42 ns to 0.84 ns at
 ss_100C_1v60 in flat timing.
 
-``scripts/own/sram_margin.tcl`` was first run on the top's clock tree
-database of the release 1.1 build (``4_cts.odb``, built with the 10% SDC),
-with parasitics estimated from placement. These figures are therefore
-provisional. The worst SRAM setup path is ``u_steer.seed_base[1]`` into
-``din0[21]`` of ``u_label1``, which was also the top's worst path at
-sign-off in release 1.0. The worst SRAM hold path runs from
-``u_steer.dist_rd_addr[24]`` into ``addr1[0]`` of ``u_dist3``.
+``scripts/own/sram_margin.tcl`` was run on the routed top of the release 1.1
+build (``6_final.odb``, before the top's ECO, built with the 10% SDC), with
+the flow's own extraction of the top (``6_final.spef``) and the partitions by
+their timing views. These figures are therefore provisional. The flat mode,
+with netlists written from both levels' final databases so that they keep
+their antenna diodes, the partition's extracted SPEF of each corner and the
+same top SPEF, gave the same figures at both corners. The worst SRAM setup
+path is ``u_steer.seed_base[1]`` into ``din0[21]`` of ``u_label1``, which
+was also the top's worst path at sign-off in release 1.0.
 
 ======================  ==============  ==============  ==============  ==============
 SRAM slack (ns)         10%, ss         derived, ss     10%, ff         derived, ff
 ======================  ==============  ==============  ==============  ==============
-func setup              +1.274          +1.114          +5.103          +4.627
-func hold               +0.653          +0.653          +0.220          +0.220
-func hold at zero       \-              +0.597          \-              +0.164
-shift setup             +21.906         +21.430         +23.437         +22.960
-shift hold              +0.653          +0.653          +0.220          +0.220
+func setup              +0.524          +0.364          +5.062          +4.603
+func hold               +0.661          +0.661          +0.219          +0.219
+func hold at zero       \-              +0.605          \-              +0.163
+shift setup             +21.825         +21.368         +23.395         +22.937
+shift hold              +0.661          +0.661          +0.219          +0.219
 ======================  ==============  ==============  ==============  ==============
 
-At ss_100C_1v60 in func, the worst setup path reaches zero slack at an SRAM
-setup derate of 13.4, and the first read path to reach zero (``u_queue``
-``dout1[0]``) does so at a delay derate of 9.4. The worst hold path keeps
-0.597 ns at ss and 0.164 ns at ff with the SRAM's hold time at 0, so no
-early derate makes an SRAM hold path fail. No SRAM path fails under the
-derived derates, so none needed a fix.
+At ss_100C_1v60 in func, that path reaches zero slack at an SRAM setup
+derate of 6.09, which is also the first SRAM path of all to do so. At
+ff_n40C_1v95 the worst SRAM setup path is the read of ``u_queue``
+(``dout1[0]``), at zero for a delay derate of 13.2. The worst hold paths, into
+``addr1[0]`` of ``u_dist3`` at ss and ``addr0[6]`` of ``u_dist0`` at ff, keep
+0.605 ns and 0.163 ns with the SRAM's hold time at 0, so no early derate
+makes an SRAM hold path fail. No SRAM path fails under the derived derates,
+so none needed a fix. On the clock tree database, with parasitics estimated
+from placement, the worst SRAM setup was +1.114 ns and the worst hold
++0.653 ns at ss and +0.220 ns at ff.
 
-Not yet checked: the routed and extracted top, where release 1.0 had 0.235 ns
-on the worst SRAM setup path. The setup derate takes about 0.16 ns of that
-margin (0.103 ns x 1.55), so the script must be run again on the routed
-top's netlists and SPEF.
+Flat timing on the same routed top has its worst setup at -0.004 ns at
+ss_100C_1v60, from ``u_core_reset_sync.stage[1]`` into ``u_part1``. That path
+has no SRAM on it and is the same with either SDC. It is left to the top's
+ECO, as in release 1.0.
+
+Not yet checked: the sign-off's own extraction at max and min RC after the
+ECO. Release 1.0 signed off with 0.235 ns on the worst SRAM setup path, and
+the setup derate takes about 0.16 ns of that (0.103 ns x 1.55), so the script
+must be run again on the signed-off netlists and SPEF.

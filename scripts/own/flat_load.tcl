@@ -37,7 +37,8 @@ foreach lib $sram_libs {
   read_liberty $lib
 }
 
-# Placed or routed database, partitions by their timing view and parasitics estimated from placement
+# Placed or routed database, partitions by their timing view, with the
+# top's SPEF if one is given and parasitics estimated from placement if not
 if {[info exists arg(-odb)]} {
   read_liberty $arg(-part_lib)
   read_db $arg(-odb)
@@ -48,8 +49,13 @@ if {[info exists arg(-odb)]} {
   if {[llength [all_clocks]] == 0} {
     fail "$arg(-sdc) defines no clock"
   }
-  estimate_parasitics -placement
-  puts "note: parasitics estimated from placement, clock tree $arg(-clock_tree)"
+  if {[info exists arg(-top_spef)]} {
+    read_spef $arg(-top_spef)
+    puts "note: top parasitics from $arg(-top_spef), partitions by their timing view, clock tree $arg(-clock_tree)"
+  } else {
+    estimate_parasitics -placement
+    puts "note: parasitics estimated from placement, clock tree $arg(-clock_tree)"
+  }
   return
 }
 
