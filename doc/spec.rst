@@ -681,7 +681,8 @@ SRAM pins under these derates, the SRAM derate at which each reaches zero,
 and fails on a negative slack or on a hold path that the zero bound breaks.
 It takes the arguments of the flat timing script, or a placed or routed
 top database (``-odb``) with the partition's timing view (``-part_lib``), for
-which it estimates the parasitics from placement.
+which it reads the top's SPEF if one is given and otherwise estimates the
+parasitics from placement.
 
 Power grid
 ----------
