@@ -44,6 +44,21 @@ for name in stitched broken stuck_enable; do
     python3 $own/scan_shift.py $cases/scan_shift/$name.v --work "$scratch/scan_$name"
 done
 
+# SRAM margin, on a top with one path into an SRAM and one out of it
+sram=$cases/sram_margin
+two_level=$cases/two_level
+margin() {
+  $own/run_tcl.sh sta $own/sram_margin.tcl -top "$1" -part $two_level/part.v -top_module "$2" -part_module tiny_part \
+    -top_spef "$3" -part_spef $two_level/part.spef -sdc "$4" -mode func -corner ss_100C_1v60
+}
+expect pass - sram_margin margin $sram/top.v sram_top $sram/top.spef $sram/func.sdc
+# The read wire of top_slow_read.spef passes with the SRAM's read delay at 1.10 and fails at 2.20.
+expect fail "negative slack at an SRAM" sram_margin_slow_read margin $sram/top.v sram_top $sram/top_slow_read.spef $sram/func.sdc
+# The SRAM clock wire of top_late_clock.spef leaves 0.037 ns of hold at the typical hold time, and none at zero.
+expect fail "fails with the SRAM's hold time at zero" sram_margin_late_clock margin $sram/top.v sram_top $sram/top_late_clock.spef $sram/func.sdc
+expect fail "no constrained setup or hold path at an SRAM" sram_margin_no_path margin $two_level/top.v tiny_top $two_level/top.spef $two_level/func.sdc
+expect fail "cannot read" sram_margin_missing margin $sram/top.v sram_top $sram/missing.spef $sram/func.sdc
+
 # Flat timing and clock report on the small two-level design
 level=$cases/two_level
 flat() {
@@ -56,20 +71,6 @@ for corner in ss_100C_1v60 ff_n40C_1v95; do
 done
 expect fail "negative slack" flat_timing_slow_wire flat $own/flat_timing.tcl $level/top.spef $level/part_slow.spef ss_100C_1v60
 expect fail "skew .* is over" clock_report_skewed flat $own/clock_report.tcl $level/top_skew.spef $level/part.spef ss_100C_1v60
-
-# SRAM margin, on a top with one path into an SRAM and one out of it
-sram=$cases/sram_margin
-margin() {
-  $own/run_tcl.sh sta $own/sram_margin.tcl -top "$1" -part $level/part.v -top_module "$2" -part_module tiny_part \
-    -top_spef "$3" -part_spef $level/part.spef -sdc "$4" -mode func -corner ss_100C_1v60
-}
-expect pass - sram_margin margin $sram/top.v sram_top $sram/top.spef $sram/func.sdc
-# The read wire of top_slow_read.spef passes with the SRAM's read delay at 1.10 and fails at 2.20.
-expect fail "negative slack at an SRAM" sram_margin_slow_read margin $sram/top.v sram_top $sram/top_slow_read.spef $sram/func.sdc
-# The SRAM clock wire of top_late_clock.spef leaves 0.037 ns of hold at the typical hold time, and none at zero.
-expect fail "fails with the SRAM's hold time at zero" sram_margin_late_clock margin $sram/top.v sram_top $sram/top_late_clock.spef $sram/func.sdc
-expect fail "no constrained setup or hold path at an SRAM" sram_margin_no_path margin $level/top.v tiny_top $level/top.spef $level/func.sdc
-expect fail "cannot read" sram_margin_missing margin $sram/top.v sram_top $sram/missing.spef $sram/func.sdc
 
 # Hold buffers, on databases placed and hold-repaired here
 for name in balanced skewed; do
