@@ -403,7 +403,7 @@ OWN = $(PROJECT_ROOT)/scripts/own
 OWN_WORK = $(PROJECT_ROOT)/build/own
 TOP_FINAL = $(TOP_ECO_RESULTS)/6_final
 PART_FINAL = $(PART_ECO_RESULTS)/6_final
-OWN_CHECKS = own-four-state own-scan-shift own-hold-buffers own-flat-timing own-clock-report own-partition-tree own-clock-rules \
+OWN_CHECKS = own-four-state own-scan-shift own-hold-buffers own-flat-timing own-sram-margin own-clock-report own-partition-tree own-clock-rules \
 	own-ir-sum own-floorplan
 
 .PHONY: $(OWN_CHECKS)
@@ -439,6 +439,14 @@ own-flat-timing:
 	@failed=0; \
 	for mode in func shift; do for corner in ss_100C_1v60 ff_n40C_1v95; do \
 	  $(call flat,flat_timing,$$mode,$$corner) || failed=1; \
+	done; done; \
+	[ $$failed -eq 0 ]
+
+# SRAM pins at each mode and corner under the derived SRAM derates
+own-sram-margin:
+	@failed=0; \
+	for mode in func shift; do for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  $(call flat,sram_margin,$$mode,$$corner) || failed=1; \
 	done; done; \
 	[ $$failed -eq 0 ]
 

@@ -35,8 +35,9 @@ overrode the SDC's lines, and now takes the derates from the SDC alone. On
 the small test design the read arc grows from 0.42 ns to 0.84 ns at
 ss_100C_1v60 in flat timing.
 
-``scripts/own/sram_margin.tcl`` was run on the routed top of the release 1.1
-build (``6_final.odb``, before the top's ECO, built with the 10% SDC), with
+``scripts/own/sram_margin.tcl`` was run on the routed top of the rebuild of
+release 1.0 (commit 2a67b8c, ``6_final.odb``, before the top's ECO, built
+with the 10% SDC), with
 the flow's own extraction of the top (``6_final.spef``) and the partitions by
 their timing views. These figures are therefore provisional. The flat mode,
 with netlists written from both levels' final databases so that they keep
