@@ -36,7 +36,8 @@ file                         content
                              SRAMs. ``make handoff`` checks each macro cell against its own
                              GDS and merges it in if the flow left it empty.
 ``NAME.lef``                 abstract (``write_abstract_lef -bloat_occupied_layers``) with
-                             the gate area behind each input pin
+                             the gate area behind each input pin. The top's abstract leaves
+                             the sensor keep-out free (section Outline and pins).
 ``NAME_slow.lib``            timing view at ss_100C_1v60
 ``NAME_typ.lib``             timing view at tt_025C_1v80
 ``NAME_fast.lib``            timing view at ff_n40C_1v95
@@ -97,6 +98,33 @@ temperature sensor. The block has a routing obstruction there on every
 layer, and its cells are kept 30 um further away by a placement blockage, so
 that no clock buffer stands near the sensor. The north SRAM row ends at
 least 30 um west of the corner.
+
+The abstract obstructs every layer over the rest of the outline and has no
+obstruction or pin shape in the corner, so the sensor can be placed there.
+``write_abstract_lef`` covers the whole outline and cannot leave a region
+out, so ``flow/dtwa/abstract.tcl`` cuts each obstruction rectangle around
+the corner (the outline becomes an L of two rectangles) and stops on a pin
+shape inside it. Note that nothing in the abstract then keeps the chip's
+router out of the corner, so the chip must place its own blockage there with
+the sensor.
+
+``scripts/own/check_sensor_corner.py`` reads the abstract and the merged GDS
+and fails on any shape that shares area with the corner: a pin or
+obstruction shape of any layer in the LEF, and any shape or label of any
+layer in the GDS, through the whole hierarchy. A shape that only touches
+the corner's edge does not count, since the cut obstructions end there, but
+a via whose point lies on the edge does. The top's outline on prBoundary
+(235/4) is the one shape allowed over the corner, as the LEF's ``SIZE`` is.
+The check also fails on a file that it cannot read or parse.
+
+We streamed the floorplan database as the flow streams the final one. Its
+corner holds no drawn shape: the met5 straps end at x = 2,318.4 um and the
+met4 straps at y = 2,527.7 um. The stream-out does write the design's own
+blockages there as marker shapes, one box over the corner on each of li1 to
+met5 in the blockage purpose (67/10 to 72/10), and the 30 um wider placement
+blockage on a layer without a kit number, which KLayout numbers itself
+(14/0 in that stream). The check fails on these seven boxes. Routing is
+obstructed in the corner, so the routed GDS should hold the same ones.
 
 Supplies
 --------
@@ -366,10 +394,10 @@ weaknesses:
   extraction, with one set of rules for all three corners, and not the
   sign-off's extraction at each corner. The top's own sign-off times the
   partitions through these views.
-- ``write_abstract_lef -bloat_occupied_layers`` covers every used layer over
-  the whole outline, so the top's abstract shows the keep-out corner as
-  obstructed. The chip's sensor must be placed there against that
-  obstruction.
+- The top's GDS carries the keep-out's blockages as marker shapes in the
+  sensor corner (section Outline and pins), so the keep-out check fails on
+  the hand-off GDS until they are left out of the stream or the chip accepts
+  them.
 - Design review case T5: the detour openings now end at the placement
   blockages, and the floorplan check's ``detour_clearance`` rule passed on
   the release run's routed top.
