@@ -117,14 +117,14 @@ a via whose point lies on the edge does. The top's outline on prBoundary
 (235/4) is the one shape allowed over the corner, as the LEF's ``SIZE`` is.
 The check also fails on a file that it cannot read or parse.
 
-We streamed the floorplan database as the flow streams the final one. Its
-corner holds no drawn shape: the met5 straps end at x = 2,318.4 um and the
-met4 straps at y = 2,527.7 um. The stream-out does write the design's own
-blockages there as marker shapes, one box over the corner on each of li1 to
-met5 in the blockage purpose (67/10 to 72/10), and the 30 um wider placement
-blockage on a layer without a kit number, which KLayout numbers itself
-(14/0 in that stream). The check fails on these seven boxes. Routing is
-obstructed in the corner, so the routed GDS should hold the same ones.
+The routed GDS holds no drawn shape in the corner. The met5 straps end at
+x = 2,318.4 um and the met4 straps at y = 2,527.7 um. It does hold one marker
+box there, the keep-out's placement blockage (x from 2,290 to 2,500 um and y
+from 2,520 to 2,700 um). The stream-out writes every placement blockage of
+the top on the KLayout technology's ``PLACEMENT_BLK``, which has no kit
+number, so KLayout gives it the first free one (14/0 in the release 1.1
+build). The check fails on that box. The flow deletes the routing
+obstructions before it writes the final DEF, so they are not in the GDS.
 
 Supplies
 --------
@@ -394,10 +394,10 @@ weaknesses:
   extraction, with one set of rules for all three corners, and not the
   sign-off's extraction at each corner. The top's own sign-off times the
   partitions through these views.
-- The top's GDS carries the keep-out's blockages as marker shapes in the
-  sensor corner (section Outline and pins), so the keep-out check fails on
-  the hand-off GDS until they are left out of the stream or the chip accepts
-  them.
+- The top's GDS carries its placement blockages as boxes on a layer that
+  the kit does not define (14/0), one of them over the sensor corner
+  (section Outline and pins), so the keep-out check fails on the hand-off
+  GDS until they are left out of the stream.
 - Design review case T5: the detour openings now end at the placement
   blockages, and the floorplan check's ``detour_clearance`` rule passed on
   the release run's routed top.

@@ -13,15 +13,17 @@ every OBS rectangle around it and stops on a pin shape inside it. The
 partition's views do not read it.
 
 No release 1.0 file was left, so we wrote a 1.0-style abstract from the
-placed top of the release 1.1 build at commit 2a67b8c (``3_place.odb``),
-running ``write_views.tcl`` at the slow corner with ``openroad -threads 2``.
-Its OBS is ``RECT 0 0 2500 2700`` on nwell, pwell and li1 to met5, and it
-carries the gate areas of 110 inputs. The keep-out check fails on it::
+flow's final database of the release 1.1 build at commit 2a67b8c
+(``6_final.odb`` before the ECO), running ``write_views.tcl`` at the slow
+corner with ``openroad -threads 2``. Its OBS is ``RECT 0 0 2500 2700`` on
+nwell, pwell and li1 to met5, and it carries the gate areas of 110 inputs.
+The keep-out check fails on it::
 
-   FAIL: 8 shapes in the sensor keep-out (x 2320 to 2500 um, y 2550 to 2700 um)
+   FAIL: 9 shapes in the sensor keep-out (x 2320 to 2500 um, y 2550 to 2700 um)
      dtwa_release10_style.lef:2558: OBS RECT on nwell (0 0 2500 2700)
      ...
      dtwa_release10_style.lef:2572: OBS RECT on met5 (0 0 2500 2700)
+     handoff/dtwa.gds: 14/0 in dtwa (2290 2520 2500 2700)
 
 ``abstract.tcl`` on the same database and abstract::
 
@@ -29,46 +31,45 @@ carries the gate areas of 110 inputs. The keep-out check fails on it::
    Cut 8 obstruction rectangles around the sensor keep-out into 16
 
 Each layer now has ``RECT 0 0 2500 2550`` and ``RECT 0 2550 2320 2700``.
-The diff touches only those 8 lines, and the check passes::
+Only those 8 lines changed, and the LEF alone passes::
 
    PASS: no shape in the sensor keep-out (x 2320 to 2500 um, y 2550 to 2700 um) of .../views/dtwa.lef
 
-A second run on the cut abstract changes nothing. The floorplan database
-(``2_floorplan.odb``) gave the same result, with its OBS starting at
+A second run on the cut abstract changes nothing. The placed database
+(``3_place.odb``) gave the same OBS and the same result (its pins' antenna
+areas differ), and so did the floorplan database, whose OBS starts at
 (10.12, 10.64) um.
 
 ======================================  ==================  ===================
-abstract of the placed top              1.0 style           cut
+abstract of the routed top              1.0 style           cut
 ======================================  ==================  ===================
 OBS rectangles                          8                   16
 pins (shapes)                           280 (474)           280 (474)
-shapes in the keep-out                  8                   0
-keep-out check                          FAIL                PASS
+LEF shapes in the keep-out              8                   0
+keep-out check on the LEF               FAIL                PASS
 ======================================  ==================  ===================
 
 GDS
 ---
 
-We wrote the placed database as DEF and streamed it with the flow's own
-``def2stream.py`` and the platform's KLayout technology, merging the
-partition's and the SRAMs' GDS. The check on it fails on seven boxes::
+The flow's ``6_final.gds`` of that build went through ``scripts/handoff.py
+gds``, which found every partition and SRAM cell in place and merged
+nothing. Its corner holds no drawn shape. The nearest are the met5 straps,
+which end at x = 2,318.4 um, the met4 straps, which end at y = 2,527.7 um,
+and the met1 rails at x = 2,290.7 um. The top's outline on prBoundary
+(235/4) covers the corner and is the one shape that the check allows there.
 
-   FAIL: 7 shapes in the sensor keep-out (x 2320 to 2500 um, y 2550 to 2700 um)
-     dtwa.gds: 67/10 in dtwa (2320 2550 2500 2700)
-     ...
-     dtwa.gds: 72/10 in dtwa (2320 2550 2500 2700)
-     dtwa.gds: 14/0 in dtwa (2290 2520 2500 2700)
+The check fails on one box, 14/0 from (2290, 2520) to (2500, 2700) um. This
+is the keep-out's placement blockage, 30 um wider than the keep-out. The
+platform's KLayout technology writes every placement blockage on
+``PLACEMENT_BLK``, which has no kit number, so KLayout gave it the first
+free one. The same layer holds the eight soft blockages of the channels and
+the strips beyond the SRAM rows. The routing obstructions are not in the
+GDS, because the flow deletes them before it writes the final DEF. A DEF
+written straight from the floorplan or the placed database keeps them, and
+its stream has six more boxes over the corner, on li1 to met5 in the
+blockage purpose (67/10 to 72/10).
 
-These are the design's own blockages, which the stream-out writes as
-marker shapes: the routing obstructions of li1 to met5 on their blockage
-purpose (67/10 to 72/10), and the 30 um wider placement blockage on the
-technology's ``PLACEMENT_BLK``, which has no kit number, so KLayout gave it
-the first free one (14/0 here, 1/0 in a small test block). The corner holds
-no drawn shape. The nearest are the met5 straps, which end at x = 2,318.4 um,
-the met4 straps, which end at y = 2,527.7 um, and the met1 rails at
-x = 2,290.7 um. The top's outline on prBoundary (235/4) covers the corner
-and is the one shape that the check allows there. The floorplan's stream
-gave the same seven boxes.
-
-Not run here: the check on the routed and merged hand-off GDS, and the top's
-views stage through make, which needs its own lines in the Makefile.
+Not run here: the check on the ECO's GDS, which ``make handoff`` copies, and
+the top's views stage through make, which needs its own lines in the
+Makefile.
