@@ -48,7 +48,7 @@ partition, clean build, sign-off      cfca119  sign-off       +0.649     0.00   
 top, clean build, flow, ECO stopped   cfca119  finish         +0.14 (5)  0.00                             0                 ``dtwa_eco_rounds.rst``
 partition, release run, sign-off      b57ee28  sign-off       +0.649     0.00      +0.052     0           0    154,790      ``dtwa_release.rst``
 top, release run, sign-off PASS       b57ee28  sign-off       +0.235     0.00      +0.072     0           0    532,390      ``dtwa_release.rst``
-top placed, sensor keep-out abstract  2a67b8c  placed                                                                       ``dtwa_sensor_corner.rst``
+top routed, sensor keep-out abstract  2a67b8c  finish                                                                       ``dtwa_sensor_corner.rst``
 ====================================  =======  =============  =========  ========  =========  ==========  ===  ===========  ===========================
 
 (1) Before the clock tree, with ideal clocks at the top and the partition's

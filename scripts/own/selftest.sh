@@ -148,39 +148,39 @@ expect fail "which the hand-off cannot carry" handoff_sdc_sourcing write_sdc "$s
 # Sensor keep-out in the abstract and the GDS
 # The small block is written and cut as the top's views stage does it. The
 # abstract as written obstructs the whole outline, as release 1.0's did.
-corner=$cases/sensor_corner
-corner_work=$scratch/sensor_corner
+sensor=$cases/sensor_corner
+sensor_work=$scratch/sensor_corner
 check_corner() { "${PYTHON_EXE:-python3}" $own/check_sensor_corner.py "$@"; }
 cut_abstract() {
   VIEW_RESULTS="$1" VIEW_OUT="$1" VIEW_NAME=tiny_top $own/run_tcl.sh openroad flow/dtwa/abstract.tcl
 }
 same_file() { cmp "$1" "$2" && echo "PASS: $2 is $1"; }
 for place in edge corner; do
-  $own/run_tcl.sh openroad $corner/block.tcl "$PWD/$corner/block.v" "$corner_work/$place" $place \
+  $own/run_tcl.sh openroad $sensor/block.tcl "$PWD/$sensor/block.v" "$sensor_work/$place" $place \
     > "$scratch/sensor_block_$place.log" 2>&1
 done
-cp "$corner_work/edge/tiny_top.lef" "$corner_work/bloated.lef"
-cut_abstract "$corner_work/edge" > "$scratch/sensor_cut.log" 2>&1
-expect fail "shapes in the sensor keep-out" sensor_corner_bloated check_corner --lef "$corner_work/bloated.lef"
-expect pass - sensor_corner_cut check_corner --lef "$corner_work/edge/tiny_top.lef"
-expect fail "pin y has a shape in the sensor keep-out" sensor_corner_cut_pin cut_abstract "$corner_work/corner"
-mkdir -p "$corner_work/hand"
-cp "$corner_work/edge/6_final.odb" "$corner_work/hand/"
-cp $corner/outline.lef "$corner_work/hand/tiny_top.lef"
-cut_abstract "$corner_work/hand" > "$scratch/sensor_cut_hand.log" 2>&1
-expect pass - sensor_corner_cut_exact same_file $corner/outline_cut.lef "$corner_work/hand/tiny_top.lef"
-expect pass - sensor_corner_edge check_corner --lef $corner/edge_touch.lef
-expect fail "PIN y RECT on met3" sensor_corner_pin check_corner --lef $corner/pin_inside.lef
-expect fail "OBS POLYGON on met2" sensor_corner_polygon check_corner --lef $corner/polygon_inside.lef
-expect fail "statement without its ';'" sensor_corner_truncated check_corner --lef $corner/truncated.lef
-expect fail "cannot read" sensor_corner_missing check_corner --lef $corner/missing.lef
+cp "$sensor_work/edge/tiny_top.lef" "$sensor_work/bloated.lef"
+cut_abstract "$sensor_work/edge" > "$scratch/sensor_cut.log" 2>&1
+expect fail "shapes in the sensor keep-out" sensor_corner_bloated check_corner --lef "$sensor_work/bloated.lef"
+expect pass - sensor_corner_cut check_corner --lef "$sensor_work/edge/tiny_top.lef"
+expect fail "pin y has a shape in the sensor keep-out" sensor_corner_cut_pin cut_abstract "$sensor_work/corner"
+mkdir -p "$sensor_work/hand"
+cp "$sensor_work/edge/6_final.odb" "$sensor_work/hand/"
+cp $sensor/outline.lef "$sensor_work/hand/tiny_top.lef"
+cut_abstract "$sensor_work/hand" > "$scratch/sensor_cut_hand.log" 2>&1
+expect pass - sensor_corner_cut_exact same_file $sensor/outline_cut.lef "$sensor_work/hand/tiny_top.lef"
+expect pass - sensor_corner_edge check_corner --lef $sensor/edge_touch.lef
+expect fail "PIN y RECT on met3" sensor_corner_pin check_corner --lef $sensor/pin_inside.lef
+expect fail "OBS POLYGON on met2" sensor_corner_polygon check_corner --lef $sensor/polygon_inside.lef
+expect fail "statement without its ';'" sensor_corner_truncated check_corner --lef $sensor/truncated.lef
+expect fail "cannot read" sensor_corner_missing check_corner --lef $sensor/missing.lef
 
-"${PYTHON_EXE:-python3}" $corner/make_gds.py "$corner_work/gds" > "$scratch/sensor_gds.log" 2>&1
-expect pass - sensor_corner_gds_clear check_corner --lef $corner/edge_touch.lef --gds "$corner_work/gds/clear.gds"
-expect fail "68/20 in tiny_top" sensor_corner_gds_top check_corner --gds "$corner_work/gds/top_shape.gds"
-expect fail "69/20 in tiny_macro" sensor_corner_gds_macro check_corner --gds "$corner_work/gds/macro_shape.gds"
-expect fail "68/20 in tiny_top (300 250 300 250)" sensor_corner_gds_label check_corner --gds "$corner_work/gds/label.gds"
-expect fail "cannot read" sensor_corner_gds_unreadable check_corner --gds "$corner_work/gds/not_gds.gds"
+"${PYTHON_EXE:-python3}" $sensor/make_gds.py "$sensor_work/gds" > "$scratch/sensor_gds.log" 2>&1
+expect pass - sensor_corner_gds_clear check_corner --lef $sensor/edge_touch.lef --gds "$sensor_work/gds/clear.gds"
+expect fail "68/20 in tiny_top" sensor_corner_gds_top check_corner --gds "$sensor_work/gds/top_shape.gds"
+expect fail "69/20 in tiny_macro" sensor_corner_gds_macro check_corner --gds "$sensor_work/gds/macro_shape.gds"
+expect fail "68/20 in tiny_top (300 250 300 250)" sensor_corner_gds_label check_corner --gds "$sensor_work/gds/label.gds"
+expect fail "cannot read" sensor_corner_gds_unreadable check_corner --gds "$sensor_work/gds/not_gds.gds"
 
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]
