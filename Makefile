@@ -192,7 +192,7 @@ top_cts_inputs = flow/dtwa/clock_tree.tcl flow/dtwa/post_cts.tcl flow/common/pos
 top_grt_inputs = flow/dtwa/pre_global_route.tcl
 top_route_inputs =
 top_finish_inputs =
-top_views_inputs = flow/common/write_views.tcl
+top_views_inputs = flow/common/write_views.tcl flow/dtwa/abstract.tcl
 
 $(TOP_STAMPS)/%.hash: FORCE
 	$(call input_hash,$(top_$*_inputs))
@@ -298,6 +298,8 @@ $(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.hash $(TOP_STAMPS)/eco.done
 	  VIEW_LIB="$(KIT_LIB)/sky130_fd_sc_hd__$$cell.lib $(TOP_PART_VIEWS)/dtwa_part_$$corner.lib $(TOP_SRAM_LIBS)" \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/common/write_views.tcl > $(TOP_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	done
+	VIEW_RESULTS=$(TOP_ECO_RESULTS) VIEW_OUT=$(TOP_VIEWS) VIEW_NAME=dtwa \
+	  openroad -no_init -exit flow/dtwa/abstract.tcl > $(TOP_VIEWS)/abstract.log 2>&1 || { tail -20 $(TOP_VIEWS)/abstract.log; exit 1; }
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_VIEWS)/dtwa.gds
 	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_VIEWS)/dtwa.v
 	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_VIEWS)/dtwa.spef
@@ -544,7 +546,12 @@ handoff:
 	$(HANDOFF_TIMING)
 
 	$(HANDOFF_PYTHON) scripts/handoff.py gds $(HANDOFF_OUT)/dtwa/dtwa.gds --top dtwa --netlist $(HANDOFF_OUT)/dtwa/dtwa.v \
-	  --part-gds $(HANDOFF_OUT)/dtwa_part/dtwa_part.gds --sram-gds $(SRAM_GDS)
+	  --part-gds $(HANDOFF_OUT)/dtwa_part/dtwa_part.gds --sram-gds $(SRAM_GDS) \
+	  --stream-map $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+
+	# The top's abstract and merged GDS hold nothing in the sensor keep-out
+	$(HANDOFF_PYTHON) $(OWN)/check_sensor_corner.py --lef $(HANDOFF_OUT)/dtwa/dtwa.lef --gds $(HANDOFF_OUT)/dtwa/dtwa.gds \
+	  > $(HANDOFF_OUT)/logs/sensor_corner.log 2>&1 || { cat $(HANDOFF_OUT)/logs/sensor_corner.log; exit 1; }
 
 	for corner in ss_100C_1v60 ff_n40C_1v95; do \
 	  $(call flat,clock_report,func,$$corner) -report $(HANDOFF_OUT)/logs/clock_$$corner.rst > $(HANDOFF_OUT)/logs/clock_$$corner.log 2>&1; \

@@ -138,7 +138,8 @@ def gds(args):
     # The flow's stream-out normally merges every macro. Where it left a
     # macro's cell empty, the macro's own GDS is read over it. Kit cells of
     # the same name in the partition's GDS overwrite identical ones.
-    if faults:
+    merged = bool(faults)
+    if merged:
         print("handoff: merging macro layouts into the top GDS:\n  " + "\n  ".join(text for _, text in faults))
         options = db.LoadLayoutOptions()
         options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
@@ -147,9 +148,42 @@ def gds(args):
         faults = macro_faults(layout, top, expected, references)
         if faults or len(layout.top_cells()) != 1:
             fail("the top GDS is incomplete after merging:\n  " + "\n  ".join(text for _, text in faults))
+
+    # The stream-out writes the top's placement blockages on a layer that
+    # its map does not name and that the kit does not define, given the
+    # first free number (14/0), and one of them lies over the sensor
+    # keep-out. Shapes of the top cell on any layer outside the map are
+    # left out of the hand-off.
+    known = stream_layers(args.stream_map)
+    removed = []
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        shapes = top.shapes(index)
+        if (info.layer, info.datatype) in known or shapes.is_empty():
+            continue
+        removed.append(f"{shapes.size()} on {info.layer}/{info.datatype}")
+        shapes.clear()
+    if merged or removed:
         layout.write(args.top_gds)
+    if removed:
+        print(f"handoff: shapes of {args.top} on layers outside the stream map left out: {', '.join(removed)}")
     for master, count in sorted(expected.items()):
         print(f"{args.top_gds}: {count} x {master}, layout present")
+
+
+def stream_layers(path):
+    # layer and datatype of every name in a KLayout technology's layer map
+    text = Path(path).read_text()
+    maps = [m.group(1) for m in re.finditer(r"<layer-map>layer_map\((.*?)\)</layer-map>", text)]
+    known = set()
+    for entry in re.findall(r"'([^']*)'", max(maps, key=len, default="")):
+        match = re.fullmatch(r"\s*[\w.]+\s*:\s*(\d+)/(\d+)\s*", entry)
+        if not match:
+            fail(f"unread entry of the layer map in {path}: {entry}")
+        known.add((int(match.group(1)), int(match.group(2))))
+    if not known:
+        fail(f"no layer map in {path}")
+    return known
 
 
 # Timing of the written constraints
@@ -388,6 +422,7 @@ def main():
     step.add_argument("--netlist", required=True)
     step.add_argument("--part-gds", required=True)
     step.add_argument("--sram-gds", required=True, help="folder of the kit's SRAM GDS")
+    step.add_argument("--stream-map", required=True, help="the platform's KLayout technology, whose layer map names the streamed layers")
     step.set_defaults(handler=gds)
 
     step = commands.add_parser("timing", help="time the written constraints on the hand-off views against the sign-off")
