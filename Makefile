@@ -437,20 +437,19 @@ flat = $(OWN)/run_tcl.sh sta $(OWN)/$(1).tcl -top $(SIGNOFF_OUT)/dtwa/layout/fin
 	-top_spef $(SIGNOFF_OUT)/dtwa/parasitics/$(3).spef -part_spef $(SIGNOFF_OUT)/dtwa_part/parasitics/$(3).spef \
 	-sdc flow/dtwa/$(2).sdc -mode $(2) -corner $(3)
 
-own-flat-timing:
-	@failed=0; \
+# A flat script at each mode and corner, every run even after a failure
+flat_each = @failed=0; \
 	for mode in func shift; do for corner in ss_100C_1v60 ff_n40C_1v95; do \
-	  $(call flat,flat_timing,$$mode,$$corner) || failed=1; \
+	  $(call flat,$(1),$$mode,$$corner) || failed=1; \
 	done; done; \
 	[ $$failed -eq 0 ]
 
-# SRAM pins at each mode and corner under the derived SRAM derates
+own-flat-timing:
+	$(call flat_each,flat_timing)
+
+# SRAM pins under the derived SRAM derates
 own-sram-margin:
-	@failed=0; \
-	for mode in func shift; do for corner in ss_100C_1v60 ff_n40C_1v95; do \
-	  $(call flat,sram_margin,$$mode,$$corner) || failed=1; \
-	done; done; \
-	[ $$failed -eq 0 ]
+	$(call flat_each,sram_margin)
 
 own-clock-report:
 	@failed=0; \
