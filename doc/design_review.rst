@@ -108,3 +108,42 @@ T6    low       The specification gave the block as 1,594 um wide and the  Corre
                 sides as 455 um.
 ====  ========  =========================================================  ==========================================================  ===========================================
 
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was read as chip integration and a block owner would read it:
+its constraints, flow, views and records. Cases V1 to V7 are what that
+reading found. Each was fixed at its cause for release 1.1, and the last
+column names the test or run that covers it.
+
+====  ========  =========================================================  ==========================================================  ===========================================
+case  severity  failing case                                               fix                                                         state and coverage
+====  ========  =========================================================  ==========================================================  ===========================================
+V1    high      The hand-off constraints sourced the sign-off's own Tcl    ``make handoff`` writes each level's constraints for each   ``handoff_*`` cases of the selftest, and
+                for the mean clock arrival, so a timer without that        mode and corner with every port delay as a number, and a    ``timing_check.txt`` of the release 1.1
+                installation could not read them.                          fresh OpenSTA session on the hand-off and the kit alone     hand-off
+                                                                           must give the sign-off's worst setup and hold, and each
+                                                                           port's slack, within 5 ps.
+V2    high      The top's abstract obstructed the whole outline on every   The top's abstract cuts every obstruction round the         ``sensor_*`` cases of the selftest, the
+                layer, the sensor corner too.                              corner and holds no pin there.                              1.0-style abstract failing
+                                                                                                                                       (``runs/dtwa_sensor_corner.rst``) and the
+                                                                                                                                       hand-off check of release 1.1
+V3    high      The SRAMs' 10% derate stood only for the process spread    Derates from the kit's views, the standard cells and SPICE  own check ``sram_margin`` and sign-off
+                at nominal voltage and temperature; the kit's 100 C view   of the macro's cells: read delay 2.20 late and 0.60 early,  ``sdc``, ``runs/dtwa_sram_derate.rst``
+                gave 13 times the delay.                                   setup 2.55 (specification, SRAM timing at the sign-off
+                                                                           corners).
+V4    medium    The top's ECO took the tree's non-default rules off every  The ECO no longer removes them, and every clock net above    own check ``clock_rules`` on both levels
+                clock net before its full route.                           the leaf level takes the tree builder's double spacing.
+V5    medium    The flow's estimate saw +0.14 ns where extraction gave     Layer resistance and capacitance from a correlation with    ``runs/dtwa_rc_correlation.rst`` and the
+                -0.35 ns with 103 slew and 28 capacitance misses, so the   the kit's extraction (``flow/dtwa/layer_rc.tcl``); the ECO  ECO of the release 1.1 record
+                ECO repaired on estimates and routed every net again.      repairs the remainder on extracted loads and routes only
+                                                                           the nets that it touched.
+V6    medium    The ECO closed only by mirroring one flop over three met1  Four free sites beside every cell in the band east of the   ``runs/dtwa_corner.rst`` and the ECO of
+                shorts in the crowded band east of the partition block's   corner at every legalization.                               the release 1.1 record
+                north-east corner.
+V7    medium    The partition's tree was off its budget (0.252 ns spread   The budget's allowances and the exchange hold budget are    own check ``partition_tree`` at ss and ff;
+                and 2.4 ns insertion at ss against 0.15 and 1.2 ns), and   recomputed from the measured tree; each view reads the      the view stage of both levels
+                its views used one set of extraction rules for three       sign-off's extraction of its own corner.
+                corners.
+====  ========  =========================================================  ==========================================================  ===========================================

@@ -118,13 +118,17 @@ a via whose point lies on the edge does. The top's outline on prBoundary
 The check also fails on a file that it cannot read or parse.
 
 The routed GDS holds no drawn shape in the corner. The met5 straps end at
-x = 2,318.4 um and the met4 straps at y = 2,527.7 um. It does hold one marker
-box there, the keep-out's placement blockage (x from 2,290 to 2,500 um and y
-from 2,520 to 2,700 um). The stream-out writes every placement blockage of
-the top on the KLayout technology's ``PLACEMENT_BLK``, which has no kit
-number, so KLayout gives it the first free one (14/0 in the release 1.1
-build). The check fails on that box. The flow deletes the routing
-obstructions before it writes the final DEF, so they are not in the GDS.
+x = 2,318.4 um and the met4 straps at y = 2,527.7 um. The flow's GDS does
+hold one marker box there, the keep-out's placement blockage (x from 2,290
+to 2,500 um and y from 2,520 to 2,700 um). The stream-out writes every
+placement blockage of the top on the KLayout technology's ``PLACEMENT_BLK``,
+which has no kit number, so KLayout gives it the first free one (14/0, nine
+boxes in the rebuild of release 1.0). The kit's DRC and LVS decks read no
+such layer. ``make handoff`` leaves the top cell's shapes on every layer
+that the platform's stream map does not name out of the hand-off's GDS,
+which then holds nothing in the corner, and runs the check on that GDS and
+the abstract. The flow deletes the routing obstructions before it writes
+the final DEF, so they are not in either GDS.
 
 Supplies
 --------

@@ -250,6 +250,60 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Detoured nets
+# A net that fails slew on its extracted load while its straight estimate
+# passes was routed round congestion, and the repair below leaves it. On the
+# clean build of commit ed20a81, net22584 ran 608 um between its pins with
+# 0.37 pF of wire and read 1.14 ns at its load after round 0, from a
+# buf_12, and round 1 changed nothing. So each such net longer than 200 um
+# gets a buf_8 halfway between its driver and its loads' centre, and each
+# half drives half the wire.
+proc eco_split_detours {span_limit} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line - name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} { dict set nets [get_full_name $net] $net }
+  }
+  set count 0
+  dict for {name net} $nets {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]] > 0} continue
+    set driver {}
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+      lassign [$iterm getAvgXY] - x y
+      if {[$iterm isOutputSignal]} { set driver [list $x $y] } else { lappend loads [list $x $y] }
+    }
+    if {$driver eq "" || [llength $loads] == 0} continue
+    lassign $driver driver_x driver_y
+    set sum_x 0.0
+    set sum_y 0.0
+    set span 0.0
+    foreach load $loads {
+      lassign $load x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      set span [expr {max($span, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    set span [ord::dbu_to_microns [expr {round($span)}]]
+    if {$span <= $span_limit} continue
+    set x [ord::dbu_to_microns [expr {round(($driver_x + $sum_x / [llength $loads]) / 2)}]]
+    set y [ord::dbu_to_microns [expr {round(($driver_y + $sum_y / [llength $loads]) / 2)}]]
+    puts "ECO: $name spans [format %.0f $span] um and fails slew on its extracted load, buf_8 at ([format %.1f $x], [format %.1f $y]) um"
+    insert_buffer -net $net -buffer_cell sky130_fd_sc_hd__buf_8 -location [list $x $y] \
+      -buffer_name eco_detour -net_name eco_detour_net
+    incr count
+  }
+  return $count
+}
+puts "ECO: [eco_split_detours 200.0] detoured nets split"
+
 # Slew and capacitance on placement estimates
 est::set_parasitics_src "placement"
 # The estimate's values are the kit's met1 values in the flow's setRC.tcl.
