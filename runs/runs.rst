@@ -49,6 +49,9 @@ top, clean build, flow, ECO stopped   cfca119  finish         +0.14 (5)  0.00   
 partition, release run, sign-off      b57ee28  sign-off       +0.649     0.00      +0.052     0           0    154,790      ``dtwa_release.rst``
 top, release run, sign-off PASS       b57ee28  sign-off       +0.235     0.00      +0.072     0           0    532,390      ``dtwa_release.rst``
 top routed, sensor keep-out abstract  2a67b8c  finish                                                                       ``dtwa_sensor_corner.rst``
+top, release 1.0 rebuilt, extracted   2a67b8c  ECO round 0    -0.35                +0.04      0                             ``dtwa_rc_correlation.rst``
+top, release 1.0, corner padded       b68fd7b  placed                                                                       ``dtwa_corner.rst``
+top, SRAM derates on 1.0 route (7)    2a67b8c  finish         +0.364               +0.219                                   ``dtwa_sram_derate.rst``
 ====================================  =======  =============  =========  ========  =========  ==========  ===  ===========  ===========================
 
 (1) Before the clock tree, with ideal clocks at the top and the partition's
@@ -69,6 +72,9 @@ summed over the last congestion report before the run was stopped (after 20,
 
 (6) The DRC figure is the router's report after the cell moved; a new
 session and ``drt::check_drc`` found none of the three on that database.
+
+(7) Worst slack at the SRAM pins alone, with the derived SRAM derates, on
+the flow's own extraction of the route before the ECO.
 
 A commit of "trial" marks a configuration that was tried on its own run
 folder and not kept, because it did not improve the result; its record gives

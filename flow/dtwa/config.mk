@@ -27,7 +27,7 @@ export ADDITIONAL_GDS = $(wildcard $(PART_VIEWS)/dtwa_part.gds) \
 
 # Corners
 # The SRAMs have a typical view only, so it stands in both corners and the SDC
-# derates it by 10%.
+# derates it to each sign-off corner.
 CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \

@@ -90,17 +90,22 @@ builds every level to GDS and runs the full sign-off and the project's own
 scripts. Stages rerun when the content of their inputs changes, and each
 stage hashes only its own hooks. The top's ECO saves each finished round with a key
 of its inputs and thread count, and a stopped build resumes after the last
-saved round. `make handoff` then gathers the views for
-chip integration in `build/handoff` with a manifest, and fails on a view that
-is missing, empty or not the one that the sign-off judged.
+saved round. `make handoff` then gathers the views for chip integration in
+`build/handoff` with a manifest, writes each level's constraints with every
+port delay in numbers and checks them in a fresh timer session, checks the
+top's abstract and GDS for shapes in the sensor keep-out, and fails on a
+view that is missing, empty or not the one that the sign-off judged.
 
-The release was built, signed off and handed off with
+A release is built, signed off and handed off with
 
     make signoff NUM_CORES=8 SIGNOFF_ARGS=--release
     make handoff
 
 from an empty `build` folder. Runs repeat exactly at a fixed thread
-count, so keep `NUM_CORES=8` to reproduce its figures.
+count, so keep `NUM_CORES=8` to reproduce the figures. Release 1.0 is
+built the same way from its own commit, after `git checkout b57ee28`; its
+ECO routes every net again and its build took about 8 h on the machine of
+its record (`runs/dtwa_release.rst`).
 
 ## Open items
 
