@@ -10,11 +10,12 @@ are handed over as well, because flat timing and the clock report read both
 levels. The ports and their behaviour are in the interface document, and the
 derivation of the floorplan and the clock tree is in the specification.
 
-Release 1.0 (commit b57ee28) is signed off at both levels: SIGNOFF PASS for
+Release 1.1 (commit 168770c) is signed off at both levels: SIGNOFF PASS for
 ``dtwa_part`` and ``dtwa`` under the release bars, from one build of an
-empty folder, with the project's own checks passing (run record "Release
-run: clean build at commit b57ee28"). The open items and weaknesses are
-listed at the end.
+empty folder, with the project's own checks and the hand-off's checks
+passing (run record "Release 1.1: clean build at commit 168770c"). The
+open items and weaknesses are listed at the end. Release 1.0 (commit
+b57ee28) has the same RTL, pins and outline.
 
 Hand-off views
 --------------
@@ -150,14 +151,14 @@ pins, is not part of this budget, and no figure is set for it here.
 ==============================  ==========  ========================================
 static drop (sign-off ``ir``)   measured    run record
 ==============================  ==========  ========================================
-top, worst rail                 0.057%      "Release run: clean build at commit
-                                            b57ee28"
+top, worst rail                 0.057%      "Release 1.1: clean build at commit
+                                            168770c"
 partition                       0.008%      same
 sum of both levels              0.064%      same
 ==============================  ==========  ========================================
 
 The top's figure and the sum are estimates, since the SRAMs' power is an
-assumed 8 mW each. The release run's sign-off gave 201.2 mW on the bench's
+assumed 8 mW each. The release 1.1 sign-off gave 203.9 mW on the bench's
 workload, with each SRAM at that figure and each partition at its own
 sign-off's power, 14.1 mW (same run record).
 
@@ -325,39 +326,41 @@ The three ``clk`` chains of the top hold 6,331 flip-flops together. The
 lengths come from the run record "Top level routed, first full sign-off",
 where ``scripts/own/scan_shift.py`` shifted all 20 chains through the top
 and partition netlists in exactly their lengths. It did the same on the
-release run's top in 2,175 cycles (run record "Release run: clean build at
-commit b57ee28").
+release 1.1 top in 2,175 cycles (run record "Release 1.1: clean build at
+commit 168770c").
 
 Results and estimates
 ---------------------
 
-Figures marked as estimates rest on the SRAMs' typical-only Liberty view, on
-an assumed SRAM power, or on the partition's abstract, through which the top's
-own sign-off times the partitions.
+Figures marked as estimates rest on the SRAMs' typical-only Liberty view with
+the derived SRAM derates, on an assumed SRAM power, or on the partition's
+abstract, through which the top's own sign-off times the partitions. Every
+figure is from the release 1.1 record.
 
-===============================================  ==================================  ========  ==========================================
-figure                                           value                               estimate  run record
-===============================================  ==================================  ========  ==========================================
-partition sign-off                               SIGNOFF PASS                        no        "Release run: clean build at commit
-                                                                                               b57ee28"
-partition setup slack, func, ss                  +0.649 ns                           no        same
-partition hold slack, func, ff                   +0.052 ns                           no        same
-partition clock latency and skew (sign-off)      2.58 ns, 0.252 ns                   no        same
-top sign-off                                     SIGNOFF PASS                        yes       same
-top setup slack, func, ss                        +0.235 ns                           yes       same
-top hold slack                                   +0.072 ns                           yes       same
-flat setup slack, func, ss, both levels          +0.216 ns                           yes       same
-flat hold slack, func, ss and ff                 +0.436 ns and +0.072 ns             yes       same
-flat timing in shift                             passes                              yes       same
-clock insertion and skew, flat, ss               4.794 to 5.237 ns, 0.444 ns         yes       same
-clock insertion and skew, flat, ff               1.808 to 1.974 ns, 0.166 ns         yes       same
-static drop, both levels                         0.064%                              yes       same
-===============================================  ==================================  ========  ==========================================
+===============================================  ==================================  ========
+figure                                           value                               estimate
+===============================================  ==================================  ========
+partition sign-off                               SIGNOFF PASS                        no
+partition setup slack, func, ss                  +0.652 ns                           no
+partition hold slack, func, ff                   +0.054 ns (``bwd_in[9]``)           no
+partition tree from its pin, ss                  2.240 to 2.455 ns, spread 0.216 ns  no
+top sign-off                                     SIGNOFF PASS                        yes
+top setup slack, func, ss                        +0.429 ns                           yes
+top hold slack, ff                               +0.059 ns                           yes
+flat setup slack, func, ss, both levels          +0.343 ns                           yes
+flat hold slack, func, ss and ff                 +0.418 ns and +0.059 ns             yes
+flat timing in shift                             passes                              yes
+worst SRAM setup and hold, ss                    +1.625 ns and +0.682 ns             yes
+clock insertion and skew, flat, ss               4.642 to 5.197 ns, 0.554 ns         yes
+clock insertion and skew, flat, ff               1.744 to 1.947 ns, 0.203 ns         yes
+static drop, both levels                         0.064%                              yes
+===============================================  ==================================  ========
 
 The flat figures read both levels' netlists and extracted parasitics, so
 they do not rest on the partition's abstract, but the SRAMs in them are
-timed by their typical view with a 10% derate. The clock figures include the
-16 SRAM clock pins, whose load comes from that view.
+timed by their typical view with the derived derates (specification, SRAM
+timing at the sign-off corners). The clock figures include the 16 SRAM
+clock pins, whose load comes from that view.
 
 Clock report
 ~~~~~~~~~~~~
@@ -378,30 +381,24 @@ skew and says in its last line whether it passes.
 Open items
 ----------
 
-``signoff/pending`` is empty. These items stay open or are listed as
-weaknesses:
+``signoff/pending`` is empty. These items are listed as weaknesses:
 
-- The top's ECO needs, in its round 1, its rip-up pass: the route keeps
-  three met1 shorts over one scan flop's SCD and SCE pins in the crowded
-  corner north-east of ``u_part2`` until that flop is mirrored in place
-  (run record "Top ECO, extracted rounds that run", and the release run's
-  record). The router then still reports those markers at the old place,
-  where its own check finds none, and the sign-off DRC passes. A placement
-  that spreads that corner is not written.
-- The partition's hold margin on ``fwd_in`` at the fast corner is 52 ps
-  (run record "Partition ECO and sign-off").
-- The partition's own skew (0.252 ns at ss in the release run's clock
-  report) is over the plan's share of 0.15 ns,
-  and its insertion of about 2.1 to 2.3 ns at ss is about twice the 1.2 ns
-  first planned. The flat clock figures above include both.
-- The partition's timing views use the parasitics of the flow's own
-  extraction, with one set of rules for all three corners, and not the
-  sign-off's extraction at each corner. The top's own sign-off times the
-  partitions through these views.
-- The top's GDS carries its placement blockages as boxes on a layer that
-  the kit does not define (14/0), one of them over the sensor corner
-  (section Outline and pins), so the keep-out check fails on the hand-off
-  GDS until they are left out of the stream.
-- Design review case T5: the detour openings now end at the placement
-  blockages, and the floorplan check's ``detour_clearance`` rule passed on
-  the release run's routed top.
+- The SRAMs are timed by their typical view with derived derates, and their
+  hold time keeps its typical value, because the sign-off reads an early
+  check derate below 1 as a relief. The project's SRAM margin check holds
+  every SRAM hold path to a hold time of zero instead (+0.626 ns at ss,
+  +0.169 ns at ff).
+- At ss the write-port clock pin of ``u_dist0`` arrives 0.326 ns after its
+  write data registers, over the 0.3 ns of the skew plan. The SRAM's input
+  checks pass.
+- 19 exchange wires between ``u_part1`` and ``u_part2`` take 0.27 to
+  0.34 ns at ss through a repair buffer, against the partition budget's
+  0.1 ns channel allowance (partition budget, Cycle and margins). Flat
+  setup holds.
+- The partitions' input setup arcs are characterized at 0.5 ns of input
+  transition, which the top's own sign-off carries as about 0.22 ns of
+  pessimism.
+- The flow's GDS of the top carries its placement blockages on 14/0, which
+  the hand-off's GDS leaves out (section Outline and pins).
+- The abstract no longer obstructs the sensor corner, so the chip's router
+  must be kept out of it by the chip's own blockage.

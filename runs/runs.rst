@@ -52,6 +52,10 @@ top routed, sensor keep-out abstract  2a67b8c  finish                           
 top, release 1.0 rebuilt, extracted   2a67b8c  ECO round 0    -0.35                +0.04      0                             ``dtwa_rc_correlation.rst``
 top, release 1.0, corner padded       b68fd7b  placed                                                                       ``dtwa_corner.rst``
 top, SRAM derates on 1.0 route (7)    2a67b8c  finish         +0.364               +0.219                                   ``dtwa_sram_derate.rst``
+partition, release 1.1, sign-off      168770c  sign-off       +0.652     0.00      +0.054     0           0    154,855      ``dtwa_release_1_1.rst``
+top, release 1.1, flow extracted      b68fd7b  finish         +0.43                +0.06      0           0                 ``dtwa_release_1_1.rst``
+top, release 1.1, first ECO           ed20a81  ECO round 1    +0.43                +0.06      0           0                 ``dtwa_release_1_1.rst``
+top, release 1.1, sign-off PASS       168770c  sign-off       +0.429     0.00      +0.059     0           0    560,762      ``dtwa_release_1_1.rst``
 ====================================  =======  =============  =========  ========  =========  ==========  ===  ===========  ===========================
 
 (1) Before the clock tree, with ideal clocks at the top and the partition's

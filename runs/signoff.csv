@@ -1,18 +1,18 @@
 name,figure,value
 dtwa,bench_tile_cycles,2339
-dtwa,cell_area_um2,532068
+dtwa,cell_area_um2,560762
 dtwa,core_area_um2,6.63606e+06
 dtwa,die_area_um2,6.75e+06
-dtwa,excepted_endpoints,466
+dtwa,excepted_endpoints,408
 dtwa,exceptions,18
-dtwa,hold_slack_ns,0.070514
+dtwa,hold_slack_ns,0.058556
 dtwa,max_delays_ns,13.333
 dtwa,period_ns,13.333
-dtwa,power_mw,201.217
-dtwa,setup_slack_ns,0.23438
+dtwa,power_mw,203.871
+dtwa,setup_slack_ns,0.429212
 dtwa,synth_cells,25990
-dtwa,timed_endpoints,42671
-dtwa,wire_length_um,6.04837e+06
+dtwa,timed_endpoints,42642
+dtwa,wire_length_um,6.26414e+06
 dtwa_part,bench_tile_cycles,2339
 dtwa_part,cell_area_um2,155741
 dtwa_part,core_area_um2,281634

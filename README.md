@@ -11,48 +11,50 @@ partition (`dtwa_part`) do the pixel work, and the top (`dtwa`) holds the eight
 plane SRAMs, the steering, the queue manager, the sequencer, the streams and a
 control ring on its own clock.
 
-![Routed top level of the release run](runs/dtwa_release.png)
+![Routed top level of release 1.1](runs/dtwa_release_1_1.png)
 
-**Release 1.0**, commit b57ee28. Both levels are signed off by one
-`make signoff NUM_CORES=8 SIGNOFF_ARGS=--release` in a clone built from an
-empty folder, with `HOME` empty: SIGNOFF PASS for `dtwa_part` and for
-`dtwa` under the release bars, and all seven of the project's own checks
-passing (`runs/dtwa_release.rst`). `make handoff` then built the hand-off
-folder from the signed-off databases. The clone was made at commit
-cfca119, and moved to 491fe5f and b57ee28 while it ran; those two commits
-changed only the Makefile's ECO recipe, this README and the run records,
-and the build stopped once at a session's end and resumed at the top's ECO
-(the record says which stage ran at which commit). The RTL is frozen
-(`doc/spec.rst`, RTL freeze), with one change since for the ring node's
-order queue. `signoff/pending` is empty.
+**Release 1.1**, built from commit 168770c. Both levels are signed off
+under the release bars after `make signoff NUM_CORES=8 SIGNOFF_ARGS=--release`
+in a clone built from an empty folder, with `HOME` empty: SIGNOFF PASS for
+`dtwa_part` and for `dtwa`, and all ten of the project's own checks passing
+(`runs/dtwa_release_1_1.rst`). The top's figures moved with the new layer
+values, so its run record was renewed with `--record` on the same
+databases and the top signed off again under `--release`; the record gives
+both runs. `make handoff` then built the hand-off folder and passed its
+constraint and keep-out checks. The build took about 3 h at 8 threads. The
+RTL is frozen (`doc/spec.rst`, RTL freeze) and has not changed since
+release 1.0. `signoff/pending` is empty. Release 1.0 (commit b57ee28) is
+described in `runs/dtwa_release.rst`.
 
 ## Targets and results
 
-Every figure is from the release run (`runs/dtwa_release.rst`, commit
-b57ee28) unless the row names another run (`runs/runs.rst`). "Estimate"
-marks a figure that rests on the SRAMs' typical-only Liberty view, on their
-assumed power, or on the partition's abstract.
+Every figure is from the release 1.1 run (`runs/dtwa_release_1_1.rst`)
+unless the row names another run (`runs/runs.rst`). "Estimate" marks a
+figure that rests on the SRAMs' typical-only Liberty view with the derived
+SRAM derates, on their assumed power, or on the partition's abstract.
 
 | target (from the requirements) | measured | run |
 |---|---|---|
-| tile interval with four sweeps, at most 2,400 cycles | 2,339 cycles | sign-off `bench` at both levels, release run |
-| 75 MHz at ss_100C_1v60 with 5% OCV, partition | +0.649 ns setup slack, extracted; SIGNOFF PASS | partition sign-off, release run |
-| hold at ss and ff, partition | +0.052 ns (ff, worst of the three corners) | partition sign-off, release run |
-| 75 MHz at ss, top | +0.235 ns setup slack, extracted; SIGNOFF PASS (estimate: SRAMs typical-only, partitions through their abstract) | top sign-off, release run |
-| hold at ss and ff, top | +0.072 ns (ff), extracted (estimate, as above) | top sign-off, release run |
-| flat extracted timing across both levels, both modes | func setup +0.216 ns at ss; hold +0.436 ns (ss), +0.072 ns (ff); shift passes (estimate: SRAMs typical-only) | `scripts/own/flat_timing.tcl`, release run |
-| scan shift at 20 MHz | +23.24 ns setup slack in shift, partition; +8.90 ns at the top | sign-off at both levels, release run |
-| four scan chains per partition, four at the top | 20 chains shifted end to end through the routed top and partition netlists, each in exactly its length (2,175 cycles) | `scripts/own/scan_shift.py`, release run |
-| insertion within 6.0 ns, skew within 0.7 ns | extracted, flat: insertion 4.794 to 5.237 ns, skew 0.444 ns at ss; 1.808 to 1.974 ns, skew 0.166 ns at ff (estimate: SRAM pin loads typical-only) | `scripts/own/clock_report.tcl`, release run (`runs/dtwa_clock_report.rst`) |
-| no control output unknown after reset | passes: 0 unknown values after both resets, known egress and ring data | `scripts/own/four_state_reset.py`, release run |
-| hold buffers under 8% of cell area | 0.40% in the partition (62 cells), 0.14% at the top (73 cells) | `scripts/own/hold_buffers.tcl`, release run |
+| tile interval with four sweeps, at most 2,400 cycles | 2,339 cycles | sign-off `bench` at both levels |
+| 75 MHz at ss_100C_1v60 with 5% OCV, partition | +0.652 ns setup slack, extracted; SIGNOFF PASS | partition sign-off |
+| hold at ss and ff, partition | +0.054 ns (ff, worst of the three corners) | partition sign-off |
+| 75 MHz at ss, top | +0.429 ns setup slack, extracted; SIGNOFF PASS (estimate: SRAMs typical-only with derived derates, partitions through their abstract) | top sign-off |
+| hold at ss and ff, top | +0.059 ns (ff), extracted (estimate, as above) | top sign-off |
+| flat extracted timing across both levels, both modes | func setup +0.343 ns at ss; hold +0.418 ns (ss), +0.059 ns (ff); shift passes (estimate: SRAMs typical-only) | `scripts/own/flat_timing.tcl` |
+| SRAM timing at the sign-off corners | derates 2.20 late and 0.60 early on the read delay, 2.55 on setup (specification, SRAM timing at the sign-off corners); worst SRAM setup +1.625 ns at ss, hold +0.682 ns (ss) and +0.225 ns (ff); the first SRAM setup path reaches zero at a read delay derate of 10.0 | `scripts/own/sram_margin.tcl` |
+| scan shift at 20 MHz | +23.27 ns setup slack in shift at ss, partition; +8.56 ns at the top | sign-off at both levels |
+| four scan chains per partition, four at the top | 20 chains shifted end to end through the routed top and partition netlists, each in exactly its length (2,175 cycles) | `scripts/own/scan_shift.py` |
+| insertion within 6.0 ns, skew within 0.7 ns | extracted, flat: insertion 4.642 to 5.197 ns, skew 0.554 ns at ss; 1.744 to 1.947 ns, skew 0.203 ns at ff (estimate: SRAM pin loads typical-only) | `scripts/own/clock_report.tcl` (`runs/dtwa_clock_report_1_1.rst`) |
+| partition tree within its budget | 2.240 to 2.455 ns from the partition's pin, leaf spread 0.216 ns at ss, against 2.6 and 0.26 ns (`doc/budget.rst`) | `scripts/own/partition_tree.tcl` |
+| no control output unknown after reset | passes: 0 unknown values after both resets, known egress and ring data | `scripts/own/four_state_reset.py` |
+| hold buffers under 8% of cell area | 0.40% in the partition (62 cells), 0.13% at the top (73 cells) | `scripts/own/hold_buffers.tcl` |
 | partitions 2:1 at 50% starting utilization | 767.0 x 383.5 um, 49.5% | `runs/trial_synthesis.rst` |
-| channels between partitions at most 30 um | 29.68 um (east-west) and 29.92 um (north-south), from the partitions' places in the final DEF; rule `partition_channels` passes | floorplan check on the routed top, release run |
-| keep-out 180 x 150 um, no clock buffer within 30 um | rules `keepout`, `keepout_clock` and `detour_clearance` pass, with the other five rules of the check |  floorplan check on the routed top, release run |
-| routing layers: partition met1 to met4, top met1 to met5 | as set; sign-off `routing`, `drc` (0 violations) and `lvs` pass at both levels | sign-off at both levels, release run |
-| static IR drop within 3% (partition share 1%) | top 0.057%, partition 0.008%, sum 0.064% (estimate: SRAMs at an assumed 8 mW) | `scripts/own/ir_sum.py`, release run |
-| cells: partition and top | 16,184 and 25,990 after synthesis; cell area 154,790 and 532,390 um2; die 2,500 x 2,700 um | sign-off `size`, release run |
-| power | 201.2 mW at the top, with each partition at 14.1 mW (estimate: SRAM power assumed, activity without cell delays) | sign-off `power`, release run |
+| channels between partitions at most 30 um | 29.68 um (east-west) and 29.92 um (north-south); rule `partition_channels` passes | floorplan check on the routed top |
+| keep-out 180 x 150 um, no clock buffer within 30 um | rules `keepout`, `keepout_clock` and `detour_clearance` pass; the hand-off abstract and GDS hold no shape in the corner | floorplan check, `scripts/own/check_sensor_corner.py` |
+| routing layers: partition met1 to met4, top met1 to met5 | as set; sign-off `routing`, `drc` (0 violations) and `lvs` pass at both levels; every clock net above the leaf level keeps a non-default rule | sign-off at both levels, `scripts/own/clock_rules.tcl` |
+| static IR drop within 3% (partition share 1%) | top 0.057%, partition 0.008%, sum 0.064% (estimate: SRAMs at an assumed 8 mW) | `scripts/own/ir_sum.py` |
+| cells: partition and top | 16,184 and 25,990 after synthesis; cell area 154,850 and 560,760 um2; die 2,500 x 2,700 um | sign-off `size` |
+| power | 203.9 mW at the top, with each partition at 14.1 mW (estimate: SRAM power assumed, activity without cell delays) | sign-off `power` |
 
 ## Layout of the repository
 
@@ -111,27 +113,27 @@ its record (`runs/dtwa_release.rst`).
 
 Nothing is open in `signoff/pending`. These weaknesses stay listed:
 
-- A build from an empty folder takes longer than one working session on
-  this machine (about 8 h at 8 threads, stage times in
-  `runs/dtwa_eco_rounds.rst`, "Clean build of commit cfca119"). The ECO
-  saves each finished round, and the stage stamps hash their inputs, so a
-  stopped build resumes; the release run resumed once, at the ECO.
-- The ECO's round 1 needs its rip-up pass: its route keeps three met1
-  shorts over one scan flop's SCD and SCE pins in the crowded corner
-  north-east of `u_part2`, until that flop is mirrored in place. The
-  router then keeps reporting those three markers at the old place, where
-  its own check finds none, and the sign-off DRC passes. A placement that
-  spreads that corner (feedthrough corner buffers, return registers and
-  diodes) is not written.
+- The top's figures and the SRAM margins rest on the SRAMs' typical-only
+  Liberty view with derates derived from the kit's data, the standard cells
+  and SPICE of the macro's own cells; the kit's 100 C view of an earlier
+  build is taken as a model artefact and not used (specification, SRAM
+  timing at the sign-off corners). The SRAMs' hold time keeps its typical
+  value, because the sign-off reads an early check derate below 1 as a
+  relief, and the SRAM margin check holds every SRAM hold path to a hold
+  time of zero instead.
+- One SRAM clock pin, the write port of `u_dist0` at ss, arrives 0.326 ns
+  after its write data registers, over the 0.3 ns that the skew plan gives;
+  the SRAM's input checks pass with +0.682 ns of hold.
+- 19 of the 96 exchange wires, all between `u_part1` and `u_part2`, take
+  0.27 to 0.34 ns at ss through a repair buffer, over the budget's 0.1 ns
+  channel allowance; flat setup holds (`doc/budget.rst`).
 - The views' input setup arcs are taken at 0.5 ns, which the top's
   sign-off carries as about 0.22 ns of pessimism on paths into the
   partitions (`doc/budget.rst`).
-- Review case T1 is met on timing only by the ECO's sizing; stronger
-  placement steering overflowed routing (`runs/dtwa_steering.rst`).
-- The top's timing, clock and power figures rest on the SRAMs'
-  typical-only Liberty view and assumed power, and the top's own sign-off
-  times the partitions through their abstract; the flat own checks read
-  both levels' extracted netlists but the same SRAM view.
+- The flow's GDS of the top carries its placement blockages on 14/0, a
+  layer that the kit does not define; the hand-off's copy leaves them out.
+- Each of the top's view sessions logs one `STA-2204` from the view
+  script's port-limit lookup on `[current_design]`, which it skips.
 - Mutant survivors that were argued unobservable rather than caught are
   listed in the run records of the mutant checks.
 
