@@ -48,7 +48,7 @@ own checks                             22:43:40  22:53:07  9.5
 hand-off                               22:53:07  22:59:41  6.6
 top record renewed                     22:55:28  23:02:30  7.0
 top sign-off again, release bars       23:09:54  23:35:40  25.8
-hand-off again                         23:37:59
+hand-off again                         23:37:59  23:45:10  7.2
 =====================================  ========  ========  =======
 
 From an empty folder to the hand-off took 3 h 25 min, within one working
@@ -276,6 +276,13 @@ then read::
 
    handoff: shapes of dtwa on layers outside the stream map left out: 9 on 14/0
    PASS: no shape in the sensor keep-out (x 2320 to 2500 um, y 2550 to 2700 um) of .../handoff/dtwa/dtwa.lef, .../handoff/dtwa/dtwa.gds
+
+The second hand-off gave the same constraint check, byte for byte, and the
+same keep-out result. Its manifest's head reads::
+
+   commit  168770cb797f9f2ef40ceaa48de4f11a0b876f9c (tree clean)
+   run     SIGNOFF PASS dtwa (build/signoff/dtwa/report.json, 2026-12-25 23:34 UTC)
+   run     SIGNOFF PASS dtwa_part (build/signoff/dtwa_part/report.json, 2026-12-25 22:20 UTC)
 
 ``dtwa_release_1_1.png`` is the signed-off top (``6_final.def``), drawn as
 for release 1.0.
