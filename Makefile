@@ -111,7 +111,11 @@ part_views = for corner in slow typ fast; do \
 	  $(if $(4),VIEW_SPEF=$(4)/$(view_corner).spef) \
 	  VIEW_SDC=flow/dtwa_part/func.sdc VIEW_LIB=$(KIT_LIB)/sky130_fd_sc_hd__$(view_corner).lib \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/common/write_views.tcl > $(2)/views_$$corner.log 2>&1 || exit 1; \
+	  $(call no_error_lines,$(2)/views_$$corner.log); \
 	done
+
+# A hand-off view whose log carries an error line is refused.
+no_error_lines = if grep -q '^\[ERROR' $(1); then grep '^\[ERROR' $(1); echo "error lines in $(1)"; exit 1; fi
 
 # The sign-off's extraction of a level, in a folder of its own
 signoff_parasitics = signoff run signoff/$(1).toml --only parasitics -j $(NUM_CORES) --out $(2) > $(2).log 2>&1 \
@@ -297,6 +301,7 @@ $(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.hash $(TOP_STAMPS)/eco.done
 	  VIEW_SPEF=$(TOP_RC)/parasitics/$$cell.spef \
 	  VIEW_LIB="$(KIT_LIB)/sky130_fd_sc_hd__$$cell.lib $(TOP_PART_VIEWS)/dtwa_part_$$corner.lib $(TOP_SRAM_LIBS)" \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/common/write_views.tcl > $(TOP_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	  $(call no_error_lines,$(TOP_VIEWS)/views_$$corner.log); \
 	done
 	VIEW_RESULTS=$(TOP_ECO_RESULTS) VIEW_OUT=$(TOP_VIEWS) VIEW_NAME=dtwa \
 	  openroad -no_init -exit flow/dtwa/abstract.tcl > $(TOP_VIEWS)/abstract.log 2>&1 || { tail -20 $(TOP_VIEWS)/abstract.log; exit 1; }
@@ -378,10 +383,10 @@ ci-floorplan-fault: part-place
 	CASE_DB_IN=$(PART_RESULTS)/3_place.odb CASE_DB_OUT=$(CI_OUT)/part_faults.odb \
 	  openroad -no_init -exit tests/cases/floorplan_part_faults.tcl > $(CI_OUT)/part_faults.log 2>&1
 	@if CHECK_DB=$(CI_OUT)/part_faults.odb openroad -no_init -exit scripts/check_floorplan.tcl > $(CI_OUT)/part_faults_check.log 2>&1; then \
-	  echo "the floorplan check passed a delay cell far from its output pin"; exit 1; \
-	elif grep -q "^FAIL output_drivers" $(CI_OUT)/part_faults_check.log; then \
-	  echo "the floorplan check refused the misplaced delay cell on an output, as it must"; \
-	else cat $(CI_OUT)/part_faults_check.log; echo "the floorplan check failed, but not on the output driver"; exit 1; fi
+	  echo "the floorplan check passed a delay cell far from its output pin and an exchange pin far from its corner"; exit 1; \
+	elif grep -q "^FAIL output_drivers" $(CI_OUT)/part_faults_check.log && grep -q "^FAIL exchange_corners" $(CI_OUT)/part_faults_check.log; then \
+	  echo "the floorplan check refused the misplaced delay cell and the misplaced exchange pin, as it must"; \
+	else cat $(CI_OUT)/part_faults_check.log; echo "the floorplan check failed, but not on both faults"; exit 1; fi
 
 .PHONY: signoff own-checks
 # Both levels from RTL to GDS, the sign-off command at each level, then the

@@ -103,8 +103,10 @@ deliver every input with a transition of at most 0.5 ns at ss.
 ===================================  ============  =======================================
 ports                                limit         reason
 ===================================  ============  =======================================
-``fwd_out``, ``bwd_out``             30 fF         one 30 um channel to the facing pin
-                                                   (about 12 fF), with a margin of 2.5
+``fwd_out``, ``bwd_out``             30 fF         the longest exchange wire of the pin
+                                                   plan, 60 um (about 18 fF with the
+                                                   receiver), under the top's 20% load
+                                                   margin with room for a detour
 other outputs                        100 fF        about 500 um of met2 or met3 and the
                                                    first cell, beyond which the top
                                                    buffers its wire
@@ -140,6 +142,16 @@ output delay is therefore 12.933 - 2.5 = 10.433 ns. The receiver sees the
 same 2.5 ns plus the channel wire (0.1 ns) and the clock difference between
 the two partitions' pins (0.1 ns), an input delay of 2.7 ns, and keeps
 10.233 ns for its logic.
+
+The channel allowance holds only for a bare wire, and the load limit of the
+exchange outputs is what keeps it bare. The pin plan puts every exchange pin
+within 15 um of its corner, so no exchange wire at the top is longer than
+60 um between pins (specification, section Floorplan). At the slow corner
+that is about 15 fF of met3 (0.253 fF/um in the top's layer values) and
+2.4 fF for the receiving buffer. The top's repair buffers a net once its
+load passes 80% of the limit, 24 fF of the 30 fF, so the longest wire may
+detour by a third before it gets a cell, and the ``buf_4`` that drives it
+gives an edge of about 0.15 ns at 30 fF.
 
 Hold is closed by the receiver, which takes no credit for the sender's
 clock-to-output. The minimum input delay of -0.45 ns lets ``fwd_in`` and

@@ -479,8 +479,26 @@ R0, ``u_part3`` (north-west) and ``u_part2`` (north-east) in R180, so that each
 partition's plane-bus edge, its south edge in its own frame, faces a macro row.
 The lane chain runs east along the south pair, crosses the central channel at
 its east end, runs west along the north pair and returns through the strip link
-at the west end of the central channel. Exchange pins sit at the channel ends
-of the short edges, so every boundary wire is short.
+at the west end of the central channel.
+
+The exchange pins sit round the two north corners of the partition, in its
+own frame, incoming buses (``fwd_in``, ``bwd_out``) at the north-west corner
+and outgoing ones (``fwd_out``, ``bwd_in``) at the north-east. Between
+``u_part0`` and ``u_part1``, and between ``u_part2`` and ``u_part3``, a pin
+faces its partner on the short edge across the 30 um channel. Between
+``u_part1`` and ``u_part2`` the chain turns, and since ``u_part2`` is the
+R180 copy, a pin on the short edge meets its partner on the same side of the
+block, mirrored about the central channel. A wire there runs the channel
+plus both pins' distances from the corner. With one pin plan for all four
+instances, every exchange wire is at most the channel plus the two pins'
+distances from their corners, so the pins take the slots nearest the corner
+on both edges, every second met3 track on the short edge and every met2
+track on the north edge, and bit ``k`` of a pair of buses takes the same slot
+at both corners. All 64 exchange pins then lie within 15 um of their corner,
+and no exchange wire at the top is longer than 60 um between pins
+(``flow/dtwa_part/pins.tcl``). The first pin plan put both buses of a corner
+on the short edge alone, one under the other, and the wires at the turn
+reached 122 um. The floorplan check holds both levels to these figures.
 
 The SRAMs stand in two rows. The south row holds ``u_queue``, ``u_dist0``,
 ``u_dist1`` and ``u_label0`` from west to east, the north row ``u_label1``,

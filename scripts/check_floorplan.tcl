@@ -91,7 +91,7 @@ proc check_edges {rules} {
       lappend problems "$name is not placed"
     } elseif {$wanted eq ""} {
       lappend problems "$name has no planned edge"
-    } elseif {[edge_of $bterm] ne $wanted} {
+    } elseif {$wanted ne "exchange" && [edge_of $bterm] ne $wanted} {
       lappend problems "$name is on the [edge_of $bterm] edge, planned $wanted"
     }
   }
@@ -387,13 +387,44 @@ if {$design eq "dtwa_part"} {
 
   # Pins
   # The plane buses leave by the south edge, which is a long side and faces
-  # a SRAM row at the top in both orientations.
+  # a SRAM row at the top in both orientations. The exchange pins are judged
+  # by their corners below.
   verdict pin_edges [check_edges {
     {dist_* label_* queue_push_*} south
-    {fwd_in* bwd_out*} west
-    {fwd_out* bwd_in*} east
+    {fwd_* bwd_*} exchange
     {clk rst_n part_id* scan_* test_mode ctl_*} north
   }]
+
+  # Exchange corners
+  # Incoming buses sit at the north-west corner and outgoing ones at the
+  # north-east, each pin on the short edge or the north edge within the
+  # plan's 15 um of the corner (specification, section Floorplan).
+  set problems {}
+  set reach [ord::microns_to_dbu 15.0]
+  foreach {patterns corner_x} [list {fwd_in* bwd_out*} [$die xMin] {fwd_out* bwd_in*} [$die xMax]] {
+    set count 0
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {![string match [lindex $patterns 0] $name] && ![string match [lindex $patterns 1] $name]} continue
+      incr count
+      if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+        lappend problems "$name is not placed"
+        continue
+      }
+      set box [$bterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set edge [edge_of $bterm]
+      set distance [expr {$edge eq "north" ? abs($x - $corner_x) : [$die yMax] - $y}]
+      if {$edge ni [list north [expr {$corner_x == [$die xMin] ? "west" : "east"}]]} {
+        lappend problems "$name is on the [edge_of $bterm] edge"
+      } elseif {$distance > $reach} {
+        lappend problems [format "%s is %.2f um from its corner" $name [um $distance]]
+      }
+    }
+    if {$count != 32} { lappend problems "[join $patterns { and }] have $count pins, planned 32" }
+  }
+  verdict exchange_corners $problems
 
   # Output drivers
   # Every output leaves on a plain buffer within 30 um of its pin, so that no
@@ -480,6 +511,49 @@ if {$design eq "dtwa_part"} {
     lappend problems "four partitions not found"
   }
   verdict partition_channels $problems
+
+  # Exchange wires
+  # Every exchange net at a partition boundary joins the two partition pins
+  # with nothing between them, and the pins lie at most the plan's 60 um
+  # apart (specification, section Floorplan). The strip link's nets end on
+  # the top's own flip-flops and are not judged here.
+  set problems {}
+  set limit [ord::microns_to_dbu 60.0]
+  set wires 0
+  set longest 0
+  foreach {sender receiver} {u_part0 u_part1 u_part1 u_part2 u_part2 u_part3} {
+    if {![dict exists $macros $sender] || ![dict exists $macros $receiver]} {
+      lappend problems "no boundary between $sender and $receiver"
+      continue
+    }
+    foreach {from out to in} [list $sender fwd_out $receiver fwd_in $receiver bwd_out $sender bwd_in] {
+      for {set bit 0} {$bit < 16} {incr bit} {
+        set driver [[dict get $macros $from] findITerm "$out\[$bit\]"]
+        set load [[dict get $macros $to] findITerm "$in\[$bit\]"]
+        set name "$from/$out\[$bit\] to $to/$in\[$bit\]"
+        if {$driver eq "NULL" || $load eq "NULL"} {
+          lappend problems "$name: pin missing"
+          continue
+        }
+        set net [$driver getNet]
+        if {$net eq "NULL" || [$load getNet] eq "NULL" || [$net getName] ne [[$load getNet] getName]} {
+          lappend problems "$name: not one net"
+          continue
+        }
+        incr wires
+        if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+          lappend problems "$name: net [$net getName] joins [llength [$net getITerms]] cell pins"
+        }
+        lassign [$driver getAvgXY] found x1 y1
+        lassign [$load getAvgXY] found x2 y2
+        set distance [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+        set longest [expr {max($longest, $distance)}]
+        if {$distance > $limit} { lappend problems [format "%s: pins %.1f um apart" $name [um $distance]] }
+      }
+    }
+  }
+  if {$wires != 96} { lappend problems "$wires exchange wires found, planned 96" }
+  verdict exchange_wires $problems [format "(%d wires, longest %.1f um)" $wires [um $longest]]
 
   # Sensor keep-out
   set keepout_x [expr {[$die xMax] - [ord::microns_to_dbu 180.0]}]

@@ -25,21 +25,26 @@ close $source
 close $copy
 
 # Port limits of the boundary budget, taken from the SDC as it is read
-# (partition views only, with VIEW_PORT_LIMITS set)
+# (partition views only, with VIEW_PORT_LIMITS set). A design-wide limit
+# names the design by a plain string, which is no port, so it is passed on
+# without a lookup.
 set ::port_loads {}
 set ::port_transitions {}
+proc port_names {objects} {
+  set names {}
+  foreach object $objects {
+    if {[sta::is_object $object] && [sta::object_type $object] eq "Port"} { lappend names [get_full_name $object] }
+  }
+  return $names
+}
 rename set_load sdc_set_load
 proc set_load {args} {
-  foreach object [lindex $args end] {
-    if {![catch {get_full_name $object} name]} { dict set ::port_loads $name [lindex $args end-1] }
-  }
+  foreach name [port_names [lindex $args end]] { dict set ::port_loads $name [lindex $args end-1] }
   sdc_set_load {*}$args
 }
 rename set_max_transition sdc_set_max_transition
 proc set_max_transition {args} {
-  foreach object [lindex $args end] {
-    if {![catch {get_full_name $object} name]} { dict set ::port_transitions $name [lindex $args end-1] }
-  }
+  foreach name [port_names [lindex $args end]] { dict set ::port_transitions $name [lindex $args end-1] }
   sdc_set_max_transition {*}$args
 }
 source $view_sdc
@@ -118,34 +123,44 @@ puts -nonewline $handle [join $text \n]
 close $handle
 puts "Boundary limits on $limits pins or buses"
 
-# Abstract with antenna gate areas
+# Abstract with antenna areas
 if {$::env(VIEW_CORNER) eq "slow"} {
   # OpenROAD's abstract has no antenna values, so the level above could not
-  # judge the wires that it routes into the block's inputs. Each input pin
-  # gets the gate area of the cells that it drives inside, from the kit's LEF.
+  # judge the wires that it routes across the block's edge. Each input pin
+  # gets the gate area of the cells that it drives inside, and each output
+  # the diffusion area of its driver, from the kit's LEF. Without the
+  # driver's diffusion an output's wire counts as unprotected, and the level
+  # above hangs diodes on short nets that need none.
   set lef $::env(VIEW_OUT)/$::env(VIEW_NAME).lef
   write_abstract_lef -bloat_occupied_layers $lef
 
   set gate_area {}
+  set diff_area {}
   set kit_lef [open $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef]
   foreach line [split [read $kit_lef] \n] {
     if {[regexp {^MACRO (\S+)} $line -> master]} continue
     if {[regexp {^  PIN (\S+)} $line -> pin]} continue
     if {[regexp {ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} { dict set gate_area $master/$pin $area }
+    if {[regexp {ANTENNADIFFAREA\s+([0-9.]+)} $line -> area]} { dict set diff_area $master/$pin $area }
   }
   close $kit_lef
 
   set pin_area {}
   foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    if {[$bterm getNet] eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+    set direction [$bterm getIoType]
+    if {$direction ni {INPUT OUTPUT}} continue
     set total 0.0
     foreach iterm [[$bterm getNet] getITerms] {
-      set key [[$iterm getInst] getMaster]
-      set key [$key getName]/[[$iterm getMTerm] getName]
-      if {[dict exists $gate_area $key]} { set total [expr {$total + [dict get $gate_area $key]}] }
+      set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+      if {$direction eq "INPUT" && [dict exists $gate_area $key]} { set total [expr {$total + [dict get $gate_area $key]}] }
+      if {$direction eq "OUTPUT" && [$iterm isOutputSignal] && [dict exists $diff_area $key]} { set total [expr {$total + [dict get $diff_area $key]}] }
     }
+    # An output driven by a macro keeps no diffusion area, which only makes
+    # its wire's check stricter.
+    if {$total == 0.0 && $direction eq "OUTPUT"} continue
     if {$total == 0.0} { error "input [$bterm getName] drives no gate with an antenna area" }
-    dict set pin_area [$bterm getName] $total
+    dict set pin_area [$bterm getName] [list [expr {$direction eq "INPUT" ? "ANTENNAGATEAREA" : "ANTENNADIFFAREA"}] $total]
   }
 
   set handle [open $lef]
@@ -156,10 +171,12 @@ if {$::env(VIEW_CORNER) eq "slow"} {
   foreach line $lines {
     if {[regexp {^\s*PIN (\S+)} $line -> name]} { set pin $name }
     if {[regexp {^\s*USE } $line] && [dict exists $pin_area $pin]} {
-      puts $handle "    ANTENNAGATEAREA [format %.4f [dict get $pin_area $pin]] ;"
+      lassign [dict get $pin_area $pin] keyword area
+      puts $handle "    $keyword [format %.4f $area] ;"
     }
     puts $handle $line
   }
   close $handle
-  puts "Antenna gate areas on [dict size $pin_area] inputs"
+  set inputs [llength [lsearch -all -index 0 [dict values $pin_area] ANTENNAGATEAREA]]
+  puts "Antenna areas on $inputs inputs and [expr {[dict size $pin_area] - $inputs}] outputs"
 }
