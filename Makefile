@@ -405,8 +405,8 @@ OWN = $(PROJECT_ROOT)/scripts/own
 OWN_WORK = $(PROJECT_ROOT)/build/own
 TOP_FINAL = $(TOP_ECO_RESULTS)/6_final
 PART_FINAL = $(PART_ECO_RESULTS)/6_final
-OWN_CHECKS = own-four-state own-scan-shift own-hold-buffers own-flat-timing own-sram-margin own-clock-report own-partition-tree own-clock-rules \
-	own-ir-sum own-floorplan
+OWN_CHECKS = own-four-state own-scan-shift own-hold-buffers own-flat-timing own-sram-margin own-clock-report own-exchange-margins \
+	own-partition-tree own-clock-rules own-ir-sum own-floorplan
 
 .PHONY: $(OWN_CHECKS)
 own-checks:
@@ -455,6 +455,15 @@ own-clock-report:
 	@failed=0; \
 	for corner in ss_100C_1v60 ff_n40C_1v95; do \
 	  $(call flat,clock_report,func,$$corner) || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# The lane exchange at each partition boundary and the strip link, in func
+# mode only, since the shift mode carries no exchange data
+own-exchange-margins:
+	@failed=0; \
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  $(call flat,exchange_margins,func,$$corner) || failed=1; \
 	done; \
 	[ $$failed -eq 0 ]
 

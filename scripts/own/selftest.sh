@@ -72,6 +72,34 @@ done
 expect fail "negative slack" flat_timing_slow_wire flat $own/flat_timing.tcl $level/top.spef $level/part_slow.spef ss_100C_1v60
 expect fail "skew .* is over" clock_report_skewed flat $own/clock_report.tcl $level/top_skew.spef $level/part.spef ss_100C_1v60
 
+# Lane exchange, on a small chain of four partitions and a strip link
+exchange_case() {
+  "${PYTHON_EXE:-python3}" $cases/exchange/make_case.py "$scratch/exchange_$1" "${@:2}" > "$scratch/exchange_case_$1.log" 2>&1
+}
+exchange() {
+  local case=$scratch/exchange_$1
+  $own/run_tcl.sh sta $own/exchange_margins.tcl -top $case/top.v -part $case/part.v -top_module chain_top -part_module chain_part \
+    -top_spef $case/top.spef -part_spef $case/part.spef -sdc "$2" -mode func -corner "$3"
+}
+exchange_case good
+exchange_case open --open-wire
+# A 30 kohm clock wire to u_part1 gives a hold clock difference of about
+# 0.64 ns at ss, inside the hold slack, and a 60 kohm wire about 0.77 ns at
+# ff, beyond it.
+exchange_case skewed --skew-ohms 30000
+exchange_case late --skew-ohms 60000
+{ cat $cases/exchange/func.sdc; echo "set_false_path -through [get_pins u_part2/bwd_in[*]]"; } > "$scratch/exchange_no_path.sdc"
+# A latency set on a pin turns the check there to an ideal clock, which the script must refuse.
+{ cat $cases/exchange/func.sdc; echo "set_clock_latency 0.6 [get_pins u_part1/clk]"; } > "$scratch/exchange_latency.sdc"
+for corner in ss_100C_1v60 ff_n40C_1v95; do
+  expect pass - exchange_margins_$corner exchange good $cases/exchange/func.sdc $corner
+done
+expect fail "hold clock difference .* is over the allowance" exchange_margins_skewed exchange skewed $cases/exchange/func.sdc ss_100C_1v60
+expect fail "negative hold slack" exchange_margins_late exchange late $cases/exchange/func.sdc ff_n40C_1v95
+expect fail "exchange wires are missing" exchange_margins_open exchange open $cases/exchange/func.sdc ss_100C_1v60
+expect fail "finds no constrained setup or hold path" exchange_margins_no_path exchange good "$scratch/exchange_no_path.sdc" ss_100C_1v60
+expect fail "not at the propagated" exchange_margins_ideal_latency exchange good "$scratch/exchange_latency.sdc" ss_100C_1v60
+
 # Partition tree against the budget, on the small partition alone
 tree=$cases/partition_tree
 partition_tree() {
