@@ -9,8 +9,10 @@ if {$arg(-mode) ne "func"} {
 }
 
 # The receiving partition closes hold on fwd_in and bwd_in against a minimum
-# input delay of -0.45 ns, so no exchange hold path may see its capture clock
-# more than that after its launch clock.
+# input delay of -0.45 ns, counted from the mean clock arrival of its
+# registers, so no sending flop may be clocked more than that ahead of it.
+# The spread of the partition's own tree is in its own check and is not
+# counted again here.
 set allowance [expr {[info exists arg(-hold_allowance)] ? $arg(-hold_allowance) : 0.45}]
 set bus_width 16
 
@@ -22,6 +24,25 @@ if {[llength $chain] != 4} {
 set registers {}
 foreach cell [all_registers -cells] {
   dict set registers [get_full_name $cell] 1
+}
+
+# Mean late clock arrival of each partition's registers, the reference of its
+# input budget
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set arrival [get_property $pin arrival_max_rise]
+  foreach partition $chain {
+    if {[string match $partition/* $name] && $arrival ne ""} { dict lappend arrivals $partition $arrival }
+  }
+}
+set reference {}
+foreach partition $chain {
+  if {![dict exists $arrivals $partition]} {
+    fail "no register clock arrivals in $partition"
+  }
+  set values [dict get $arrivals $partition]
+  dict set reference $partition [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
 proc owner {name} {
@@ -213,7 +234,15 @@ proc path_clocks {record delay} {
     }
   }
   set difference [expr {$delay eq "min" ? $capture - $launch - $credit : $capture - $launch + $credit}]
-  return [list $slack [get_full_name $launch_cell] $launch [get_full_name $capture_cell] $capture $credit $difference]
+
+  # Lead of the launch clock over the receiving partition's reference
+  global reference
+  set receiver [owner [get_full_name $capture_cell]]
+  set lead ""
+  if {[dict exists $reference $receiver]} {
+    set lead [expr {[dict get $reference $receiver] - $launch - $credit}]
+  }
+  return [list $slack [get_full_name $launch_cell] $launch [get_full_name $capture_cell] $capture $credit $difference $lead]
 }
 
 proc ns {value} { format %.3f $value }
@@ -239,6 +268,7 @@ foreach row $rows {
   }
   set hold {}
   set largest ""
+  set largest_lead ""
   set endpoints 0
   foreach record [find_paths min $through 100000] {
     incr endpoints
@@ -246,40 +276,50 @@ foreach row $rows {
     if {$hold eq "" || [lindex $clocks 0] < [lindex $hold 0]} {
       set hold $clocks
     }
-    if {$largest eq "" || [lindex $clocks end] > $largest} {
-      set largest [lindex $clocks end]
+    if {$largest eq "" || [lindex $clocks end-1] > $largest} {
+      set largest [lindex $clocks end-1]
+    }
+    set lead [lindex $clocks end]
+    if {$lead ne "" && ($largest_lead eq "" || $lead > $largest_lead)} {
+      set largest_lead $lead
     }
   }
   if {$setup eq "" || $hold eq ""} {
     lappend failures "$name finds no constrained setup or hold path"
-    lappend table [list $sender $receiver $direction $endpoints - - - - - FAIL]
+    lappend table [list $sender $receiver $direction $endpoints - - - - - - FAIL]
     continue
   }
 
   set row_failures {}
   foreach {check clocks} [list setup $setup hold $hold] {
-    lassign $clocks slack launch_cell launch capture_cell capture credit difference
+    lassign $clocks slack launch_cell launch capture_cell capture credit difference lead
     if {[owner $launch_cell] ne [owner $sender] || [owner $capture_cell] ne [owner $receiver]} {
       lappend row_failures "$name worst $check path runs from $launch_cell to $capture_cell, outside the boundary"
     }
     if {$slack < 0} {
       lappend row_failures "$name negative $check slack [ns $slack] ns"
     }
-    lappend details [format "path %s %s %s %s launch %s %s capture %s %s credit %s difference %s" \
-      $sender $receiver $direction $check $launch_cell [ns $launch] $capture_cell [ns $capture] [ns $credit] [ns $difference]]
+    lappend details [format "path %s %s %s %s launch %s %s capture %s %s credit %s difference %s lead %s" \
+      $sender $receiver $direction $check $launch_cell [ns $launch] $capture_cell [ns $capture] [ns $credit] [ns $difference] \
+      [expr {$lead eq "" ? "-" : [ns $lead]}]]
   }
-  if {$largest > $allowance} {
-    lappend row_failures "$name hold clock difference [ns $largest] ns is over the allowance of $allowance ns"
+  if {$receiver in $chain && $largest_lead eq ""} {
+    lappend row_failures "$name has no reference arrival in $receiver"
+  } elseif {$receiver in $chain && $largest_lead > $allowance} {
+    lappend row_failures "$name launch clock [ns $largest_lead] ns ahead of the reference of $receiver, over the allowance of $allowance ns"
   }
   lappend failures {*}$row_failures
-  lappend table [list $sender $receiver $direction $endpoints [ns [lindex $setup 0]] [ns [lindex $setup end]] \
-    [ns [lindex $hold 0]] [ns [lindex $hold end]] [ns $largest] [expr {[llength $row_failures] ? "FAIL" : "ok"}]]
+  lappend table [list $sender $receiver $direction $endpoints [ns [lindex $setup 0]] [ns [lindex $setup end-1]] \
+    [ns [lindex $hold 0]] [ns [lindex $hold end-1]] [ns $largest] \
+    [expr {$largest_lead eq "" ? "-" : [ns $largest_lead]}] [expr {[llength $row_failures] ? "FAIL" : "ok"}]]
 }
 
 # Report
-puts "Lane exchange at $label in ns: worst slack and its clock difference, and the largest hold clock difference (hold allowance $allowance ns)"
-set format "%-8s %-14s %-14s %-3s %9s %8s %8s %8s %8s %8s %s"
-puts [format $format "" from to dir endpoints setup clock hold clock largest result]
+puts "Lane exchange at $label in ns: worst slack and its clock difference (capture less launch), the largest such"
+puts "difference over the hold paths, and the largest lead of a launch clock over the receiving partition's"
+puts "reference, which is judged against the hold allowance of $allowance ns"
+set format "%-8s %-14s %-14s %-3s %9s %8s %8s %8s %8s %8s %8s %s"
+puts [format $format "" from to dir endpoints setup clock hold clock largest lead result]
 foreach line $table {
   puts [format $format exchange {*}$line]
 }

@@ -83,9 +83,9 @@ exchange() {
 }
 exchange_case good
 exchange_case open --open-wire
-# A 30 kohm clock wire to u_part1 gives a hold clock difference of about
-# 0.64 ns at ss, inside the hold slack, and a 60 kohm wire about 0.77 ns at
-# ff, beyond it.
+# A 30 kohm clock wire to u_part1 puts its reference about 0.6 ns after
+# u_part0's flops at ss, inside the hold slack, and a 60 kohm wire puts it
+# about 0.77 ns after them at ff, beyond the hold slack.
 exchange_case skewed --skew-ohms 30000
 exchange_case late --skew-ohms 60000
 { cat $cases/exchange/func.sdc; echo "set_false_path -through [get_pins u_part2/bwd_in[*]]"; } > "$scratch/exchange_no_path.sdc"
@@ -94,7 +94,7 @@ exchange_case late --skew-ohms 60000
 for corner in ss_100C_1v60 ff_n40C_1v95; do
   expect pass - exchange_margins_$corner exchange good $cases/exchange/func.sdc $corner
 done
-expect fail "hold clock difference .* is over the allowance" exchange_margins_skewed exchange skewed $cases/exchange/func.sdc ss_100C_1v60
+expect fail "ahead of the reference of u_part1, over the allowance" exchange_margins_skewed exchange skewed $cases/exchange/func.sdc ss_100C_1v60
 expect fail "negative hold slack" exchange_margins_late exchange late $cases/exchange/func.sdc ff_n40C_1v95
 expect fail "exchange wires are missing" exchange_margins_open exchange open $cases/exchange/func.sdc ss_100C_1v60
 expect fail "finds no constrained setup or hold path" exchange_margins_no_path exchange good "$scratch/exchange_no_path.sdc" ss_100C_1v60
