@@ -51,7 +51,7 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/dtwa_part/post_detail_place.
 # clock tree
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/tie_padding.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/dtwa_part/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
 # Repair keeps 10% of the slew and capacitance limits in hand, because the
