@@ -122,6 +122,71 @@ if {[llength $missing]} {
   fail "[llength $missing] exchange wires are missing, first [lrange $missing 0 3]"
 }
 
+proc full_names {pins} {
+  lmap pin $pins { get_full_name $pin }
+}
+
+# Channel of each exchange wire
+# The wire runs from the sender's output buffer to the receiver's input
+# buffer. Its delay is read on the worst setup path through it, and every
+# top cell on it is counted. The partition budget allows 0.1 ns and no cell.
+set channel_allowance 0.1
+set wire_failures {}
+set wire_table {}
+foreach boundary $boundaries {
+  lassign $boundary sender receiver out in direction
+  dict for {bit pin} [bus_pins $receiver $in] {
+    set ends [find_timing_paths -path_delay max -through $pin -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      lappend wire_failures "$receiver/$in\[$bit\] has no setup path"
+      continue
+    }
+    set names [lreverse [full_names [[[lindex $ends 0] path] pins]]]
+    unset ends
+    set last_sent ""
+    set first_received ""
+    set top_cells {}
+    foreach name $names {
+      set side [owner $name]
+      if {$side eq $sender && $first_received eq ""} {
+        set last_sent $name
+        set top_cells {}
+      } elseif {$side eq "top" && $last_sent ne "" && $first_received eq ""} {
+        lappend top_cells [file dirname $name]
+      } elseif {$side eq $receiver && $last_sent ne "" && $first_received eq ""} {
+        set first_received $name
+      }
+    }
+    if {$last_sent eq "" || $first_received eq ""} {
+      lappend wire_failures "$receiver/$in\[$bit\] path does not cross from $sender"
+      continue
+    }
+    set delay 0.0
+    foreach edge {rise fall} {
+      set sent [get_property [get_pins $last_sent] arrival_max_$edge]
+      set received [get_property [get_pins $first_received] arrival_max_$edge]
+      if {$sent ne "" && $received ne ""} { set delay [expr {max($delay, $received - $sent)}] }
+    }
+    set top_cells [lsort -unique $top_cells]
+    lappend wire_table [format "wire %-8s %-8s %-8s %2d %7.3f %d" $sender $receiver $out $bit $delay [llength $top_cells]]
+    if {[llength $top_cells]} {
+      lappend wire_failures "$sender/$out\[$bit\] to $receiver/$in\[$bit\] carries top cells [join $top_cells { }]"
+    }
+    if {$delay > $channel_allowance} {
+      lappend wire_failures [format "%s/%s\[%d\] to %s/%s\[%d\] takes %.3f ns, over the channel allowance of %.1f ns" \
+        $sender $out $bit $receiver $in $bit $delay $channel_allowance]
+    }
+  }
+}
+puts "Exchange wires at $label: sender, receiver, bus, bit, delay from output buffer to input buffer (ns), top cells"
+puts [join $wire_table \n]
+if {![llength $wire_table]} {
+  fail "no exchange wire could be timed: [lindex $wire_failures 0]"
+}
+set delays [lmap line $wire_table { lindex $line end-1 }]
+puts [format "exchange wires: %d, longest delay %.3f ns, %d with top cells" [llength $wire_table] \
+  [tcl::mathfunc::max {*}$delays] [llength [lsearch -all -not -regexp $wire_table { 0$}]]]
+
 # Strip link, found as the top's registers on the chain's two open ends
 set head [lindex $chain 0]
 set tail [lindex $chain end]
@@ -180,9 +245,6 @@ lappend rows [list $link $head fwd [dict values [bus_pins $head fwd_in]]]
 lappend rows [list $head $link bwd [dict values [bus_pins $head bwd_out]]]
 lappend rows [list $link $tail bwd [dict values [bus_pins $tail bwd_in]]]
 
-proc full_names {pins} {
-  lmap pin $pins { get_full_name $pin }
-}
 
 # A path end is lost once the timer is asked for an arrival, so each one is
 # read into a list first: slack, launch and capture flops, the launch clock
@@ -326,6 +388,7 @@ foreach line $table {
 puts [join $details \n]
 report_checks -path_delay min -through $receiving_pins -format full_clock_expanded -digits 3
 
+lappend failures {*}$wire_failures
 if {[llength $failures]} {
   foreach failure [lrange $failures 0 end-1] {
     puts "FAIL: $failure"

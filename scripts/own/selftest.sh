@@ -88,6 +88,7 @@ exchange_case open --open-wire
 # about 0.77 ns after them at ff, beyond the hold slack.
 exchange_case skewed --skew-ohms 30000
 exchange_case late --skew-ohms 60000
+exchange_case buffered --channel-buffer
 { cat $cases/exchange/func.sdc; echo "set_false_path -through [get_pins u_part2/bwd_in[*]]"; } > "$scratch/exchange_no_path.sdc"
 # A latency set on a pin turns the check there to an ideal clock, which the script must refuse.
 { cat $cases/exchange/func.sdc; echo "set_clock_latency 0.6 [get_pins u_part1/clk]"; } > "$scratch/exchange_latency.sdc"
@@ -96,6 +97,7 @@ for corner in ss_100C_1v60 ff_n40C_1v95; do
 done
 expect fail "ahead of the reference of u_part1, over the allowance" exchange_margins_skewed exchange skewed $cases/exchange/func.sdc ss_100C_1v60
 expect fail "negative hold slack" exchange_margins_late exchange late $cases/exchange/func.sdc ff_n40C_1v95
+expect fail "carries top cells" exchange_margins_buffered exchange buffered $cases/exchange/func.sdc ss_100C_1v60
 expect fail "exchange wires are missing" exchange_margins_open exchange open $cases/exchange/func.sdc ss_100C_1v60
 expect fail "finds no constrained setup or hold path" exchange_margins_no_path exchange good "$scratch/exchange_no_path.sdc" ss_100C_1v60
 expect fail "not at the propagated" exchange_margins_ideal_latency exchange good "$scratch/exchange_latency.sdc" ss_100C_1v60

@@ -83,7 +83,7 @@ def partition():
     return "\n".join(verilog) + "\n", spef
 
 
-def top(open_wire, skew_ohms):
+def top(open_wire, skew_ohms, channel_buffer):
     # Top nets by partition pin, one bus bit at a time
     pins = {}
     verilog_cells = []
@@ -110,7 +110,7 @@ def top(open_wire, skew_ohms):
         verilog_cells.append(f"  sky130_fd_sc_hd__clkbuf_8 {name} (.A({source}), .X({sink}));")
     link_clock = []
 
-    # Exchange wires, bwd between u_part2 and u_part1 through a buffer in the channel
+    # Exchange wires, bwd between u_part2 and u_part1 through a buffer in the channel if asked
     for part in range(PARTS - 1):
         for bit in range(WIDTH):
             sender, receiver = f"u_part{part}", f"u_part{part + 1}"
@@ -121,7 +121,7 @@ def top(open_wire, skew_ohms):
             else:
                 connect(net, (f"{sender}:fwd_out[{bit}]", "O"), [(f"{receiver}:fwd_in[{bit}]", "I")])
             net = f"bwd_{part + 1}_{part}[{bit}]"
-            if part == 1:
+            if part == 1 and channel_buffer:
                 buffer = f"bwd_buffer_{bit}"
                 verilog_cells.append(f"  sky130_fd_sc_hd__buf_2 {buffer} (.A(bwd_2_channel[{bit}]), .X({net}));")
                 connect(f"bwd_2_channel[{bit}]", (f"{receiver}:bwd_out[{bit}]", "O"), [(f"{buffer}:A", "I")])
@@ -171,10 +171,11 @@ def main():
     parser.add_argument("out", type=Path)
     parser.add_argument("--open-wire", action="store_true", help="leave u_part0 fwd_out[5] to u_part1 fwd_in[5] open")
     parser.add_argument("--skew-ohms", type=float, default=0, help="resistance of the clock wire to u_part1")
+    parser.add_argument("--channel-buffer", action="store_true", help="buffer bwd between u_part2 and u_part1 in the channel")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
     part_v, part_spef = partition()
-    top_v, top_spef = top(args.open_wire, args.skew_ohms)
+    top_v, top_spef = top(args.open_wire, args.skew_ohms, args.channel_buffer)
     (args.out / "part.v").write_text(part_v)
     (args.out / "part.spef").write_text(part_spef)
     (args.out / "top.v").write_text(top_v)
