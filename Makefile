@@ -191,9 +191,11 @@ top_synth_inputs = $(sort $(wildcard rtl/*.sv)) flow/dtwa/config.mk flow/dtwa/fl
 top_floorplan_inputs = flow/dtwa/floorplan.mk flow/dtwa/floorplan.tcl flow/dtwa/pdn.tcl flow/dtwa/pins.tcl \
                        flow/common/scan_swap.tcl flow/dtwa/func.sdc
 top_place_inputs = flow/dtwa/pre_global_place.tcl flow/dtwa/post_global_place.tcl flow/dtwa/steering.tcl \
-                   flow/common/scan_stitch.tcl flow/dtwa/feedthroughs.tcl flow/common/tie_padding.tcl
-top_cts_inputs = flow/dtwa/clock_tree.tcl flow/dtwa/post_cts.tcl flow/common/post_cts.tcl
-top_grt_inputs = flow/dtwa/pre_global_route.tcl
+                   flow/common/scan_stitch.tcl flow/dtwa/feedthroughs.tcl flow/common/tie_padding.tcl flow/dtwa/padding.tcl \
+                   flow/dtwa/layer_rc.tcl
+top_cts_inputs = flow/dtwa/clock_tree.tcl flow/dtwa/clock_balance.tcl flow/dtwa/layer_rc.tcl flow/dtwa/post_cts.tcl flow/common/post_cts.tcl \
+                 flow/dtwa/padding.tcl
+top_grt_inputs = flow/dtwa/pre_global_route.tcl flow/dtwa/clock_balance.tcl flow/dtwa/layer_rc.tcl flow/dtwa/padding.tcl
 top_route_inputs =
 top_finish_inputs =
 top_views_inputs = flow/common/write_views.tcl flow/dtwa/abstract.tcl
@@ -383,8 +385,8 @@ ci-floorplan-fault: part-place
 	CASE_DB_IN=$(PART_RESULTS)/3_place.odb CASE_DB_OUT=$(CI_OUT)/part_faults.odb \
 	  openroad -no_init -exit tests/cases/floorplan_part_faults.tcl > $(CI_OUT)/part_faults.log 2>&1
 	@if CHECK_DB=$(CI_OUT)/part_faults.odb openroad -no_init -exit scripts/check_floorplan.tcl > $(CI_OUT)/part_faults_check.log 2>&1; then \
-	  echo "the floorplan check passed a delay cell far from its output pin and an exchange pin far from its corner"; exit 1; \
-	elif grep -q "^FAIL output_drivers" $(CI_OUT)/part_faults_check.log && grep -q "^FAIL exchange_corners" $(CI_OUT)/part_faults_check.log; then \
+	  echo "the floorplan check passed a delay cell far from its output pin and an exchange pin far from its partner"; exit 1; \
+	elif grep -q "^FAIL output_drivers" $(CI_OUT)/part_faults_check.log && grep -q "^FAIL exchange_pairs" $(CI_OUT)/part_faults_check.log; then \
 	  echo "the floorplan check refused the misplaced delay cell and the misplaced exchange pin, as it must"; \
 	else cat $(CI_OUT)/part_faults_check.log; echo "the floorplan check failed, but not on both faults"; exit 1; fi
 

@@ -103,8 +103,8 @@ deliver every input with a transition of at most 0.5 ns at ss.
 ===================================  ============  =======================================
 ports                                limit         reason
 ===================================  ============  =======================================
-``fwd_out``, ``bwd_out``             30 fF         the longest exchange wire of the pin
-                                                   plan, 60 um (about 18 fF with the
+``fwd_out``, ``bwd_out``             50 fF         the longest exchange wire of the pin
+                                                   plan, 81 um (about 34 fF with the
                                                    receiver), under the top's 20% load
                                                    margin with room for a detour
 other outputs                        100 fF        about 500 um of met2 or met3 and the
@@ -144,14 +144,14 @@ the two partitions' pins (0.1 ns), an input delay of 2.7 ns, and keeps
 10.233 ns for its logic.
 
 The channel allowance holds only for a bare wire, and the load limit of the
-exchange outputs is what keeps it bare. The pin plan puts every exchange pin
-within 15 um of its corner, so no exchange wire at the top is longer than
-60 um between pins (specification, section Floorplan). At the slow corner
-that is about 15 fF of met3 (0.253 fF/um in the top's layer values) and
-2.4 fF for the receiving buffer. The top's repair buffers a net once its
-load passes 80% of the limit, 24 fF of the 30 fF, so the longest wire may
-detour by a third before it gets a cell, and the ``buf_4`` that drives it
-gives an edge of about 0.15 ns at 30 fF.
+exchange outputs is what keeps it bare. The pin plan keeps every exchange
+wire at the top within 81 um between pins (specification, section
+Floorplan). In release 1.1 the top's repair, which buffers a net once its
+load passes 80% of the limit, buffered wires at the turn as short as 57 um
+under the 30 fF limit, so its estimate took about 0.42 fF a micron with the
+receiver. The longest wire of the plan then reads about 34 fF, and the
+limit is 50 fF, which leaves it 17% for a detour below the repair's 40 fF.
+The ``buf_4`` that drives it gives an edge of about 0.23 ns at 50 fF.
 
 Hold is closed by the receiver, which takes no credit for the sender's
 clock-to-output. The minimum input delay of -0.45 ns lets ``fwd_in`` and

@@ -481,24 +481,28 @@ The lane chain runs east along the south pair, crosses the central channel at
 its east end, runs west along the north pair and returns through the strip link
 at the west end of the central channel.
 
-The exchange pins sit round the two north corners of the partition, in its
-own frame, incoming buses (``fwd_in``, ``bwd_out``) at the north-west corner
-and outgoing ones (``fwd_out``, ``bwd_in``) at the north-east. Between
-``u_part0`` and ``u_part1``, and between ``u_part2`` and ``u_part3``, a pin
-faces its partner on the short edge across the 30 um channel. Between
+The exchange pins sit at the north ends of the short edges, every second
+met3 track from 4 um below the corner, incoming buses (``fwd_in``,
+``bwd_out``) on the west edge and outgoing ones (``fwd_out``, ``bwd_in``) on
+the east edge of the partition's own frame. Between ``u_part0`` and
+``u_part1``, and between ``u_part2`` and ``u_part3``, a pin faces its
+partner across the 30 um channel, and the wire runs the channel plus the
+difference of the two pins' distances from their corners. Between
 ``u_part1`` and ``u_part2`` the chain turns, and since ``u_part2`` is the
-R180 copy, a pin on the short edge meets its partner on the same side of the
-block, mirrored about the central channel. A wire there runs the channel
-plus both pins' distances from the corner. With one pin plan for all four
-instances, every exchange wire is at most the channel plus the two pins'
-distances from their corners, so the pins take the slots nearest the corner
-on both edges, every second met3 track on the short edge and every met2
-track on the north edge, and bit ``k`` of a pair of buses takes the same slot
-at both corners. All 64 exchange pins then lie within 15 um of their corner,
-and no exchange wire at the top is longer than 60 um between pins
-(``flow/dtwa_part/pins.tcl``). The first pin plan put both buses of a corner
-on the short edge alone, one under the other, and the wires at the turn
-reached 122 um. The floorplan check holds both levels to these figures.
+R180 copy, a pin's partner lies on the same side of the block, mirrored
+about the central channel, so the wire runs the channel plus both
+distances. With one pin plan for all four instances, bit ``k`` therefore
+takes slot ``2k`` at the outgoing corner and slot ``31 - 2k`` at the
+incoming one. Every pair's distances then add to 31 slots (51 um with the
+offsets) and differ by at most 31 slots (42 um), and no exchange wire at the
+top is longer than 81 um between pins (``flow/dtwa_part/pins.tcl``). The
+first pin plan gave bit ``k`` slot ``k`` at both corners, which lines up
+facing partners, but the backward wires at the turn reached 122 um. Pins on
+the north edge round each corner would shorten the turn further, but they
+bring the exchange into the central channel, whose ends already carry the
+partitions' control and scan wires, and global routing overflowed there
+(``runs/dtwa_exchange_pins.rst``). The floorplan check holds both levels to
+these figures.
 
 The SRAMs stand in two rows. The south row holds ``u_queue``, ``u_dist0``,
 ``u_dist1`` and ``u_label0`` from west to east, the north row ``u_label1``,
@@ -606,7 +610,18 @@ The top's registers and the 16 SRAM clock pins are balanced to the
 partitions' flip-flops, not to their pins. After the tree is built, each tap
 root gets delay buffers until its registers' mean arrival equals the
 partition pin arrival plus the mean of the view's two ``clock_tree_path``
-figures. The buffer that drives a tap's root wire, up to 1 mm from the
+figures, scaled by the constraints' late derate of 1.05 like every other
+arrival in the comparison. The placement estimate misjudges the taps
+unevenly. Against the extraction of release 1.1 it put the south tap's
+registers 0.45 ns late and the north tap's 0.17 ns, so the taps came 0.28 ns
+apart once routed. The global route stage therefore sets each tap root again
+on its own routes, before its timing repair, by adding delay stages, taking
+whole stages away from a late tap and sizing the stages ahead of the root
+driver (``flow/dtwa/clock_balance.tcl``). The strip link's 32 launch
+flip-flops feed ``u_part0`` and ``u_part3``, and their clock parts from the
+partitions' at the trunk. They get a leaf of their own, set to the same
+reference, so that they are not clocked ahead of the partitions that they
+feed. The buffer that drives a tap's root wire, up to 1 mm from the
 centre to its band, stays a ``clkbuf_16``; the delay comes from the stages
 ahead of it and their sizes. A weak driver there had set the delay through
 its slew in the placement estimate, and once repair upsized it the west

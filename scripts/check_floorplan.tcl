@@ -91,7 +91,7 @@ proc check_edges {rules} {
       lappend problems "$name is not placed"
     } elseif {$wanted eq ""} {
       lappend problems "$name has no planned edge"
-    } elseif {$wanted ne "exchange" && [edge_of $bterm] ne $wanted} {
+    } elseif {[edge_of $bterm] ne $wanted} {
       lappend problems "$name is on the [edge_of $bterm] edge, planned $wanted"
     }
   }
@@ -387,44 +387,40 @@ if {$design eq "dtwa_part"} {
 
   # Pins
   # The plane buses leave by the south edge, which is a long side and faces
-  # a SRAM row at the top in both orientations. The exchange pins are judged
-  # by their corners below.
+  # a SRAM row at the top in both orientations.
   verdict pin_edges [check_edges {
     {dist_* label_* queue_push_*} south
-    {fwd_* bwd_*} exchange
+    {fwd_in* bwd_out*} west
+    {fwd_out* bwd_in*} east
     {clk rst_n part_id* scan_* test_mode ctl_*} north
   }]
 
-  # Exchange corners
-  # Incoming buses sit at the north-west corner and outgoing ones at the
-  # north-east, each pin on the short edge or the north edge within the
-  # plan's 15 um of the corner (specification, section Floorplan).
+  # Exchange pairs
+  # Where the chain turns, a wire runs the channel plus the distances of
+  # both its pins from their north corners, so each pair of pins may lie at
+  # most the plan's 51 um from their corners together (specification,
+  # section Floorplan).
   set problems {}
-  set reach [ord::microns_to_dbu 15.0]
-  foreach {patterns corner_x} [list {fwd_in* bwd_out*} [$die xMin] {fwd_out* bwd_in*} [$die xMax]] {
-    set count 0
-    foreach bterm [$block getBTerms] {
-      set name [$bterm getName]
-      if {![string match [lindex $patterns 0] $name] && ![string match [lindex $patterns 1] $name]} continue
-      incr count
-      if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
-        lappend problems "$name is not placed"
-        continue
+  set reach [ord::microns_to_dbu 51.0]
+  set pairs 0
+  foreach {out in} {fwd_out fwd_in bwd_in bwd_out} {
+    for {set bit 0} {$bit < 16} {incr bit} {
+      set total 0
+      foreach name [list "$out\[$bit\]" "$in\[$bit\]"] {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+          lappend problems "$name is missing or not placed"
+          continue
+        }
+        set box [$bterm getBBox]
+        set total [expr {$total + [$die yMax] - ([$box yMin] + [$box yMax]) / 2}]
       }
-      set box [$bterm getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set edge [edge_of $bterm]
-      set distance [expr {$edge eq "north" ? abs($x - $corner_x) : [$die yMax] - $y}]
-      if {$edge ni [list north [expr {$corner_x == [$die xMin] ? "west" : "east"}]]} {
-        lappend problems "$name is on the [edge_of $bterm] edge"
-      } elseif {$distance > $reach} {
-        lappend problems [format "%s is %.2f um from its corner" $name [um $distance]]
-      }
+      incr pairs
+      if {$total > $reach} { lappend problems [format "%s\[%d\] and %s\[%d\] lie %.2f um from their corners together" $out $bit $in $bit [um $total]] }
     }
-    if {$count != 32} { lappend problems "[join $patterns { and }] have $count pins, planned 32" }
   }
-  verdict exchange_corners $problems
+  if {$pairs != 32} { lappend problems "$pairs exchange pairs found, planned 32" }
+  verdict exchange_pairs $problems
 
   # Output drivers
   # Every output leaves on a plain buffer within 30 um of its pin, so that no
@@ -514,11 +510,11 @@ if {$design eq "dtwa_part"} {
 
   # Exchange wires
   # Every exchange net at a partition boundary joins the two partition pins
-  # with nothing between them, and the pins lie at most the plan's 60 um
+  # with nothing between them, and the pins lie at most the plan's 81 um
   # apart (specification, section Floorplan). The strip link's nets end on
   # the top's own flip-flops and are not judged here.
   set problems {}
-  set limit [ord::microns_to_dbu 60.0]
+  set limit [ord::microns_to_dbu 81.0]
   set wires 0
   set longest 0
   foreach {sender receiver} {u_part0 u_part1 u_part1 u_part2 u_part2 u_part3} {

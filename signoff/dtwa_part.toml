@@ -133,15 +133,16 @@ modes = ["shift"]
 input_ns = [0.0, 17.0]
 output_ns = [0.0, 17.0]
 
-# boundary loads in every mode: the lane exchange crosses one channel, and
-# every other output may carry up to 100 fF before the top buffers its wire
+# boundary loads in every mode: the lane exchange crosses one channel of up
+# to 81 um between pins, and every other output may carry up to 100 fF
+# before the top buffers its wire
 [[timing.port]]
 name = "fwd_out*"
-load_ff = 30.0
+load_ff = 50.0
 
 [[timing.port]]
 name = "bwd_out*"
-load_ff = 30.0
+load_ff = 50.0
 
 [[timing.port]]
 name = "dist_*"

@@ -273,6 +273,7 @@ proc finish_planned_clock_tree {} {
   estimate_parasitics -placement
   pad_early_leaves $leaves 0.3
   balance_clock_taps
+  balance_link_flops
 }
 
 # Leaves that arrive earlier than the latest of their tap by more than the
@@ -435,165 +436,59 @@ proc port_registers {sram port} {
   return [lsort -unique $registers]
 }
 
-# Late rising arrival at a pin, in ns, at the slowest corner loaded
-proc clock_arrival {pin} {
-  sta::find_timing_cmd 0
-  set vertex [lindex [[get_pins $pin] vertices] 0]
-  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-  if {$path eq "NULL"} { error "no clock arrival at $pin" }
-  return [expr {[$path arrival] * 1e9}]
-}
-
-proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
-
-# Mean of min_ and max_clock_tree_path of the partition's slow view
-proc partition_insertion {master} {
-  foreach file $::env(SLOW_LIB_FILES) {
-    set handle [open $file]
-    set text [read $handle]
-    close $handle
-    if {![regexp "cell *\\(\"?$master\"?\\)" $text]} continue
-    if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> low] ||
-        ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $text -> high]} {
-      error "$file gives no clock tree path for $master"
-    }
-    return [expr {($low + $high) / 2.0}]
-  }
-  error "no slow view holds $master"
-}
-
-# Clock pins below a tap
-proc tap_registers {tap} {
+# Strip link launch flops
+# The link's last flops launch into u_part0 and u_part3, and their clock
+# parts from the partitions' at the trunk, so OCV on both branches comes on
+# top of any lead from their tap. They get a leaf of their own, fed from the
+# west tap's root and padded to the partitions' flip-flops, the reference of
+# the partition's input hold budget.
+proc link_launch_flops {} {
   set block [ord::get_db_block]
-  set pins {}
-  set frontier [list [$block findNet $tap]]
-  while {[llength $frontier]} {
-    set next {}
-    foreach net $frontier {
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        set inst [$load getInst]
-        if {[$inst isBlock]} {
-          lappend pins [$inst getName]/[[$load getMTerm] getName]
-        } elseif {[[$inst getMaster] isSequential]} {
-          lappend pins [$inst getName]/CLK
-        } elseif {[string match *clkbuf* [[$inst getMaster] getName]]} {
-          set out [[$inst findITerm X] getNet]
-          if {$out ne "NULL"} { lappend next $out }
+  set flops {}
+  foreach {part bus} {u_part0 fwd_in u_part3 bwd_in} {
+    foreach iterm [[$block findInst $part] getITerms] {
+      if {![string match "$bus\\\[*" [[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      for {set hop 0} {$hop < 8 && $net ne "NULL"} {incr hop} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
         }
+        if {$driver eq ""} break
+        if {[[$driver getMaster] isSequential]} {
+          lappend flops $driver
+          break
+        }
+        if {![regexp {__(buf|clkbuf|dlygate|clkdlybuf)} [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
       }
     }
-    set frontier $next
   }
-  return $pins
+  return [lsort -unique $flops]
 }
 
-# Partition flip-flops, from the pin arrival and the view's insertion
-proc partition_flop_arrival {} {
-  set arrivals {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match u_part* [$inst getName]] || ![[$inst getMaster] isBlock]} continue
-    lappend arrivals [expr {[clock_arrival [$inst getName]/clk] + [partition_insertion [[$inst getMaster] getName]]}]
-  }
-  return [mean $arrivals]
-}
-
-# Adds clock buffers at the root of a net until the mean arrival of the
-# sinks below it is as near the target as a buffer can bring it. The buffer
-# that drives the net itself stays a clkbuf_16, since the net runs from the
-# centre of the die to its band: a weak driver there gives a slew that the
-# placement estimate turns into far too much delay, and that repair later
-# takes away by upsizing. The delay comes from the stages ahead of it, which
-# stand beside it and drive only the next stage.
-proc pad_clock_root {net_name pins target} {
+proc balance_link_flops {} {
   set block [ord::get_db_block]
-  set strong [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-  set cells {}
-  foreach size {16 8 4 2 1} { lappend cells [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size] }
-  set gap [expr {$target - [mean [lmap pin $pins { clock_arrival $pin }]]}]
-  set count 0
-  while {$gap > 0.03 && $count < 20} {
-    set driver ""
-    foreach iterm [[$block findNet $net_name] getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    lassign [$driver getLocation] x y
-    set buffer [insert_buffer -net $net_name -buffer_cell [$strong getName] \
-      -buffer_name ${net_name}_delay_$count -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
-    set inst [$block findInst [get_full_name $buffer]]
-    estimate_parasitics -placement
-    set left [expr {$target - [mean [lmap pin $pins { clock_arrival $pin }]]}]
-    if {abs($left) >= abs($gap)} {
-      set input [[$inst findITerm A] getNet]
-      set output [[$inst findITerm X] getNet]
-      odb::dbInst_destroy $inst
-      foreach iterm [$input getITerms] {
-        $iterm disconnect
-        $iterm connect $output
-      }
-      odb::dbNet_destroy $input
-      estimate_parasitics -placement
-      break
-    }
-    set gap $left
-    incr count
+  set flops [link_launch_flops]
+  if {[llength $flops] != 32} { error "expected 32 strip link launch flops, found [llength $flops]" }
+  set xs {}
+  set ys {}
+  foreach flop $flops {
+    lassign [[$flop findITerm CLK] getAvgXY] found x y
+    lappend xs [ord::dbu_to_microns $x]
+    lappend ys [ord::dbu_to_microns $y]
   }
-
-  # Fine step
-  # A buffer's delay moves with its size, so each stage ahead of the net's
-  # own driver, back to where the chain branches, keeps the size that lands
-  # nearest. The net's own driver is not resized.
-  set chain {}
-  set net [$block findNet $net_name]
-  while {1} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![string match *clkbuf* [[$driver getMaster] getName]]} break
-    lappend chain $driver
-    set net [[$driver findITerm A] getNet]
-    if {[llength [$net getITerms]] != 2} break
-  }
-  foreach inst [lrange $chain 1 end] {
-    set best [$inst getMaster]
-    foreach cell $cells {
-      $inst swapMaster $cell
-      set left [expr {$target - [mean [lmap pin $pins { clock_arrival $pin }]]}]
-      if {abs($left) < abs($gap)} {
-        set best $cell
-        set gap $left
-      }
-    }
-    $inst swapMaster $best
+  set net [clock_net clk_link]
+  clock_buffer clk_link_buf sky130_fd_sc_hd__clkbuf_16 [mean $xs] [mean $ys] [$block findNet clk_tap_west] $net
+  set pins {}
+  foreach flop $flops {
+    set iterm [$flop findITerm CLK]
+    $iterm disconnect
+    $iterm connect $net
+    lappend pins [$flop getName]/CLK
   }
   estimate_parasitics -placement
-  puts [format "Clock root %s: %d delay buffers, %+.3f ns from target" $net_name $count $gap]
+  pad_clock_root clk_link $pins [partition_flop_arrival]
 }
 
-proc balance_clock_taps {} {
-  set target [partition_flop_arrival]
-  set sides {north south west east}
-  foreach side $sides { set pins($side) [tap_registers clk_tap_$side] }
-
-  # A tap whose registers already arrive after the partitions' flip-flops
-  # cannot be padded, so the H first gets that much delay.
-  set latest 0.0
-  foreach side $sides {
-    set latest [expr {max($latest, [mean [lmap pin $pins($side) { clock_arrival $pin }]] - $target)}]
-  }
-  if {$latest > 0.05} {
-    set part_pins {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[string match u_part* [$inst getName]] && [[$inst getMaster] isBlock]} { lappend part_pins [$inst getName]/clk }
-    }
-    set pin_target [expr {[mean [lmap pin $part_pins { clock_arrival $pin }]] + $latest}]
-    pad_clock_root clk_h $part_pins $pin_target
-    set target [partition_flop_arrival]
-  }
-  puts [format "Partition flip-flops at %.3f ns" $target]
-
-  foreach side $sides {
-    pad_clock_root clk_tap_$side $pins($side) $target
-  }
-}
+source $::env(PROJECT_ROOT)/flow/dtwa/clock_balance.tcl

@@ -38,3 +38,17 @@ namespace eval corner {
   }
   puts "Padding: [llength $padded] cells in the band east of the partitions' north-east corner"
 }
+
+# Padding after the placement improvement
+# improve_placement shifts and swaps cells without their padding. On a top
+# placed with the partition's corner pin plan it left an inverter in the
+# band closer to its neighbour than their padding allows, and the stage's
+# check stopped on it (DPL-0033). Each improvement is therefore legalized
+# again with the padding.
+if {[info commands ::improve_placement] ne "" && [info commands ::orfs_improve_placement] eq ""} {
+  rename ::improve_placement ::orfs_improve_placement
+  proc ::improve_placement {args} {
+    uplevel 1 [list ::orfs_improve_placement {*}$args]
+    detailed_placement
+  }
+}

@@ -41,3 +41,22 @@ if {[info commands ::orfs_global_route] eq ""} {
       -congestion_report_file $::env(REPORTS_DIR)/congestion_rerouted.rpt]
   }
 }
+
+# Clock taps on the global routes
+# The first repair of the stage starts only once the tap roots are set again
+# on the routes, so that its repairs see the clock that will be built.
+source $::env(PROJECT_ROOT)/flow/dtwa/clock_balance.tcl
+if {[info commands ::orfs_repair_design_helper] eq ""} {
+  rename ::repair_design_helper ::orfs_repair_design_helper
+  proc ::repair_design_helper {args} {
+    if {![info exists ::clock_taps_routed]} {
+      set ::clock_taps_routed 1
+      global_route -start_incremental
+      balance_clock_taps_routed
+      detailed_placement
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+    }
+    uplevel 1 [list ::orfs_repair_design_helper {*}$args]
+  }
+}

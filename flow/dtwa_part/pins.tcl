@@ -66,58 +66,28 @@ set start [expr {($die_width - $pitch * ([llength $south] - 1)) / 2.0}]
 place_row $south south $start $pitch
 puts "South edge: [llength $south] pins at [format %.2f $pitch] um"
 
-# lane exchange round the north corners
+# lane exchange at the north ends of the short edges
 # The chain turns across the central channel between u_part1 (R0) and u_part2
-# (R180), so a pin's partner lies on the mirrored edge there and on the
-# facing short edge at the other boundaries. Each wire is then the channel
-# plus the two pins' distances from their corners, so the exchange pins take
-# the slots nearest the corner on both the short edge (met3) and the north
-# edge (met2), and bit k of each pair of buses has the same slot at both
-# corners. Slots count from 4 um off the corner.
-set corner_offset 4.0
-set slots {}
-for {set index 0} {$index < 32} {incr index} {
-  lappend slots [list short [expr {$corner_offset + $index * 2 * [track_pitch met3]}]]
-  lappend slots [list north [expr {$corner_offset + $index * [track_pitch met2]}]]
+# (R180), so there a pin's partner sits on the same side of the block,
+# mirrored about the channel, and the wire runs the channel plus both pins'
+# distances from their corners. At the other boundaries partners face each
+# other across a channel, and the wire runs the channel plus the difference
+# of those distances. So bit k takes slot 2k at the outgoing corner and slot
+# 31 - 2k at the incoming one: every pair's distances then add to 31 slots
+# and differ by at most 31, and no wire at the top is longer than the
+# channel plus 31 slots and 8 um.
+set horizontal_pitch [expr {2 * [track_pitch met3]}]
+set top [expr {$die_height - 4.0}]
+set outgoing {}
+foreach forward [bus_pins fwd_out*] backward [bus_pins bwd_in*] {
+  lappend outgoing $forward $backward
 }
-set slots [lrange [lsort -real -index 1 $slots] 0 31]
-set reach [lindex $slots end 1]
-
-proc place_exchange {names corner slots} {
-  set die [[ord::get_db_block] getDieArea]
-  set die_width [ord::dbu_to_microns [$die dx]]
-  set die_height [ord::dbu_to_microns [$die dy]]
-  foreach name $names slot $slots {
-    lassign $slot edge distance
-    if {$edge eq "north"} {
-      set x [expr {$corner eq "west" ? $distance : $die_width - $distance}]
-      place_row [list $name] north $x 0.0
-    } else {
-      place_row [list $name] $corner [expr {$die_height - $distance}] 0.0
-    }
-  }
+set incoming {}
+foreach forward [lreverse [bus_pins fwd_in*]] backward [lreverse [bus_pins bwd_out*]] {
+  lappend incoming $backward $forward
 }
-
-proc interleave {first second} {
-  set names {}
-  foreach one $first other $second { lappend names $one $other }
-  return $names
-}
-
-place_exchange [interleave [bus_pins fwd_in*] [bus_pins bwd_out*]] west $slots
-place_exchange [interleave [bus_pins fwd_out*] [bus_pins bwd_in*]] east $slots
-puts [format "Exchange pins: 32 at each north corner, within %.2f um of it" $reach]
-
-# Corners kept clear
-# Each corner takes 16 output drivers and 16 input buffers beside its pins
-# once the logic is placed. A full corner pushed drivers up to 36 um away in
-# legalization, so global placement leaves a 25 um square free at each north
-# corner of the core, and port_drivers.tcl removes the blockages again.
-set core [$block getCoreArea]
-set clear [ord::microns_to_dbu 25.0]
-foreach x [list [$core xMin] [expr {[$core xMax] - $clear}]] {
-  odb::dbBlockage_create $block $x [expr {[$core yMax] - $clear}] [expr {$x + $clear}] [$core yMax]
-}
+place_row $incoming west $top $horizontal_pitch
+place_row $outgoing east $top $horizontal_pitch
 
 # clock at the middle of the north edge
 set middle [expr {$die_width / 2.0}]

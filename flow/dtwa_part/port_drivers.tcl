@@ -7,11 +7,6 @@
 # buffer input behind every pin.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-
-# corner blockages of the floorplan
-foreach blockage [$block getBlockages] {
-  odb::dbBlockage_destroy $blockage
-}
 set driver_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 
 proc beside_pin {bterm master} {
@@ -68,69 +63,6 @@ foreach bterm [$block getBTerms] {
     incr inputs
   }
 }
-# Exchange corners
-# The 32 cells of a corner would all land on the corner itself and be spread
-# by legalization in no order. Instead they take the free sites of the
-# cleared square nearest the corner, the cell of the pin nearest the corner
-# first, so that each stays close to its own pin.
-set square [ord::microns_to_dbu 25.0]
-foreach {patterns corner_x} [list {fwd_in* bwd_out*} [$core xMin] {fwd_out* bwd_in*} [$core xMax]] {
-  set corner_y [$core yMax]
-  set cells {}
-  foreach bterm [$block getBTerms] {
-    if {![string match [lindex $patterns 0] [$bterm getName]] && ![string match [lindex $patterns 1] [$bterm getName]]} continue
-    set net [$bterm getNet]
-    foreach iterm [$net getITerms] { set cell [$iterm getInst] }
-    set pin_box [$bterm getBBox]
-    set distance [expr {abs([$pin_box xMin] - $corner_x) + abs([$pin_box yMin] - $corner_y)}]
-    lappend cells [list $cell $distance]
-  }
-  set cells [lsort -integer -index 1 $cells]
-
-  set taken {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} { lappend taken [$inst getBBox] }
-  }
-  set slots {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] > $corner_y || [$box yMin] < $corner_y - $square} continue
-    set site [$row getSpacing]
-    set width [$driver_master getWidth]
-    for {set offset 0} {$offset + $width <= $square} {incr offset $site} {
-      set x [expr {$corner_x == [$core xMin] ? [$box xMin] + $offset : [$box xMax] - $offset - $width}]
-      set free 1
-      foreach tap $taken {
-        if {$x < [$tap xMax] && $x + $width > [$tap xMin] && [$box yMin] < [$tap yMax] && [$box yMax] > [$tap yMin]} { set free 0 }
-      }
-      if {!$free} continue
-      set distance [expr {abs($x - $corner_x) + abs([$box yMax] - $corner_y)}]
-      lappend slots [list $x [$box yMin] [$row getOrient] $distance]
-    }
-  }
-  set slots [lsort -integer -index 3 $slots]
-
-  # Sites are claimed whole cells apart, nearest first.
-  set used {}
-  foreach entry $cells {
-    set cell [lindex $entry 0]
-    set width [[$cell getMaster] getWidth]
-    foreach slot $slots {
-      lassign $slot x y orient
-      set clash 0
-      foreach box $used {
-        lassign $box ux uy uw
-        if {$y == $uy && $x < $ux + $uw && $x + $width > $ux} { set clash 1; break }
-      }
-      if {$clash} continue
-      lappend used [list $x $y $width]
-      $cell setOrient $orient
-      $cell setLocation $x $y
-      break
-    }
-  }
-}
-
 # global_connect skips cells kept from repair, so their supplies come first.
 global_connect
 foreach object $kept {
