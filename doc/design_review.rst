@@ -147,3 +147,33 @@ V7    medium    The partition's tree was off its budget (0.252 ns spread   The b
                 its views used one set of extraction rules for three       sign-off's extraction of its own corner.
                 corners.
 ====  ========  =========================================================  ==========================================================  ===========================================
+
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was read again for the lane exchange and the clock balance that
+it depends on. Cases V8 to V12 are what that reading found, each fixed at its
+cause for release 1.2.
+
+====  ========  =========================================================  ==========================================================  ===========================================
+case  severity  failing case                                               fix                                                         state and coverage
+====  ========  =========================================================  ==========================================================  ===========================================
+V8    high      22 exchange wires at the turn between ``u_part1`` and      Bit ``k`` takes slot ``2k`` at the outgoing corner and      floorplan rules ``exchange_pairs`` and
+                ``u_part2`` carried a repair buffer and took up to         ``31 - 2k`` at the incoming one, so no exchange wire        ``exchange_wires`` (both fail on release
+                0.643 ns at ss, against 0.1 ns, because their pins stood   exceeds 81 um; the exchange load limit is 50 fF from that   1.1, the first also on the CI fault case),
+                up to 122 um apart and the 30 fF load limit was set for    length; the partition's abstract gives each output its      the wire rows of own check
+                a 30 um wire.                                              driver's diffusion, so short exchange nets get no diode.    ``exchange_margins``
+V9    medium    The exchange's own margins were not reported, only the     ``scripts/own/exchange_margins.tcl`` reports every          own check ``exchange_margins`` at ss and
+                worst path of each level and flat timing as a whole.       boundary and direction and both sides of the strip link     ff, its selftest cases, and
+                                                                           from flat extracted timing, with the launch lead over the   ``runs/dtwa_exchange_margins_1_1.rst``
+                                                                           receiving partition's reference judged against 0.45 ns.
+V10   medium    The top's registers spread over 0.554 ns at ss and set     The partitions' reference takes the late derate, the        own check ``clock_report``,
+                the whole core skew; the strip link's launch flops led     global route stage sets each tap root again on its own      ``runs/dtwa_clock_balance.rst`` and the
+                ``u_part0`` and ``u_part3`` by 0.48 and 0.50 ns.           routes, and the link's launch flops get a leaf of their     release 1.2 record
+                                                                           own at the partitions' reference.
+V11   low       Every top view log carried ``[ERROR STA-2204]`` from the   The view script passes a design-wide limit on without a     the view stage of both levels, which now
+                view script's port-limit lookup on ``[current_design]``.   lookup.                                                     fails on any ``[ERROR`` line in a view log
+V12   low       The release 1.1 build was pulled forward twice while it    Release 1.2 is built from one commit, start to hand-off.    the release 1.2 record
+                ran.
+====  ========  =========================================================  ==========================================================  ===========================================

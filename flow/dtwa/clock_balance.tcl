@@ -1,9 +1,5 @@
 # Clock balance of the top: arrivals, the partitions' reference and the tap roots
 
-# The tree stage balances on the placement estimate and the global route
-# stage again on its routes, so the estimate is a setting.
-if {![info exists ::clock_estimate]} { set ::clock_estimate -placement }
-
 # Late rising arrival at a pin, in ns, at the slowest corner loaded
 proc clock_arrival {pin} {
   sta::find_timing_cmd 0
@@ -94,7 +90,7 @@ proc pad_clock_root {net_name pins target} {
     set buffer [insert_buffer -net $net_name -buffer_cell [$strong getName] \
       -buffer_name ${net_name}_delay_$count -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
     set inst [$block findInst [get_full_name $buffer]]
-    estimate_parasitics $::clock_estimate
+    estimate_parasitics -placement
     set left [expr {$target - [mean [lmap pin $pins { clock_arrival $pin }]]}]
     if {abs($left) >= abs($gap)} {
       set input [[$inst findITerm A] getNet]
@@ -105,7 +101,7 @@ proc pad_clock_root {net_name pins target} {
         $iterm connect $output
       }
       odb::dbNet_destroy $input
-      estimate_parasitics $::clock_estimate
+      estimate_parasitics -placement
       break
     }
     set gap $left
@@ -140,7 +136,7 @@ proc pad_clock_root {net_name pins target} {
     }
     $inst swapMaster $best
   }
-  estimate_parasitics $::clock_estimate
+  estimate_parasitics -placement
   puts [format "Clock root %s: %d delay buffers, %+.3f ns from target" $net_name $count $gap]
 }
 
@@ -198,28 +194,53 @@ proc remove_clock_stage {net_name} {
 # tap's registers 0.45 ns late and the north tap's only 0.17 ns, so taps that
 # the tree stage had lined up came 0.28 ns apart once routed. The global
 # route estimate follows the extraction to about 0.04 ns a register, so each
-# tap root is set again there, before the stage's timing repair. A tap that
-# arrives late loses whole delay stages first.
+# tap root is set again from it before the stage's first repair. The
+# estimator stops on a net that has no route yet (EST-0104), so the edits
+# themselves are judged on the placement estimate: each root is moved there
+# by the shift that the routes ask of it. A tap that arrives late loses whole
+# delay stages first. It leaves the router's incremental window open.
 proc balance_clock_taps_routed {} {
-  set ::clock_estimate -global_routing
-  estimate_parasitics -global_routing
-  set target [partition_flop_arrival]
-  puts [format "Partition flip-flops at %.3f ns on the global routes" $target]
   set nets {}
   foreach side {north south west east} { lappend nets clk_tap_$side }
   if {[[ord::get_db_block] findNet clk_link] ne "NULL"} { lappend nets clk_link }
   foreach net $nets {
-    set pins [expr {$net eq "clk_link" ? [link_clock_pins] : [tap_registers $net]}]
-    set before [mean [lmap pin $pins { clock_arrival $pin }]]
+    set pins($net) [expr {$net eq "clk_link" ? [link_clock_pins] : [tap_registers $net]}]
+  }
+
+  estimate_parasitics -global_routing
+  set target [partition_flop_arrival]
+  foreach net $nets { set routed($net) [mean [lmap pin $pins($net) { clock_arrival $pin }]] }
+  puts [format "Partition flip-flops at %.3f ns on the global routes" $target]
+
+  # The router must see every edit of a routed net, or it fails on the
+  # destroyed ones when it routes the changes; the caller closes the window.
+  global_route -start_incremental
+  estimate_parasitics -placement
+  foreach net $nets {
+    set placed [mean [lmap pin $pins($net) { clock_arrival $pin }]]
+    set goal [expr {$placed + $target - $routed($net)}]
     set removed 0
-    while {[mean [lmap pin $pins { clock_arrival $pin }]] > $target + 0.1 && [remove_clock_stage $net]} {
-      estimate_parasitics -global_routing
+    while {[mean [lmap pin $pins($net) { clock_arrival $pin }]] > $goal + 0.1 && [remove_clock_stage $net]} {
+      estimate_parasitics -placement
       incr removed
     }
-    pad_clock_root $net $pins $target
-    puts [format "Clock root %s on the global routes: %.3f ns before, %d delay stages removed" $net $before $removed]
+    puts [format "Clock root %s on the global routes: %+.3f ns from the partitions, %d delay stages removed" \
+      $net [expr {$routed($net) - $target}] $removed]
+    pad_clock_root $net $pins($net) $goal
   }
-  set ::clock_estimate -placement
+}
+
+# Each tap's mean arrival against the partitions' flip-flops, on the
+# estimate in force
+proc report_clock_taps {label} {
+  set target [partition_flop_arrival]
+  foreach net {clk_tap_north clk_tap_south clk_tap_west clk_tap_east clk_link} {
+    if {[[ord::get_db_block] findNet $net] eq "NULL"} continue
+    set pins [expr {$net eq "clk_link" ? [link_clock_pins] : [tap_registers $net]}]
+    set arrivals [lmap pin $pins { clock_arrival $pin }]
+    puts [format "Clock root %s %s: mean %+.3f ns from the partitions, %.3f to %.3f ns" $net $label \
+      [expr {[mean $arrivals] - $target}] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  }
 }
 
 # Clock pins on the strip link's own leaf

@@ -51,11 +51,11 @@ if {[info commands ::orfs_repair_design_helper] eq ""} {
   proc ::repair_design_helper {args} {
     if {![info exists ::clock_taps_routed]} {
       set ::clock_taps_routed 1
-      global_route -start_incremental
       balance_clock_taps_routed
       detailed_placement
       global_route -end_incremental
       estimate_parasitics -global_routing
+      report_clock_taps "after balance, on the global routes"
     }
     uplevel 1 [list ::orfs_repair_design_helper {*}$args]
   }
