@@ -286,6 +286,15 @@ ends of its short edges (met3), and its clock pin at the middle of its north
 edge with the control pins west of it and the test pins east of it (met2).
 Its supply pins are its met4 straps, 1.6 um wide at a pitch of 40 um.
 
+The exchange pins take every second met3 track from 4 um below the corner.
+Bit ``k`` of ``fwd_out`` and ``bwd_in`` is in slot ``2k`` and ``2k + 1`` of
+the east edge, and bit ``k`` of ``fwd_in`` and ``bwd_out`` in slot
+``31 - 2k`` and ``30 - 2k`` of the west edge, so that the wires at the turn
+between ``u_part1`` and ``u_part2`` stay as short as those between facing
+partitions: none is longer than 81 um (specification, section Floorplan).
+The exchange outputs may carry 50 fF, and the exchange wires must stay bare,
+since the budget gives them 0.1 ns and no cell.
+
 The partition is closed against its port budgets alone. The partition
 budget derives them (section Port budgets) and gives the output loads and
 input transitions that the top must respect (section Boundary drivers and
@@ -297,10 +306,11 @@ The views are written from the partition's final database in one OpenROAD
 session for each corner, because with several corners loaded
 ``write_timing_model`` gives every view the slow clock-to-output. Each session
 reads the functional constraints without their driving cells, so that the
-level above does not count an input driver twice, and the parasitics of the
-flow's own extraction of the final database. The abstract is written at the
+level above does not count an input driver twice, and the sign-off's own
+extraction of the final database at that corner. The abstract is written at the
 slow corner, and each input pin gets the gate area of the cells that it
-drives, taken from the kit's LEF. The view's clock arcs
+drives and each output the diffusion area of its driver, taken from the
+kit's LEF. The view's clock arcs
 (``min_clock_tree_path`` and ``max_clock_tree_path``) give the partition's
 own insertion, about 2.1 to 2.3 ns at ss (specification, section Clock
 tree). The top balances its registers and SRAM clock pins to the

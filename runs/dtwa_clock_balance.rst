@@ -246,4 +246,29 @@ route can see (``flow/dtwa/clock_balance.tcl``, commit of release 1.2):
   west tap's root, set to the same reference (``runs/dtwa_exchange_margins_1_1.rst``).
 
 The within-tap spread and the ``u_dist0`` write port are left as they were.
-The release 1.2 record gives the extracted result.
+
+The global route step was tried on the tree stage's database of release 1.1
+(its own run folder, flow files of commit aaa4a72). Two first versions
+failed there and were changed before the release: estimating on the routes
+inside the router's incremental window stopped with ``EST-0104``
+(inconsistent parasitics state), and with the edits made outside the window
+the router crashed (signal 11) when it routed them. The version that the
+release uses measures on the routes outside the window, then opens it and
+moves each root by the shift that the routes asked, judged on the placement
+estimate. Its log on that tree::
+
+   Partition flip-flops at 5.449 ns on the global routes
+   Clock root clk_tap_north on the global routes: +0.127 ns from the partitions, 1 delay stages removed
+   Clock root clk_tap_south on the global routes: -0.065 ns from the partitions, 0 delay stages removed
+   Clock root clk_tap_west on the global routes: -0.008 ns from the partitions, 0 delay stages removed
+   Clock root clk_tap_east on the global routes: -0.016 ns from the partitions, 0 delay stages removed
+   Clock root clk_tap_north after balance, on the global routes: mean -0.104 ns from the partitions, 5.249 to 5.612 ns
+   Clock root clk_tap_south after balance, on the global routes: mean +0.008 ns from the partitions, 5.315 to 5.900 ns
+   Clock root clk_tap_west after balance, on the global routes: mean +0.035 ns from the partitions, 5.458 to 5.521 ns
+   Clock root clk_tap_east after balance, on the global routes: mean -0.015 ns from the partitions, 5.305 to 5.511 ns
+
+The taps' means came from 0.192 ns apart to 0.139 ns. The north tap lost a
+whole ``clkbuf_16`` stage for 0.127 ns and overshot, because the sizes of
+the stages ahead of its root could not take back the rest. The late end of
+the south tap is the ``u_dist0`` write port's own buffer. The release 1.2
+record gives the extracted result of the full build.

@@ -56,6 +56,10 @@ partition, release 1.1, sign-off      168770c  sign-off       +0.652     0.00   
 top, release 1.1, flow extracted      b68fd7b  finish         +0.43                +0.06      0           0                 ``dtwa_release_1_1.rst``
 top, release 1.1, first ECO           ed20a81  ECO round 1    +0.43                +0.06      0           0                 ``dtwa_release_1_1.rst``
 top, release 1.1, sign-off PASS       168770c  sign-off       +0.429     0.00      +0.059     0           0    560,762      ``dtwa_release_1_1.rst``
+partition, exchange pins at corners   ae3e1f3  sign-off       +0.495     0.00      +0.035     0           0    155,030      ``dtwa_exchange_pins.rst``
+top, exchange pins at corners         ae3e1f3  global route                                   146 (8)                       ``dtwa_exchange_pins.rst``
+partition, branch flops to leaves     0bf8eb6  sign-off       +0.571     0.00      +0.033     0           0    154,980      ``dtwa_exchange_pins.rst``
+top 1.1 tree, taps set on routes      aaa4a72  global route                                   0                             ``dtwa_clock_balance.rst``
 ====================================  =======  =============  =========  ========  =========  ==========  ===  ===========  ===========================
 
 (1) Before the clock tree, with ideal clocks at the top and the partition's
@@ -79,6 +83,9 @@ session and ``drt::check_drc`` found none of the three on that database.
 
 (7) Worst slack at the SRAM pins alone, with the derived SRAM derates, on
 the flow's own extraction of the route before the ECO.
+
+(8) The first global route stopped with overflow (``GRT-0116``); the flow's
+stages after it did not run.
 
 A commit of "trial" marks a configuration that was tried on its own run
 folder and not kept, because it did not improve the result; its record gives
