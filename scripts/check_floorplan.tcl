@@ -396,16 +396,17 @@ if {$design eq "dtwa_part"} {
   }]
 
   # Exchange pairs
-  # Where the chain turns, a wire runs the channel plus the distances of
-  # both its pins from their north corners, so each pair of pins may lie at
-  # most the plan's 51 um from their corners together (specification,
-  # section Floorplan).
+  # Bit k of a bus sits at the same height at both corners, so that facing
+  # partners line up across their channel, and at the turn of the chain a
+  # wire runs the channel plus both pins' distances from their corners, at
+  # most the plan's 93 um together (specification, section Floorplan).
   set problems {}
-  set reach [ord::microns_to_dbu 51.0]
+  set reach [ord::microns_to_dbu 93.0]
+  set step [ord::microns_to_dbu 0.5]
   set pairs 0
   foreach {out in} {fwd_out fwd_in bwd_in bwd_out} {
     for {set bit 0} {$bit < 16} {incr bit} {
-      set total 0
+      set distances {}
       foreach name [list "$out\[$bit\]" "$in\[$bit\]"] {
         set bterm [$block findBTerm $name]
         if {$bterm eq "NULL" || [$bterm getFirstPinPlacementStatus] eq "NONE"} {
@@ -413,10 +414,17 @@ if {$design eq "dtwa_part"} {
           continue
         }
         set box [$bterm getBBox]
-        set total [expr {$total + [$die yMax] - ([$box yMin] + [$box yMax]) / 2}]
+        lappend distances [expr {[$die yMax] - ([$box yMin] + [$box yMax]) / 2}]
       }
+      if {[llength $distances] != 2} continue
       incr pairs
-      if {$total > $reach} { lappend problems [format "%s\[%d\] and %s\[%d\] lie %.2f um from their corners together" $out $bit $in $bit [um $total]] }
+      lassign $distances first second
+      if {abs($first - $second) > $step} {
+        lappend problems [format "%s\[%d\] and %s\[%d\] are %.2f um out of line" $out $bit $in $bit [um [expr {abs($first - $second)}]]]
+      }
+      if {$first + $second > $reach} {
+        lappend problems [format "%s\[%d\] and %s\[%d\] lie %.2f um from their corners together" $out $bit $in $bit [um [expr {$first + $second}]]]
+      }
     }
   }
   if {$pairs != 32} { lappend problems "$pairs exchange pairs found, planned 32" }
@@ -510,11 +518,11 @@ if {$design eq "dtwa_part"} {
 
   # Exchange wires
   # Every exchange net at a partition boundary joins the two partition pins
-  # with nothing between them, and the pins lie at most the plan's 81 um
+  # with nothing between them, and the pins lie at most the plan's 123 um
   # apart (specification, section Floorplan). The strip link's nets end on
   # the top's own flip-flops and are not judged here.
   set problems {}
-  set limit [ord::microns_to_dbu 81.0]
+  set limit [ord::microns_to_dbu 123.0]
   set wires 0
   set longest 0
   foreach {sender receiver} {u_part0 u_part1 u_part1 u_part2 u_part2 u_part3} {

@@ -133,16 +133,16 @@ modes = ["shift"]
 input_ns = [0.0, 17.0]
 output_ns = [0.0, 17.0]
 
-# boundary loads in every mode: the lane exchange crosses one channel of up
-# to 81 um between pins, and every other output may carry up to 100 fF
-# before the top buffers its wire
+# boundary loads in every mode: an exchange wire runs up to 122 um between
+# pins at the turn of the chain, and every other output may carry up to
+# 100 fF before the top buffers its wire
 [[timing.port]]
 name = "fwd_out*"
-load_ff = 50.0
+load_ff = 70.0
 
 [[timing.port]]
 name = "bwd_out*"
-load_ff = 50.0
+load_ff = 70.0
 
 [[timing.port]]
 name = "dist_*"

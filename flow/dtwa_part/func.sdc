@@ -16,7 +16,7 @@ set_case_analysis 0 [get_ports test_mode]
 # figures as pin limits, so the top's repair and sign-off hold it to them.
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.100 [all_outputs]
-set_load 0.050 [get_ports {fwd_out[*] bwd_out[*]}]
+set_load 0.070 [get_ports {fwd_out[*] bwd_out[*]}]
 set_max_transition 0.5 [all_inputs -no_clocks]
 
 # on-chip variation

@@ -67,27 +67,18 @@ place_row $south south $start $pitch
 puts "South edge: [llength $south] pins at [format %.2f $pitch] um"
 
 # lane exchange at the north ends of the short edges
-# The chain turns across the central channel between u_part1 (R0) and u_part2
-# (R180), so there a pin's partner sits on the same side of the block,
-# mirrored about the channel, and the wire runs the channel plus both pins'
-# distances from their corners. At the other boundaries partners face each
-# other across a channel, and the wire runs the channel plus the difference
-# of those distances. So bit k takes slot 2k at the outgoing corner and slot
-# 31 - 2k at the incoming one: every pair's distances then add to 31 slots
-# and differ by at most 31, and no wire at the top is longer than the
-# channel plus 31 slots and 8 um.
+# Slot k has the same height on both edges, so facing partitions line up
+# and every wire across a channel is straight. Where the chain turns between
+# u_part1 (R0) and u_part2 (R180), both pins of a wire lie on the same side
+# of the block, mirrored about the central channel, and the wire runs the
+# channel plus both pins' distances from their corners, up to 122 um. Plans
+# that shortened those wires crossed the facing wires in the channels or put
+# pins on the central channel, and the top's global route overflowed with
+# both, so the turn's length is met by the drivers and load limit instead.
 set horizontal_pitch [expr {2 * [track_pitch met3]}]
 set top [expr {$die_height - 4.0}]
-set outgoing {}
-foreach forward [bus_pins fwd_out*] backward [bus_pins bwd_in*] {
-  lappend outgoing $forward $backward
-}
-set incoming {}
-foreach forward [lreverse [bus_pins fwd_in*]] backward [lreverse [bus_pins bwd_out*]] {
-  lappend incoming $backward $forward
-}
-place_row $incoming west $top $horizontal_pitch
-place_row $outgoing east $top $horizontal_pitch
+place_row [concat [bus_pins fwd_in*] [bus_pins bwd_out*]] west $top $horizontal_pitch
+place_row [concat [bus_pins fwd_out*] [bus_pins bwd_in*]] east $top $horizontal_pitch
 
 # clock at the middle of the north edge
 set middle [expr {$die_width / 2.0}]

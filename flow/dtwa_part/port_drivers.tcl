@@ -1,13 +1,18 @@
 # Boundary cells beside the pins
 
-# Each output leaves on a buf_4 beside its pin, sized for the boundary load
-# of the partition budget and kept from later repair, so that hold repair
-# can never make a delay cell the last driver of a port. Each input buffer
+# Each output leaves on a buf_4 (a buf_8 on the exchange) beside its pin,
+# sized for the boundary load of the partition budget and kept from later
+# repair, so that hold repair can never make a delay cell the last driver
+# of a port. Each input buffer
 # is moved beside its pin too, so that the top sees one short stub and a
 # buffer input behind every pin.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set driver_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+
+# The exchange outputs drive wires of up to 122 um at the turn of the chain
+# (partition budget, section Lane exchange), so they leave on a buf_8.
+set exchange_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
 
 proc beside_pin {bterm master} {
   set core [[ord::get_db_block] getCoreArea]
@@ -35,11 +40,12 @@ foreach bterm [$block getBTerms] {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
+    set master [expr {[regexp {^(fwd|bwd)_out\[} [$bterm getName]] ? $exchange_master : $driver_master}]
     set alone [expr {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1}]
     if {$driver ne "" && $alone && [is_buffer $driver]} {
-      if {[$driver getMaster] ne $driver_master} { $driver swapMaster $driver_master }
+      if {[$driver getMaster] ne $master} { $driver swapMaster $master }
     } else {
-      set driver [odb::dbInst_create $block $driver_master port_driver_$name]
+      set driver [odb::dbInst_create $block $master port_driver_$name]
       set port_net [odb::dbNet_create $block port_driver_${name}_out]
       $bterm disconnect
       $bterm connect $port_net
@@ -47,7 +53,7 @@ foreach bterm [$block getBTerms] {
       [$driver findITerm X] connect $port_net
       set net $port_net
     }
-    $driver setLocation {*}[beside_pin $bterm $driver_master]
+    $driver setLocation {*}[beside_pin $bterm $master]
     $driver setPlacementStatus PLACED
     lappend kept $driver $net
     incr outputs
@@ -68,4 +74,4 @@ global_connect
 foreach object $kept {
   $object setDoNotTouch 1
 }
-puts "Port drivers: $outputs outputs on buf_4 beside their pins, $inputs input buffers moved beside their pins"
+puts "Port drivers: $outputs outputs on buf_4 or buf_8 beside their pins, $inputs input buffers moved beside their pins"

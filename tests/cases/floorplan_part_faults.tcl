@@ -14,10 +14,10 @@ $driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s15_1]
 lassign [$driver getLocation] x y
 $driver setLocation $x [expr {$y + [ord::microns_to_dbu 100]}]
 
-# bwd_out[15] back where the first pin plan had it, 46.4 um below the
-# north-west corner on the west edge
+# bwd_out[15] moved to the first slot below the north-west corner, out of
+# line with its partner bwd_in[15]
 set height [ord::dbu_to_microns [[$block getDieArea] dy]]
-place_pin -pin_name {bwd_out[15]} -layer met3 -location [list 0.0 [expr {$height - 46.4}]] \
+place_pin -pin_name {bwd_out[15]} -layer met3 -location [list 0.0 [expr {$height - 4.0}]] \
   -pin_size {1.0 0.6} -force_to_die_boundary
 
 write_db $::env(CASE_DB_OUT)
