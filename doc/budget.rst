@@ -94,7 +94,8 @@ Boundary drivers and loads
 
 The electrical budget of the boundary is split the same way as the timing
 budget. The partition drives each output from a ``sky130_fd_sc_hd__buf_4``
-placed beside the pin and sized for the load below, and the top may hang no
+(a ``buf_8`` on the exchange) placed beside the pin and sized for the load
+below, and the top may hang no
 more than that load on the pin. Each input is closed inside the partition as
 if a ``sky130_fd_sc_hd__buf_4`` drove it, and its port buffer stands beside
 the pin, so the top sees one short stub and a buffer input. The top must
@@ -103,10 +104,10 @@ deliver every input with a transition of at most 0.5 ns at ss.
 ===================================  ============  =======================================
 ports                                limit         reason
 ===================================  ============  =======================================
-``fwd_out``, ``bwd_out``             50 fF         the longest exchange wire of the pin
-                                                   plan, 81 um (about 34 fF with the
-                                                   receiver), under the top's 20% load
-                                                   margin with room for a detour
+``fwd_out``, ``bwd_out``             70 fF         the longest exchange wire, 122 um at
+                                                   the turn of the chain (about 51 fF
+                                                   with the receiver), under the top's
+                                                   20% load margin, on a ``buf_8``
 other outputs                        100 fF        about 500 um of met2 or met3 and the
                                                    first cell, beyond which the top
                                                    buffers its wire
@@ -144,14 +145,16 @@ the two partitions' pins (0.1 ns), an input delay of 2.7 ns, and keeps
 10.233 ns for its logic.
 
 The channel allowance holds only for a bare wire, and the load limit of the
-exchange outputs is what keeps it bare. The pin plan keeps every exchange
-wire at the top within 81 um between pins (specification, section
-Floorplan). In release 1.1 the top's repair, which buffers a net once its
-load passes 80% of the limit, buffered wires at the turn as short as 57 um
-under the 30 fF limit, so its estimate took about 0.42 fF a micron with the
-receiver. The longest wire of the plan then reads about 34 fF, and the
-limit is 50 fF, which leaves it 17% for a detour below the repair's 40 fF.
-The ``buf_4`` that drives it gives an edge of about 0.23 ns at 50 fF.
+exchange outputs is what keeps it bare. Facing exchange pins line up, but
+at the turn of the chain between ``u_part1`` and ``u_part2`` a wire runs
+the channel plus both pins' distances from their corners, up to 122 um
+(specification, section Floorplan). In release 1.1 the top's repair, which
+buffers a net once its load passes 80% of the limit, buffered wires at the
+turn as short as 57 um under the 30 fF limit, so its estimate took about
+0.42 fF a micron with the receiver. The longest wire then reads about
+51 fF, and the limit is 70 fF, which leaves the repair's 56 fF above it.
+The exchange outputs leave on a ``buf_8`` for that load, which gives an edge
+of about 0.19 ns at 70 fF at ss and fits the sender's 2.5 ns.
 
 Hold is closed by the receiver, which takes no credit for the sender's
 clock-to-output. The minimum input delay of -0.45 ns lets ``fwd_in`` and

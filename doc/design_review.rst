@@ -159,11 +159,12 @@ cause for release 1.2.
 ====  ========  =========================================================  ==========================================================  ===========================================
 case  severity  failing case                                               fix                                                         state and coverage
 ====  ========  =========================================================  ==========================================================  ===========================================
-V8    high      22 exchange wires at the turn between ``u_part1`` and      Bit ``k`` takes slot ``2k`` at the outgoing corner and      floorplan rules ``exchange_pairs`` and
-                ``u_part2`` carried a repair buffer and took up to         ``31 - 2k`` at the incoming one, so no exchange wire        ``exchange_wires`` (both fail on release
-                0.643 ns at ss, against 0.1 ns, because their pins stood   exceeds 81 um; the exchange load limit is 50 fF from that   1.1, the first also on the CI fault case),
-                up to 122 um apart and the 30 fF load limit was set for    length; the partition's abstract gives each output its      the wire rows of own check
-                a 30 um wire.                                              driver's diffusion, so short exchange nets get no diode.    ``exchange_margins``
+V8    high      22 exchange wires at the turn between ``u_part1`` and      The exchange outputs leave on a ``buf_8`` with a 70 fF      floorplan rules ``exchange_pairs`` and
+                ``u_part2`` carried a repair buffer and took up to         load limit, derived from the turn's 122 um, so the top has  ``exchange_wires`` (the second fails 28
+                0.643 ns at ss, against 0.1 ns, because their pins stood   no reason to buffer them; two pin plans that shortened the  times on release 1.1, the first on the CI
+                up to 122 um apart and the 30 fF load limit was set for    turn overflowed the top's global route and were dropped     fault case), the wire rows of own check
+                a 30 um wire.                                              (``runs/dtwa_exchange_pins.rst``); the abstract gives each  ``exchange_margins``
+                                                                           output its driver's diffusion, so short nets get no diode.
 V9    medium    The exchange's own margins were not reported, only the     ``scripts/own/exchange_margins.tcl`` reports every          own check ``exchange_margins`` at ss and
                 worst path of each level and flat timing as a whole.       boundary and direction and both sides of the strip link     ff, its selftest cases, and
                                                                            from flat extracted timing, with the launch lead over the   ``runs/dtwa_exchange_margins_1_1.rst``

@@ -286,14 +286,13 @@ ends of its short edges (met3), and its clock pin at the middle of its north
 edge with the control pins west of it and the test pins east of it (met2).
 Its supply pins are its met4 straps, 1.6 um wide at a pitch of 40 um.
 
-The exchange pins take every second met3 track from 4 um below the corner.
-Bit ``k`` of ``fwd_out`` and ``bwd_in`` is in slot ``2k`` and ``2k + 1`` of
-the east edge, and bit ``k`` of ``fwd_in`` and ``bwd_out`` in slot
-``31 - 2k`` and ``30 - 2k`` of the west edge, so that the wires at the turn
-between ``u_part1`` and ``u_part2`` stay as short as those between facing
-partitions: none is longer than 81 um (specification, section Floorplan).
-The exchange outputs may carry 50 fF, and the exchange wires must stay bare,
-since the budget gives them 0.1 ns and no cell.
+The exchange pins take every second met3 track from 4 um below the corner,
+``fwd_in`` then ``bwd_out`` on the west edge and ``fwd_out`` then
+``bwd_in`` on the east edge, bit ``k`` of a pair at the same height at both
+corners. Facing wires are straight. At the turn of the chain between
+``u_part1`` and ``u_part2`` the wires run up to 122 um, so the exchange
+outputs leave on a ``buf_8`` and may carry 70 fF. The exchange wires must
+stay bare, since the budget gives them 0.1 ns and no cell.
 
 The partition is closed against its port budgets alone. The partition
 budget derives them (section Port budgets) and gives the output loads and

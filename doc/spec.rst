@@ -482,27 +482,27 @@ its east end, runs west along the north pair and returns through the strip link
 at the west end of the central channel.
 
 The exchange pins sit at the north ends of the short edges, every second
-met3 track from 4 um below the corner, incoming buses (``fwd_in``,
-``bwd_out``) on the west edge and outgoing ones (``fwd_out``, ``bwd_in``) on
-the east edge of the partition's own frame. Between ``u_part0`` and
+met3 track from 4 um below the corner, incoming buses (``fwd_in``, then
+``bwd_out``) on the west edge and outgoing ones (``fwd_out``, then
+``bwd_in``) on the east edge of the partition's own frame, bit ``k`` of a
+pair of buses at the same height at both corners. Between ``u_part0`` and
 ``u_part1``, and between ``u_part2`` and ``u_part3``, a pin faces its
-partner across the 30 um channel, and the wire runs the channel plus the
-difference of the two pins' distances from their corners. Between
+partner across the 30 um channel and the wire is straight. Between
 ``u_part1`` and ``u_part2`` the chain turns, and since ``u_part2`` is the
 R180 copy, a pin's partner lies on the same side of the block, mirrored
-about the central channel, so the wire runs the channel plus both
-distances. With one pin plan for all four instances, bit ``k`` therefore
-takes slot ``2k`` at the outgoing corner and slot ``31 - 2k`` at the
-incoming one. Every pair's distances then add to 31 slots (51 um with the
-offsets) and differ by at most 31 slots (42 um), and no exchange wire at the
-top is longer than 81 um between pins (``flow/dtwa_part/pins.tcl``). The
-first pin plan gave bit ``k`` slot ``k`` at both corners, which lines up
-facing partners, but the backward wires at the turn reached 122 um. Pins on
-the north edge round each corner would shorten the turn further, but they
-bring the exchange into the central channel, whose ends already carry the
-partitions' control and scan wires, and global routing overflowed there
-(``runs/dtwa_exchange_pins.rst``). The floorplan check holds both levels to
-these figures.
+about the central channel, so the wire runs the channel plus both pins'
+distances from their corners: 38 to 79 um on ``fwd`` and 82 to 122 um on
+``bwd``. Two plans that shortened the turn were built and dropped
+(``runs/dtwa_exchange_pins.rst``). Pins round the corners on the north edge
+brought the exchange into the central channel, whose ends already carry the
+partitions' control and scan wires, and slots paired so that every pair's
+distances add to the same 51 um crossed the facing wires in the channels.
+The top's global route overflowed with both. So the turn's length is met at
+the boundary instead: the exchange outputs leave on a ``buf_8`` and may
+carry 70 fF, enough for 122 um of wire without a buffer (partition budget,
+section Lane exchange). The floorplan check holds facing pins in line, each
+pair within 93 um of its corners, and every exchange wire at the top within
+123 um and free of cells.
 
 The SRAMs stand in two rows. The south row holds ``u_queue``, ``u_dist0``,
 ``u_dist1`` and ``u_label0`` from west to east, the north row ``u_label1``,

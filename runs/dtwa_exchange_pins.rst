@@ -48,32 +48,54 @@ mean at ss, over the 0.3 ns port skew limit (``clocks`` failed, 28 checks
 passed). ``flow/dtwa_part/post_cts.tcl`` now moves such flip-flops to the
 nearest leaf net below their own branch (commit 0bf8eb6).
 
-Complementary slots
--------------------
+Complementary slots, tried and dropped
+--------------------------------------
 
-The pins went back to the short edges and the slots of release 1.1, and
-only the bits moved: bit ``k`` takes slot ``2k`` at the outgoing corner
-(``fwd_out``, and ``bwd_in`` in slot ``2k + 1``) and slot ``31 - 2k`` at the
-incoming one (``fwd_in``, and ``bwd_out`` in ``30 - 2k``). Every pair's
-distances from their corners add to 31 slots, 50.8 um with the offsets, so
-the turn's wires are all about 80 um, and differ by at most 31 slots, so a
-facing pair is at most 42 um out of line. No exchange wire at the top is
-longer than 81 um, and the top sees the same pin sites as in release 1.1.
-The load limit of the exchange outputs follows from that length (partition
-budget, section Lane exchange): 50 fF.
+The second plan (commit a3dce42, built as the first release 1.2 build at
+commit aaa4a72) kept the pins on the short edges in the slots of release
+1.1 and moved only the bits: bit ``k`` in slot ``2k`` at the outgoing
+corner and ``31 - 2k`` at the incoming one. Every pair's distances from
+their corners then add to 31 slots, 50.8 um with the offsets, so no wire
+would exceed 81 um, and a facing pair is up to 42 um out of line. The
+partition built and passed its floorplan check. The top's first global
+route stopped with 163 gcells of overflow (``GRT-0116``)::
 
-The floorplan check holds both to it. On the partition, rule
-``exchange_pairs`` fails a pair whose distances add to more than 51 um; on
-release 1.1's partition it fails every ``bwd`` pair from bit 0 up, and the CI
-fault case that moves ``bwd_out[15]`` back to its 1.1 slot fails it. On the
-top, rule ``exchange_wires`` fails a wire with a top cell or pins more than
-81 um apart; on release 1.1's routed top it fails 31 times::
+   Total  2417965  925501  38.28%  3 / 8 / 163
+
+61 of the 95 reported gcells lay where the vertical channels meet the
+central channel, at the north ends of the facing boundaries, with exchange
+nets among their sources (``fwd_in[50]`` in a gcell of no horizontal
+capacity). Paired that way, the 32 wires of a facing boundary cross each
+other in the channel. Most of the rest lay in the north band round the gap
+between ``u_dist3`` and ``u_dist2`` (x about 1,000 um), where the corner-pin
+run also overflowed, one track over in each gcell.
+
+Release 1.1's slots, with buf_8 drivers
+---------------------------------------
+
+The pins went back to the slots of release 1.1, facing pairs in line, and
+the length at the turn is met at the boundary (partition budget, section
+Lane exchange): the exchange outputs leave on a ``buf_8`` and may carry
+70 fF, against the 51 fF that the top's repair estimates for 122 um, so
+the top has no reason to buffer them (commit 57589ae).
+
+The floorplan check holds both levels to the plan. On the partition, rule
+``exchange_pairs`` fails a pair out of line by more than 0.5 um or lying
+more than 93 um from its corners together; the CI fault case moves
+``bwd_out[15]`` out of line and fails it. On the top, rule
+``exchange_wires`` fails a wire with a top cell or pins more than 123 um
+apart. On release 1.1's routed top it fails 28 times, every time on a
+cell on the net (a diode where the net joins three cell pins, a buffer
+where the two pins are on different nets)::
 
    FAIL exchange_wires
         u_part0/fwd_out[0] to u_part1/fwd_in[0]: net fwd_in\[16\] joins 3 cell pins
         u_part1/fwd_out[7] to u_part2/fwd_in[7]: not one net
-        u_part1/fwd_out[11] to u_part2/fwd_in[11]: pins 67.3 um apart
         ...
+        and 18 more
+
+Release 1.1's partition passes ``exchange_pairs``, since its pins are where
+they are now.
 
 The third cell pin on the short nets of release 1.1 was an antenna diode.
 The partition's abstract gave its inputs their gate area but gave its

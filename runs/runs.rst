@@ -60,6 +60,9 @@ partition, exchange pins at corners   ae3e1f3  sign-off       +0.495     0.00   
 top, exchange pins at corners         ae3e1f3  global route                                   146 (8)                       ``dtwa_exchange_pins.rst``
 partition, branch flops to leaves     0bf8eb6  sign-off       +0.571     0.00      +0.033     0           0    154,980      ``dtwa_exchange_pins.rst``
 top 1.1 tree, taps set on routes      aaa4a72  global route                                   0                             ``dtwa_clock_balance.rst``
+partition, release 1.2 first build    aaa4a72  sign-off       -0.283     -0.55     +0.038     0           0    154,990      ``dtwa_release_1_2.rst``
+top, release 1.2 first build          aaa4a72  global route                                   163 (8)                       ``dtwa_exchange_pins.rst``
+partition ECO, new nets estimated     52892e2  ECO            +0.69                +0.04                                    ``dtwa_release_1_2.rst``
 ====================================  =======  =============  =========  ========  =========  ==========  ===  ===========  ===========================
 
 (1) Before the clock tree, with ideal clocks at the top and the partition's
