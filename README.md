@@ -103,11 +103,23 @@ A release is built, signed off and handed off with
     make signoff NUM_CORES=8 SIGNOFF_ARGS=--release
     make handoff
 
-from an empty `build` folder. Runs repeat exactly at a fixed thread
-count, so keep `NUM_CORES=8` to reproduce the figures. Release 1.0 is
-built the same way from its own commit, after `git checkout b57ee28`; its
-ECO routes every net again and its build took about 8 h on the machine of
-its record (`runs/dtwa_release.rst`).
+from an empty `build` folder, at one commit, with nothing pulled while it
+runs. Runs repeat exactly at a fixed thread count, so keep the thread count
+of a release's record to reproduce its figures: `NUM_CORES=8` for releases
+1.0 and 1.1, `NUM_CORES=14` for the builds of release 1.2.
+
+Earlier releases are built the same way from their own commits:
+
+- Release 1.0: `git checkout b57ee28`. Its ECO routes every net again, and
+  its build took about 8 h on the machine of its record
+  (`runs/dtwa_release.rst`).
+- Release 1.1: `git checkout 168770c`. Its build was pulled forward from
+  a93d2c0 and b68fd7b while it ran, but no stage that had run had an input
+  changed by those commits, so a build at 168770c alone runs the same
+  stages. At that commit the top's `record` check fails on the figures that
+  moved with the new layer values; its record was renewed after the build
+  (`runs/signoff.csv` of commit 36a697b), and the top then signed off
+  (`runs/dtwa_release_1_1.rst`).
 
 ## Open items
 
@@ -123,17 +135,31 @@ Nothing is open in `signoff/pending`. These weaknesses stay listed:
   time of zero instead.
 - One SRAM clock pin, the write port of `u_dist0` at ss, arrives 0.326 ns
   after its write data registers, over the 0.3 ns that the skew plan gives;
-  the SRAM's input checks pass with +0.682 ns of hold.
-- 19 of the 96 exchange wires, all between `u_part1` and `u_part2`, take
-  0.27 to 0.34 ns at ss through a repair buffer, over the budget's 0.1 ns
-  channel allowance; flat setup holds (`doc/budget.rst`).
+  the SRAM's input checks pass with +0.682 ns of hold. Release 1.2 leaves
+  its buffer as it was (`runs/dtwa_clock_balance.rst`).
+- In release 1.1, 22 of the 96 exchange wires, all between `u_part1` and
+  `u_part2`, take up to 0.643 ns at ss through top cells, over the budget's
+  0.1 ns channel allowance, and the strip link's launch flip-flops lead
+  `u_part0` and `u_part3` by 0.477 and 0.497 ns, over the 0.45 ns hold
+  allowance; flat setup and hold pass (`runs/dtwa_exchange_margins_1_1.rst`).
+  Release 1.2 drives the exchange on `buf_8` with a 70 fF limit and gives
+  the link's flip-flops a leaf of their own; its build is not finished
+  (`runs/dtwa_release_1_2.rst`). Two pin plans that shortened the turn of
+  the chain overflowed the top's global route (`runs/dtwa_exchange_pins.rst`).
+- The top's registers set the core skew of release 1.1 (0.554 ns at ss).
+  Release 1.2 takes the view's insertion with the late derate and sets each
+  tap root again on the global routes (`runs/dtwa_clock_balance.rst`); its
+  extracted result is not yet measured.
 - The views' input setup arcs are taken at 0.5 ns, which the top's
   sign-off carries as about 0.22 ns of pessimism on paths into the
   partitions (`doc/budget.rst`).
 - The flow's GDS of the top carries its placement blockages on 14/0, a
   layer that the kit does not define; the hand-off's copy leaves them out.
-- Each of the top's view sessions logs one `STA-2204` from the view
-  script's port-limit lookup on `[current_design]`, which it skips.
+- Each of the top's view sessions of release 1.1 logs one `STA-2204` from
+  the view script's port-limit lookup on `[current_design]`. The script
+  now passes a design-wide limit on without a lookup (a view of the 1.1 top
+  written again gave no error line), and the view stage fails on any error
+  line.
 - Mutant survivors that were argued unobservable rather than caught are
   listed in the run records of the mutant checks.
 
