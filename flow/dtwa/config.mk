@@ -100,6 +100,11 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/layer_rc.tcl
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
+# The first global route of release 1.2's third build kept 11 gcells one
+# track over after the flow's 30 congestion rounds, on the clock's way down
+# from the port, and stopped the stage. The same database cleared them in
+# its 38th round.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 
 # Final report
 # The top's supplies are VPWR and VGND, not the platform's VDD and VSS.

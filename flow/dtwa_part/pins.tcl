@@ -80,6 +80,19 @@ set top [expr {$die_height - 4.0}]
 place_row [concat [bus_pins fwd_in*] [bus_pins bwd_out*]] west $top $horizontal_pitch
 place_row [concat [bus_pins fwd_out*] [bus_pins bwd_in*]] east $top $horizontal_pitch
 
+# Exchange corners kept clear
+# Each north corner takes 16 output drivers and 16 input buffers beside the
+# 32 pins of its short edge. Left to legalization among the placed logic,
+# four buf_8 drivers came 33 to 44 um from their pins, so global placement
+# keeps a 20 um strip along the top 50 um of each short edge free, and
+# port_drivers.tcl removes the blockages before it places those cells.
+set core [$block getCoreArea]
+set strip_width [ord::microns_to_dbu 20.0]
+set strip_height [ord::microns_to_dbu 50.0]
+foreach x [list [$core xMin] [expr {[$core xMax] - $strip_width}]] {
+  odb::dbBlockage_create $block $x [expr {[$core yMax] - $strip_height}] [expr {$x + $strip_width}] [$core yMax]
+}
+
 # clock at the middle of the north edge
 set middle [expr {$die_width / 2.0}]
 place_row clk north $middle 0.0

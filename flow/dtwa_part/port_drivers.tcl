@@ -8,6 +8,11 @@
 # buffer input behind every pin.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+
+# strips kept clear by the floorplan
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 set driver_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 
 # The exchange outputs drive wires of up to 122 um at the turn of the chain
