@@ -290,9 +290,10 @@ The exchange pins take every second met3 track from 4 um below the corner,
 ``fwd_in`` then ``bwd_out`` on the west edge and ``fwd_out`` then
 ``bwd_in`` on the east edge, bit ``k`` of a pair at the same height at both
 corners. Facing wires are straight. At the turn of the chain between
-``u_part1`` and ``u_part2`` the wires run up to 122 um, so the exchange
-outputs leave on a ``buf_8`` and may carry 70 fF. The exchange wires must
-stay bare, since the budget gives them 0.1 ns and no cell.
+``u_part1`` and ``u_part2`` the wires run up to 122 um, so from release
+1.2 on the exchange outputs leave on a ``buf_8`` and may carry 70 fF
+(release 1.1 has a ``buf_4`` and 30 fF there). The exchange wires must stay
+bare, since the budget gives them 0.1 ns and no cell.
 
 The partition is closed against its port budgets alone. The partition
 budget derives them (section Port budgets) and gives the output loads and

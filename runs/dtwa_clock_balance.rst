@@ -270,5 +270,24 @@ estimate. Its log on that tree::
 The taps' means came from 0.192 ns apart to 0.139 ns. The north tap lost a
 whole ``clkbuf_16`` stage for 0.127 ns and overshot, because the sizes of
 the stages ahead of its root could not take back the rest. The late end of
-the south tap is the ``u_dist0`` write port's own buffer. The release 1.2
-record gives the extracted result of the full build.
+the south tap is the ``u_dist0`` write port's own buffer.
+
+On the release 1.2 top (the third build's tree, global route run again
+with 100 rounds, commit 57589ae's flow files), where the reference now
+carries the late derate, the routes found the taps further apart than the
+tree stage had them::
+
+   Partition flip-flops at 5.471 ns on the global routes
+   Clock root clk_tap_north on the global routes: +0.283 ns from the partitions, 1 delay stages removed
+   Clock root clk_tap_south on the global routes: -0.082 ns from the partitions, 0 delay stages removed
+   Clock root clk_tap_west on the global routes: +0.125 ns from the partitions, 1 delay stages removed
+   Clock root clk_tap_east on the global routes: -0.006 ns from the partitions, 0 delay stages removed
+   Clock root clk_link on the global routes: +0.188 ns from the partitions, 1 delay stages removed
+   Clock root clk_tap_north after balance, on the global routes: mean +0.045 ns from the partitions, 5.347 to 5.681 ns
+   Clock root clk_tap_south after balance, on the global routes: mean -0.082 ns from the partitions, 5.282 to 5.624 ns
+   Clock root clk_tap_west after balance, on the global routes: mean +0.054 ns from the partitions, 5.400 to 5.537 ns
+   Clock root clk_tap_east after balance, on the global routes: mean +0.023 ns from the partitions, 5.451 to 5.516 ns
+   Clock root clk_link after balance, on the global routes: mean -0.047 ns from the partitions, 5.400 to 5.410 ns
+
+The means went from 0.365 ns apart to 0.136 ns, all within 0.082 ns of the
+partitions' flip-flops. The extracted result needs a full build.

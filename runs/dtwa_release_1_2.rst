@@ -70,6 +70,8 @@ partition views                        04:32:26  04:33:01  0.6
 top synthesis                          04:33:01  04:33:26  0.4
 top floorplan                          04:33:26  04:33:47  0.4
 top placement                          04:33:47  04:54:26  20.7
+top clock tree                         04:54:26  04:58:11  3.8
+top global route (stopped)             04:58:11  05:05:33  7.4
 =====================================  ========  ========  =======
 
 Partition
@@ -88,3 +90,65 @@ the top::
 
 ``lock`` ran there and passed, because the clone sits beside the locked
 limits.
+
+Top
+~~~
+
+The tree stage set every tap root and the strip link's own leaf on its
+target (placement estimate)::
+
+   Partition flip-flops at 5.554 ns
+   Clock root clk_tap_north: 2 delay buffers, +0.011 ns from target
+   Clock root clk_tap_south: 2 delay buffers, -0.001 ns from target
+   Clock root clk_tap_west: 7 delay buffers, +0.001 ns from target
+   Clock root clk_tap_east: 4 delay buffers, +0.008 ns from target
+   Clock root clk_link: 4 delay buffers, +0.000 ns from target
+
+The top's first global route then stopped after its 30 rounds with 11
+gcells of overflow, where release 1.1's had none::
+
+   met1   605638  239270  39.51%  1 / 0 / 2
+   met2   647762  298300  46.05%  0 / 1 / 1
+   met3   610036  238037  39.02%  1 / 0 / 1
+   met4   440425  132585  30.10%  0 / 3 / 7
+   Total 2418024  945918  39.12%  2 / 4 / 11
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Each of the four gcells in the report is one track over. Three lie on the
+clock's way down from the port: two in the gap between ``u_dist3`` and
+``u_dist2`` (x 959 and 980 um, y 2,091 and 2,236 um) and one at the north
+end of the channel between ``u_part3`` and ``u_part2`` (x 1,283 um,
+y 1,787 um), where the trunk and the tap roots run side by side with their
+double-spacing rule. The fourth is a single net in a gcell of no capacity at
+the west end of the north band. The first build's overflow (163 gcells) held
+the same gap among its hot spots. The build stopped there, so release 1.2
+has no routed top, no top sign-off and no own checks.
+
+After the build
+---------------
+
+Two runs on copies of the third build's databases decided the next
+commit (3bf83ae):
+
+- Global route with more rounds. The stage was run again on a copy of the
+  tree stage's database with ``-congestion_iterations 100``. The first
+  route ended without overflow in its 38th round::
+
+     Total  2418024  943594  39.02%  0 / 0 / 0
+
+  The top now routes with 100 rounds. The tap step then ran on the routes
+  of the release 1.2 top itself (``runs/dtwa_clock_balance.rst``).
+- Output drivers. The floorplan check fails the third build's partition,
+  placed and final, on four exchange drivers::
+
+     FAIL output_drivers
+          fwd_out[0] is driven by output302 39.3 um from its pin
+          fwd_out[1] is driven by output309 43.5 um from its pin
+          fwd_out[2] is driven by output310 33.3 um from its pin
+          fwd_out[3] is driven by output311 43.9 um from its pin
+
+  The 16 ``buf_8`` drivers and 16 input buffers of a corner did not fit
+  beside their pins among the placed logic. Global placement now keeps a
+  20 um strip along the top 50 um of each short edge clear, and the placed
+  partition passes all seven rules. CI at commit 145a60d failed on the same
+  rule.

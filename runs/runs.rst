@@ -63,6 +63,9 @@ top 1.1 tree, taps set on routes      aaa4a72  global route                     
 partition, release 1.2 first build    aaa4a72  sign-off       -0.283     -0.55     +0.038     0           0    154,990      ``dtwa_release_1_2.rst``
 top, release 1.2 first build          aaa4a72  global route                                   163 (8)                       ``dtwa_exchange_pins.rst``
 partition ECO, new nets estimated     52892e2  ECO            +0.69                +0.04                                    ``dtwa_release_1_2.rst``
+partition, release 1.2 third build    57589ae  sign-off       +0.565     0.00      +0.057     0           0    155,060      ``dtwa_release_1_2.rst``
+top, release 1.2 third build          57589ae  global route                                   11 (8)                        ``dtwa_release_1_2.rst``
+top, third build, 100 route rounds    57589ae  global route                                   0                             ``dtwa_release_1_2.rst``
 ====================================  =======  =============  =========  ========  =========  ==========  ===  ===========  ===========================
 
 (1) Before the clock tree, with ideal clocks at the top and the partition's

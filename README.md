@@ -123,7 +123,15 @@ Earlier releases are built the same way from their own commits:
 
 ## Open items
 
-Nothing is open in `signoff/pending`. These weaknesses stay listed:
+Nothing is open in `signoff/pending`. Release 1.2 is not built. Its third
+build (commit 57589ae) signed off the partition and stopped in the top's
+first global route with 11 gcells one track over, on the clock's way down
+from the port, and its partition missed the floorplan check's 30 um rule on
+four exchange drivers (`runs/dtwa_release_1_2.rst`). The checkout fixes both
+(100 global route rounds, which cleared that database, and a clear strip
+for the exchange's boundary cells), but no build has run from it yet. It is
+ahead of the last signed-off release, 1.1, in its pin plan, exchange
+drivers, partition ECO and clock balance. These weaknesses stay listed:
 
 - The top's figures and the SRAM margins rest on the SRAMs' typical-only
   Liberty view with derates derived from the kit's data, the standard cells
@@ -143,7 +151,7 @@ Nothing is open in `signoff/pending`. These weaknesses stay listed:
   `u_part0` and `u_part3` by 0.477 and 0.497 ns, over the 0.45 ns hold
   allowance; flat setup and hold pass (`runs/dtwa_exchange_margins_1_1.rst`).
   Release 1.2 drives the exchange on `buf_8` with a 70 fF limit and gives
-  the link's flip-flops a leaf of their own; its build is not finished
+  the link's flip-flops a leaf of their own; its top is not yet routed
   (`runs/dtwa_release_1_2.rst`). Two pin plans that shortened the turn of
   the chain overflowed the top's global route (`runs/dtwa_exchange_pins.rst`).
 - The top's registers set the core skew of release 1.1 (0.554 ns at ss).
