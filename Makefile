@@ -139,7 +139,8 @@ PART_ECO_RESULTS = $(PART_ECO_WORK)/results/sky130hd/dtwa_part/base
 PART_ECO_FLOW = $(ORFS) DESIGN_CONFIG=$(PART_CONFIG) WORK_HOME=$(PART_ECO_WORK)
 PART_ECO = NUM_CORES=$(NUM_CORES) PROJECT_ROOT=$(PROJECT_ROOT) ECO_WORK=$(PART_ECO_WORK) ECO_RESULTS=$(PART_ECO_RESULTS) \
 	openroad -no_init -threads $(NUM_CORES) -exit flow/dtwa_part/eco.tcl
-part_eco_inputs = flow/dtwa_part/eco.tcl flow/dtwa_part/flow.sdc flow/dtwa_part/func.sdc flow/common/tie_padding.tcl flow/common/eco_extract.tcl flow/common/eco_reroute.tcl
+part_eco_inputs = flow/dtwa_part/eco.tcl flow/dtwa_part/flow.sdc flow/dtwa_part/func.sdc flow/common/tie_padding.tcl flow/common/eco_extract.tcl flow/common/eco_reroute.tcl \
+	flow/common/eco_estimate.tcl
 
 $(PART_STAMPS)/eco.done: $(PART_STAMPS)/eco.hash $(PART_STAMPS)/finish.done
 	rm -rf $(PART_ECO_WORK)
@@ -243,7 +244,8 @@ TOP_ECO_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_ECO_WORK) PAR
 TOP_ECO = NUM_CORES=$(NUM_CORES) PROJECT_ROOT=$(PROJECT_ROOT) ECO_WORK=$(TOP_ECO_WORK) ECO_RESULTS=$(TOP_ECO_RESULTS) \
 	PART_VIEWS=$(TOP_PART_VIEWS) SRAM_VIEWS=$(TOP_WORK)/sram \
 	openroad -no_init -threads $(NUM_CORES) -exit flow/dtwa/eco.tcl
-top_eco_inputs = flow/dtwa/eco.tcl flow/dtwa/flow.sdc flow/dtwa/func.sdc flow/common/tie_padding.tcl flow/common/eco_extract.tcl flow/common/eco_reroute.tcl
+top_eco_inputs = flow/dtwa/eco.tcl flow/dtwa/flow.sdc flow/dtwa/func.sdc flow/common/tie_padding.tcl flow/common/eco_extract.tcl flow/common/eco_reroute.tcl \
+	flow/common/eco_estimate.tcl
 
 # Each finished round is saved in $(TOP_ECO_SAVED) with a key of the ECO's
 # inputs and thread count, and a stopped build resumes after the last saved

@@ -137,7 +137,17 @@ commit (3bf83ae):
      Total  2418024  943594  39.02%  0 / 0 / 0
 
   The top now routes with 100 rounds. The tap step then ran on the routes
-  of the release 1.2 top itself (``runs/dtwa_clock_balance.rst``).
+  of the release 1.2 top itself (``runs/dtwa_clock_balance.rst``). The
+  stage's first repair followed (about 300 buffers by its 12,000th net),
+  and the incremental route after it stopped the stage::
+
+     [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+  The stage's own fallback, which routes every net again when an
+  incremental route ends with overflow, printed nothing, so this error did
+  not pass through it; why was not traced. So the release 1.2 top still
+  has no global route, and its congestion, which release 1.1's placement
+  did not show on the same flow files, is the next work.
 - Output drivers. The floorplan check fails the third build's partition,
   placed and final, on four exchange drivers::
 

@@ -65,7 +65,7 @@ top, release 1.2 first build          aaa4a72  global route                     
 partition ECO, new nets estimated     52892e2  ECO            +0.69                +0.04                                    ``dtwa_release_1_2.rst``
 partition, release 1.2 third build    57589ae  sign-off       +0.565     0.00      +0.057     0           0    155,060      ``dtwa_release_1_2.rst``
 top, release 1.2 third build          57589ae  global route                                   11 (8)                        ``dtwa_release_1_2.rst``
-top, third build, 100 route rounds    57589ae  global route                                   0                             ``dtwa_release_1_2.rst``
+top, third build, 100 route rounds    57589ae  global route                                   0 (9)                         ``dtwa_release_1_2.rst``
 ====================================  =======  =============  =========  ========  =========  ==========  ===  ===========  ===========================
 
 (1) Before the clock tree, with ideal clocks at the top and the partition's
@@ -92,6 +92,9 @@ the flow's own extraction of the route before the ECO.
 
 (8) The first global route stopped with overflow (``GRT-0116``); the flow's
 stages after it did not run.
+
+(9) The first route ended without overflow; the incremental route after
+the stage's first repair stopped with ``GRT-0232``.
 
 A commit of "trial" marks a configuration that was tried on its own run
 folder and not kept, because it did not improve the result; its record gives

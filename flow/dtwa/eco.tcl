@@ -305,15 +305,7 @@ proc eco_split_detours {span_limit} {
 puts "ECO: [eco_split_detours 200.0] detoured nets split"
 
 # Slew and capacitance on placement estimates
-est::set_parasitics_src "placement"
-# The estimate's values are the kit's met1 values in the flow's setRC.tcl.
-set handle [open $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl]
-set rc [read $handle]
-close $handle
-if {![regexp {set_layer_rc -layer met1 -capacitance (\S+) -resistance (\S+)} $rc - cap res]} {
-  error "ECO: no met1 values in setRC.tcl"
-}
-set_wire_rc -signal -resistance [expr {2.0 * $res}] -capacitance [expr {2.0 * $cap}]
+source $::env(PROJECT_ROOT)/flow/common/eco_estimate.tcl
 puts "ECO: [eco_port_buffers 0.9] input ports buffered"
 puts "ECO: [eco_block_output_buffers] partition outputs buffered"
 set_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1}

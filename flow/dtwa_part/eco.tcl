@@ -51,17 +51,9 @@ source $::env(PROJECT_ROOT)/flow/common/tie_padding.tcl
 # resizer falls back to wire-load models (EST-0027). In the first build of
 # release 1.2 that put a clkbuf_1 in lane 3 on a net that then extracted at
 # 153 fF (2.79 ns of slew, 0.28 ns of setup lost). So, as in the top's ECO,
-# new nets are estimated from placement at twice the met1 values and the
-# weakest buffers are kept out, while every untouched net keeps its
-# extracted load.
-est::set_parasitics_src "placement"
-set handle [open $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl]
-set rc [read $handle]
-close $handle
-if {![regexp {set_layer_rc -layer met1 -capacitance (\S+) -resistance (\S+)} $rc - cap res]} {
-  error "ECO: no met1 values in setRC.tcl"
-}
-set_wire_rc -signal -resistance [expr {2.0 * $res}] -capacitance [expr {2.0 * $cap}]
+# new nets are estimated from placement and the weakest buffers are kept
+# out.
+source $::env(PROJECT_ROOT)/flow/common/eco_estimate.tcl
 set_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1}
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 

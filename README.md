@@ -127,9 +127,11 @@ Nothing is open in `signoff/pending`. Release 1.2 is not built. Its third
 build (commit 57589ae) signed off the partition and stopped in the top's
 first global route with 11 gcells one track over, on the clock's way down
 from the port, and its partition missed the floorplan check's 30 um rule on
-four exchange drivers (`runs/dtwa_release_1_2.rst`). The checkout fixes both
-(100 global route rounds, which cleared that database, and a clear strip
-for the exchange's boundary cells), but no build has run from it yet. It is
+four exchange drivers (`runs/dtwa_release_1_2.rst`). The checkout keeps a
+clear strip for the exchange's boundary cells and routes with 100 global
+route rounds, which cleared the first route of that database, but the
+stage's first repair on it then stopped in an incremental route on
+congestion (`GRT-0232`), so the top's routability is still open. It is
 ahead of the last signed-off release, 1.1, in its pin plan, exchange
 drivers, partition ECO and clock balance. These weaknesses stay listed:
 
