@@ -33,7 +33,9 @@ signoff/dtwa_part.toml`` on the same database:
   such nets from placement at twice the met1 values and keeps ``clkbuf_1``
   and ``buf_1`` out, as the top's ECO already did. Run on a copy of this
   build's ECO input, the repaired partition's ECO ended with no slew or
-  capacitance miss, +0.69 ns of setup and +0.04 ns of hold.
+  capacitance miss, +0.69 ns of setup and +0.04 ns of hold. With the
+  estimate moved into a file that both levels' ECOs share (commit
+  2625315), the same run ended with no miss, +0.63 and +0.04 ns.
 - ``dtwa``: the top's first global route stopped with 163 gcells of
   overflow (``GRT-0116``). The cause was the complementary exchange slots of
   commit a3dce42 (``runs/dtwa_exchange_pins.rst``).
