@@ -191,12 +191,12 @@ top_synth_inputs = $(sort $(wildcard rtl/*.sv)) flow/dtwa/config.mk flow/dtwa/fl
                    $(wildcard $(TOP_PART_VIEWS)/dtwa_part.lef $(TOP_PART_VIEWS)/dtwa_part_*.lib)
 top_floorplan_inputs = flow/dtwa/floorplan.mk flow/dtwa/floorplan.tcl flow/dtwa/pdn.tcl flow/dtwa/pins.tcl \
                        flow/common/scan_swap.tcl flow/dtwa/func.sdc
-top_place_inputs = flow/dtwa/pre_global_place.tcl flow/dtwa/post_global_place.tcl flow/dtwa/steering.tcl \
+top_place_inputs = flow/dtwa/pre_global_place.tcl flow/dtwa/route_adjustments.tcl flow/dtwa/post_global_place.tcl flow/dtwa/steering.tcl \
                    flow/common/scan_stitch.tcl flow/dtwa/feedthroughs.tcl flow/common/tie_padding.tcl flow/dtwa/padding.tcl \
                    flow/dtwa/layer_rc.tcl
 top_cts_inputs = flow/dtwa/clock_tree.tcl flow/dtwa/clock_balance.tcl flow/dtwa/layer_rc.tcl flow/dtwa/post_cts.tcl flow/common/post_cts.tcl \
                  flow/dtwa/padding.tcl
-top_grt_inputs = flow/dtwa/pre_global_route.tcl flow/dtwa/clock_balance.tcl flow/dtwa/layer_rc.tcl flow/dtwa/padding.tcl
+top_grt_inputs = flow/dtwa/pre_global_route.tcl flow/dtwa/route_adjustments.tcl flow/dtwa/clock_balance.tcl flow/dtwa/layer_rc.tcl flow/dtwa/padding.tcl
 top_route_inputs =
 top_finish_inputs =
 top_views_inputs = flow/common/write_views.tcl flow/dtwa/abstract.tcl
