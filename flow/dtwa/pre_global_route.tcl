@@ -98,3 +98,15 @@ if {[info commands ::orfs_repair_timing_helper] eq ""} {
     uplevel 1 [list ::orfs_repair_timing_helper {*}$args]
   }
 }
+# The antenna repair's diodes reroute the nets that they join, the clock
+# nets among them, so it runs with the rules lifted too: the same net
+# stopped it with GRT-0183 once repair_timing ran clean.
+if {[info commands ::orfs_repair_antennas] eq ""} {
+  rename ::repair_antennas ::orfs_repair_antennas
+  proc ::repair_antennas {args} {
+    lift_clock_rules
+    set code [catch {uplevel 1 [list ::orfs_repair_antennas {*}$args]} result options]
+    restore_clock_rules
+    return -options $options $result
+  }
+}
