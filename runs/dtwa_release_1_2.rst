@@ -3,8 +3,8 @@ Release 1.2 builds
 
 Release 1.2 is built with ``make signoff SIGNOFF_ARGS=--release`` and
 ``make handoff`` in a clone of the repository at one commit, with an empty
-build folder and ``HOME`` empty, and nothing pulled while it runs. Three
-builds were started. The first two stopped on faults that the builds
+build folder and ``HOME`` empty, and nothing pulled while it runs. Four
+builds were started. The first three stopped on faults that the builds
 themselves found, and each fault was fixed before the next build began.
 
 First build, commit aaa4a72
@@ -164,3 +164,97 @@ commit (3bf83ae):
   20 um strip along the top 50 um of each short edge clear, and the placed
   partition passes all seven rules. CI at commit 145a60d failed on the same
   rule.
+
+Routability of the top
+----------------------
+
+The runs below decided commits c0ad83b, e6b3c54 and 9d66698. Each ran the
+flow's own stage scripts on a copy of a database in a folder of its own,
+at 4 or 6 threads, with the third build's partition views, unless it says
+otherwise.
+
+Cause. Release 1.1's top (commit 168770c) and the third build's top were
+synthesized to the same netlist, and the partition's abstracts have every
+pin in the same place. The placements still differ. The placer's
+routability passes gave up on the third build after 13 rounds, with the
+cells inflated by 52%; on release 1.1 they ran 22 rounds and inflated by
+65%. The placer did not read the router's layer adjustments, which the
+flow set only at the route stage. In a window of the north band from the
+central channel's mouth to the ``u_dist3``/``u_dist2`` gap (x 880 to
+1,120 um, y 1,756 to 2,246 um), the cells covered 26.4% of the area on the
+third build against 23.1% on release 1.1. The first route's 10th-round
+report of the third build's tree database held 218 horizontal overflows,
+and 197 of them lay at x 880 to 1,120 um and y 1,700 to 2,246 um: in that
+window, or over the partitions' edge just below it. The nets there are
+mostly the partitions' SRAM buses and their repair chains, which run
+along the band.
+
+Runs, in the order they ran:
+
+- **A. Overflow allowed inside the repairs** (third build's tree
+  database). The router kept routes over capacity inside
+  ``repair_design`` (``grt::set_allow_congestion``). The repair passed its
+  12,000th net, where the stage had stopped, but it slowed to about three
+  minutes per 1,000 nets. It was stopped after 51 minutes, at 21,000 of
+  41,019 nets. Not kept.
+- **B1. The placer judging congestion by global routing**
+  (``-routability_use_grt``, with the router's adjustments). The placer
+  stopped with signal 8 inside ``repair_design`` of its second
+  timing-driven pass, after 12 minutes. Not kept.
+- **B2. The placer reading the router's layer adjustments.** It ran 21
+  routability rounds and inflated the cells by 78%. The window came down
+  to 19.0% cell area, and detailed placement's wire length rose from
+  4.80 to 5.17 m. The first route cleared in its 23rd round with
+  7.48 m of wire. This is commit c0ad83b.
+- **C. On B2's tree database, ``repair_design`` on the placement estimate**,
+  followed by a route of every net from the start. The estimate found 268
+  slew pins and added 193 buffers, where the routes' estimate adds about
+  1,200. The second route of the session then ended with 765 gcells over
+  after 74 rounds (``GRT-0230``, overflow rising), where the session's first
+  route had cleared in 23. A second route from the start in the same session
+  is no fallback here, and the flow's repair keeps the routes' estimate.
+  Not kept.
+- **D1. The stage as committed, on B2's tree database.** ``repair_design``
+  on the routes passed: 1,186 buffers, 827 s, and its closing incremental
+  route took 24 s. ``repair_timing`` then stopped the stage with
+  ``GRT-0183`` (heap underflow during 3D maze routing) on the clock net
+  ``clknet_5_16_0_clk_tap_north_split``, which carries the double-spacing
+  rule.
+- **D2. As D1, with overflow allowed inside the repairs.** It was slower
+  than D1 (about 1.8 against 0.3 minutes per 1,000 nets) and was stopped.
+  Not kept.
+- **D3. Rules lifted during the repairs.** The rules came off the 144
+  ruled nets for each repair and went back on once the closing
+  incremental route had ended. ``repair_design`` took 463 s and added
+  1,185 buffers. ``repair_timing`` found 17 setup endpoints and ended at
+  +0.059 ns. The antenna repair's reroutes, with the rules back on, then
+  stopped the stage with ``GRT-0183`` on the same net. This is commit e6b3c54.
+- **D4. The antenna repair also with the rules lifted.** The stage
+  passed. This is commit 9d66698.
+
+Rehearsal at 14 threads. The partition was built in a clone at 36dc560
+with ``make part-views NUM_CORES=14``. Commits 36dc560 to 9d66698 change
+none of the partition's inputs. Our own ``signoff run
+signoff/dtwa_part.toml --release`` on it gave::
+
+   figures: ... cell_area_um2=1.553e+05 wire_length_um=6.7885e+05 power_mw=14.025 period_ns=13.333 setup_slack_ns=0.72113 hold_slack_ns=0.054889 ...
+   SIGNOFF PASS dtwa_part: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+Our floorplan check passed all seven partition rules on its placed and
+final databases. The same clone, pulled to each new commit before the stage
+that read it, then built the top through global routing:
+
+- The placer ran 18 routability rounds and inflated the cells by 70%. The
+  window covered 22.9% of its area.
+- The first route cleared in its 14th round, with 7.26 m of wire. The tap
+  step found the north tap +0.282 ns after the partitions, and left the
+  five roots' means between -0.085 and +0.107 ns from them.
+- ``repair_design``: 1,218 buffers in 538 s.
+- ``repair_timing``: 11 setup endpoints, one left at -0.103 ns
+  (``u_steer.seed_offset[14]``), and 5 hold endpoints repaired.
+- The antenna repair added 3,010 diodes in five rounds and left 3 nets to
+  the detailed route's repair.
+- The stage took 15.5 minutes.
+
+The flow is deterministic at a fixed thread count, so the release build at
+9d66698 with ``NUM_CORES=14`` starts from these same databases.

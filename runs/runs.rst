@@ -66,6 +66,14 @@ partition ECO, new nets estimated     52892e2  ECO            +0.69             
 partition, release 1.2 third build    57589ae  sign-off       +0.565     0.00      +0.057     0           0    155,060      ``dtwa_release_1_2.rst``
 top, release 1.2 third build          57589ae  global route                                   11 (8)                        ``dtwa_release_1_2.rst``
 top, third build, 100 route rounds    57589ae  global route                                   0 (9)                         ``dtwa_release_1_2.rst``
+top, overflow allowed in repairs      trial    global route                                   (10)                          ``dtwa_release_1_2.rst``
+top, placer reads layer adjustments   c0ad83b  global route                                   0 (11)                        ``dtwa_release_1_2.rst``
+top, repair on placement estimate     trial    global route                                   765 (8)                       ``dtwa_release_1_2.rst``
+top, clock rules on in repairs        c0ad83b  global route                                   0 (12)                        ``dtwa_release_1_2.rst``
+top, rules lifted in timing repair    e6b3c54  global route                                   0 (12)                        ``dtwa_release_1_2.rst``
+top, rules lifted in all repairs      9d66698  global route   -0.17      -0.36                0 (13)                        ``dtwa_release_1_2.rst``
+partition, 14-thread rehearsal        36dc560  sign-off       +0.721     0.00      +0.055     0           0    155,300      ``dtwa_release_1_2.rst``
+top, 14-thread rehearsal              9d66698  global route   -0.10      -0.10                0 (13)                        ``dtwa_release_1_2.rst``
 ====================================  =======  =============  =========  ========  =========  ==========  ===  ===========  ===========================
 
 (1) Before the clock tree, with ideal clocks at the top and the partition's
@@ -95,6 +103,19 @@ stages after it did not run.
 
 (9) The first route ended without overflow; the incremental route after
 the stage's first repair stopped with ``GRT-0232``.
+
+(10) Stopped by hand after 51 minutes, at 21,000 of the repair's 41,019
+nets; no route was judged.
+
+(11) Placement and the first route; the stage's own run of it carried
+overflow allowed in its repairs and was stopped during the first repair.
+
+(12) The first route and the closing route of the first repair ended
+without overflow; the stage then stopped with ``GRT-0183`` in a later
+incremental route.
+
+(13) WNS and TNS from the flow's own report at the end of the global route
+stage, after the antenna repair's diodes.
 
 A commit of "trial" marks a configuration that was tried on its own run
 folder and not kept, because it did not improve the result; its record gives
