@@ -185,6 +185,15 @@ proc remove_clock_stage {net_name} {
     $iterm connect $net
     [$iterm getInst] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
   }
+  # The feed net goes with its stage. Its name is kept on the block, so that
+  # the clock-rules check can tell a net removed with its stage from one that
+  # lost its rule.
+  set removed [odb::dbStringProperty_find $block clock_stages_removed]
+  if {$removed eq "NULL"} {
+    odb::dbStringProperty_create $block clock_stages_removed [$feed getName]
+  } else {
+    $removed setValue "[$removed getValue] [$feed getName]"
+  }
   odb::dbNet_destroy $feed
   return 1
 }

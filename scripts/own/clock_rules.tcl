@@ -5,7 +5,11 @@
 # Every net that carries a non-default rule in the clock tree's database
 # must carry the same rule in the final database, and so must every clock
 # net there above the leaf level. A leaf net drives a register or an SRAM
-# clock pin; a net into a hardened partition's clock pin is no leaf.
+# clock pin; a net into a hardened partition's clock pin is no leaf. The
+# top's tap balance removes whole delay stages, and each net that goes with
+# its stage is named in the block's clock_stages_removed property; such a
+# net is reported as removed, and any other net missing from the final
+# database counts as lost.
 proc fail {message} {
   puts "FAIL: $message"
   exit 1
@@ -31,6 +35,8 @@ proc clock_rules {database} {
     }
   }
   if {[dict size $rules] == 0} { fail "no clock net in $database" }
+  set property [odb::dbStringProperty_find $block clock_stages_removed]
+  set ::removed_stages [expr {$property eq "NULL" ? {} : [$property getValue]}]
   return $rules
 }
 
@@ -44,6 +50,7 @@ lassign $argv tree_db final_db
 if {$final_db eq ""} { fail "usage: clock_rules.tcl CTS_DB FINAL_DB" }
 set tree [clock_rules $tree_db]
 set final [clock_rules $final_db]
+set removed_stages $::removed_stages
 
 set names [lsort -unique [concat [dict keys [counts $tree]] [dict keys [counts $final]]]]
 puts [format "%-14s %10s %10s" rule "clock tree" final]
@@ -59,6 +66,11 @@ set lost {}
 dict for {net rule} $tree {
   if {$rule eq "none"} continue
   incr ruled
+  if {![dict exists $final $net] && $net in $removed_stages} {
+    puts "  removed with its delay stage by the tap balance: $net ($rule)"
+    incr ruled -1
+    continue
+  }
   set now [expr {[dict exists $final $net] ? [dict get $final $net] : "missing"}]
   if {$now ne $rule} { lappend lost "$net ($rule, now $now)" }
 }

@@ -125,10 +125,14 @@ expect fail "hold buffers take" hold_buffers_skewed $own/run_tcl.sh openroad $ow
 
 # Clock routing rules, on the balanced database with a rule put on its clock
 $own/run_tcl.sh openroad $cases/clock_rules/rules.tcl "$scratch/balanced.odb" "$scratch/rules_tree.odb" \
-  "$scratch/rules_lost.odb" > "$scratch/rules.log" 2>&1
+  "$scratch/rules_lost.odb" "$scratch/rules_removed.odb" "$scratch/rules_dropped.odb" > "$scratch/rules.log" 2>&1
 expect pass - clock_rules_kept $own/run_tcl.sh openroad $own/clock_rules.tcl "$scratch/rules_tree.odb" "$scratch/rules_tree.odb"
 expect fail "lost their tree rule" clock_rules_lost \
   $own/run_tcl.sh openroad $own/clock_rules.tcl "$scratch/rules_tree.odb" "$scratch/rules_lost.odb"
+expect pass - clock_rules_stage_removed \
+  $own/run_tcl.sh openroad $own/clock_rules.tcl "$scratch/rules_tree.odb" "$scratch/rules_removed.odb"
+expect fail "lost their tree rule" clock_rules_stage_dropped \
+  $own/run_tcl.sh openroad $own/clock_rules.tcl "$scratch/rules_tree.odb" "$scratch/rules_dropped.odb"
 
 # Summed IR drop
 expect pass - ir_sum_within python3 $own/ir_sum.py $cases/ir_sum/top.json $cases/ir_sum/part_within.json
