@@ -256,5 +256,46 @@ that read it, then built the top through global routing:
   the detailed route's repair.
 - The stage took 15.5 minutes.
 
-The flow is deterministic at a fixed thread count, so the release build at
-9d66698 with ``NUM_CORES=14`` starts from these same databases.
+The rehearsal's partition and its top placement came out byte for byte as
+in the fourth build below, but its tree database differed from the
+build's in 15 bytes while the tree stage's log was the same line for line,
+and from the first global route on the two tops went apart (14 against 18
+rounds, 7.26 against 7.27 m of wire). So the top's stages from the tree on
+do not repeat exactly even at a fixed thread count, and the rehearsal's
+later figures are not the release's. It ran on to sign-off at low priority
+beside the fourth build:
+
+- ``dtwa``: 30 checks passed and ``record`` failed: setup +0.093 ns
+  (``u_part3/label_wr_valid`` to ``u_steer.seed_offset[14]``), recorded as
+  +0.429 ns, and 376 excepted endpoints, recorded as 408.
+- Own checks: 7 passed and 4 failed:
+
+  - ``own-exchange-margins``: one wire, ``u_part2/bwd_out[15]`` to
+    ``u_part1/bwd_in[15]``, carried a ``buf_4`` (``wire30828``) that the
+    global route stage's repair put in, and took 0.355 ns. The other 95
+    took at most 0.007 ns with no top cell. Every lead stayed within the
+    0.45 ns allowance, and the strip link's largest was 0.397 ns.
+  - ``own-floorplan``, rule ``exchange_wires``: the same wire, and six
+    turn wires that carry an antenna diode of the top.
+  - ``own-partition-tree``: leaf spread 0.293 ns at ss against 0.26 ns.
+  - ``own-clock-rules``: ``net29341`` had gone, the feed of a north-tap
+    delay stage that the tap step removed.
+
+- Commit c37cb92 names each net that the tap step removes on the block,
+  and the check reports such a net as removed. A net missing without that
+  name still fails, as two new selftest cases show.
+
+Partition tree. The partition is the same in the rehearsal and in the
+fourth build. At ss, on the sign-off's extraction, its 296 free registers
+(``clk_regs``, the port registers) arrive 2.367 to 2.486 ns after the
+``clk`` pin's root and the 2,180 lane flip-flops behind the lane clock gate
+arrive 2.455 to 2.661 ns. Each branch alone spreads 0.119 and 0.206 ns, so
+the spread comes from the tree builder's coarse balance between the gated
+and the free branch. One ``clkbuf_16`` at the free branch's root was tried
+at the tree stage on the placed partition. It moved the free registers
+0.21 ns later on the placement estimate (2.571 to 2.677 ns against lanes
+from 2.686 ns, to 2.780 to 2.885 ns), and no smaller stage exists. Every
+partition output that a free register launches would then leave 0.2 ns
+later, and the top's worst setup path starts at one of them
+(``u_part3/label_wr_valid``, +0.093 ns in the rehearsal). That step was
+not kept, and the miss stays open.
