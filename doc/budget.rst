@@ -33,7 +33,18 @@ earliest flip-flop ahead of the mean       0.2 ns   0.175 ns  0.040 ns  release 
 channel wire between facing exchange pins  0.1 ns   0.338 ns  0.133 ns  release 1.0 rebuilt, routed
 =========================================  =======  ========  ========  ==================================
 
-The partition figures come from that build's routed partition, which is
+On release 1.2's fourth build (commit 9d66698, run record "Release 1.2
+builds"), timed the same way with ``scripts/own/partition_tree.tcl`` and
+``scripts/own/exchange_margins.tcl``, the partition's insertion is 2.492 ns
+at ss and 0.910 ns at ff, its leaf spread 0.293 ns and 0.080 ns, and its
+earliest flip-flop 0.178 ns and 0.041 ns ahead of the mean. The spread at
+ss is over its allowance: the 296 free port registers arrive 2.367 to
+2.486 ns after the pin's root and the 2,180 lane flip-flops behind the lane
+clock gate 2.455 to 2.661 ns, so it is the balance between the two
+branches. The longest exchange wire of that top takes 0.006 ns at ss and
+0.003 ns at ff.
+
+The partition figures in the table come from that build's routed partition, which is
 release 1.0's partition built again. We timed it alone in
 OpenSTA with the sign-off's netlist and its extraction of each corner,
 propagated clocks and the ``buf_4`` of the constraints on ``clk``. Insertion

@@ -295,6 +295,20 @@ corners. Facing wires are straight. At the turn of the chain between
 (release 1.1 has a ``buf_4`` and 30 fF there). The exchange wires must stay
 bare, since the budget gives them 0.1 ns and no cell.
 
+``scripts/own/exchange_margins.tcl`` (``make own-exchange-margins``) reports
+the exchange from flat extracted timing: every wire with its delay and top
+cells, and for each boundary, direction and side of the strip link the
+worst setup and hold with their clock arrivals and the lead of the launch
+clock over the receiving partition's reference, against the 0.45 ns hold
+allowance. On release 1.2's fourth build (commit 9d66698, run record
+"Release 1.2 builds") no exchange wire carries a buffer and the longest
+takes 0.006 ns at ss. The leads between partitions are 0.253 to 0.317 ns
+at ss and at most 0.118 ns at ff; the strip link's launch flip-flops lead
+``u_part0`` and ``u_part3`` by 0.463 and 0.462 ns at ss, over the
+allowance (0.477 and 0.497 ns in release 1.1), with positive slack on
+every path. Seven wires at the turn carry an antenna diode of the top.
+Release 1.1 stays the signed-off release until these are closed.
+
 The partition is closed against its port budgets alone. The partition
 budget derives them (section Port budgets) and gives the output loads and
 input transitions that the top must respect (section Boundary drivers and

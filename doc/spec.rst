@@ -649,6 +649,18 @@ ahead of the mean and a margin. On the rebuilt release 1.0 top that comes to
 about 0.39 ns at ss and 0.37 ns at ff (partition budget, section Lane
 exchange). ``ring_clk`` has its own small tree on the south band.
 
+On release 1.2's fourth build (commit 9d66698, run record "Release 1.2
+builds") the tap step on the global routes found every root within 0.10 ns
+of the partitions and removed no stage. Extracted and flat at ss, the
+partitions' flip-flops arrive 4.882 to 5.175 ns and the top's registers
+4.698 to 5.058 ns, so the core skew is 0.477 ns (0.173 ns at ff), against
+0.554 ns in release 1.1. The top's registers end inside the partitions'
+span but start 0.184 ns ahead of it. No SRAM clock pin is more than 0.3 ns
+from its data registers: the largest offset is +0.210 ns, and the write
+port of ``u_dist0`` is at +0.065 ns (+0.326 ns in release 1.1). The strip
+link's launch flip-flops lead ``u_part0`` and ``u_part3`` by 0.463 and
+0.462 ns at ss, still over the 0.45 ns allowance.
+
 SRAM timing at the sign-off corners
 -----------------------------------
 

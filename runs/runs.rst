@@ -74,6 +74,8 @@ top, rules lifted in timing repair    e6b3c54  global route                     
 top, rules lifted in all repairs      9d66698  global route   -0.17      -0.36                0 (13)                        ``dtwa_release_1_2.rst``
 partition, 14-thread rehearsal        36dc560  sign-off       +0.721     0.00      +0.055     0           0    155,300      ``dtwa_release_1_2.rst``
 top, 14-thread rehearsal              9d66698  global route   -0.10      -0.10                0 (13)                        ``dtwa_release_1_2.rst``
+partition, release 1.2 fourth build   9d66698  sign-off       +0.721     0.00      +0.055     0           0    155,300      ``dtwa_release_1_2.rst``
+top, release 1.2 fourth build (14)    9d66698  sign-off       +0.294     0.00      +0.054     0           0    562,320      ``dtwa_release_1_2.rst``
 ====================================  =======  =============  =========  ========  =========  ==========  ===  ===========  ===========================
 
 (1) Before the clock tree, with ideal clocks at the top and the partition's
@@ -116,6 +118,10 @@ incremental route.
 
 (13) WNS and TNS from the flow's own report at the end of the global route
 stage, after the antenna repair's diodes.
+
+(14) Every sign-off check passed but ``record``, on the excepted endpoints
+(354 against 408 recorded), which was renewed on the same databases; eight
+of the eleven own checks passed.
 
 A commit of "trial" marks a configuration that was tried on its own run
 folder and not kept, because it did not improve the result; its record gives

@@ -104,9 +104,11 @@ A release is built, signed off and handed off with
     make handoff
 
 from an empty `build` folder, at one commit, with nothing pulled while it
-runs. Runs repeat exactly at a fixed thread count, so keep the thread count
-of a release's record to reproduce its figures: `NUM_CORES=8` for releases
-1.0 and 1.1, `NUM_CORES=14` for the builds of release 1.2.
+runs. Keep the thread count of a release's record to reproduce its
+figures: `NUM_CORES=8` for releases 1.0 and 1.1, `NUM_CORES=14` for the
+builds of release 1.2. At a fixed thread count the partition repeats byte
+for byte; the top's stages from the clock tree on were seen to differ
+slightly between two builds of one commit (`runs/dtwa_release_1_2.rst`).
 
 Earlier releases are built the same way from their own commits:
 
@@ -123,17 +125,31 @@ Earlier releases are built the same way from their own commits:
 
 ## Open items
 
-Nothing is open in `signoff/pending`. Release 1.2 is not built. Its third
-build (commit 57589ae) signed off the partition and stopped in the top's
-first global route with 11 gcells one track over, on the clock's way down
-from the port, and its partition missed the floorplan check's 30 um rule on
-four exchange drivers (`runs/dtwa_release_1_2.rst`). The checkout keeps a
-clear strip for the exchange's boundary cells and routes with 100 global
-route rounds, which cleared the first route of that database, but the
-stage's first repair on it then stopped in an incremental route on
-congestion (`GRT-0232`), so the top's routability is still open. It is
-ahead of the last signed-off release, 1.1, in its pin plan, exchange
-drivers, partition ECO and clock balance. These weaknesses stay listed:
+Nothing is open in `signoff/pending`. Release 1.1 stays the signed-off
+release. Release 1.2's fourth build (commit 9d66698, from an empty folder,
+nothing pulled, `NUM_CORES=14`) routed and signed off the partition
+(SIGNOFF PASS, setup +0.721 ns, hold +0.055 ns) and built the top to a
+sign-off that failed only `record`, on its excepted endpoints (354 against
+408 recorded; renewed in commit 8641f97): setup +0.294 ns, hold +0.054 ns,
+DRC 0. Eight of the eleven own checks passed. Three missed
+(`runs/dtwa_release_1_2.rst`):
+
+- the strip link's launch flip-flops lead `u_part0` and `u_part3` by 0.463
+  and 0.462 ns at ss, over the 0.45 ns hold allowance (0.477 and 0.497 ns
+  in release 1.1);
+- the partition's leaf spread is 0.293 ns at ss against the budget's
+  0.26 ns, from the tree builder's balance between the free port
+  registers and the gated lanes;
+- seven exchange wires at the turn carry an antenna diode of the top,
+  which the floorplan rule `exchange_wires` counts as a top cell. No
+  exchange wire carries a buffer, and the longest takes 0.006 ns (0.643 ns
+  in release 1.1).
+
+The top's first global route in that build cleared because the placer
+now reads the router's layer adjustments, and the stage's repairs run with
+the clock nets' rules lifted (GRT-0183 otherwise). A rehearsal of the same
+commit at the same thread count showed that the top's stages from the
+clock tree on do not repeat byte for byte. These weaknesses stay listed:
 
 - The top's figures and the SRAM margins rest on the SRAMs' typical-only
   Liberty view with derates derived from the kit's data, the standard cells
@@ -143,23 +159,28 @@ drivers, partition ECO and clock balance. These weaknesses stay listed:
   value, because the sign-off reads an early check derate below 1 as a
   relief, and the SRAM margin check holds every SRAM hold path to a hold
   time of zero instead.
-- One SRAM clock pin, the write port of `u_dist0` at ss, arrives 0.326 ns
-  after its write data registers, over the 0.3 ns that the skew plan gives;
-  the SRAM's input checks pass with +0.682 ns of hold. Release 1.2 leaves
-  its buffer as it was (`runs/dtwa_clock_balance.rst`).
+- In release 1.1 one SRAM clock pin, the write port of `u_dist0` at ss,
+  arrives 0.326 ns after its write data registers, over the 0.3 ns that
+  the skew plan gives; the SRAM's input checks pass with +0.682 ns of
+  hold. In release 1.2's fourth build it is +0.065 ns, and no SRAM clock
+  pin is over 0.3 ns (largest +0.210 ns).
 - In release 1.1, 22 of the 96 exchange wires, all between `u_part1` and
   `u_part2`, take up to 0.643 ns at ss through top cells, over the budget's
   0.1 ns channel allowance, and the strip link's launch flip-flops lead
   `u_part0` and `u_part3` by 0.477 and 0.497 ns, over the 0.45 ns hold
   allowance; flat setup and hold pass (`runs/dtwa_exchange_margins_1_1.rst`).
   Release 1.2 drives the exchange on `buf_8` with a 70 fF limit and gives
-  the link's flip-flops a leaf of their own; its top is not yet routed
-  (`runs/dtwa_release_1_2.rst`). Two pin plans that shortened the turn of
-  the chain overflowed the top's global route (`runs/dtwa_exchange_pins.rst`).
+  the link's flip-flops a leaf of their own; in its fourth build no
+  exchange wire carries a buffer, and the link's leads are the miss listed
+  above (`runs/dtwa_release_1_2.rst`). Two pin plans that shortened the
+  turn of the chain overflowed the top's global route
+  (`runs/dtwa_exchange_pins.rst`).
 - The top's registers set the core skew of release 1.1 (0.554 ns at ss).
   Release 1.2 takes the view's insertion with the late derate and sets each
-  tap root again on the global routes (`runs/dtwa_clock_balance.rst`); its
-  extracted result is not yet measured.
+  tap root again on the global routes (`runs/dtwa_clock_balance.rst`). In
+  its fourth build the core skew is 0.477 ns at ss: the top's registers
+  (4.698 to 5.058 ns) end inside the partitions' span (4.882 to 5.175 ns)
+  but start 0.184 ns ahead of it.
 - The views' input setup arcs are taken at 0.5 ns, which the top's
   sign-off carries as about 0.22 ns of pessimism on paths into the
   partitions (`doc/budget.rst`).
@@ -167,9 +188,9 @@ drivers, partition ECO and clock balance. These weaknesses stay listed:
   layer that the kit does not define; the hand-off's copy leaves them out.
 - Each of the top's view sessions of release 1.1 logs one `STA-2204` from
   the view script's port-limit lookup on `[current_design]`. The script
-  now passes a design-wide limit on without a lookup (a view of the 1.1 top
-  written again gave no error line), and the view stage fails on any error
-  line.
+  now passes a design-wide limit on without a lookup, the view stage fails
+  on any error line, and the view logs of release 1.2's fourth build hold
+  none.
 - Mutant survivors that were argued unobservable rather than caught are
   listed in the run records of the mutant checks.
 
