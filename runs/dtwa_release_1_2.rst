@@ -360,7 +360,27 @@ The top passed every check but ``record``::
 
 The record was renewed on the build's own databases with ``signoff run
 signoff/dtwa.toml --record --only exceptions`` (an ``--out`` of its own),
-and ``runs/signoff.csv`` committed from it (commit 8641f97).
+and ``runs/signoff.csv`` committed from it (commit 8641f97). With the
+renewed file in the clone, the top was signed off again under
+``--release`` into the make's own folder (11:02:46 to 11:29:33), on the
+same databases::
+
+   PASS  lvs          12 of 12 items passed, 958 s
+   PASS  drc          3 of 3 items passed, 1598 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dtwa: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its figures equal those of the first run. ``lock`` passed at both levels,
+since the clone sits beside the locked limits. The renewed file was then
+set aside in the clone (it is committed in the repository), and ``make
+handoff`` ran again, so that its manifest names this run and a clean tree.
+The chain's first ``make handoff`` (10:55 to 11:01) had run on the failed
+top verdict, with the renewed file still in the clone; its constraint
+check put every worst slack of the hand-off's views within 0.1 ps of the
+sign-off's at both levels, modes and corners, and its keep-out check
+passed.
 
 Items of the top's report, at the worst corner of each:
 
@@ -495,9 +515,9 @@ State of the findings after the fourth build
    ``u_dist0`` write port at +0.065 ns. The top's earliest registers stay
    0.184 ns ahead of the partitions' earliest flip-flop; partly done.
 4. STA-2204: the view logs of both levels hold no ``ERROR`` line; closed.
-5. One commit: the build ran at 9d66698 from start to the first hand-off,
-   with nothing pulled; closed. The record file was renewed afterwards, as
-   above.
+5. One commit: the build ran at 9d66698 from start to the hand-off, with
+   nothing pulled; closed. The record file was renewed on its databases
+   and the top signed off again, as above.
 
 Not done or not checked
 ~~~~~~~~~~~~~~~~~~~~~~~

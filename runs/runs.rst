@@ -120,8 +120,8 @@ incremental route.
 stage, after the antenna repair's diodes.
 
 (14) Every sign-off check passed but ``record``, on the excepted endpoints
-(354 against 408 recorded), which was renewed on the same databases; eight
-of the eleven own checks passed.
+(354 against 408 recorded). Renewed on the same databases, the top then
+gave SIGNOFF PASS with 31 checks. Eight of the eleven own checks passed.
 
 A commit of "trial" marks a configuration that was tried on its own run
 folder and not kept, because it did not improve the result; its record gives

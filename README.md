@@ -130,8 +130,10 @@ release. Release 1.2's fourth build (commit 9d66698, from an empty folder,
 nothing pulled, `NUM_CORES=14`) routed and signed off the partition
 (SIGNOFF PASS, setup +0.721 ns, hold +0.055 ns) and built the top to a
 sign-off that failed only `record`, on its excepted endpoints (354 against
-408 recorded; renewed in commit 8641f97): setup +0.294 ns, hold +0.054 ns,
-DRC 0. Eight of the eleven own checks passed. Three missed
+408 recorded). With the record renewed on its databases (commit 8641f97)
+the top then gave SIGNOFF PASS, 31 checks under the release bars: setup
++0.294 ns, hold +0.054 ns, DRC 0. Eight of the eleven own checks passed,
+so release 1.2 is not signed off. Three missed
 (`runs/dtwa_release_1_2.rst`):
 
 - the strip link's launch flip-flops lead `u_part0` and `u_part3` by 0.463
