@@ -376,8 +376,15 @@ Its figures equal those of the first run. ``lock`` passed at both levels,
 since the clone sits beside the locked limits. The renewed file was then
 set aside in the clone (it is committed in the repository), and ``make
 handoff`` ran again, so that its manifest names this run and a clean tree.
-The chain's first ``make handoff`` (10:55 to 11:01) had run on the failed
-top verdict, with the renewed file still in the clone; its constraint
+That hand-off (11:29 to 11:38) passed, and its manifest reads::
+
+   commit  9d66698bf610c2a16bd0bb3afe1913e8a2404cb9 (tree clean)
+   run     SIGNOFF PASS dtwa (build/signoff/dtwa/report.json, 2026-12-26 11:29 UTC)
+   run     SIGNOFF PASS dtwa_part (build/signoff/dtwa_part/report.json, 2026-12-26 10:15 UTC)
+
+The own checks were not run again after the second sign-off; their three
+misses stand, so this hand-off is not a release. The chain's first
+``make handoff`` (10:55 to 11:01) had run on the failed top verdict, with the renewed file still in the clone; its constraint
 check put every worst slack of the hand-off's views within 0.1 ps of the
 sign-off's at both levels, modes and corners, and its keep-out check
 passed.
