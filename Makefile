@@ -8,6 +8,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 NUM_CORES ?= 4
 PROJECT_ROOT := $(CURDIR)
+include flow/common/views.mk
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(NUM_CORES)
 
@@ -51,8 +52,8 @@ part_cts_inputs = flow/dtwa_part/post_cts.tcl flow/common/post_cts.tcl
 part_grt_inputs = flow/dtwa_part/pre_global_route.tcl
 part_route_inputs =
 part_finish_inputs =
-part_views_inputs = flow/common/write_views.tcl
-part_views_placed_inputs = flow/common/write_views.tcl
+part_views_inputs = flow/common/write_views.tcl flow/common/views.mk
+part_views_placed_inputs = flow/common/write_views.tcl flow/common/views.mk
 
 $(PART_STAMPS)/%.hash: FORCE
 	$(call input_hash,$(part_$*_inputs))
@@ -107,7 +108,8 @@ $(PART_STAMPS)/check.done: $(PART_STAMPS)/check.hash $(PART_STAMPS)/place.done
 # the folder of its SPEF files.
 view_corner = $$(case $$corner in slow) echo ss_100C_1v60;; typ) echo tt_025C_1v80;; *) echo ff_n40C_1v95;; esac)
 part_views = for corner in slow typ fast; do \
-	  VIEW_PORT_LIMITS=1 VIEW_STAGE=$(1) VIEW_CORNER=$$corner VIEW_NAME=dtwa_part VIEW_RESULTS=$(3) VIEW_OUT=$(2) \
+	  VIEW_LOAD_LIMITS=1 VIEW_STAGE=$(1) VIEW_CORNER=$$corner VIEW_NAME=dtwa_part VIEW_RESULTS=$(3) VIEW_OUT=$(2) \
+	  VIEW_INPUT_TRANSITION=$(VIEW_INPUT_TRANSITION) VIEW_CLOCK_TRANSITION=$(VIEW_CLOCK_TRANSITION) \
 	  $(if $(4),VIEW_SPEF=$(4)/$(view_corner).spef) \
 	  VIEW_SDC=flow/dtwa_part/func.sdc VIEW_LIB=$(KIT_LIB)/sky130_fd_sc_hd__$(view_corner).lib \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/common/write_views.tcl > $(2)/views_$$corner.log 2>&1 || exit 1; \
@@ -199,7 +201,7 @@ top_cts_inputs = flow/dtwa/clock_tree.tcl flow/dtwa/clock_balance.tcl flow/dtwa/
 top_grt_inputs = flow/dtwa/pre_global_route.tcl flow/dtwa/route_adjustments.tcl flow/dtwa/clock_balance.tcl flow/dtwa/layer_rc.tcl flow/dtwa/padding.tcl
 top_route_inputs =
 top_finish_inputs =
-top_views_inputs = flow/common/write_views.tcl flow/dtwa/abstract.tcl
+top_views_inputs = flow/common/write_views.tcl flow/common/views.mk flow/dtwa/abstract.tcl
 
 $(TOP_STAMPS)/%.hash: FORCE
 	$(call input_hash,$(top_$*_inputs))
@@ -302,6 +304,7 @@ $(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.hash $(TOP_STAMPS)/eco.done
 	for corner in slow typ fast; do \
 	  cell=$(view_corner); \
 	  VIEW_CORNER=$$corner VIEW_NAME=dtwa VIEW_RESULTS=$(TOP_ECO_RESULTS) VIEW_OUT=$(TOP_VIEWS) VIEW_SDC=flow/dtwa/func.sdc \
+	  VIEW_INPUT_TRANSITION=$(VIEW_INPUT_TRANSITION) VIEW_CLOCK_TRANSITION=$(VIEW_CLOCK_TRANSITION) \
 	  VIEW_SPEF=$(TOP_RC)/parasitics/$$cell.spef \
 	  VIEW_LIB="$(KIT_LIB)/sky130_fd_sc_hd__$$cell.lib $(TOP_PART_VIEWS)/dtwa_part_$$corner.lib $(TOP_SRAM_LIBS)" \
 	  openroad -no_init -threads $(NUM_CORES) -exit flow/common/write_views.tcl > $(TOP_VIEWS)/views_$$corner.log 2>&1 || exit 1; \
@@ -561,6 +564,10 @@ handoff:
 
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(level),$(mode),$(corner)))))
 	$(HANDOFF_TIMING)
+
+	# Every input pin of every timing view carries a transition limit
+	$(HANDOFF_PYTHON) scripts/handoff.py views $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,slow typ fast,$(HANDOFF_OUT)/$(level)/$(level)_$(corner).lib)) \
+	  > $(HANDOFF_OUT)/logs/view_limits.log 2>&1 || { cat $(HANDOFF_OUT)/logs/view_limits.log; exit 1; }
 
 	$(HANDOFF_PYTHON) scripts/handoff.py gds $(HANDOFF_OUT)/dtwa/dtwa.gds --top dtwa --netlist $(HANDOFF_OUT)/dtwa/dtwa.v \
 	  --part-gds $(HANDOFF_OUT)/dtwa_part/dtwa_part.gds --sram-gds $(SRAM_GDS) \

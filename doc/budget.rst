@@ -125,16 +125,20 @@ other outputs                        100 fF        about 500 um of met2 or met3 
 every input but ``clk``              0.5 ns        what the top's repair already gives,
                                                    with its slew margin of half the
                                                    1.0 ns limit
+``clk``                              0.3 ns        the clock inputs' figure of the
+                                                   integration notes (Constraints)
 ===================================  ============  =======================================
 
-The loads stand in the constraints as ``set_load`` and the transition as a
-``set_max_transition`` on the inputs. The flow writes both into the
+The loads stand in the constraints as ``set_load`` and the data inputs'
+transition as a ``set_max_transition`` on them; the clock's figure is the
+views' own (``flow/common/views.mk``). The flow writes them into the
 partition's timing views, as ``max_capacitance`` on each output pin and
 ``max_transition`` on each input pin (``flow/common/write_views.tcl``), so the
 top's repair buffers any wire that would exceed them and the top's sign-off
-judges them as pin limits. The view's input arcs are scalars, so setup is
-characterized with 0.5 ns at every input and hold with an ideal edge, and
-both are safe for any transition within the limit. Against an ideal input,
+judges them as pin limits. The view's input arcs are scalars, so setup and
+the late clock insertion are characterized at the limit and hold and the
+early insertion with an ideal edge, and all are safe for any transition
+within the limit. Against an ideal input,
 0.5 ns adds about 0.22 ns to the setup arcs at ss (``label_rd_data[95]``
 0.867 to 1.084 ns, ``fwd_in[3]`` 6.748 to 6.963 ns, on the placed
 partition), which the top's sign-off carries as pessimism and flat timing

@@ -242,10 +242,20 @@ file of ours for them.
 
 Functional mode holds ``scan_en`` and ``test_mode`` at 0. Clock uncertainty
 is 0.4 ns for setup and 0.05 ns for hold on both clocks. Cell and net delays
-are derated by 5%, early and late, and the SRAMs by 10% because they have a
-typical view only. Every input is driven by a ``sky130_fd_sc_hd__buf_4``,
-the transition limit is 1.0 ns, and each output carries 10 fF (20 fF on the
-egress outputs).
+are derated by 5%, early and late, and the SRAMs' read delay by 2.20 late
+and 0.60 early and their setup check by 2.55 (specification, section SRAM
+timing at the sign-off corners). Every input is driven by a
+``sky130_fd_sc_hd__buf_4``, the transition limit is 1.0 ns, and each output
+carries 10 fF (20 fF on the egress outputs).
+
+The timing views of both levels allow each data input a transition of up to
+0.5 ns and each clock input up to 0.3 ns, at every corner, and carry the
+figure as ``max_transition`` on the input pin. Setup arcs and the late clock
+insertion are characterized at that transition, and hold arcs and the early
+insertion at an ideal edge, so the arcs hold for any edge up to it. 0.5 ns is
+half the 1.0 ns limit, the margin to which the block's own repair keeps its
+nets, and lies above the edge of a ``buf_4`` at the block's input pins;
+0.3 ns lies above the slew of the block's own clock tree at ss.
 
 ===========  ============  ===  ========  ========  ==================================================
 interface    clock         dir  max (ns)  min (ns)  ports

@@ -407,6 +407,103 @@ def manifest(args):
     print("\n".join(lines))
 
 
+# Timing view limits
+
+def view_pins(path):
+    """Input and output pins of a Liberty view's cell: direction, transition limit and worst check arcs."""
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    pins = {}
+    stack = []
+    for number, line in enumerate(text.splitlines(), 1):
+        line = line.strip()
+        opened = re.match(r'^(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{$', line)
+        if opened:
+            kind, name = opened.groups()
+            parent = next((entry for entry in reversed(stack) if entry["kind"] in ("pin", "bus")), None)
+            entry = {"kind": kind, "name": name, "attributes": {}}
+            if kind in ("pin", "bus"):
+                entry["pin"] = {"name": name, "direction": None, "max_transition": None, "setup": None, "hold": None,
+                                "bus": parent["pin"] if parent else None}
+                pins[name] = entry["pin"]
+            stack.append(entry)
+            continue
+        if line == "}":
+            if not stack:
+                fail(f"{path}:{number}: unmatched closing brace")
+            entry = stack.pop()
+            if entry["kind"] == "timing":
+                owner = next((item for item in reversed(stack) if item["kind"] in ("pin", "bus")), None)
+                kind = entry["attributes"].get("timing_type", "")
+                values = entry.get("values", [])
+                for check in ("setup", "hold"):
+                    if owner and kind.startswith(check) and values:
+                        worst = owner["pin"][check]
+                        owner["pin"][check] = max(values) if worst is None else max(worst, max(values))
+            continue
+        if not stack:
+            continue
+        attribute = re.match(r'^(\w+)\s*:\s*"?([^";]*)"?\s*;?$', line)
+        values = re.match(r'^values\s*\(\s*"([^"]*)"\s*\)\s*;?$', line)
+        timing = next((entry for entry in reversed(stack) if entry["kind"] == "timing"), None)
+        if values and timing is not None:
+            try:
+                timing.setdefault("values", []).extend(float(value) for value in values.group(1).split(","))
+            except ValueError:
+                fail(f"{path}:{number}: unparsed values: {line}")
+        elif attribute:
+            key, value = attribute.group(1), attribute.group(2).strip()
+            stack[-1]["attributes"][key] = value
+            if stack[-1]["kind"] in ("pin", "bus") and key in ("direction", "max_transition"):
+                if key == "max_transition":
+                    try:
+                        value = float(value)
+                    except ValueError:
+                        fail(f"{path}:{number}: unparsed max_transition: {line}")
+                stack[-1]["pin"][key] = value
+    if stack:
+        fail(f"{path}: {len(stack)} groups left open at its end")
+    for pin in pins.values():
+        bus = pin["bus"]
+        if bus:
+            pin["direction"] = pin["direction"] or bus["direction"]
+            if pin["max_transition"] is None:
+                pin["max_transition"] = bus["max_transition"]
+    # A bus is judged through its bits where it has them
+    buses = {pin["bus"]["name"] for pin in pins.values() if pin["bus"]}
+    return [pin for name, pin in pins.items() if name not in buses]
+
+
+def figure(value):
+    return "-" if value is None else f"{value:.3f}"
+
+
+def views(args):
+    problems = []
+    for path in args.libs:
+        pins = view_pins(path)
+        inputs = [pin for pin in pins if pin["direction"] == "input"]
+        if not inputs:
+            problems.append(f"{path}: no input pin found")
+            continue
+        missing = [pin["name"] for pin in inputs if pin["max_transition"] is None or pin["max_transition"] <= 0]
+        limits = sorted({pin["max_transition"] for pin in inputs if pin["max_transition"]})
+        print(f"{path}: {len(inputs)} input pins, {len(inputs) - len(missing)} with a transition limit"
+              + (f" ({', '.join(f'{limit:g}' for limit in limits)} ns)" if limits else ""))
+        if args.arcs:
+            print(f"  {'input':<28} {'max_transition':>14} {'setup':>8} {'hold':>8}")
+            for pin in inputs:
+                print(f"  {pin['name']:<28} {figure(pin['max_transition']):>14} {figure(pin['setup']):>8} {figure(pin['hold']):>8}")
+        if missing:
+            shown = ", ".join(missing[:8]) + (f" and {len(missing) - 8} more" if len(missing) > 8 else "")
+            problems.append(f"{path}: {len(missing)} input pins without a transition limit: {shown}")
+    if problems:
+        fail("\n  ".join(["timing views fail:"] + problems))
+    print(f"PASS: every input pin of {len(args.libs)} timing views carries a transition limit")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -438,6 +535,11 @@ def main():
     step.add_argument("--timeout", type=int, default=3600)
     step.add_argument("--tolerance-ps", type=float, default=5.0)
     step.set_defaults(handler=timing)
+
+    step = commands.add_parser("views", help="check that every input pin of each timing view carries a transition limit")
+    step.add_argument("libs", nargs="+", metavar="LIB")
+    step.add_argument("--arcs", action="store_true", help="list each input with its limit and worst setup and hold arcs")
+    step.set_defaults(handler=views)
 
     step = commands.add_parser("manifest", help="check every view and write MANIFEST.txt")
     step.add_argument("out")

@@ -24,10 +24,10 @@ foreach line [split [read $source] \n] {
 close $source
 close $copy
 
-# Port limits of the boundary budget, taken from the SDC as it is read
-# (partition views only, with VIEW_PORT_LIMITS set). A design-wide limit
-# names the design by a plain string, which is no port, so it is passed on
-# without a lookup.
+# Port limits of the boundary budget, taken from the SDC as it is read: the
+# input transitions always, the output loads only with VIEW_LOAD_LIMITS set
+# (the partition's budget). A design-wide limit names the design by a plain
+# string, which is no port, so it is passed on without a lookup.
 set ::port_loads {}
 set ::port_transitions {}
 proc port_names {objects} {
@@ -53,21 +53,34 @@ rename set_load ""
 rename sdc_set_load set_load
 rename set_max_transition ""
 rename sdc_set_max_transition set_max_transition
-if {![info exists ::env(VIEW_PORT_LIMITS)]} {
+if {![info exists ::env(VIEW_LOAD_LIMITS)]} {
   set ::port_loads {}
-  set ::port_transitions {}
 }
 
-# The view's input arcs are scalars at one transition. Setup is taken at the
-# largest transition that the budget lets an input see and hold at none, so
-# both stay on the safe side anywhere in that range.
+# The view's input arcs are scalars at one transition. Each input is
+# characterized with the largest transition that it may see on the late
+# paths and with an ideal edge on the early ones, so that every arc stays on
+# the safe side anywhere in that range: setup and the late clock insertion
+# at the largest transition, hold and the early insertion at none. The
+# largest transition is the SDC's port limit where the constraints set one,
+# and else the level's budget for a clock input (VIEW_CLOCK_TRANSITION) or
+# for any other input (VIEW_INPUT_TRANSITION), in ns. An input without one
+# stops the view, and each input pin of the view carries its figure as
+# max_transition.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
 foreach port [all_inputs] {
   set name [get_full_name $port]
-  if {[dict exists $::port_transitions $name]} {
-    set_input_transition -max [dict get $::port_transitions $name] $port
-  } else {
-    set_drive 0 $port
+  set budget [expr {$name in $clock_ports ? "VIEW_CLOCK_TRANSITION" : "VIEW_INPUT_TRANSITION"}]
+  if {![dict exists $::port_transitions $name]} {
+    if {![info exists ::env($budget)] || ![string is double -strict $::env($budget)] || $::env($budget) <= 0} {
+      error "input $name has no transition budget: the constraints set no port limit on it and $budget is not a positive number"
+    }
+    dict set ::port_transitions $name $::env($budget)
   }
+  set_input_transition -max [dict get $::port_transitions $name] $port
 }
 
 # A routed view reads the extraction of its own corner; a placed one has
@@ -85,9 +98,9 @@ set_clock_latency -source 0 [all_clocks]
 set view_lib $::env(VIEW_OUT)/$::env(VIEW_NAME)_$::env(VIEW_CORNER).lib
 write_timing_model -library_name $::env(VIEW_NAME)_$::env(VIEW_CORNER) $view_lib
 
-# Each output pin may carry at most its budgeted load and each input pin may
-# see at most its budgeted transition, so the view holds the level above to
-# the loads and slews that the block was closed with.
+# Each input pin may see at most the transition that it was characterized
+# at, and each output pin of a budgeted level may carry at most its budgeted
+# load, so the view holds the level above to them.
 set handle [open $view_lib]
 set lines [split [read $handle] \n]
 close $handle

@@ -194,6 +194,30 @@ expect fail "the slack check has no" handoff_timing_no_figure check_handoff $han
 { echo "source $PWD/$block/database.tcl"; cat $block/func.sdc; } > "$scratch/handoff_sourcing.sdc"
 expect fail "which the hand-off cannot carry" handoff_sdc_sourcing write_sdc "$scratch/handoff_sourcing.sdc" ss_100C_1v60 "$scratch/handoff_sourcing_out.sdc"
 
+# Timing view limits
+# The small block's view is written as each level's views are. Without a
+# transition budget for an input the writer stops. With one, every input pin
+# carries a limit, and a copy that lost one pin's limit is refused.
+views=$scratch/views
+mkdir -p $views/results
+cp "$scratch/handoff_block.odb" $views/results/6_final.odb
+write_view() {
+  local out=$1
+  shift
+  mkdir -p "$out"
+  env "$@" VIEW_CORNER=fast VIEW_NAME=handoff_block VIEW_RESULTS=$views/results VIEW_OUT="$out" VIEW_SDC=$block/func.sdc \
+    VIEW_SPEF=$block/handoff_block.spef VIEW_LIB=$kit_lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+    openroad -no_init -exit flow/common/write_views.tcl
+}
+expect fail "input d_in has no transition budget" views_no_input_budget write_view $views/no_input VIEW_CLOCK_TRANSITION=0.3
+expect fail "input clk has no transition budget" views_no_clock_budget write_view $views/no_clock VIEW_INPUT_TRANSITION=0.5
+write_view $views/budget VIEW_INPUT_TRANSITION=0.5 VIEW_CLOCK_TRANSITION=0.3 > "$scratch/views_budget.log" 2>&1
+expect pass - views_limits python3 scripts/handoff.py views --arcs $views/budget/handoff_block_fast.lib
+awk '/pin\("?d_in"?\)/ { pin = 1 } pin && /max_transition/ { pin = 0; next } { print }' \
+  $views/budget/handoff_block_fast.lib > $views/lost_limit.lib
+expect fail "1 input pins without a transition limit: d_in" views_lost_limit python3 scripts/handoff.py views $views/lost_limit.lib
+expect fail "cannot read" views_missing python3 scripts/handoff.py views $views/missing.lib
+
 # Sensor keep-out in the abstract and the GDS
 # The small block is written and cut as the top's views stage does it. The
 # abstract as written obstructs the whole outline, as release 1.0's did.
