@@ -194,7 +194,7 @@ own (specification, section Clocks, resets and modes).
 reset             requirement and behaviour
 ================  ========================================================================
 ``rst_n``         at least 8 ``ring_clk`` periods (320 ns) with both clocks running. The
-                  array takes an ingress beat from the fifth ``clk`` rising edge after
+                  array takes an ingress beat from the fourth ``clk`` rising edge after
                   release. ``ingress_ready`` and ``egress_valid`` are low while the core
                   is in reset.
 ``ring_rst_n``    at least 8 ``ring_clk`` periods (320 ns) with both clocks running. The
@@ -202,9 +202,10 @@ reset             requirement and behaviour
                   release. ``ring_out_valid`` is low while the ring is in reset.
 ================  ========================================================================
 
-While the core is in reset, and for up to 12 ``ring_clk`` cycles after its
-release, commands on the ring can be answered RESET (interface, section
-Control ring). A shorter reset leaves the state undefined.
+A command whose header is sampled while ``rst_n`` is low is answered RESET
+and has no effect, except that one sampled in the last two ``ring_clk``
+cycles before ``rst_n`` rises may run instead (interface, section Control
+ring). A shorter reset leaves the state undefined.
 
 Constraints
 -----------

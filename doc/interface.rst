@@ -47,7 +47,9 @@ beat whose ``ingress_last`` disagrees with its position increments
 ``FRAME_ERRORS`` once for that tile, and the tile is processed as received.
 
 ``ingress_ready`` is low while the core is in reset and while both mask
-buffers hold tiles that the array has not started. The array keeps two mask
+buffers hold tiles whose forward pass has not ended. ``ingress_valid`` may
+fall before the row is taken; a row is taken only in a cycle in which both
+are high. The array keeps two mask
 buffers, so the next tile can be received while the current one is processed.
 
 Egress
@@ -118,17 +120,18 @@ status  name    meaning
 ======  ======  =======================================================================
 
 Responses leave in the order of their commands. A response is only inserted
-at a frame boundary while no forwarded word is waiting, so forwarded frames are
-delayed by at most two cycles and never split. A node forwards a word no
+at a frame boundary while no forwarded word is waiting, so a response delays a
+forwarded frame by at most two cycles and never splits it. A node forwards a word no
 earlier than the cycle after it arrives. The exact latency is not part of the
 interface.
 
 The command queue to the core holds four commands, and the response queue four
 responses. A command answered BUSY or RESET has no effect and carries data 0. The node
 takes a frame from the third ``ring_clk`` rising edge after ``ring_rst_n``
-rises, and the array takes an ingress beat from the fifth ``clk`` rising edge
-after ``rst_n`` rises. While the core is in reset, and for up to 12
-``ring_clk`` cycles after its release, commands can be answered RESET. A command that is
+rises, and the array takes an ingress beat from the fourth ``clk`` rising edge
+after ``rst_n`` rises. A command whose header is sampled while ``rst_n`` is
+low is answered RESET and has no effect, except that one sampled in the last
+two ``ring_clk`` cycles before ``rst_n`` rises may run instead. A command that is
 taken while the core runs takes effect in the core a few ``clk`` cycles later,
 and its response follows a few ``ring_clk`` cycles after that.
 
@@ -171,7 +174,7 @@ addr  name                  access  reset   content
 0x00  ``ID``                RO      0xD7A1  block identity
 0x01  ``CTRL``              RW      0x0001  bit 0 ``RUN``: start tiles; 0 stops before the next tile
 0x02  ``SWEEPS``            RW      4       bits 2:0, flood sweeps per tile, values above 4 act as 4
-0x03  ``DRAIN_WINDOW``      RW      48      bits 7:0, cycles of each drain; it resolves up to
+0x03  ``DRAIN_WINDOW``      RW      48      bits 7:0, limits each drain to
                                             ``min(8, DRAIN_WINDOW / 8)`` queue entries
 0x04  ``FLOOR0``            RW      40      bits 7:0, lowest distance that sweep 0 labels
 0x05  ``FLOOR1``            RW      20      bits 7:0, the same for sweep 1
@@ -179,7 +182,8 @@ addr  name                  access  reset   content
 0x07  ``FLOOR3``            RW      1       bits 7:0, the same for sweep 3
 0x08  ``STATUS``            RO      0       bit 0 a tile is in its passes, bit 1 egress is active
 0x09  ``TILES``             RO      0       tiles fully sent on egress, wraps at 16 bits
-0x0A  ``SEED_OVERFLOW`` RO          0       seeds of the last finished tile beyond 63, saturating
+0x0A  ``SEED_OVERFLOW`` RO          0       seeds beyond 63 of the last tile whose backward pass
+                                            has ended, saturating
 0x0B  ``UNLABELLED``        RO      0       foreground pixels that the last sent tile left unlabelled
 0x0C  ``FRAME_ERRORS``      RO      0       tiles with a misplaced ``ingress_last``, saturating
 0x0D  ``HOLD_CYCLES``       RO      0       cycles in which the forward pass was held, saturating
@@ -208,7 +212,8 @@ seed writes against the first sweep's label reads    the first sweep starts afte
 read and write of one SRAM address on its two ports  never issued; the bank wrapper asserts it
 ingress write against a queue push on the queue      the push goes first; ingress waits in its holding register
 plane's write port
-ring command while the core is in reset              answered RESET, no effect
+ring command whose header is sampled while           answered RESET, no effect; one sampled in the last two
+``rst_n`` is low                                     ``ring_clk`` cycles before ``rst_n`` rises may run instead
 ring command while the command queue is full         answered BUSY, no effect
 ring command while 16 commands are outstanding       refused, passed on unchanged with no response and no effect
 response queue full                                  the core waits before taking the next command, so no

@@ -54,8 +54,9 @@ A pixel ``p`` is a seed when ``d(p) > 0``, ``d(p)`` is strictly greater than
 the distance of each of its earlier neighbours in raster order (``(r, x-1)``,
 ``(r-1, x-1)``, ``(r-1, x)``, ``(r-1, x+1)``), and not less than the distance
 of each of its later neighbours (``(r, x+1)``, ``(r+1, x-1)``, ``(r+1, x)``,
-``(r+1, x+1)``). The tie-break gives a flat ridge or a plateau exactly one
-seed, at its first pixel in raster order, and keeps background out.
+``(r+1, x+1)``). The tie-break gives a plateau a seed at its first pixel in
+raster order, and another wherever it continues only through later pixels,
+as where a ridge turns from down-left to left. It keeps background out.
 
 Seeds are numbered 1 to 63 in the order in which the backward pass writes
 their label groups, and within a group from the lowest ``x`` up. The backward
@@ -215,13 +216,15 @@ step                                        cycles
 egress start to forward pass start          272
 forward chamfer                             310
 backward chamfer with the seed delay        332
+wait for egress after the last pass         1
 four sweeps, drain start in pass cycle 312  4 x 312
-four drains of ``8E + 2`` cycles, E <= 6    at most 4 x 50
-restart after each drain                    4 x 2
-tile interval with ``egress_ready`` high    at most 2,370
+four drains of ``8E + 5`` cycles, E <= 6    at most 4 x 53
+tile interval with ``egress_ready`` high    at most 2,375
 ==========================================  ==============
 
-The target is at most 2,400 cycles. The bench prints ``FIGURE tile_cycles N``,
+A drain of E entries lasts ``8E + 5`` cycles with its start and done pulses,
+and 3 with no entry. The target is at most 2,400 cycles. It holds for ``DRAIN_WINDOW`` up to 55;
+each drain entry beyond six adds 8 cycles. The bench prints ``FIGURE tile_cycles N``,
 the mean interval between the last egress beats of successive tiles in a
 sustained run of at least six tiles with four sweeps.
 
@@ -413,8 +416,9 @@ The registers take a command only when the response FIFO has room and no
 other command is in flight, one command in three ``clk`` cycles. The node
 keeps the order of its outstanding commands in a 16-entry queue, so that
 responses leave in command order. A command answered BUSY or RESET holds its
-entry too, until its answer leaves. With ``clk`` running this queue never
-holds more than four entries.
+entry too, until its answer leaves. A command takes its entry only when it
+is offered to the core. With ``clk`` running at most five commands are
+outstanding.
 
 If ``clk`` stops while commands keep arriving, the command FIFO fills, the
 commands after it are answered BUSY, and all these answers wait behind the
