@@ -426,6 +426,7 @@ def view_pins(path):
             entry = {"kind": kind, "name": name, "attributes": {}}
             if kind in ("pin", "bus"):
                 entry["pin"] = {"name": name, "direction": None, "max_transition": None, "setup": None, "hold": None,
+                                "min_clock_tree_path": None, "max_clock_tree_path": None,
                                 "bus": parent["pin"] if parent else None}
                 pins[name] = entry["pin"]
             stack.append(entry)
@@ -438,10 +439,12 @@ def view_pins(path):
                 owner = next((item for item in reversed(stack) if item["kind"] in ("pin", "bus")), None)
                 kind = entry["attributes"].get("timing_type", "")
                 values = entry.get("values", [])
-                for check in ("setup", "hold"):
+                for check in ("setup", "hold", "max_clock_tree_path"):
                     if owner and kind.startswith(check) and values:
                         worst = owner["pin"][check]
                         owner["pin"][check] = max(values) if worst is None else max(worst, max(values))
+                if owner and kind == "min_clock_tree_path" and values:
+                    owner["pin"][kind] = min(values)
             continue
         if not stack:
             continue
@@ -493,9 +496,25 @@ def views(args):
         print(f"{path}: {len(inputs)} input pins, {len(inputs) - len(missing)} with a transition limit"
               + (f" ({', '.join(f'{limit:g}' for limit in limits)} ns)" if limits else ""))
         if args.arcs:
-            print(f"  {'input':<28} {'max_transition':>14} {'setup':>8} {'hold':>8}")
+            # The bits of a bus are shown as one row with their worst figures
+            rows = {}
             for pin in inputs:
-                print(f"  {pin['name']:<28} {figure(pin['max_transition']):>14} {figure(pin['setup']):>8} {figure(pin['hold']):>8}")
+                name = re.sub(r"\[\d+\]$", "[*]", pin["name"])
+                row = rows.setdefault(name, {"bits": 0, "max_transition": set(), "setup": None, "hold": None})
+                row["bits"] += 1
+                row["max_transition"].add(pin["max_transition"])
+                for check in ("setup", "hold"):
+                    if pin[check] is not None:
+                        row[check] = pin[check] if row[check] is None else max(row[check], pin[check])
+            print(f"  {'input':<28} {'bits':>4} {'max_transition':>14} {'setup':>8} {'hold':>8}")
+            for name, row in rows.items():
+                limits = row["max_transition"]
+                limit = figure(next(iter(limits))) if len(limits) == 1 else "mixed"
+                print(f"  {name:<28} {row['bits']:>4} {limit:>14} {figure(row['setup']):>8} {figure(row['hold']):>8}")
+            for pin in inputs:
+                if pin["max_clock_tree_path"] is not None:
+                    print(f"  clock insertion at {pin['name']}: {figure(pin['min_clock_tree_path'])} early,"
+                          f" {figure(pin['max_clock_tree_path'])} late")
         if missing:
             shown = ", ".join(missing[:8]) + (f" and {len(missing) - 8} more" if len(missing) > 8 else "")
             problems.append(f"{path}: {len(missing)} input pins without a transition limit: {shown}")
@@ -538,7 +557,7 @@ def main():
 
     step = commands.add_parser("views", help="check that every input pin of each timing view carries a transition limit")
     step.add_argument("libs", nargs="+", metavar="LIB")
-    step.add_argument("--arcs", action="store_true", help="list each input with its limit and worst setup and hold arcs")
+    step.add_argument("--arcs", action="store_true", help="list each input, a bus as one row, with its limit and worst setup and hold arcs")
     step.set_defaults(handler=views)
 
     step = commands.add_parser("manifest", help="check every view and write MANIFEST.txt")
