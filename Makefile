@@ -566,7 +566,8 @@ handoff:
 	$(HANDOFF_TIMING)
 
 	# Every input pin of every timing view carries a transition limit
-	$(HANDOFF_PYTHON) scripts/handoff.py views $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,slow typ fast,$(HANDOFF_OUT)/$(level)/$(level)_$(corner).lib)) \
+	$(HANDOFF_PYTHON) scripts/handoff.py views $(foreach level,$(HANDOFF_LEVELS),--lef $(HANDOFF_OUT)/$(level)/$(level).lef) \
+	  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,slow typ fast,$(HANDOFF_OUT)/$(level)/$(level)_$(corner).lib)) \
 	  > $(HANDOFF_OUT)/logs/view_limits.log 2>&1 || { cat $(HANDOFF_OUT)/logs/view_limits.log; exit 1; }
 
 	$(HANDOFF_PYTHON) scripts/handoff.py gds $(HANDOFF_OUT)/dtwa/dtwa.gds --top dtwa --netlist $(HANDOFF_OUT)/dtwa/dtwa.v \

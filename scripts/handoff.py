@@ -479,15 +479,43 @@ def view_pins(path):
     return [pin for name, pin in pins.items() if name not in buses]
 
 
+def supply_pins(paths):
+    """Pins that a LEF marks as power or ground, by macro."""
+    found = {}
+    for path in paths:
+        try:
+            text = Path(path).read_text()
+        except OSError as error:
+            fail(f"cannot read {path}: {error.strerror}")
+        macro = pin = None
+        for line in text.splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"] and len(words) > 1:
+                macro, pin = words[1], None
+                found.setdefault(macro, set())
+            elif words[:1] == ["PIN"] and len(words) > 1 and macro:
+                pin = words[1]
+            elif words[:1] == ["USE"] and len(words) > 1 and macro and pin and words[1].rstrip(";") in ("POWER", "GROUND"):
+                found[macro].add(pin)
+        if not found:
+            fail(f"{path} defines no macro")
+    return found
+
+
 def figure(value):
     return "-" if value is None else f"{value:.3f}"
 
 
 def views(args):
     problems = []
+    supplies = supply_pins(args.lef)
     for path in args.libs:
+        cell = re.search(r'^\s*cell\s*\(\s*"?([^")]+)"?\s*\)', Path(path).read_text() if Path(path).is_file() else "", re.M)
+        left_out = supplies.get(cell.group(1), set()) if cell else set()
         pins = view_pins(path)
-        inputs = [pin for pin in pins if pin["direction"] == "input"]
+        inputs = [pin for pin in pins if pin["direction"] == "input" and pin["name"] not in left_out]
+        if left_out:
+            print(f"{path}: supply pins of the LEF left out: {', '.join(sorted(left_out))}")
         if not inputs:
             problems.append(f"{path}: no input pin found")
             continue
@@ -557,6 +585,8 @@ def main():
 
     step = commands.add_parser("views", help="check that every input pin of each timing view carries a transition limit")
     step.add_argument("libs", nargs="+", metavar="LIB")
+    step.add_argument("--lef", action="append", default=[], metavar="LEF",
+                      help="an abstract whose power and ground pins are left out of its cell's view")
     step.add_argument("--arcs", action="store_true", help="list each input, a bus as one row, with its limit and worst setup and hold arcs")
     step.set_defaults(handler=views)
 

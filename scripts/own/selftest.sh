@@ -217,6 +217,12 @@ awk '/pin\("?d_in"?\)/ { pin = 1 } pin && /max_transition/ { pin = 0; next } { p
   $views/budget/handoff_block_fast.lib > $views/lost_limit.lib
 expect fail "1 input pins without a transition limit: d_in" views_lost_limit python3 scripts/handoff.py views $views/lost_limit.lib
 expect fail "cannot read" views_missing python3 scripts/handoff.py views $views/missing.lib
+# A supply pin that the view lists as an input is left out only where the
+# level's abstract marks it as power or ground.
+awk '/pin\("?d_in"?\)/ && !added { print "    pin(\"VPWR\") {"; print "      direction : input;"; print "    }"; added = 1 } { print }' \
+  $views/budget/handoff_block_fast.lib > $views/supply.lib
+expect fail "1 input pins without a transition limit: VPWR" views_supply_unknown python3 scripts/handoff.py views $views/supply.lib
+expect pass - views_supply_left_out python3 scripts/handoff.py views --lef $block/supply.lef $views/supply.lib
 
 # Sensor keep-out in the abstract and the GDS
 # The small block is written and cut as the top's views stage does it. The
