@@ -213,7 +213,7 @@ $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash
 	$(TOP_FLOW) synth
 	touch $@
 
-$(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.hash $(TOP_STAMPS)/synth.done $(PART_STAMPS)/views.done
+$(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.hash $(TOP_STAMPS)/synth.done
 	$(TOP_FLOW) do-floorplan
 	touch $@
 

@@ -543,6 +543,11 @@ def views(args):
                 if pin["max_clock_tree_path"] is not None:
                     print(f"  clock insertion at {pin['name']}: {figure(pin['min_clock_tree_path'])} early,"
                           f" {figure(pin['max_clock_tree_path'])} late")
+        for pin in inputs:
+            early, late = pin["min_clock_tree_path"], pin["max_clock_tree_path"]
+            if late is not None and (early is None or late < early):
+                problems.append(f"{path}: clock pin {pin['name']} has a late insertion of {figure(late)} ns"
+                                f" below its early insertion of {figure(early)} ns")
         if missing:
             shown = ", ".join(missing[:8]) + (f" and {len(missing) - 8} more" if len(missing) > 8 else "")
             problems.append(f"{path}: {len(missing)} input pins without a transition limit: {shown}")

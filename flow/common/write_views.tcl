@@ -98,6 +98,35 @@ set_clock_latency -source 0 [all_clocks]
 set view_lib $::env(VIEW_OUT)/$::env(VIEW_NAME)_$::env(VIEW_CORNER).lib
 write_timing_model -library_name $::env(VIEW_NAME)_$::env(VIEW_CORNER) $view_lib
 
+# write_timing_model leaves a hardened block's own insertion out of a clock
+# pin's insertion where that block's clock pin is the latest sink: on the
+# top it wrote a late insertion of 2.79 ns at ss, the arrival at a
+# partition's pin, for 5.27 ns with the partition's insertion. Each clock
+# pin's insertion is therefore taken from the timer's clock latency with the
+# blocks' internal latency, without derates as the model's own figures are,
+# and put in place of the model's where they differ by more than 1 ps.
+unset_timing_derate
+set insertion {}
+foreach clock [all_clocks] {
+  sta::redirect_string_begin
+  report_clock_latency -clock $clock -include_internal_latency -digits 5
+  set report [sta::redirect_string_end]
+  set edge ""
+  set found 0
+  foreach line [split $report \n] {
+    if {[regexp {^\s*(rise|fall) -> (rise|fall)\s*$} $line -> from edge]} continue
+    if {$edge ne "" && [regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency\s*$} $line -> early late]} {
+      foreach source [get_property $clock sources] {
+        dict set insertion [get_full_name $source] min_clock_tree_path cell_$edge $early
+        dict set insertion [get_full_name $source] max_clock_tree_path cell_$edge $late
+      }
+      set edge ""
+      incr found
+    }
+  }
+  if {$found != 2} { error "clock latency of [get_name $clock] not read: $report" }
+}
+
 # Each input pin may see at most the transition that it was characterized
 # at, and each output pin of a budgeted level may carry at most its budgeted
 # load, so the view holds the level above to them.
@@ -109,8 +138,22 @@ set time_scale 1.0
 set pin ""
 set bus ""
 set limits 0
+set kind ""
+set arc ""
 set text {}
 foreach line $lines {
+  if {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> kind]} {}
+  if {[regexp {^\s*(cell_rise|cell_fall)\s*\(} $line -> arc]} {}
+  if {[dict exists $insertion $pin $kind $arc] && [regexp {^(\s*)values\s*\(\s*"([-0-9.eE]+)"\s*\)\s*;} $line -> indent value]} {
+    set figure [expr {[dict get $insertion $pin $kind $arc] / $time_scale}]
+    if {abs($figure - $value) > 0.001 / $time_scale} {
+      puts "Clock insertion of $pin, $kind $arc: [format %.5f $figure] in place of the model's $value"
+      set line "${indent}values(\"[format %.5f $figure]\");"
+    }
+    set arc ""
+  } elseif {$kind in {min_clock_tree_path max_clock_tree_path} && [regexp {^\s*values\s*\(} $line]} {
+    error "no clock latency to compare with $kind of $pin"
+  }
   if {[regexp {capacitive_load_unit\s*\(\s*([0-9.]+)\s*,\s*(\w+)\s*\)} $line -> value unit]} {
     set cap_scale [expr {[dict get {ff 1e-3 pf 1.0} [string tolower $unit]] * $value}]
   }

@@ -217,6 +217,12 @@ awk '/pin\("?d_in"?\)/ { pin = 1 } pin && /max_transition/ { pin = 0; next } { p
   $views/budget/handoff_block_fast.lib > $views/lost_limit.lib
 expect fail "1 input pins without a transition limit: d_in" views_lost_limit python3 scripts/handoff.py views $views/lost_limit.lib
 expect fail "cannot read" views_missing python3 scripts/handoff.py views $views/missing.lib
+# A clock pin whose late insertion lies below its early one, as
+# write_timing_model left it where a block's clock pin is the latest sink
+awk '/max_clock_tree_path/ { late = 2 } late && /values/ { sub(/values\("[-0-9.]+"\)/, "values(\"0.01000\")"); late-- } { print }' \
+  $views/budget/handoff_block_fast.lib > $views/late_below_early.lib
+expect fail "clock pin clk has a late insertion of 0.010 ns below its early insertion" views_late_below_early \
+  python3 scripts/handoff.py views $views/late_below_early.lib
 # A supply pin that the view lists as an input is left out only where the
 # level's abstract marks it as power or ground.
 awk '/pin\("?d_in"?\)/ && !added { print "    pin(\"VPWR\") {"; print "      direction : input;"; print "    }"; added = 1 } { print }' \
