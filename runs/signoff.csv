@@ -5,14 +5,14 @@ dtwa,core_area_um2,6.63606e+06
 dtwa,die_area_um2,6.75e+06
 dtwa,excepted_endpoints,354
 dtwa,exceptions,18
-dtwa,hold_slack_ns,0.058556
+dtwa,hold_slack_ns,0.087965
 dtwa,max_delays_ns,13.333
 dtwa,period_ns,13.333
 dtwa,power_mw,203.871
-dtwa,setup_slack_ns,0.429212
+dtwa,setup_slack_ns,0.159989
 dtwa,synth_cells,25990
 dtwa,timed_endpoints,42642
-dtwa,wire_length_um,6.26414e+06
+dtwa,wire_length_um,6.13583e+06
 dtwa_part,bench_tile_cycles,2339
 dtwa_part,cell_area_um2,155741
 dtwa_part,core_area_um2,281634
