@@ -337,8 +337,8 @@ slow corner, and each input pin gets the gate area of the cells that it
 drives and each output the diffusion area of its driver, taken from the
 kit's LEF. The view's clock arcs
 (``min_clock_tree_path`` and ``max_clock_tree_path``) give the partition's
-own insertion, about 2.1 to 2.3 ns at ss (specification, section Clock
-tree). The top balances its registers and SRAM clock pins to the
+own insertion at ss, 2.097 ns early and 2.523 ns late with the clock's
+0.3 ns edge (run record "Hand-off views with budgeted input transitions"). The top balances its registers and SRAM clock pins to the
 partitions' flip-flops through the mean of the two.
 
 Scan chains
@@ -432,7 +432,12 @@ Open items
   setup holds.
 - The partitions' input setup arcs are characterized at 0.5 ns of input
   transition, which the top's own sign-off carries as about 0.22 ns of
-  pessimism.
+  pessimism, and their late insertion at 0.3 ns, about 0.05 ns above what
+  the top's tree gives their ``clk`` pins at ss (0.18 ns).
+- Release 1.1's timing views take every input of the top, and the
+  partition's ``clk``, at an ideal edge, with no transition limit on them.
+  The views rebuilt at commit b9610ce carry the figures of section
+  Constraints.
 - The flow's GDS of the top carries its placement blockages on 14/0, which
   the hand-off's GDS leaves out (section Outline and pins).
 - The abstract no longer obstructs the sensor corner, so the chip's router

@@ -26,6 +26,20 @@ RTL is frozen (`doc/spec.rst`, RTL freeze) and has not changed since
 release 1.0. `signoff/pending` is empty. Release 1.0 (commit b57ee28) is
 described in `runs/dtwa_release.rst`.
 
+**The hand-off was rebuilt** from an empty folder at commit b9610ce, at 14
+threads, so that every timing view of both levels carries a budgeted input
+transition: each data input is characterized at 0.5 ns and each clock input
+at 0.3 ns for setup and the late clock insertion, and each input pin carries
+its figure as `max_transition` (integration notes, Constraints). Release
+1.1's views take every input of the top, and the partition's `clk`, at an
+ideal edge, with no transition limit on them. The build's views were written
+again after two mends that change no earlier stage (commits 6c00717 and
+6c43e90), and the top's record was renewed on its databases (commit
+6863689). Both levels then gave SIGNOFF PASS under the release bars and
+`make handoff` passed, its new view check included. Eight of the eleven own
+checks passed, so this build is not a release either
+(`runs/dtwa_handoff_views.rst`).
+
 ## Targets and results
 
 Every figure is from the release 1.1 run (`runs/dtwa_release_1_1.rst`)
@@ -96,7 +110,9 @@ saved round. `make handoff` then gathers the views for chip integration in
 `build/handoff` with a manifest, writes each level's constraints with every
 port delay in numbers and checks them in a fresh timer session, checks the
 top's abstract and GDS for shapes in the sensor keep-out, and fails on a
-view that is missing, empty or not the one that the sign-off judged.
+view that is missing, empty or not the one that the sign-off judged, and on
+a timing view with an input pin that has no transition limit or a clock pin
+whose late insertion lies below its early one.
 
 A release is built, signed off and handed off with
 
@@ -147,6 +163,17 @@ so release 1.2 is not signed off. Three missed
   exchange wire carries a buffer, and the longest takes 0.006 ns (0.643 ns
   in release 1.1).
 
+The build that rebuilt the hand-off (commit b9610ce, same thread count)
+missed the same three own checks: the strip link leads by 0.510 and
+0.509 ns at ss; the leaf spread is 0.293 ns; and four turn wires carry a
+diode, while one, `u_part2/bwd_out[15]` to `u_part1/bwd_in[15]`, carries a
+top buffer and takes 0.311 ns at ss, over the 0.1 ns channel allowance, as
+on the rehearsal of the fourth build's commit. Its top gave setup
++0.160 ns, on a path inside the top that crosses no partition
+(`runs/dtwa_handoff_views.rst`). Release 1.1's hand-off stays the
+signed-off one, and its timing views take every input at an ideal edge
+(above).
+
 The top's first global route in that build cleared because the placer
 now reads the router's layer adjustments, and the stage's repairs run with
 the clock nets' rules lifted (GRT-0183 otherwise). A rehearsal of the same
@@ -183,9 +210,17 @@ clock tree on do not repeat byte for byte. These weaknesses stay listed:
   its fourth build the core skew is 0.477 ns at ss: the top's registers
   (4.698 to 5.058 ns) end inside the partitions' span (4.882 to 5.175 ns)
   but start 0.184 ns ahead of it.
-- The views' input setup arcs are taken at 0.5 ns, which the top's
-  sign-off carries as about 0.22 ns of pessimism on paths into the
-  partitions (`doc/budget.rst`).
+- The views' setup arcs are taken at an input transition of 0.5 ns and
+  their late clock insertion at 0.3 ns, at every corner. The top's sign-off
+  carries this as about 0.22 ns of pessimism on paths into the partitions
+  (`doc/budget.rst`) and about 0.05 ns on the partitions' late insertion at
+  ss, where the top's tree gives their `clk` pins 0.18 ns
+  (`runs/dtwa_handoff_views.rst`).
+- `write_timing_model` leaves a hardened block's own insertion out of a
+  clock pin's insertion where that block's clock pin is the latest sink (the
+  top's late insertion read 2.79 ns for 5.27 ns). The view script sets each
+  clock pin's insertion from the timer's clock latency instead, and the
+  hand-off check fails a late insertion below the early one.
 - The flow's GDS of the top carries its placement blockages on 14/0, a
   layer that the kit does not define; the hand-off's copy leaves them out.
 - Each of the top's view sessions of release 1.1 logs one `STA-2204` from
