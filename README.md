@@ -32,10 +32,10 @@ transition: each data input is characterized at 0.5 ns and each clock input
 at 0.3 ns for setup and the late clock insertion, and each input pin carries
 its figure as `max_transition` (integration notes, Constraints). Release
 1.1's views take every input of the top, and the partition's `clk`, at an
-ideal edge, with no transition limit on them. The build's views were written
-again after two mends that change no earlier stage (commits 6c00717 and
-6c43e90), and the top's record was renewed on its databases (commit
-6863689). Both levels then gave SIGNOFF PASS under the release bars and
+ideal edge, with no transition limit on them. The build found two faults in
+the view check and the view script, mended in commits 6c00717 and 6c43e90,
+which change no earlier stage; the top's views were written again on the
+same databases, and the top's record was renewed on them (commit 6863689). Both levels then gave SIGNOFF PASS under the release bars and
 `make handoff` passed, its new view check included. Eight of the eleven own
 checks passed, so this build is not a release either
 (`runs/dtwa_handoff_views.rst`).
@@ -122,7 +122,7 @@ A release is built, signed off and handed off with
 from an empty `build` folder, at one commit, with nothing pulled while it
 runs. Keep the thread count of a release's record to reproduce its
 figures: `NUM_CORES=8` for releases 1.0 and 1.1, `NUM_CORES=14` for the
-builds of release 1.2. At a fixed thread count the partition repeats byte
+builds of release 1.2 and the hand-off views build. At a fixed thread count the partition repeats byte
 for byte; the top's stages from the clock tree on were seen to differ
 slightly between two builds of one commit (`runs/dtwa_release_1_2.rst`).
 
