@@ -256,6 +256,15 @@ supply pins of each level's abstract are left out). The manifest names
 both levels at SIGNOFF PASS, the partition from the make's run at
 19:45 UTC and the top from the second sign-off at 21:05 UTC.
 
+``make handoff`` was run again at commit f1d06fe, which adds only this
+record, the README, the run rows and the integration notes, so that the
+hand-off carries those notes; it passed the same steps, and its manifest
+names f1d06fe with a clean tree.
+
+CI: ``.ci/run`` on a clean clone of commit 6863689 with an empty ``HOME``
+gave 10 passed, 0 failed; the selftest passed 66 of 66, the seven view
+cases included.
+
 
 Not done
 --------
