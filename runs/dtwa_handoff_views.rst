@@ -262,7 +262,7 @@ hand-off carries those notes; it passed the same steps, and its manifest
 names f1d06fe with a clean tree.
 
 CI: ``.ci/run`` on a clean clone of commit 6863689 with an empty ``HOME``
-gave 10 passed, 0 failed; the selftest passed 66 of 66, the seven view
+gave 10 passed, 0 failed; the selftest passed 66 of 66, the eight view
 cases included.
 
 
