@@ -247,14 +247,24 @@ TOP_ECO = NUM_CORES=$(NUM_CORES) PROJECT_ROOT=$(PROJECT_ROOT) ECO_WORK=$(TOP_ECO
 	PART_VIEWS=$(TOP_PART_VIEWS) SRAM_VIEWS=$(TOP_WORK)/sram \
 	openroad -no_init -threads $(NUM_CORES) -exit flow/dtwa/eco.tcl
 top_eco_inputs = flow/dtwa/eco.tcl flow/dtwa/flow.sdc flow/dtwa/func.sdc flow/common/tie_padding.tcl flow/common/eco_extract.tcl flow/common/eco_reroute.tcl \
-	flow/common/eco_estimate.tcl
+	flow/common/eco_estimate.tcl flow/dtwa/clock_slew.tcl flow/dtwa/eco_clock_slew.tcl
+
+# Clock-pin slew at the typical corner, which the ECO's corners do not
+# judge, on the database that the next round starts from. The flow holds it
+# to 0.135 ns, 15 ps under the sign-off bar of 150 ps, for the difference
+# between this extraction and sign-off's own; the next round mends the nets
+# that the check lists (flow/dtwa/clock_slew.tcl).
+TOP_CLOCK_SLEW_LIMIT = 0.135
+top_clock_slew = CLOCK_SLEW_ODB=$(1) CLOCK_SLEW_OUT=$(TOP_ECO_WORK)/clock_slew.txt CLOCK_SLEW_LIMIT=$(TOP_CLOCK_SLEW_LIMIT) \
+	NUM_CORES=$(NUM_CORES) PROJECT_ROOT=$(PROJECT_ROOT) PART_VIEWS=$(TOP_PART_VIEWS) SRAM_VIEWS=$(TOP_WORK)/sram \
+	openroad -no_init -threads $(NUM_CORES) -exit flow/dtwa/clock_slew.tcl > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
 # Each finished round is saved in $(TOP_ECO_SAVED) with a key of the ECO's
 # inputs and thread count, and a stopped build resumes after the last saved
 # round when the key still matches. A round that was cut off left its own
 # files half written, so the run never resumes from the work folder itself.
 TOP_ECO_SAVED = $(PROJECT_ROOT)/build/dtwa_eco_saved
-TOP_ECO_ROUND_FILES = $(TOP_ECO_RESULTS)/6_1_fill.odb $(addprefix $(TOP_ECO_WORK)/,after_slow.spef after_fast.spef violations.txt setup_violations.txt)
+TOP_ECO_ROUND_FILES = $(TOP_ECO_RESULTS)/6_1_fill.odb $(addprefix $(TOP_ECO_WORK)/,after_slow.spef after_fast.spef violations.txt setup_violations.txt clock_slew.txt clock_mended.txt)
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/finish.done
 	rm -rf $(TOP_ECO_WORK)
@@ -264,28 +274,33 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/finish.done
 	  && echo "$$key" > $(TOP_ECO_SAVED).new/key && echo $$round > $(TOP_ECO_SAVED).new/round \
 	  && rm -rf $(TOP_ECO_SAVED) && mv $(TOP_ECO_SAVED).new $(TOP_ECO_SAVED); }; \
 	key="$$( { echo threads $(NUM_CORES); sha256sum $(TOP_STAMPS)/eco.hash $(TOP_RESULTS)/6_final.odb $(TOP_PART_VIEWS)/dtwa_part_slow.lib \
-	  $(TOP_PART_VIEWS)/dtwa_part_fast.lib $(TOP_SRAM_LIBS) | cut -d' ' -f1; } | sha256sum | cut -d' ' -f1)"; \
+	  $(TOP_PART_VIEWS)/dtwa_part_fast.lib $(TOP_PART_VIEWS)/dtwa_part_typ.lib $(TOP_SRAM_LIBS) | cut -d' ' -f1; } | sha256sum | cut -d' ' -f1)"; \
 	if [ -f $(TOP_ECO_SAVED)/round ] && [ "$$(cat $(TOP_ECO_SAVED)/key)" = "$$key" ]; then \
 	  round=$$(cat $(TOP_ECO_SAVED)/round); \
 	  echo "ECO: resumes after round $$round, from $(TOP_ECO_SAVED)"; \
 	  cp $(TOP_ECO_SAVED)/6_1_fill.odb $(TOP_ECO_RESULTS)/; \
-	  cp $(addprefix $(TOP_ECO_SAVED)/,after_slow.spef after_fast.spef violations.txt setup_violations.txt) $(TOP_ECO_WORK)/; \
+	  cp $(addprefix $(TOP_ECO_SAVED)/,after_slow.spef after_fast.spef violations.txt setup_violations.txt clock_slew.txt clock_mended.txt) $(TOP_ECO_WORK)/; \
 	else \
 	  rm -rf $(TOP_ECO_SAVED); \
 	  ECO_EXTRACT=1 $(TOP_ECO) > $(TOP_ECO_WORK)/eco_extract.log 2>&1 || { tail -40 $(TOP_ECO_WORK)/eco_extract.log; exit 1; }; \
+	  $(call top_clock_slew,$(TOP_ECO_WORK)/input/6_final.odb,$(TOP_ECO_WORK)/clock_slew_input.log); \
 	  $(TOP_ECO) > $(TOP_ECO_WORK)/eco.log 2>&1 || { tail -40 $(TOP_ECO_WORK)/eco.log; exit 1; }; \
+	  $(call top_clock_slew,$(TOP_ECO_RESULTS)/6_1_fill.odb,$(TOP_ECO_WORK)/clock_slew_round0.log); \
 	  round=0; \
 	  save_round || exit 1; \
 	fi; \
 	while true; do \
 	  read slew cap fanout < $(TOP_ECO_WORK)/violations.txt || { echo "ECO: no violation count after round $$round"; exit 1; }; \
 	  read setup < $(TOP_ECO_WORK)/setup_violations.txt || { echo "ECO: no setup count after round $$round"; exit 1; }; \
-	  echo "ECO: $$slew slew, $$cap capacitance and $$fanout fanout violations and $$setup setup endpoints on the extracted route after round $$round"; \
-	  [ $$((slew + cap + fanout + setup)) -eq 0 ] && break; \
+	  read clock_slew clock_pins < $(TOP_ECO_WORK)/clock_slew.txt || { echo "ECO: no clock slew count after round $$round"; exit 1; }; \
+	  read clock_mended < $(TOP_ECO_WORK)/clock_mended.txt || { echo "ECO: no count of mended clock nets in round $$round"; exit 1; }; \
+	  echo "ECO: $$slew slew, $$cap capacitance and $$fanout fanout violations, $$setup setup endpoints and $$clock_slew of $$clock_pins clock pins over $(TOP_CLOCK_SLEW_LIMIT) ns at tt on the extracted route after round $$round, which mended $$clock_mended clock nets"; \
+	  [ $$((slew + cap + fanout + setup + clock_slew + clock_mended)) -eq 0 ] && break; \
 	  round=$$((round + 1)); \
 	  if [ $$round -gt 4 ]; then echo "ECO: the extracted check still fails after 4 rounds"; exit 1; fi; \
-	  rm $(TOP_ECO_WORK)/violations.txt $(TOP_ECO_WORK)/setup_violations.txt; \
+	  rm $(TOP_ECO_WORK)/violations.txt $(TOP_ECO_WORK)/setup_violations.txt $(TOP_ECO_WORK)/clock_mended.txt; \
 	  ECO_ROUND=$$round $(TOP_ECO) > $(TOP_ECO_WORK)/eco_round$$round.log 2>&1 || { tail -40 $(TOP_ECO_WORK)/eco_round$$round.log; exit 1; }; \
+	  $(call top_clock_slew,$(TOP_ECO_RESULTS)/6_1_fill.odb,$(TOP_ECO_WORK)/clock_slew_round$$round.log); \
 	  save_round || exit 1; \
 	done
 	cp $(TOP_ECO_WORK)/input/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc

@@ -213,6 +213,18 @@ proc eco_block_output_buffers {} {
   return $count
 }
 
+# Clock nets over the clock slew at tt
+# A mended net's loads move or its driver changes, so its extracted load no
+# longer holds and this round's repairs time its registers without it. The
+# count is written for the Makefile, which then runs one more round on the
+# new extraction, so that setup and hold are repaired on the mended clock.
+source $::env(PROJECT_ROOT)/flow/dtwa/eco_clock_slew.tcl
+set clock_mended [eco_clock_slew $work/clock_slew.txt]
+puts "ECO: $clock_mended clock nets mended for slew at tt"
+set handle [open $work/clock_mended.txt w]
+puts $handle $clock_mended
+close $handle
+
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -verbose
 report_worst_slack -max
 
