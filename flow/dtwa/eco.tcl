@@ -606,6 +606,117 @@ proc eco_cells_under {boxes} {
   }
   return [dict values $cells]
 }
+# Where no standard cell lies under a violation, as where a net's wire
+# meets a macro's own shapes, the cells that matter are those whose pins on
+# the violating nets lie within the margin (um) of a violation's box. In the
+# 8-thread build of commit 7bad415 the wire of net22015 dropped to met4
+# just inside u_dist3's SRAM edge, breaking the spacing to the SRAM's own
+# met4, 6 um above the input pin of the buf_16 that it feeds, and each
+# rip-up pass routed it the same way on the same guides. Mirroring that
+# buf_16 moved the fault 12 um west; moving it three rows away from the
+# SRAM and routing its nets again from new global routes left no
+# violation (trial on that build's failed route).
+# Returns the placed standard cells of the nets in the dict given whose pins
+# lie so near, leaving out those moved before.
+set ::eco_moved [dict create]
+proc eco_pin_cells_near {nets boxes margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells [dict create]
+  dict for {name net} $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+      if {[dict exists $::eco_moved [$inst getName]]} continue
+      set pin [$iterm getBBox]
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        set dx [expr {max(0, max(round($x1 * $dbu) - [$pin xMax], [$pin xMin] - round($x2 * $dbu)))}]
+        set dy [expr {max(0, max(round($y1 * $dbu) - [$pin yMax], [$pin yMin] - round($y2 * $dbu)))}]
+        if {$dx + $dy <= $margin * $dbu} {
+          dict set cells [$inst getName] $inst
+          break
+        }
+      }
+    }
+  }
+  return [dict values $cells]
+}
+# Moves each cell given four rows (or 11 um across) away from the nearest
+# macro whose outline comes within 1 um of a violation's box, legalizes it
+# with every other cell locked, takes out the wires of its nets and routes
+# them again globally, so that the next detailed route has new guides.
+# Returns the cells moved; none when no macro is near.
+proc eco_move_from_macros {cells boxes} {
+  if {[llength $cells] == 0} { return {} }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set b [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {[$b xMax] >= round(($x1 - 1.0) * $dbu) && [$b xMin] <= round(($x2 + 1.0) * $dbu) &&
+          [$b yMax] >= round(($y1 - 1.0) * $dbu) && [$b yMin] <= round(($y2 + 1.0) * $dbu)} {
+        lappend macros $inst
+        break
+      }
+    }
+  }
+  if {[llength $macros] == 0} { return {} }
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set from [dict create]
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    # the nearest macro and the side of it on which the cell lies
+    set best ""
+    foreach macro $macros {
+      set b [$macro getBBox]
+      set dx [expr {max(0, max([$b xMin] - $cx, $cx - [$b xMax]))}]
+      set dy [expr {max(0, max([$b yMin] - $cy, $cy - [$b yMax]))}]
+      if {$best eq "" || $dx + $dy < [lindex $best 0]} { set best [list [expr {$dx + $dy}] $macro] }
+    }
+    dict set from [$inst getName] [[lindex $best 1] getName]
+    set b [[lindex $best 1] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    if {$cy < [$b yMin]} {
+      set y [expr {$y - 4 * $row_height}]
+    } elseif {$cy > [$b yMax]} {
+      set y [expr {$y + 4 * $row_height}]
+    } elseif {$cx < [$b xMin]} {
+      set x [expr {$x - round(11.0 * $dbu)}]
+    } else {
+      set x [expr {$x + round(11.0 * $dbu)}]
+    }
+    $inst setLocation $x $y
+    dict set ::eco_moved [$inst getName] 1
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach inst $cells {
+    set box [$inst getBBox]
+    puts "ECO: [$inst getName] [[$inst getMaster] getName] moved away from [dict get $from [$inst getName]] to ([ord::dbu_to_microns [$box xMin]], [ord::dbu_to_microns [$box yMin]]) um"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  return $cells
+}
 # Mirrors a cell about its vertical axis on the sites that it holds.
 set ::eco_mirrored [dict create]
 proc eco_mirror_cell {inst} {
@@ -633,9 +744,22 @@ proc eco_rip_up {names boxes} {
     if {$net eq "NULL"} { error "ECO: the route report names net $name, which the block lacks" }
     if {[$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
   }
-  set mirrored 0
+  set candidates {}
   foreach inst [eco_cells_under $boxes] {
-    if {[dict exists $::eco_mirrored [$inst getName]]} continue
+    if {![dict exists $::eco_mirrored [$inst getName]]} { lappend candidates $inst }
+  }
+  if {[llength $candidates] == 0} {
+    set moved [eco_move_from_macros [eco_pin_cells_near $nets $boxes 10.0] $boxes]
+    if {[llength $moved]} { check_placement -verbose }
+    foreach inst $moved {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+      }
+    }
+  }
+  set mirrored 0
+  foreach inst $candidates {
     eco_mirror_cell $inst
     incr mirrored
     foreach iterm [$inst getITerms] {
