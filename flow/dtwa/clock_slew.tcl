@@ -11,7 +11,7 @@
 #           net, driver instance, driver master, worst slew (ns), pins over
 # The ECO's next round mends the nets listed (flow/dtwa/eco.tcl). The limit
 # lies below sign-off's bar by a margin for the difference between
-# this extraction and sign-off's own.
+# this extraction and sign-off's own. Only standard-cell clock pins count.
 
 foreach name {CLOCK_SLEW_ODB CLOCK_SLEW_OUT CLOCK_SLEW_LIMIT PART_VIEWS SRAM_VIEWS PROJECT_ROOT NUM_CORES} {
   if {![info exists ::env($name)]} { error "clock_slew: $name is not set" }
@@ -33,12 +33,23 @@ foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+# The extraction alone leaves the timer with pin loads only: the parasitics
+# reach it through a SPEF file.
+write_spef $::env(CLOCK_SLEW_OUT).spef
+read_spef $::env(CLOCK_SLEW_OUT).spef
 
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/flow/dtwa/func.sdc
 set_propagated_clock [all_clocks]
 
-set pins [all_registers -edge_triggered -clock_pins]
+# Register clock pins; the SRAMs' and the partitions' clock pins are held
+# to the constraints' transition limit instead (signoff/dtwa.toml, listed
+# macro pins), as sign-off's clock slew check leaves them out.
+set pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {![[$inst getMaster] isBlock]} { lappend pins $pin }
+}
 if {[llength $pins] == 0} { error "clock_slew: no clock pin found" }
 set over 0
 set nets [dict create]
