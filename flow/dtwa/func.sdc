@@ -74,10 +74,14 @@ set_false_path -hold -from $resets
 # Scan ports
 # scan_in and scan_out are static in functional operation, since scan_en
 # closes every scan multiplexer, and the shift mode times them. We only bound
-# their wires here.
+# their wires here. Each scan input ends at the scan data pin of its chain's
+# first register or at a partition's scan input, so the bound runs to the
+# registers' data pins alone: the antenna diodes on these nets are inputs
+# without a check, which the bound would otherwise time and count.
 set scan_in [get_ports {scan_in[*]}]
-set_max_delay 13.333 -ignore_clock_latency -from $scan_in
-set_false_path -hold -from $scan_in
+set scan_ends [all_registers -data_pins]
+set_max_delay 13.333 -ignore_clock_latency -from $scan_in -to $scan_ends
+set_false_path -hold -from $scan_in -to $scan_ends
 set scan_out [get_ports {scan_out[*]}]
 set_max_delay 13.333 -ignore_clock_latency -to $scan_out
 set_false_path -hold -to $scan_out
