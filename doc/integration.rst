@@ -281,7 +281,9 @@ The timing exceptions in functional mode, each with its reason in the SDC:
 - ``rst_n`` and ``ring_rst_n`` are bounded to 13.333 ns from the pins, and
   have no hold check.
 - ``scan_in`` and ``scan_out`` are static in functional operation and are
-  only bounded to 13.333 ns.
+  only bounded to 13.333 ns: ``scan_in`` to the registers' data pins, which
+  are its chains' first scan data pins and the partitions' scan inputs,
+  and ``scan_out`` at the pins.
 
 Shift mode holds ``scan_en`` and ``test_mode`` at 1. Every input and output
 has 15 ns on each side of a 50 ns cycle. Chain 3 and the ring ports belong

@@ -78,6 +78,11 @@ partition, release 1.2 fourth build   9d66698  sign-off       +0.721     0.00   
 top, release 1.2 fourth build (14)    9d66698  sign-off       +0.294     0.00      +0.054     0           0    562,320      ``dtwa_release_1_2.rst``
 partition, hand-off views build       b9610ce  sign-off       +0.721     0.00      +0.055     0           0    155,300      ``dtwa_handoff_views.rst``
 top, hand-off views build (15)        b9610ce  sign-off       +0.160     0.00      +0.088     0           0    553,680      ``dtwa_handoff_views.rst``
+partition, 4 and 8 threads (16)       de471fa  sign-off       +0.721     0.00      +0.055     0           0    155,300      ``dtwa_thread_counts.rst``
+top, 4 threads, sign-off PASS         7bad415  sign-off       +0.160     0.00      +0.088     0           0    553,680      ``dtwa_thread_counts.rst``
+top, 8 threads, ECO stopped (17)      7bad415  ECO round 0                                    0           2                 ``dtwa_thread_counts.rst``
+top, 8 threads, sign-off FAIL (18)    b29fabc  sign-off       +0.152     0.00      +0.084     0           0    554,810      ``dtwa_thread_counts.rst``
+top, 4 threads, clock mend, PASS      1769a68  sign-off       +0.149     0.00      +0.087     0           0    553,730      ``dtwa_thread_counts.rst``
 ====================================  =======  =============  =========  ========  =========  ==========  ===  ===========  ===========================
 
 (1) Before the clock tree, with ideal clocks at the top and the partition's
@@ -130,6 +135,15 @@ against 0.429 ns recorded) and wire length. With the record renewed on the
 same databases and the top's views written again after two mends of the
 view script and its check, the top then gave SIGNOFF PASS with 31 checks.
 Eight of the eleven own checks passed.
+
+(16) The same database and views at both thread counts; the figures of
+the hand-off views build.
+
+(17) The ECO's route left two met4 spacing violations against the
+``u_dist3`` SRAM after three rip-up passes and stopped.
+
+(18) ``clocks`` failed on 156.2 ps of clock slew at tt and ``record`` on
+370 excepted endpoints against 354.
 
 A commit of "trial" marks a configuration that was tried on its own run
 folder and not kept, because it did not improve the result; its record gives

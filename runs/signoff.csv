@@ -3,7 +3,7 @@ dtwa,bench_tile_cycles,2339
 dtwa,cell_area_um2,560762
 dtwa,core_area_um2,6.63606e+06
 dtwa,die_area_um2,6.75e+06
-dtwa,excepted_endpoints,354
+dtwa,excepted_endpoints,348
 dtwa,exceptions,18
 dtwa,hold_slack_ns,0.087965
 dtwa,max_delays_ns,13.333

@@ -106,7 +106,13 @@ builds every level to GDS and runs the full sign-off and the project's own
 scripts. Stages rerun when the content of their inputs changes, and each
 stage hashes only its own hooks. The top's ECO saves each finished round with a key
 of its inputs and thread count, and a stopped build resumes after the last
-saved round. `make handoff` then gathers the views for chip integration in
+saved round. Before each round, `flow/dtwa/clock_slew.tcl` reads the
+database at the typical corner on the nominal extraction, as sign-off's
+clock slew check does; each clock net with a register clock pin over
+0.135 ns there (sign-off's bar is 150 ps) is mended in the round, by a
+`clkbuf_16` on its driver or by a second `clkbuf_16` beside it that takes
+the far half of its pins, and a round that mends a net is followed by
+another. `make signoff` runs at 4 threads unless `NUM_CORES` is given. `make handoff` then gathers the views for chip integration in
 `build/handoff` with a manifest, writes each level's constraints with every
 port delay in numbers and checks them in a fresh timer session, checks the
 top's abstract and GDS for shapes in the sensor keep-out, and fails on a
@@ -123,7 +129,8 @@ from an empty `build` folder, at one commit, with nothing pulled while it
 runs. Keep the thread count of a release's record to reproduce its
 figures: `NUM_CORES=8` for releases 1.0 and 1.1, `NUM_CORES=14` for the
 builds of release 1.2 and the hand-off views build. At a fixed thread count the partition repeats byte
-for byte; the top's stages from the clock tree on were seen to differ
+for byte, and it came out the same at 4 and 8 threads; the top came out
+the same at 4 and 14 threads and not at 8 (`runs/dtwa_thread_counts.rst`); the top's stages from the clock tree on were seen to differ
 slightly between two builds of one commit (`runs/dtwa_release_1_2.rst`).
 
 Earlier releases are built the same way from their own commits:
@@ -142,7 +149,32 @@ Earlier releases are built the same way from their own commits:
 ## Open items
 
 Nothing is open in `signoff/pending`. Release 1.1 stays the signed-off
-release. Release 1.2's fourth build (commit 9d66698, from an empty folder,
+release.
+
+The top's sign-off did not repeat across thread counts
+(`runs/dtwa_thread_counts.rst`). At commit de471fa the top at 4 threads
+(the Makefile's default) and at 14 threads gave SIGNOFF PASS with 149.67 ps
+of clock slew at tt on `u_queue_mgr.q_rd_addr[6]`, against sign-off's
+150 ps; at 8 threads its ECO stopped on two route violations at the
+`u_dist3` SRAM's edge, and once that was mended sign-off failed with
+156.2 ps there and 370 excepted endpoints against the 354 recorded. A
+build elsewhere reported 151.78 ps and 352. Three changes followed: the
+ECO's rip-up pass moves the cells beside a violation on a macro's own
+shapes (b29fabc); each ECO round judges the register clock pins at tt and
+mends the nets over 0.135 ns (1769a68); and the scan inputs' bound in the
+functional constraints ends at the registers' data pins, so that the
+antenna diodes on those nets, which followed the route, are no longer
+timed and counted (f2b3ebf). At 4 threads, commit 1769a68 gave SIGNOFF
+PASS with 129.12 ps at tt (`u_strip_link.head_fwd_in[1]`), setup
++0.149 ns and hold +0.087 ns. The constraints of f2b3ebf passed sign-off's
+`exceptions`, `constrained` and `sdc` checks on the routed tops of both
+thread counts with 348 excepted endpoints each; the record holds 348,
+written by `signoff run --record --only exceptions` with those constraints
+on the 4-thread top of 1769a68. No top has yet been built through the
+flow with the constraints of f2b3ebf. The same three own checks as below
+missed on the 4-thread top of 1769a68, so it is not a release.
+
+Release 1.2's fourth build (commit 9d66698, from an empty folder,
 nothing pulled, `NUM_CORES=14`) routed and signed off the partition
 (SIGNOFF PASS, setup +0.721 ns, hold +0.055 ns) and built the top to a
 sign-off that failed only `record`, on its excepted endpoints (354 against
