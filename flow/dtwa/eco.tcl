@@ -607,15 +607,11 @@ proc eco_cells_under {boxes} {
   return [dict values $cells]
 }
 # Where no standard cell lies under a violation, as where a net's wire
-# meets a macro's own shapes, the cells that matter are those whose pins on
-# the violating nets lie within the margin (um) of a violation's box. In the
-# 8-thread build of commit 7bad415 the wire of net22015 dropped to met4
-# just inside u_dist3's SRAM edge, breaking the spacing to the SRAM's own
-# met4, 6 um above the input pin of the buf_16 that it feeds, and each
-# rip-up pass routed it the same way on the same guides. Mirroring that
-# buf_16 moved the fault 12 um west; moving it three rows away from the
-# SRAM and routing its nets again from new global routes left no
-# violation (trial on that build's failed route).
+# meets a macro's own shapes, mirroring has nothing to act on and the
+# router keeps the net's path on its old guides. The cells that matter are
+# then those whose pins on the violating nets lie within the margin (um) of
+# a violation's box: they are moved away from the macro, and their nets get
+# new global routes (eco_move_from_macros).
 # Returns the placed standard cells of the nets in the dict given whose pins
 # lie so near, leaving out those moved before.
 set ::eco_moved [dict create]

@@ -151,28 +151,24 @@ Earlier releases are built the same way from their own commits:
 Nothing is open in `signoff/pending`. Release 1.1 stays the signed-off
 release.
 
-The top's sign-off did not repeat across thread counts
-(`runs/dtwa_thread_counts.rst`). At commit de471fa the top at 4 threads
-(the Makefile's default) and at 14 threads gave SIGNOFF PASS with 149.67 ps
-of clock slew at tt on `u_queue_mgr.q_rd_addr[6]`, against sign-off's
-150 ps; at 8 threads its ECO stopped on two route violations at the
-`u_dist3` SRAM's edge, and once that was mended sign-off failed with
-156.2 ps there and 370 excepted endpoints against the 354 recorded. A
-build elsewhere reported 151.78 ps and 352. Three changes followed: the
-ECO's rip-up pass moves the cells beside a violation on a macro's own
-shapes (b29fabc); each ECO round judges the register clock pins at tt and
-mends the nets over 0.135 ns (1769a68); and the scan inputs' bound in the
-functional constraints ends at the registers' data pins, so that the
-antenna diodes on those nets, which followed the route, are no longer
-timed and counted (f2b3ebf). At 4 threads, commit 1769a68 gave SIGNOFF
-PASS with 129.12 ps at tt (`u_strip_link.head_fwd_in[1]`), setup
-+0.149 ns and hold +0.087 ns. The constraints of f2b3ebf passed sign-off's
-`exceptions`, `constrained` and `sdc` checks on the routed tops of both
-thread counts with 348 excepted endpoints each; the record holds 348,
-written by `signoff run --record --only exceptions` with those constraints
-on the 4-thread top of 1769a68. No top has yet been built through the
-flow with the constraints of f2b3ebf. The same three own checks as below
-missed on the 4-thread top of 1769a68, so it is not a release.
+The top's layout depends on the thread count
+(`runs/dtwa_thread_counts.rst`). Each ECO round holds the register clock
+pins to 0.135 ns at tt and mends the nets over it, and the scan inputs'
+bound in the functional constraints ends at the registers' data pins, so
+that the antenna diodes on those nets are neither timed nor counted as
+excepted endpoints. At 4 threads, commit 1769a68 gave SIGNOFF PASS with
+129.12 ps of clock slew at tt (`u_strip_link.head_fwd_in[1]`) against
+sign-off's 150 ps, setup +0.149 ns and hold +0.087 ns; the same three own
+checks as below missed, so it is not a release. Without the clock check
+the worst pin, on `u_queue_mgr.q_rd_addr[6]`, read 149.67 ps at 4 and 14
+threads and 156.2 ps at 8, and 151.78 ps was reported from a build
+elsewhere. With the constraints of f2b3ebf, sign-off's `exceptions`,
+`constrained` and `sdc` checks passed on the routed tops of 4 and 8
+threads, both with 348 excepted endpoints, which the record now holds
+(written by `signoff run --record --only exceptions` with those
+constraints on the 4-thread top of 1769a68); the diodes had made the
+figure 354, 370 and 352. No top has yet been built through the flow with
+the constraints of f2b3ebf.
 
 Release 1.2's fourth build (commit 9d66698, from an empty folder,
 nothing pulled, `NUM_CORES=14`) routed and signed off the partition
@@ -253,6 +249,11 @@ clock tree on do not repeat byte for byte. These weaknesses stay listed:
   top's late insertion read 2.79 ns for 5.27 ns). The view script sets each
   clock pin's insertion from the timer's clock latency instead, and the
   hand-off check fails a late insertion below the early one.
+- The ECO's clock slew mend has split one leaf in each build
+  (`clknet_leaf_17_clk_tap_south`); its upsizing branch has not been met,
+  and the partition's ECO has no such check (118.36 ps at tt). The reset
+  ports' bound still times any pin without a check on their nets; no
+  antenna diode was on them in the builds of `runs/dtwa_thread_counts.rst`.
 - The flow's GDS of the top carries its placement blockages on 14/0, a
   layer that the kit does not define; the hand-off's copy leaves them out.
 - Each of the top's view sessions of release 1.1 logs one `STA-2204` from
