@@ -157,8 +157,25 @@ round 0 mended it the same way and left 0 clock pins over 0.135 ns. The
 build was then stopped in round 1 and started again at f2b3ebf.
 
 Build B at f2b3ebf: the top ran again from the floorplan (the
-constraints are an input of that stage) from 18:30 UTC, at 8 threads.
-It had not reached sign-off when this record was written.
+constraints are an input of that stage) from 18:30 UTC, at 8 threads;
+commit a3e2d6c, which changes only records, the README and the
+integration notes (``runs/signoff.csv`` among them), was pulled in before
+its sign-off. The ECO's input was read as in the earlier 8-thread builds:
+the same leaf at 0.1563 ns, mended in round 0, and the same violation at
+``u_dist3``, cleared by moving ``wire29775`` to (897.0, 2230.4) um. Round 1
+mended nothing and left 0 violations and 0 clock pins over 0.135 ns. Its
+routed top is ``dtwa_thread_counts_8.png``; that of build A is
+``dtwa_thread_counts.png``. Sign-off, by the make::
+
+    slew/func/tt_025C_1v80: 132.15 ps (at most 150), u_steer.dist_wr_en[3]$_DFFE_PN0N_/CLK; 0 of 6778 pins over
+    setup/func/ss_100C_1v60: 0.152 ns (at least 0), u_part0/label_wr_valid to u_steer.seed_total[2]$_DFF_P_/D
+    hold/func/ff_n40C_1v95: 0.083474 ns (at least 0), ingress_data[18] to u_ingress.hold_data[18]$_DFFE_PP_/D
+    pass excepted_endpoints: 348, recorded as 348 (within 0.02)
+    figures: ... cell_area_um2=5.5485e+05 wire_length_um=6.1415e+06 power_mw=202.49 timed_endpoints=42612 exceptions=18 excepted_endpoints=348
+    SIGNOFF PASS dtwa: 31 passed; not applicable: frozen, rebuilt, faults
+
+``dtwa_part`` gave SIGNOFF PASS, 29 checks, as before. The own checks had not
+ended when this record was written.
 
 Not done
 --------
@@ -171,4 +188,4 @@ Not done
   them in either build (8 endpoints a call), and it was left as it is.
 - ``duplicates`` reports eight lines of ``eco_move_from_macros`` shaped as
   the antenna buffers' legalize-and-unwire block in ``flow/dtwa/eco.tcl``;
-  they were left, so that the builds above ran the head's ECO.
+  they were left. A later commit changed only a comment in that file.

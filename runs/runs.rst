@@ -83,6 +83,7 @@ top, 4 threads, sign-off PASS         7bad415  sign-off       +0.160     0.00   
 top, 8 threads, ECO stopped (17)      7bad415  ECO round 0                                    0           2                 ``dtwa_thread_counts.rst``
 top, 8 threads, sign-off FAIL (18)    b29fabc  sign-off       +0.152     0.00      +0.084     0           0    554,810      ``dtwa_thread_counts.rst``
 top, 4 threads, clock mend, PASS      1769a68  sign-off       +0.149     0.00      +0.087     0           0    553,730      ``dtwa_thread_counts.rst``
+top, 8 threads, scan bound, PASS      f2b3ebf  sign-off       +0.152     0.00      +0.083     0           0    554,850      ``dtwa_thread_counts.rst``
 ====================================  =======  =============  =========  ========  =========  ==========  ===  ===========  ===========================
 
 (1) Before the clock tree, with ideal clocks at the top and the partition's

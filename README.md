@@ -167,8 +167,11 @@ elsewhere. With the constraints of f2b3ebf, sign-off's `exceptions`,
 threads, both with 348 excepted endpoints, which the record now holds
 (written by `signoff run --record --only exceptions` with those
 constraints on the 4-thread top of 1769a68); the diodes had made the
-figure 354, 370 and 352. No top has yet been built through the flow with
-the constraints of f2b3ebf.
+figure 354, 370 and 352. At 8 threads, commit f2b3ebf, built through the
+flow with those constraints, gave SIGNOFF PASS with 132.15 ps at tt
+(`u_steer.dist_wr_en[3]`), setup +0.152 ns, hold +0.083 ns and 348
+excepted endpoints, equal to the record. No top of f2b3ebf has been built
+at 4 threads.
 
 Release 1.2's fourth build (commit 9d66698, from an empty folder,
 nothing pulled, `NUM_CORES=14`) routed and signed off the partition
