@@ -174,8 +174,13 @@ routed top is ``dtwa_thread_counts_8.png``; that of build A is
     figures: ... cell_area_um2=5.5485e+05 wire_length_um=6.1415e+06 power_mw=202.49 timed_endpoints=42612 exceptions=18 excepted_endpoints=348
     SIGNOFF PASS dtwa: 31 passed; not applicable: frozen, rebuilt, faults
 
-``dtwa_part`` gave SIGNOFF PASS, 29 checks, as before. The own checks had not
-ended when this record was written.
+``dtwa_part`` gave SIGNOFF PASS, 29 checks, as before. The own checks
+passed 8 of 11, with the same three misses: the strip link leads
+``u_part0`` and ``u_part3`` by 0.525 ns at ss; the leaf spread is 0.293 ns;
+and ``u_part2/bwd_out[14]`` to ``u_part1/bwd_in[14]`` runs through the top's
+``wire29991`` at 0.329 ns at ss, so ``exchange_wires`` fails. Flat
+functional timing: setup +0.204 ns at ss, hold +0.093 ns at ff. Core
+insertion 4.728 to 5.165 ns, skew 0.438 ns at ss.
 
 Not done
 --------
